@@ -86,9 +86,9 @@ def plan(store, bank, fifo, cell_area, core=None):
     bank_w, bank_h = bank
     fifo_w, fifo_h = fifo
 
-    # Stack at the south-west corner: the fifo at the bottom, facing bank 6 across the inner channel, which also
-    # holds the s_cell_ pins and the fifo's write side, and bank 7 back to back with bank 6, facing the lower channel.
-    # The inner channel is deeper than the others for the hold buffers of clk_fe's write path.
+    # Stack in the south tier, against the spine: the fifo at the bottom, facing bank 6 across the inner channel,
+    # and bank 7 back to back with bank 6, facing the lower channel. The inner channel opens onto the spine at its
+    # east end; it is deeper than the others for the fifo's write side and the hold buffers of clk_fe.
     inner = POCKET
     south_top = max(store_h, fifo_h + inner + 2 * bank_h)
     band_h = 2 * bank_h
@@ -149,15 +149,16 @@ def plan(store, bank, fifo, cell_area, core=None):
         put("bank", 3 + column, x, band_y, "R0")
     passage = (2 * bank_w + FEEDTHROUGH, band_east)
 
-    # South tier: the fifo and bank pair at the west edge, one store beside them, the other under the third north
-    # store. The gap beside the stack opens its inner channel onto the lower channel.
-    put("fifo", 0, 0.0, 0.0, "MX")
-    put("bank", 6, 0.0, fifo_h + inner, "R0")
-    put("bank", 7, 0.0, fifo_h + inner + bank_h, "MX")
-    south_x = max(bank_w, fifo_w) + FEEDTHROUGH
-    put("store", 3, south_x, 0.0, "MX")
+    # South tier: one store at the west edge, the fifo and bank pair beside it against the spine, the other store
+    # under the third north store. With the stack at the west edge, its inner channel was a dead end: every net of
+    # the fifo and bank 6 detoured over the macros, and global and detailed routing overflowed there.
+    put("store", 3, 0.0, 0.0, "MX")
+    stack_east = store_w + FEEDTHROUGH + max(bank_w, fifo_w)
+    put("fifo", 0, stack_east - fifo_w, 0.0, "MX")
+    put("bank", 6, stack_east - bank_w, fifo_h + inner, "R0")
+    put("bank", 7, stack_east - bank_w, fifo_h + inner + bank_h, "MX")
     put("store", 4, east_column, 0.0, "MX")
-    south_gap = (south_x + store_w, east_column)
+    south_gap = (stack_east, east_column)
     spine = (max(window[0], passage[0], south_gap[0]), min(window[1], passage[1], south_gap[1]))
 
     channels = {
@@ -167,7 +168,8 @@ def plan(store, bank, fifo, cell_area, core=None):
         "upper": upper,
     }
     pins = {
-        "west": ("left", fifo_h, fifo_h + inner),
+        # the s_cell_ pins open onto the lower channel, which runs east to the spine above the south tier
+        "west": ("left", store_h, band_y),
         "east": ("right", store_h, north_y),
         "north": ("top", window[0], window[1]),
     }

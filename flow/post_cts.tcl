@@ -452,8 +452,7 @@ read_sdc $::env(FLOW_SDC)
 estimate_parasitics -placement
 
 # timing repair on the built tree
-# hold buffers at the fifo and the s_cell_ inputs crowd the west end of the lower channel, so they may move further
-# than the placer's default
+# hold buffers at the fifo's write side crowd the inner channel, so they may move further than the placer's default
 repair_timing_helper
 detailed_placement -max_displacement {600 300}
 global_connect
