@@ -7,6 +7,8 @@ DESIGN_JSON ?= design.json
 CORE_SIZE ?= 2803.20 1867.32
 
 FLOW_WORK ?= build/flow
+# settings of the eco stage, kept out of flow/config.mk so that a change reruns that stage alone
+include flow/eco.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drm_demap/base
 STAMPS = $(FLOW_WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -24,10 +26,11 @@ PLACE_INPUTS = $(STAMPS)/global_place.sum flow/place_repair.tcl
 CTS_INPUTS = $(STAMPS)/place.sum flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl flow/global_route_stage.tcl
 ROUTE_INPUTS = $(STAMPS)/global_route.sum flow/route.mk flow/detail_route.tcl
-FINISH_INPUTS = $(STAMPS)/route.sum
+ECO_INPUTS = $(STAMPS)/route.sum flow/eco.mk flow/eco.tcl flow/detail_route.tcl
+FINISH_INPUTS = $(STAMPS)/eco.sum
 
 .PHONY: synth floorplan global-place place cts global-route route finish ci-flow check-flow check-floorplan check-floorplan-bad signoff-early \
-        place-report place-image signoff-function model-check ci FORCE
+        eco place-report place-image signoff-function model-check ci FORCE
 
 # each stage reruns when the content of its inputs changes: a stamp holds their hashes, and is rewritten only when they differ
 define hash_inputs
@@ -119,13 +122,23 @@ $(STAMPS)/route.sum: $(STAMPS)/global_route.done FORCE
 	$(call hash_inputs,$(ROUTE_INPUTS))
 
 $(STAMPS)/route.done: $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell
+	touch $@
+
+# timing ECO on the routed database, with parasitics from extraction; writes 5_route.odb
+eco: $(STAMPS)/eco.done
+
+$(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
+	$(call hash_inputs,$(ECO_INPUTS))
+
+$(STAMPS)/eco.done: $(STAMPS)/eco.sum
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS)
 	touch $@
 
 # metal fill, final report with extracted parasitics, netlist and gds
 finish: $(STAMPS)/finish.done
 
-$(STAMPS)/finish.sum: $(STAMPS)/route.done FORCE
+$(STAMPS)/finish.sum: $(STAMPS)/eco.done FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.sum
@@ -159,7 +172,7 @@ check-floorplan-bad: $(STAMPS)/global_place.done
 	grep -E "MISS (band passage|spine) " $(FLOW_WORK)/floorplan_narrow_passage.log
 
 signoff-early: $(STAMPS)/global_place.done
-	signoff run signoff/drm_demap.toml --early $(FLOW_RESULTS)/3_3_place_gp.odb
+	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) --early $(FLOW_RESULTS)/3_3_place_gp.odb
 
 # function: lock, design, bench, coverage and mutants through sign-off, the model's own tests and proof
 SIGNOFF_FUNCTION = build/signoff/function
@@ -246,7 +259,7 @@ SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad c
 .PHONY: signoff
 signoff: finish
 	failed=""; \
-	signoff run signoff/drm_demap.toml $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

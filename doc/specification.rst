@@ -247,9 +247,9 @@ The logic sits in one spine, a column at least 400 um wide that runs free of mac
    * - central band
      - six banks in two back-to-back rows, two columns west of the spine with a 60 um gap between them for the nets that join the upper and lower channels there, and one column east of the spine, pin edges facing the upper and lower channels, with a passage of at least 600 um around the spine and a 60 um strip at the east edge for the m_metric\_ and s_dec\_ pins
    * - south tier
-     - at the west edge the FIFO at the bottom, facing bank 6 across an 84 um inner channel that also holds the s_cell\_ pins and the FIFO's write side, and bank 7 back to back with bank 6, facing the lower channel; then a 60 um gap that opens the inner channel onto the lower channel, one store macro, the spine, and the fifth store under the third north store, store pin edges facing north
+     - at the west edge one store macro; beside it, across a 60 um gap, a stack against the spine: the FIFO at the bottom, facing bank 6 across an 84 um inner channel that holds the FIFO's write side and opens onto the spine at its east end and onto the gap at its west end, and bank 7 back to back with bank 6, facing the lower channel; then the spine, and the fifth store under the third north store, store pin edges facing north
    * - FIFO
-     - at the south-west corner outside the central band, pin edge on the inner channel beside the s_cell\_ pins
+     - at the bottom of the south stack, against the spine and outside the central band; the s_cell\_ pins stand at the west edge in the lower channel, which runs east above the south tier to the spine
    * - spine
      - cell_perm, the store read path, the lanes, bit_perm, pos_xbar, frame_ctrl and the root clock gates
    * - east strip and channel ends

@@ -197,8 +197,9 @@ def check_arrangement(found, core):
 
     for item in fifo:
         area = item[2]
-        # the fifo's inner channel opens onto the spine, so that its nets need not cross a macro to reach it
-        if abs(area[2] - spine[0]) > 1e-3 and abs(area[0] - spine[1]) > 1e-3:
+        # the fifo's inner channel opens onto the south tier's macro-free column that holds the spine, so that its
+        # nets need not cross a macro to reach the spine
+        if abs(area[2] - south_gap[0]) > 1e-3 and abs(area[0] - south_gap[1]) > 1e-3:
             miss(f"{item[0]} does not stand against the spine")
         if area[3] > band_box[1] + 1e-3 and area[1] < band_box[3] - 1e-3:
             miss(f"{item[0]} sits inside the central band")

@@ -1,10 +1,14 @@
 include = "signoff/drm_demap.limits.toml"
 design = "design.json"
 
+# the flow's work folder; make signoff passes its FLOW_WORK
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/drm_demap/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/drm_demap/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/drm_demap/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/drm_demap/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/drm_demap/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/drm_demap/base/6_final.gds"
 
 [[mode]]
 name = "func"
