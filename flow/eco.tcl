@@ -1,7 +1,8 @@
 # Timing ECO on the routed and filled database (5_3_fillcell.odb), written as 5_route.odb for the finishing stages.
 # Parasitics come from extraction of the routed wires. Where setup or hold fails, the fill cells are removed,
-# timing is repaired, the moved and new cells are legalized, the nets whose pins changed lose their wires and are
-# routed again, globally and in detail, and the rows are filled again. Without a miss the database passes unchanged.
+# timing is repaired, the new and resized cells are legalized with the others locked, the nets whose pins or
+# cells changed lose their wires and are routed again, globally and in detail, and the rows are filled again.
+# Without a miss the database passes unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source flow/detail_route.tcl
@@ -19,25 +20,60 @@ proc extract {tag} {
   report_tns
 }
 
+# each signal net's pins, sorted
+proc net_pins {block} {
+  set pins [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set list {}
+    foreach iterm [$net getITerms] {
+      lappend list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend list [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+
 extract before
 set rounds 0
 while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0) && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   remove_fillers
 
-  # every instance's master and place before the repair
+  # every instance's master and place, and every signal net's pins, before the repair
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
+  set pins_before [net_pins $block]
 
   global_route -start_incremental
   repair_timing_helper
-  detailed_placement -max_displacement {600 300}
 
-  # nets whose pins were added, moved or resized lose their wires
+  # only new and resized cells move in legalization: the others are locked around it
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $before $name]} { continue }
+    if {[dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} { continue }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement -max_displacement {600 300}
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+
+  # nets that are new, whose pins changed (a buffer added or removed), or that reach a new, moved or resized cell,
+  # lose their wires
   set touched [dict create]
+  dict for {name pins} [net_pins $block] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+      dict set touched $name [$block findNet $name]
+    }
+  }
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
