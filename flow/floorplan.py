@@ -26,6 +26,9 @@ DIE_MARGIN = (10.08, 11.34)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
 GRID = 0.005
+# Metal3 track pitch from the die origin (flow/tracks.tcl), and the depth of the shallowest SRAM pins from their edge
+TRACK_Y = 0.42
+PIN_DEPTH = 0.26
 
 SCAN_TWIN = {
     "sg13g2_dfrbp_1": "sg13g2_sdfrbp_1",
@@ -79,6 +82,13 @@ def snap(value, step):
 
 def up(value, step):
     return round(math.ceil(value / step - 1e-9) * step, 3)
+
+
+def pin_strip_on_track(y, h, orient):
+    """True where a macro at core y, placed R0 (pins at its bottom) or MX (pins at its top), has a Metal3 track
+    through its shallowest pins; without one, detailed routing finds no access point on the grid for them."""
+    low = y + DIE_MARGIN[1] + (h - PIN_DEPTH if orient == "MX" else 0.0)
+    return math.ceil(low / TRACK_Y - 1e-6) * TRACK_Y <= low + PIN_DEPTH + 1e-6
 
 
 def plan(store, bank, fifo, cell_area, core=None):
@@ -155,10 +165,20 @@ def plan(store, bank, fifo, cell_area, core=None):
     put("store", 3, 0.0, 0.0, "MX")
     stack_east = store_w + FEEDTHROUGH + max(bank_w, fifo_w)
     put("fifo", 0, stack_east - fifo_w, 0.0, "MX")
-    put("bank", 6, stack_east - bank_w, fifo_h + inner, "R0")
-    put("bank", 7, stack_east - bank_w, fifo_h + inner + bank_h, "MX")
+    # Bank 6 rises from the inner channel's depth to the first place where both banks' pin edges have a Metal3
+    # track through their pins: at the plain depth, 152 pins of each bank had no access point on the grid.
+    bank6_y = fifo_h + inner
+    while not (pin_strip_on_track(bank6_y, bank_h, "R0") and pin_strip_on_track(bank6_y + bank_h, bank_h, "MX")):
+        bank6_y = round(bank6_y + GRID, 3)
+        if bank6_y > fifo_h + inner + TRACK_Y:
+            sys.exit("floorplan: no place for banks 6 and 7 with their pins on the Metal3 tracks")
+    put("bank", 6, stack_east - bank_w, bank6_y, "R0")
+    put("bank", 7, stack_east - bank_w, bank6_y + bank_h, "MX")
     put("store", 4, east_column, 0.0, "MX")
     south_gap = (stack_east, east_column)
+    for macro in macros:
+        if not pin_strip_on_track(macro["y"], macro["h"], macro["orient"]):
+            sys.exit(f"floorplan: the pins of {macro['kind']} {macro['index']} miss the Metal3 tracks")
     spine = (max(window[0], passage[0], south_gap[0]), min(window[1], passage[1], south_gap[1]))
 
     channels = {

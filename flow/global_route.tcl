@@ -16,19 +16,3 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# no capacity below Metal5 over the macros
-# Their Metal2 to Metal4 obstructions leave gaps, and on Metal4 the supply pins fill the gaps next to the pin edge.
-# The router counted those gaps as tracks and sent pin escapes up to 60 um into the macros, where detailed routing
-# then shorted them to the supply pins. The regions stop one gcell inside each macro, so that the gcells along its
-# edge keep their capacity for the pins.
-set gcell 7.2
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![[$inst getMaster] isBlock]} { continue }
-  set box [$inst getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  set region [list [expr {[$box xMin] / double($dbu) + $gcell}] [expr {[$box yMin] / double($dbu) + $gcell}] \
-                   [expr {[$box xMax] / double($dbu) - $gcell}] [expr {[$box yMax] / double($dbu) - $gcell}]]
-  foreach layer {Metal2 Metal3 Metal4} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-  }
-}
