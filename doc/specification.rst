@@ -233,7 +233,7 @@ The testbench prints ``FIGURE pass_cycles`` for the level-0 pass of the sustaine
 Floorplan
 ---------
 
-Macro footprints (um): store 784.48 x 626.70 (five, 2.458 mm2), bank 685.49 x 219.77 (eight, 1.205 mm2), FIFO 702.83 x 136.97 (0.096 mm2), 3.76 mm2 in all. All SRAM pins are on one long edge in Metal2, their supplies run on Metal4, and Metal1 to Metal4 are blocked over them, so a signal crosses a macro only on Metal5 and only east to west. Macros are placed R0 or MX with their pin edges facing a channel of at least 60 um, flush with the core edges where they border them.
+Macro footprints (um): store 784.48 x 626.70 (five, 2.458 mm2), bank 685.49 x 219.77 (eight, 1.205 mm2), FIFO 702.83 x 136.97 (0.096 mm2), 3.76 mm2 in all. All SRAM pins are on one long edge in Metal2, their supplies run on Metal4, and Metal1 to Metal4 are blocked over them, so a signal crosses a macro only on Metal5 and only east to west. Macros are placed R0 or MX with their pin edges facing a channel of at least 60 um, flush with the core edges where they border them, and where a Metal3 track (every 0.42 um from the die origin) runs through their shallowest pins, which reach 0.26 um in from the edge.
 
 The logic sits in one spine, a column at least 400 um wide that runs free of macros from the south edge to the north pin window. Every pin channel opens onto it, so nets between the upper and lower channels cross the central band only in the spine, and nets to a macro run along its channel.
 
@@ -247,7 +247,7 @@ The logic sits in one spine, a column at least 400 um wide that runs free of mac
    * - central band
      - six banks in two back-to-back rows, two columns west of the spine with a 60 um gap between them for the nets that join the upper and lower channels there, and one column east of the spine, pin edges facing the upper and lower channels, with a passage of at least 600 um around the spine and a 60 um strip at the east edge for the m_metric\_ and s_dec\_ pins
    * - south tier
-     - at the west edge one store macro; beside it, across a 60 um gap, a stack against the spine: the FIFO at the bottom, facing bank 6 across an 84 um inner channel that holds the FIFO's write side and opens onto the spine at its east end and onto the gap at its west end, and bank 7 back to back with bank 6, facing the lower channel; then the spine, and the fifth store under the third north store, store pin edges facing north
+     - at the west edge one store macro; beside it, across a 60 um gap, a stack against the spine: the FIFO at the bottom, facing bank 6 across an inner channel of 84 um (84.15 um, since banks 6 and 7 stand where a Metal3 track runs through their pins) that holds the FIFO's write side and opens onto the spine at its east end and onto the gap at its west end, and bank 7 back to back with bank 6, facing the lower channel; then the spine, and the fifth store under the third north store, store pin edges facing north
    * - FIFO
      - at the bottom of the south stack, against the spine and outside the central band; the s_cell\_ pins stand at the west edge in the lower channel, which runs east above the south tier to the spine
    * - spine

@@ -1,9 +1,10 @@
 South stack against the spine
 =============================
 
-The fifth arrangement of the macros, from commit 92c588a, and the runs that decided it. The run is `make eco` in a
-clean work folder on that commit and c2df682 (synthesis reused from the same RTL), with 8 threads up to global
-routing and 12 in detailed routing.
+The fifth arrangement of the macros, from commit 92c588a, and the runs that decided it. The figures below come from
+`make signoff NUM_CORES=12 SIGNOFF_ARGS=--record` in an empty work folder on commit ac56af7 (with the ECO changes of
+the next two commits), unless a line names another run. An earlier run of the same stages on commits 92c588a and
+c2df682, with 8 threads up to global routing, gave the same global route and the same detailed routing passes.
 
 .. image:: images/stack_at_spine.png
    :width: 600
@@ -103,3 +104,55 @@ The clock tree on this placement passes the project's clock report at both corne
      - 1.208 / 0.194 ns
 
 The tree's repair inserted 929 hold buffers and left no setup miss with the flow constraints.
+
+What holds the overflow
+-----------------------
+
+Every overflowing gcell in the final congestion report lies inside a macro outline, up to 60 um from its pin edge,
+and reads capacity 0 and usage 1 on a vertical edge: one net climbs through a macro where Metal2 to Metal4 are
+blocked. A region adjustment that took Metal2 to Metal4 capacity off the macro interiors (commit ac56af7) changed
+no figure of the global route (866 tracks, the same on every layer, 5,480,611 um of wire), since those edges had no
+capacity to take. It was removed again.
+
+The route guides (route.guide of this run) were counted across vertical lines through the channels, between the
+band and the north stores (y 1,100 to 1,330 um, the upper channel and the macro rows beside it) and between the
+south tier and the band (y 560 to 820 um, the lower channel):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line
+     - Nets across the upper channel
+     - Nets across the lower channel
+   * - x = 400 um
+     - 256
+     - 347
+   * - x = 1,000 um
+     - 277
+     - 322
+   * - x = 1,300 um
+     - 334
+     - 340
+   * - x = 2,300 um
+     - (not counted)
+     - 355
+
+A 70 um channel holds about 167 tracks on each horizontal layer; after the layer adjustments (Metal1 0.8,
+Metal3 0.45, Metal5 0.1) about 275 east-west tracks remain. Metal5 over a macro is open, but a net can reach it
+only from a vertical layer beside the macro: from a gap between macros or from the spine. The west north stores
+stand 10 um apart and the west bank columns 60 um apart, so the nets that do not fit in the channel take the short
+way up through the macro's blocked edge instead. Detailed routing then has no legal path for them: its violations
+sit at the same pin edges (below).
+
+The cells in the channels were counted on 4_cts.odb: the upper channel west of the pin window (x 10 to 1,589 um)
+holds 2,906 cells on 49% of its area (755 tielo, 321 tiehi, 426 scan flip-flops of the macro interfaces), the lower
+channel west of the spine 3,440 cells on 64%.
+
+Pin access of banks 6 and 7
+---------------------------
+
+Detailed routing's pin access reported DRT-0418 (no pins on routing grid) for 152 pins of bank 6 and 152 of bank 7,
+and for no other macro. The SRAM's shallowest pins reach 0.26 um in from its edge, and the Metal3 tracks run every
+0.42 um from the die origin: bank 6's pin strip (y 232.31 to 232.57 um) and bank 7's (y 671.59 to 671.85 um) hold no
+track. Commit cab23b6 raises the pair by 0.15 um, to the first place where both strips hold a track, and the
+floorplan generator stops on any macro whose pins miss the tracks (run on this run's bank rows it stops on both).
