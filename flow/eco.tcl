@@ -37,6 +37,41 @@ proc net_pins {block} {
   return $pins
 }
 
+# Delay cells in front of the pins whose hold checks repair_timing leaves failing (RSZ-0064). Each endpoint gets
+# as many sg13g2_dlygate4sd3_1 (about 0.24 ns at the fast corner) as its slack and a 0.05 ns margin need, where its
+# setup slack leaves 0.6 ns for each cell. The endpoints and slacks come from the extracted parasitics; the cells
+# are inserted on placement estimates, since insert_buffer stops with a floating point exception on global-route
+# parasitics.
+proc mend_hold {round} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0.0 -group_path_count 1000 -endpoint_path_count 1] {
+    lappend ends [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set skipped 0
+  estimate_parasitics -placement
+  foreach end $ends {
+    lassign $end name slack
+    set pin [get_pins $name]
+    set count [expr {int(ceil((0.05 - $slack) / 0.24))}]
+    if {[get_property $pin slack_max] < 0.6 * $count} {
+      puts "eco hold: $name left at [format %.3f $slack] ns, setup slack [format %.3f [get_property $pin slack_max]] ns"
+      incr skipped
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    for {set i 0} {$i < $count} {incr i} {
+      set tag eco${round}_hold_$cells
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin -buffer_name $tag -net_name $tag \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+      incr cells
+    }
+  }
+  puts "eco hold: [llength $ends] endpoints below 0, $cells delay cells inserted, $skipped left for lack of setup slack"
+}
+
 extract before
 set rounds 0
 while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0) && $rounds < $::env(ECO_ROUNDS)} {
@@ -53,6 +88,7 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0) && $rounds <
 
   global_route -start_incremental
   repair_timing_helper
+  mend_hold $rounds
 
   # only new and resized cells move in legalization: the others are locked around it
   set locked {}
