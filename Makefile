@@ -132,7 +132,8 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS))
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS)
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
 	touch $@
 
 # metal fill, final report with extracted parasitics, netlist and gds

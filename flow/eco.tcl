@@ -126,10 +126,7 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0) && $rounds <
   puts "eco round $rounds: [dict size $touched] nets rerouted"
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   detailed_route {*}$drt_args
   if {[repair_antennas]} {
     detailed_route {*}$drt_args
