@@ -76,5 +76,23 @@ Runs
      - 5,533 after 30 iterations, most at the south-west corner
      - not run
      - 754,000 at global placement
+   * - :doc:`stack_at_spine`
+     - ac56af7
+     - detailed routing, stopped in its twelfth pass
+     - +0.08 after repair at global route (flow constraints)
+     - 0
+     - -0.00 after repair at global route (RSZ-0064)
+     - 866 after 30 iterations, all inside macro outlines next to their pin edges
+     - 1,303 after the eleventh pass (24,048 after the first)
+     - 754,000 at global placement
+   * - :doc:`wider_gaps`
+     - da92203 with SIDE_GAP 45 um and FEEDTHROUGH 84 um
+     - global routing
+     - not read
+     - not read
+     - not read
+     - 1,093 after 30 iterations
+     - not run
+     - not read
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

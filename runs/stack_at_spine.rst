@@ -156,3 +156,44 @@ and for no other macro. The SRAM's shallowest pins reach 0.26 um in from its edg
 0.42 um from the die origin: bank 6's pin strip (y 232.31 to 232.57 um) and bank 7's (y 671.59 to 671.85 um) hold no
 track. Commit cab23b6 raises the pair by 0.15 um, to the first place where both strips hold a track, and the
 floorplan generator stops on any macro whose pins miss the tracks (run on this run's bank rows it stops on both).
+
+Detailed routing
+----------------
+
+Detailed routing (12 threads) of this run's global route, violations after each pass:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - Violations
+     - 24,048
+     - 7,650
+     - 6,983
+     - 2,364
+     - 1,975
+     - 1,842
+     - 1,735
+     - 1,664
+     - 1,573
+     - 1,480
+     - 1,363
+     - 1,303
+
+The earlier run on commits 92c588a and c2df682 gave the same counts pass for pass. The twelfth pass ran on one
+thread for over 15 minutes at 40% with 1,286 violations, and the run was stopped there, since the release run on
+commit cab23b6 needed the cores. In the earlier run's fifth-pass report (1,842 markers), 1,168 were Metal5 shorts
+between signal nets and 513 Metal4 shorts against VDD and VSS, in the channels at y 600 to 800 um and 1,100 to
+1,310 um: the places where global routing sent nets through the macros' blocked edges.
