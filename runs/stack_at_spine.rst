@@ -155,7 +155,9 @@ Detailed routing's pin access reported DRT-0418 (no pins on routing grid) for 15
 and for no other macro. The SRAM's shallowest pins reach 0.26 um in from its edge, and the Metal3 tracks run every
 0.42 um from the die origin: bank 6's pin strip (y 232.31 to 232.57 um) and bank 7's (y 671.59 to 671.85 um) hold no
 track. Commit cab23b6 raises the pair by 0.15 um, to the first place where both strips hold a track, and the
-floorplan generator stops on any macro whose pins miss the tracks (run on this run's bank rows it stops on both).
+floorplan generator stops on any macro whose pins miss the tracks (its test, pin_strip_on_track, returns false for
+this run's places of banks 6 and 7, and true for every macro of commit cab23b6). The release run on that commit
+reported no DRT-0418.
 
 Detailed routing
 ----------------
