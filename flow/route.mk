@@ -9,9 +9,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 
 # detailed route and fill cells
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route.tcl
-# Detailed routing stops after 20 passes. A database that routes clean converges well before that; one with global
-# overflow (the channels' east-west demand) does not converge, at three to four minutes a pass, and the violations
-# that are left stand as a miss in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 20
+# Detailed routing stops after its twelfth pass (iterations 0 to 11). A database that routes clean converges well
+# before that. On one with global overflow (the channels' east-west demand) the first twelve passes took three to
+# four minutes each, and the next ones over 20 minutes each for a few percent fewer violations; the violations that
+# are left stand as a miss in signoff/pending.
+export DETAILED_ROUTE_END_ITERATION = 12
 # IHP's decap cells break Metal1 rules beside some cells, so the rows are filled with plain fill cells only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
