@@ -36,6 +36,10 @@ def run(command, log, timeout, cwd=None):
         raise CheckError(f"{command[0]} failed with status {result.returncode} (log {log})")
 
 
+# renames every instance whose name is also a net's, in the open database only (scripts/unique_names.tcl)
+RENAME_TCL = (ROOT / "scripts/unique_names.tcl").read_text()
+
+
 def verilog_netlist(design, work):
     design = Path(design)
     if not design.exists():
@@ -43,10 +47,10 @@ def verilog_netlist(design, work):
     if design.suffix == ".v":
         return design
 
-    # power pins stay out, so that the cell models need no supply ports
+    # power pins stay out, so that the cell models need no supply ports; instance names are made unique first
     netlist = work / f"{design.stem}.v"
     script = work / "write_netlist.tcl"
-    script.write_text(f"read_db {{{design.resolve()}}}\nwrite_verilog {{{netlist.resolve()}}}\n")
+    script.write_text(f"read_db {{{design.resolve()}}}\n{RENAME_TCL}write_verilog {{{netlist.resolve()}}}\n")
     run(["openroad", "-no_splash", "-exit", str(script)], work / "write_netlist.log", 600)
     if not netlist.exists():
         raise CheckError(f"openroad wrote no {netlist}")

@@ -5,7 +5,7 @@ import re
 import subprocess
 import sys
 
-from gate_netlist import flow_settings
+from gate_netlist import RENAME_TCL, flow_settings
 import time
 
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -58,6 +58,7 @@ def write_netlist(database, netlist):
     physical = sorted({inst.getMaster().getName() for inst in block.getInsts()
                        if inst.getMaster().getType() in PHYSICAL_ONLY})
     removed = " ".join(physical)
+    design.evalTclString(RENAME_TCL)
     design.evalTclString(f"write_verilog -remove_cells {{{removed}}} {netlist}")
     return {"removed": physical}
 

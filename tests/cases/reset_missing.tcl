@@ -33,4 +33,5 @@ set tied [odb::dbNet_create $block reset_missing_tied]
 [$inst findITerm RESET_B] disconnect
 [$inst findITerm RESET_B] connect $tied
 puts "$port: [$inst getName] has its reset pin tied high"
+source scripts/unique_names.tcl
 write_verilog $::env(CASE_OUT)

@@ -44,4 +44,5 @@ set flop [$scan_input getInst]
 $scan_input disconnect
 $scan_input connect [$previous getNet]
 puts "chain $chain: [$flop getName] now follows the flop ahead of [$skipped getName]"
+source scripts/unique_names.tcl
 write_verilog $::env(CASE_OUT)
