@@ -1,8 +1,8 @@
 # Timing ECO on the routed and filled database (5_3_fillcell.odb), written as 5_route.odb for the finishing stages.
-# Parasitics come from extraction of the routed wires. Where setup or hold fails, the fill cells are removed,
-# timing is repaired, the new and resized cells are legalized with the others locked, the nets whose pins or
-# cells changed lose their wires and are routed again, globally and in detail, and the rows are filled again.
-# Without a miss the database passes unchanged.
+# Parasitics come from extraction of the routed wires. Where setup or hold fails, or an antenna rule, the fill cells
+# are removed, timing is repaired, the new and resized cells are legalized with the others locked, the nets whose
+# pins or cells changed lose their wires and are routed again, globally and in detail, antennas are repaired, and
+# the rows are filled again. Without a miss the database passes unchanged.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source flow/detail_route.tcl
@@ -74,7 +74,9 @@ proc mend_hold {round} {
 
 extract before
 set rounds 0
-while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0) && $rounds < $::env(ECO_ROUNDS)} {
+set antennas [check_antennas]
+puts "eco before: $antennas antenna violations"
+while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas > 0) && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   remove_fillers
 
@@ -131,6 +133,7 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0) && $rounds <
   if {[repair_antennas]} {
     detailed_route {*}$drt_args
   }
+  set antennas [check_antennas]
   filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement

@@ -11,8 +11,10 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export PRE_DETAIL_ROUTE_TCL = flow/detail_route.tcl
 # Detailed routing stops after its twelfth pass (iterations 0 to 11). A database that routes clean converges well
 # before that. On one with global overflow (the channels' east-west demand) the first twelve passes took three to
-# four minutes each, and the next ones over 20 minutes each for a few percent fewer violations; the violations that
-# are left stand as a miss in signoff/pending.
-export DETAILED_ROUTE_END_ITERATION = 12
+# four minutes each, and the thirteenth over 40 minutes for 10% fewer violations; the violations that are left stand
+# as a miss in signoff/pending. Antennas are repaired in the ECO stage (flow/eco.tcl), with one more detailed route,
+# in place of the stock stage's up to five rounds of repair and a whole detailed route each.
+export DETAILED_ROUTE_END_ITERATION = 11
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # IHP's decap cells break Metal1 rules beside some cells, so the rows are filled with plain fill cells only
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
