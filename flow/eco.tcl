@@ -72,6 +72,32 @@ proc mend_hold {round} {
   puts "eco hold: [llength $ends] endpoints below 0, $cells delay cells inserted, $skipped left for lack of setup slack"
 }
 
+# Detailed routing on the routed database. Its reader stops (DRT-1010) on a net whose wire holds a non-orthogonal
+# segment, as some wires from off-grid SRAM pins in the route stage's output do; those nets lose their wires and
+# the route starts again, at most three times.
+proc route_in_detail {args} {
+  set block [ord::get_db_block]
+  for {set try 1} {$try <= 3} {incr try} {
+    set out ""
+    if {![catch {tee -variable out [list detailed_route {*}$args]} message]} { return }
+    set nets {}
+    foreach line [split $out "\n"] {
+      if {[regexp {^\[ERROR DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $line -> name]} {
+        lappend nets $name
+      }
+    }
+    set nets [lsort -unique $nets]
+    if {[llength $nets] == 0} { error "eco: detailed routing stopped: $message" }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} { error "eco: no net $name" }
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    puts "eco: [llength $nets] nets with non-orthogonal wires lose them, detailed routing again"
+  }
+  error "eco: detailed routing still stops after three tries"
+}
+
 extract before
 set rounds 0
 set antennas [check_antennas]
@@ -129,9 +155,9 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
-  detailed_route {*}$drt_args
+  route_in_detail {*}$drt_args
   if {[repair_antennas]} {
-    detailed_route {*}$drt_args
+    route_in_detail {*}$drt_args
   }
   set antennas [check_antennas]
   filler_placement $::env(FILL_CELLS)
