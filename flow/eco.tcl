@@ -11,6 +11,18 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# The clock tree's delay and split buffers share their names with their output nets, which Verilog forbids in one
+# scope and which makes a SPEF node such as clkdelay_482:10 read as an instance pin. Each such net gets "_net".
+set renamed 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set net [[ord::get_db_block] findNet [$inst getName]]
+  if {$net ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their instances"
+
 proc extract {tag} {
   set spef $::env(RESULTS_DIR)/eco_$tag.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
