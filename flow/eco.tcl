@@ -86,10 +86,10 @@ proc mend_hold {round} {
 
 # Detailed routing on the routed database. Its reader stops (DRT-1010) on a net whose wire holds a non-orthogonal
 # segment, as some wires from off-grid SRAM pins in the route stage's output do; those nets lose their wires and
-# the route starts again, at most three times.
+# the route starts again, at most 40 times (the reader names about 75 such nets before it stops).
 proc route_in_detail {args} {
   set block [ord::get_db_block]
-  for {set try 1} {$try <= 3} {incr try} {
+  for {set try 1} {$try <= 40} {incr try} {
     set out ""
     if {![catch {tee -variable out [list detailed_route {*}$args]} message]} { return }
     set nets {}
@@ -105,9 +105,9 @@ proc route_in_detail {args} {
       if {$net eq "NULL"} { error "eco: no net $name" }
       if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
     }
-    puts "eco: [llength $nets] nets with non-orthogonal wires lose them, detailed routing again"
+    puts "eco: try $try, [llength $nets] nets with non-orthogonal wires lose them, detailed routing again"
   }
-  error "eco: detailed routing still stops after three tries"
+  error "eco: detailed routing still stops after 40 tries"
 }
 
 extract before
