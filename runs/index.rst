@@ -94,5 +94,14 @@ Runs
      - 1,093 after 30 iterations
      - not run
      - not read
+   * - :doc:`first_signoff`
+     - cab23b6, later stages at 47d7126 to the ECO stage's fixes
+     - ECO stage (detailed routing of its round)
+     - +0.11 after repair at global route; -0.524 extracted on the routed database
+     - -4.86 extracted on the routed database (before the ECO repair)
+     - -0.27 after repair at global route; -0.325 extracted on the routed database
+     - 709 after 30 iterations
+     - 1,044 after twelve passes; 149 antenna nets
+     - 754,000 at global placement
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
