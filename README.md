@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Routed layout of the release run, runs/first_signoff.rst](runs/images/first_signoff.png)
 
-The design is **not signed off**. The RTL is complete, passes its testbench and is frozen at commit 5eacaed. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist. One `make signoff` has run through every stage to GDS and the sign-off command on that RTL in that outline (runs/first_signoff.rst). Its misses are listed below and in signoff/pending; the largest is routing: the channels between the macro rows carry more east-west nets than Metal1 to Metal5 hold there, so global routing overflows and detailed routing leaves shorts.
+The design is **not signed off**. The RTL is complete, passes its testbench and is frozen at commit 5eacaed. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist. The release run of `make signoff` on that RTL in that outline (runs/first_signoff.rst) has been through placement, the clock tree, global and detailed routing and into the ECO stage, but no run has yet reached GDS or the sign-off command. Its misses so far are listed below and in signoff/pending; the largest is routing: the channels between the macro rows carry more east-west nets than Metal1 to Metal5 hold there, so global routing overflows and detailed routing leaves shorts.
 
 ## RTL freeze
 
