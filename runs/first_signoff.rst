@@ -19,7 +19,7 @@ the stage that had changed, as the runs showed what the later stages needed:
   clkdelay_482:10 read as a pin of the instance clkdelay_482): 1,293 clock tree nets share their buffer's name,
   which Verilog also forbids. Commit f4d00bf renames those nets at the start of the ECO stage, and the ECO stage
   ran a third time from the routed database with that commit.
-- From the ECO stage on, make was given SIGNOFF_ARGS="--record -j 6", so that the sign-off command would run six
+- From the restart of the route stage on, make was given SIGNOFF_ARGS="--record -j 6", so that the sign-off command would run six
   checks at a time; it has not run.
 
 Every stage that was not redone kept its inputs' hashes (checked with the stamps' sha256 lists).
