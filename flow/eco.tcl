@@ -3,6 +3,19 @@
 # are removed, timing is repaired, the new and resized cells are legalized with the others locked, the nets whose
 # pins or cells changed lose their wires and are routed again, globally and in detail, antennas are repaired, and
 # the rows are filled again. Without a miss the database passes unchanged.
+#
+# Extraction reorders the routed wires of a database (RCX's wire ordering joins a net's paths), and the detailed
+# router's reader misreads some of the joined paths: where a path turns at a point that carries a wire extension it
+# sees one segment from before the turn to after it, and stops with DRT-1010 "Unsupported non-orthogonal wire". So
+# each extraction runs in a process of its own, this script with ECO_EXTRACT_DB set, on a copy of the database, and
+# the database that is routed again keeps the wires as the router wrote them.
+set eco_script [file normalize [info script]]
+if {[info exists ::env(ECO_EXTRACT_DB)]} {
+  read_db $::env(ECO_EXTRACT_DB)
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_EXTRACT_SPEF)
+  exit
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 source flow/detail_route.tcl
@@ -25,8 +38,13 @@ puts "eco: $renamed nets renamed apart from their instances"
 
 proc extract {tag} {
   set spef $::env(RESULTS_DIR)/eco_$tag.spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  set copy $::env(RESULTS_DIR)/eco_$tag.odb
+  write_db $copy
+  set ::env(ECO_EXTRACT_DB) $copy
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
+  unset ::env(ECO_EXTRACT_DB) ::env(ECO_EXTRACT_SPEF)
+  file delete $copy
   read_spef $spef
   puts "eco $tag: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
   report_tns
@@ -84,11 +102,56 @@ proc mend_hold {round} {
   puts "eco hold: [llength $ends] endpoints below 0, $cells delay cells inserted, $skipped left for lack of setup slack"
 }
 
-# Detailed routing on the routed database. Its reader stops (DRT-1010) on a net whose wire holds a non-orthogonal
-# segment, as some wires from off-grid SRAM pins in the route stage's output do; those nets lose their wires and
-# the route starts again, at most 40 times (the reader names about 75 such nets before it stops).
+# The nets whose wires the detailed router's reader would read as a segment that changes both coordinates
+# (DRT-1010). The walk follows the reader's: a path ends at a path, via or end code, or where the next plain point
+# turns; a segment begins at the last end when the path ended at a turn. Op codes of odb::dbWireDecoder: PATH 0,
+# JUNCTION 1, SHORT 2, VWIRE 3, POINT 4, POINT_EXT 5, VIA 6, TECH_VIA 7, END_DECODE 12.
+proc skew_nets {block} {
+  set found {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net isSpecial]} { continue }
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set op [$decoder next]
+    lassign {0 -1 -1 -1 -1 -1 -1 0} turn bx by ex ey nx ny skew
+    while {$op != 12 && !$skew} {
+      if {$turn} { set has_begin 1; set bx $ex; set by $ey } else { set has_begin 0; set bx -1; set by -1 }
+      set has_end 0
+      set turn 0
+      while 1 {
+        if {$op == 4 || $op == 5} {
+          lassign [$decoder getPoint] x y
+          if {!$has_begin} { set bx $x; set by $y; set has_begin 1 } else { set ex $x; set ey $y; set has_end 1 }
+        } elseif {($op == 6 || $op == 7) && !$has_begin} {
+          set bx $nx; set by $ny; set has_begin 1
+        }
+        set op [$decoder next]
+        if {$op == 4 && $has_end} {
+          lassign [$decoder getPoint] x y
+          set turn [expr {($bx == $ex) != ($ex == $x)}]
+        }
+        if {$op <= 3 || $op == 6 || $op == 7 || $op == 12 || $turn} {
+          if {$has_end} { set nx $ex; set ny $ey } else { set nx $bx; set ny $by }
+          break
+        }
+      }
+      if {$has_end && $bx != $ex && $by != $ey} { set skew 1 }
+    }
+    rename $decoder ""
+    if {$skew} { lappend found $net }
+  }
+  return $found
+}
+
+# Detailed routing on the routed database. The nets that its reader would misread lose their wires first (none,
+# where the wires were never reordered). Should the reader still stop with DRT-1010, the nets it names lose their
+# wires and the route starts again, at most 40 times.
 proc route_in_detail {args} {
   set block [ord::get_db_block]
+  set skewed [skew_nets $block]
+  foreach net $skewed { odb::dbWire_destroy [$net getWire] }
+  puts "eco: [llength $skewed] nets whose wires the router's reader would misread lose them"
   for {set try 1} {$try <= 40} {incr try} {
     set out ""
     if {![catch {tee -variable out [list detailed_route {*}$args]} message]} { return }
