@@ -123,6 +123,25 @@ extraction, the finishing stages, GDS, `signoff run` and the project's checks of
 and runs/signoff.csv was not renewed. This run is therefore not the end-to-end sign-off run that the project still
 needs.
 
+Cause of DRT-1010
+-----------------
+
+After the run had ended, the routed and filled database of this run (5_3_fillcell.odb) was read again and each
+signal net's wire was walked by skew_nets of flow/eco.tcl, which follows the detailed router's reader
+(io::Parser::updateNetRouting in OpenROAD: a path ends at a path, via or end code, or where the next plain point turns, and the look-ahead reads
+only plain points). The walk found no net that the reader would read as a non-orthogonal segment. After
+extract_parasitics on the same database it found 2,191, and all 810 nets that the ECO stage's tries had named
+(DRT-1010 on Metal2 and Metal3) were among them. Extraction reorders the routed wires and joins a net's paths;
+where a joined path turns at a point that carries a wire extension, the reader's look-ahead misses the turn and
+reads one segment from before the turn to after it. check_antennas alone changed no wire.
+
+Commit 77acd09 therefore extracts in a process of its own, on a copy of the database, and reads back only the
+SPEF, so that the database routed again keeps the wires as the router wrote them. Before each detailed route it
+replays the reader's walk and removes the wires of any net that would still be misread, and it keeps the retry on
+DRT-1010 as the last resort. Run on this run's routed database with 3 threads, the ECO stage read setup -0.524 ns
+and hold -0.325 ns as before, rerouted the same 151 nets, found 0 nets to drop and started detailed routing without
+DRT-1010.
+
 Project checks on this run's global-route database
 --------------------------------------------------
 

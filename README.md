@@ -39,7 +39,7 @@ Each figure names the run that made it.
 
 - Routing misses its target. Every overflowing gcell lies inside a macro next to its pin edge: the 70 um channels between the macro rows carry 256 to 355 east-west nets across against about 275 tracks, and Metal5 over a macro can be reached only from a vertical layer beside it, in a gap between macros or in the spine. Three arrangements were routed: the south stack at the west edge (5,533 tracks of overflow), against the spine (866, and 709 with banks 6 and 7 on the Metal3 tracks) and with wider gaps beside the west macros (1,093). A region adjustment over the macros changed nothing, since those edges already had no capacity. Detailed routing stops after twelve passes with 1,044 violations, most of them Metal5 and Metal4 shorts where global routing overflowed (runs/first_signoff.rst).
 - The whole `make signoff` has not finished. The release run (runs/first_signoff.rst) reached the ECO stage, whose repair met setup and hold on its estimates; its detailed routing, the finishing stages, GDS, `signoff run` and the checks of the final database (scan shift, reset, clock report, idle power on the final netlist, DRC, LVS, IR drop, extracted timing in both modes) had not run when this was written.
-- The route stage's output holds non-orthogonal Metal2 segments on nets from off-grid SRAM pins, which detailed routing refuses to read back (DRT-1010). The ECO stage removes those nets' wires and routes them again, about 75 nets a try; the cause in the route stage is not found.
+- DRT-1010 ("Unsupported non-orthogonal wire") in the ECO stage's detailed routing came from extraction, not from the route stage: extract_parasitics reorders a database's routed wires, and the detailed router's reader then reads a joined path that turns at a point with a wire extension as one segment across the turn. On the release run's routed database a replay of the reader's walk finds no such net before extraction and 2,191 after it, among them all 810 nets that the router had named. Since commit 77acd09 the ECO stage extracts a copy of the database in a process of its own, drops the wires of any net that the reader would still misread, and keeps the retry on DRT-1010 as the last resort; the first detailed route of its test on that database read every wire.
 - The clock tree scripts (flow/pre_cts.tcl, flow/post_cts.tcl) give 1,293 delay and split buffers the names of their output nets. Verilog forbids that, and a SPEF node such as clkdelay_482:10 then reads as an instance pin (STA-1652). The ECO stage renames those nets, and the project's simulation scripts rename the instances in their own netlist copies (scripts/unique_names.tcl); the databases before the ECO stage keep the clash.
 - 149 nets break the antenna ratio after detailed routing; the ECO stage repairs them with a detailed route of its own, in place of the stock stage's rounds.
 - The clock figures are placement estimates; the SRAM clock lead is built from buffer delay and shrinks at the fast corner.
