@@ -1,6 +1,7 @@
 # Timing ECO on the routed and filled database (5_3_fillcell.odb), written as 5_route.odb for the finishing stages.
-# Parasitics come from extraction of the routed wires. Where setup or hold fails, or an antenna rule, the fill cells
-# are removed, timing is repaired, the new and resized cells are legalized with the others locked, the nets whose
+# Parasitics come from extraction of the routed wires. Where setup or hold fails, a pin is over its slew or
+# capacitance limit, or a net breaks an antenna rule, the fill cells are removed, slew, capacitance and timing are
+# repaired, the new and resized cells are legalized with the others locked, the nets whose
 # pins or cells changed lose their wires and are routed again, globally and in detail, antennas are repaired, and
 # the rows are filled again. Without a miss the database passes unchanged.
 #
@@ -10,10 +11,16 @@
 # each extraction runs in a process of its own, this script with ECO_EXTRACT_DB set, on a copy of the database, and
 # the database that is routed again keeps the wires as the router wrote them.
 set eco_script [file normalize [info script]]
+#
+# The kit's extraction rules are nominal. As sign-off does, the slow corner gets their capacitance times 1.12 and the
+# fast corner times 0.88, each from an extraction of its own.
 if {[info exists ::env(ECO_EXTRACT_DB)]} {
   read_db $::env(ECO_EXTRACT_DB)
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(ECO_EXTRACT_SPEF)
+  foreach {corner factor} {slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    adjust_rc -cc_factor $factor -gndc_factor $factor
+    write_spef $::env(ECO_EXTRACT_SPEF).$corner
+  }
   exit
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -45,9 +52,17 @@ proc extract {tag} {
   exec $::env(OPENROAD_EXE) -no_init -no_splash -exit -threads $::env(NUM_CORES) $::eco_script >@ stdout 2>@ stderr
   unset ::env(ECO_EXTRACT_DB) ::env(ECO_EXTRACT_SPEF)
   file delete $copy
-  read_spef $spef
-  puts "eco $tag: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns"
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef.$corner
+  }
+  puts "eco $tag: setup [format %.3f [sta::worst_slack -max]] ns, hold [format %.3f [sta::worst_slack -min]] ns,\
+    [electrical_misses] pins over their slew or capacitance limit"
   report_tns
+}
+
+# pins over their slew or capacitance limit, at any corner
+proc electrical_misses {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 
 # each signal net's pins, sorted
@@ -177,7 +192,8 @@ extract before
 set rounds 0
 set antennas [check_antennas]
 puts "eco before: $antennas antenna violations"
-while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas > 0) && $rounds < $::env(ECO_ROUNDS)} {
+while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas > 0 || [electrical_misses] > 0)
+       && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   remove_fillers
 
@@ -190,6 +206,8 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   set pins_before [net_pins $block]
 
   global_route -start_incremental
+  # slew and capacitance first, with a tenth in hand, then setup and hold
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
   repair_timing_helper
   mend_hold $rounds
 

@@ -41,9 +41,9 @@ reason = "scan chains are stitched in placement and the RTL ties scan_out low"
 # clock domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cell_fifo.write_gray", "u_cell_fifo.read_gray"]
+from = ["u_cell_fifo.g_pointer_sync[*].u_write_sync.d", "u_cell_fifo.g_pointer_sync[*].u_read_sync.d"]
 stages = 3
-reason = "Gray pointers of the cell FIFO, one bit of change per transfer, three stages in each direction"
+reason = "Gray pointers of the cell FIFO, one bit of change per transfer, three stages in each direction; synthesis names each pointer register after its synchronizer's input"
 
 [[crossing]]
 scheme = "synchroniser"
