@@ -249,7 +249,9 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   route_in_detail {*}$drt_args
-  if {[repair_antennas]} {
+  # with -allow_congestion, as in the global route before it: otherwise the guides of a congested reroute are
+  # marked congested, and detailed routing refuses them (DRT-0352)
+  if {[repair_antennas -allow_congestion]} {
     route_in_detail {*}$drt_args
   }
   set antennas [check_antennas]
