@@ -120,8 +120,7 @@ On the routed database with extracted parasitics (flow constraints, the slow and
 
 When this record was written the ECO stage was still in those tries. Its detailed routing, antenna repair and
 extraction, the finishing stages, GDS, `signoff run` and the project's checks of the final database had not run,
-and runs/signoff.csv was not renewed. This run is therefore not the end-to-end sign-off run that the project still
-needs.
+and runs/signoff.csv was not renewed. This run is therefore not an end-to-end sign-off run; runs/release_run.rst is.
 
 Cause of DRT-1010
 -----------------

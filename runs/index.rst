@@ -103,5 +103,14 @@ Runs
      - 709 after 30 iterations
      - 1,044 after twelve passes; 149 antenna nets
      - 754,000 at global placement
+   * - :doc:`release_run`
+     - 1423528 to the route stage; ECO stage and later at b45a70f
+     - whole make signoff: GDS, signoff run, project checks
+     - -0.610 at sign-off (slow corner, scaled extraction)
+     - -9.19 at sign-off
+     - +0.044 at sign-off
+     - 709 after 30 iterations
+     - 1,761 after the ECO stage; sign-off 903 router violations, 17 DRC, 5 LVS shorts; 8 antenna nets
+     - 936,524 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
