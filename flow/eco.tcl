@@ -150,6 +150,176 @@ proc mend_clock_slew {round} {
   return $count
 }
 
+# Pins over their slew or capacitance limit at any corner, from the timer's report of violators.
+proc violating_pins {} {
+  set file $::env(REPORTS_DIR)/eco_electrical.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} { lappend pins $name }
+  }
+  return [lsort -unique $pins]
+}
+
+proc dont_use {name} {
+  foreach pattern [expr {[info exists ::env(DONT_USE_CELLS)] ? $::env(DONT_USE_CELLS) : {}}] {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+
+# The next stronger cell of a standard cell's kind: the same name up to the drive suffix, not on the don't-use list.
+proc stronger_master {master} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> base drive]} { return "" }
+  set best ""
+  set best_drive 0
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      set name [$candidate getName]
+      if {[string first "${base}_" $name] != 0} { continue }
+      set suffix [string range $name [string length "${base}_"] end]
+      if {![string is digit -strict $suffix] || $suffix <= $drive || [dont_use $name]} { continue }
+      if {$best eq "" || $suffix < $best_drive} { set best $candidate; set best_drive $suffix }
+    }
+  }
+  return $best
+}
+
+# Drivers of the pins over their slew or capacitance limit. The repairs of repair_design read a net that an earlier
+# round added on the wire-load model and bought sg13g2_buf_1 for wires that the reroute then made long: in the
+# pocket run 50 pins over slew and 35 over capacitance were left, most of them behind such buffers and the rest
+# behind weak flip-flops, delay cells and SRAM outputs. Here each driver is read on the extracted wires of its net: a
+# standard cell is replaced by the next stronger cell of its kind, which keeps the net's pins and so its extracted
+# parasitics; a driver without a stronger kind, or an SRAM output, gets an sg13g2_buf_8 beside its pin that takes over
+# all of its loads. Passes repeat while a driver changes, at most six; clock nets are left to the clock tree.
+proc mend_electrical {round} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+  set resized 0
+  set buffered 0
+  set left {}
+  set buffered_nets [dict create]
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    set drivers [dict create]
+    foreach name [violating_pins] {
+      set pin [sta::find_pin $name]
+      if {$pin eq "NULL" || $pin eq ""} { continue }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || $iterm eq ""} { continue }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net isSpecial]} { continue }
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || $driver eq ""} { continue }
+      set clock 0
+      foreach load [$net getITerms] {
+        if {[[$load getMTerm] getSigType] eq "CLOCK"} { set clock 1 }
+      }
+      if {$clock} { continue }
+      dict set drivers [$net getName] $driver
+    }
+    if {[dict size $drivers] == 0} { break }
+    set changed 0
+    dict for {net_name driver} $drivers {
+      set inst [$driver getInst]
+      set master [$inst getMaster]
+      set stronger ""
+      if {![$master isBlock]} { set stronger [stronger_master $master] }
+      if {$stronger ne ""} {
+        $inst swapMaster $stronger
+        incr resized
+        incr changed
+        continue
+      }
+      # an SRAM output's net keeps its extracted wire on the timer after the buffer takes its loads, so a net is
+      # buffered once
+      if {[dict exists $buffered_nets $net_name] || [string match "eco*_mend_*" [$inst getName]]} {
+        lappend left $net_name
+        continue
+      }
+      dict set buffered_nets $net_name 1
+      set loads {}
+      foreach load [[$driver getNet] getITerms] {
+        if {$load eq $driver || ![$load isInputSignal]} { continue }
+        lappend loads [sta::find_pin "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+      }
+      if {[llength $loads] == 0} { lappend left $net_name; continue }
+      set box [$driver getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set tag eco${round}_mend_$buffered
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $tag -net_name $tag -location [list $x $y]
+      incr buffered
+      incr changed
+    }
+    puts "eco electrical pass $pass: [dict size $drivers] drivers behind pins over their limits, $changed changed"
+    if {!$changed} { break }
+  }
+  puts "eco electrical: $resized drivers made stronger, $buffered buffers added, [llength [violating_pins]] pins over\
+    their limits left on the timer's view ([llength [lsort -unique $left]] nets with no further step)"
+}
+
+# Clock skew over every sink of clk_core, SRAM clock pins included, is held at the slow corner to ECO_CLOCK_SKEW (ns):
+# an SRAM clock pin whose arrival is earlier than the latest flip-flop clock pin less that figure gets a buffer in
+# front of it, at the pin, until it arrives late enough, at most three each. The SRAM branches were built 0.35 ns ahead
+# of the registers at their pins (flow/post_cts.tcl) for hold at the SRAM inputs; this takes back part of that lead
+# where the skew limit needs it, and the hold repair after it covers the SRAM inputs. In the pocket run the earliest
+# SRAM clock pin, the fifo's read clock, came 0.70 ns before the latest flip-flop on extracted parasitics.
+# The arrival property reads the timer without bringing it up to date (it stopped the process on a fresh one), so
+# the worst slack is asked first.
+proc clock_arrival {pin} {
+  sta::worst_slack -max
+  return [get_property $pin arrival_max_rise]
+}
+
+# With round 0 the pins are only counted.
+proc mend_clock_skew {round} {
+  set late -1e9
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} { continue }
+    set arrival [clock_arrival $pin]
+    if {$arrival > $late} { set late $arrival; set late_pin [get_full_name $pin] }
+  }
+  set floor [expr {$late - $::env(ECO_CLOCK_SKEW)}]
+  puts "eco skew: latest flip-flop clock pin $late_pin at [format %.3f $late] ns, SRAM clock pins held at or after\
+    [format %.3f $floor] ns"
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} { continue }
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set pin [sta::find_pin $name]
+      set clocks {}
+      foreach clock [get_property $pin clocks] { lappend clocks [get_property $clock name] }
+      if {[lsearch -exact $clocks clk_core] < 0} { continue }
+      set start [clock_arrival $pin]
+      if {$round == 0} {
+        if {$start < $floor} { incr count }
+        continue
+      }
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      for {set i 0} {$i < 3 && [clock_arrival $pin] < $floor} {incr i} {
+        set tag clkeco${round}_skew_$count
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pin -buffer_name $tag -net_name ${tag}_net \
+          -location [list $x $y]
+        incr count
+      }
+      if {$i} {
+        puts "eco skew: $name from [format %.3f $start] to [format %.3f [clock_arrival $pin]] ns behind $i buffers"
+      }
+    }
+  }
+  return $count
+}
+
 # The nets whose wires the detailed router's reader would read as a segment that changes both coordinates
 # (DRT-1010). The walk follows the reader's: a path ends at a path, via or end code, or where the next plain point
 # turns; a segment begins at the last end when the path ended at a turn. Op codes of odb::dbWireDecoder: PATH 0,
@@ -230,7 +400,7 @@ set rounds 0
 set antennas [check_antennas]
 puts "eco before: $antennas antenna violations"
 while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas > 0 || [electrical_misses] > 0
-        || [dict size [slow_clock_pins]] > 0) && $rounds < $::env(ECO_ROUNDS)} {
+        || [dict size [slow_clock_pins]] > 0 || [mend_clock_skew 0] > 0) && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   remove_fillers
 
@@ -257,7 +427,8 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
 
   global_route -start_incremental
 
-  # slew and capacitance first, with a tenth in hand
+  # slew and capacitance first: the drivers on their extracted nets, then repair_design with a tenth in hand
+  mend_electrical $rounds
   repair_design -slew_margin 10 -cap_margin 10 -verbose
 
   # setup by sizing alone, then clock slew and hold
@@ -267,6 +438,7 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -repair_tns 100 -match_cell_footprint -verbose
   mend_clock_slew $rounds
+  mend_clock_skew $rounds
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   mend_hold $rounds
   foreach diode $diodes {
@@ -315,7 +487,9 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   route_in_detail {*}$drt_args
   # with -allow_congestion, as in the global route before it: otherwise the guides of a congested reroute are
   # marked congested, and detailed routing refuses them (DRT-0352)
-  if {[repair_antennas -allow_congestion]} {
+  # up to three repairs, each with its detailed route: in the pocket run one repair left 4 of 31 nets
+  for {set try 1} {$try <= 3} {incr try} {
+    if {![repair_antennas -allow_congestion]} { break }
     route_in_detail {*}$drt_args
   }
   set antennas [check_antennas]
