@@ -193,5 +193,15 @@ Runs
      - 16 after 30 iterations
      - 29 after twelve passes, 12 after the ECO stage; sign-off 2 shorts, 0 DRC, 2 LVS shorts; 4 antenna nets
      - 924,820 placed (sign-off)
+   * - :doc:`mended_run`
+     - synthesis of 8706312, floorplan to detailed routing at 7d47cdd (pin plan), ECO stage on at 3a41b4b, three
+       ECO rounds
+     - whole make signoff: GDS, signoff run, project checks
+     - +0.372 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.041 at sign-off (fast corner)
+     - 16 after 30 iterations
+     - 29 after twelve passes, 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
+     - 926,725 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -5,17 +5,17 @@ drm_demap,bench_lanes,2
 drm_demap,bench_load_end_ns,1.08753e+06
 drm_demap,bench_load_start_ns,835183
 drm_demap,bench_pass_cycles,2075
-drm_demap,cell_area_um2,924820
+drm_demap,cell_area_um2,926725
 drm_demap,core_area_um2,5.23447e+06
 drm_demap,die_area_um2,5.33615e+06
-drm_demap,excepted_endpoints,3192
+drm_demap,excepted_endpoints,3182
 drm_demap,exceptions,10
-drm_demap,hold_slack_ns,0.041159
+drm_demap,hold_slack_ns,0.04085
 drm_demap,max_delays_ns,11.111
 drm_demap,pass_overhead_cycles,27
 drm_demap,period_ns,11.111
-drm_demap,power_mw,63.0262
-drm_demap,setup_slack_ns,0.397939
+drm_demap,power_mw,63.0683
+drm_demap,setup_slack_ns,0.371685
 drm_demap,synth_cells,42287
-drm_demap,timed_endpoints,32608
-drm_demap,wire_length_um,4.25489e+06
+drm_demap,timed_endpoints,32603
+drm_demap,wire_length_um,4.25328e+06

@@ -2,9 +2,9 @@
 
 drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receiver SoC. It takes equalized cells from the OFDM demodulator on clk_fe, undoes the long cell interleaving over five frames, computes max-log bit metrics for one coding level at a time on clk_core at 90 MHz, streams them in decoder order to the Viterbi decoder beside it, and re-encodes the decoded bits into decisions that prune the constellation for the next level. It is one flat level in IHP SG13G2 with fourteen SRAM macros, built with OpenROAD-flow-scripts.
 
-![Final layout of the latest whole run, runs/pocket_run.rst](runs/images/pocket_run.png)
+![Final layout of the base revision's latest whole run, runs/mended_run.rst](runs/images/mended_run.png)
 
-The design is **not signed off**. Two revisions are planned in one outline and pin set: the base revision, which is built and in closure, and the final revision, which adds iterative multistage decoding and exists as a specification, a reference model, an RTL patch and a testbench patch (eco/final/) that `make final-rtl` and `make final-bench` apply to a copy. The latest whole run of the base revision (runs/pocket_run.rst, commit 1284b81) went through every stage to GDS, `signoff run` in both modes at every corner and the project's checks. Timing, clocks, DRC, IR drop and the netlist checks pass. It leaves 2 Metal5 shorts and the 2 LVS shorts at the same places, 4 antenna nets, 50 slew and 35 capacitance pins, the clock report's slow-corner skew (0.684 ns against 0.6), and mutants open. Global routing ends at 16 tracks of overflow, against 120 in the density run (runs/density_run.rst) and 2 in the capacity run (runs/capacity_run.rst). Each miss is listed below and in signoff/pending.
+The design is **not signed off**. Two revisions are planned in one outline and pin set: the base revision, which is built and in closure, and the final revision, which adds iterative multistage decoding and exists as a specification, a reference model, an RTL patch and a testbench patch (eco/final/) that `make final-rtl` and `make final-bench` apply to a copy. The latest whole run of the base revision (runs/mended_run.rst, commit 3a41b4b, with the pin plan) went through every stage to GDS, `signoff run` in both modes at every corner and the project's checks. Timing, clocks, routing, DRC, LVS, antennas, IR drop and the netlist checks pass, and every project check passes, the clock report included. It leaves 4 slew pins and 1 capacitance pin and the mutants open. Global routing ends at 16 tracks of overflow, which detailed routing and the ECO stage resolve to 0 violations. Each miss is listed below and in signoff/pending.
 
 ## RTL
 
@@ -12,20 +12,20 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The base revision's figures come from runs/pocket_run.rst (commit 1284b81) unless a row names another run. The final revision's come from a trial layout of the patched copy before the base tag (runs/final_trial.rst), on which `signoff run` checked slack, electrical, clocks, routing, antenna and frozen only.
+Each figure names the run that made it. The base revision's figures come from runs/mended_run.rst (commit 3a41b4b) unless a row names another run. The final revision's come from a trial layout of the patched copy before the base tag (runs/final_trial.rst), on which `signoff run` checked slack, electrical, clocks, routing, antenna and frozen only.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| clk_core period, slow corner | 11.111 ns | setup +0.398 ns at sign-off (func), shift mode +5.704 ns, met | setup -6.389 ns at sign-off (func, 193 of 15,490 endpoints) on routes that the ECO stage lengthened, +0.14 ns at global route, missed |
-| hold | met at every corner | +0.041 ns at the fast corner (func), +0.048 ns (shift), met | +0.028 ns at sign-off |
-| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.822 ns and 0.684 ns at the slow corner, 1.324 ns and 0.322 ns at the fast corner; port register spread 0.103 and 0.076 ns against 0.25 (slow skew missed; `make clock-report`) | 2.935 ns and 0.683 ns at the slow corner, port register spread 0.133 ns; slow skew missed (`make clock-report` on the trial) |
+| clk_core period, slow corner | 11.111 ns | setup +0.372 ns at sign-off (func), shift mode +5.403 ns, met | setup -6.389 ns at sign-off (func, 193 of 15,490 endpoints) on routes that the ECO stage lengthened, +0.14 ns at global route, missed |
+| hold | met at every corner | +0.041 ns at the fast corner (func), +0.041 ns (shift), met | +0.028 ns at sign-off |
+| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.815 ns and 0.522 ns at the slow corner, 1.327 ns and 0.272 ns at the fast corner; port register spread 0.106 and 0.077 ns against 0.25; met (`make clock-report`) | 2.935 ns and 0.683 ns at the slow corner, port register spread 0.133 ns; slow skew missed (`make clock-report` on the trial) |
 | clock slew | 150 ps at the clock pins | met (sign-off clocks check) | sign-off's clocks check passes |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst); 12 detailed-route violations after the ECO stage; sign-off: 2 Metal5 shorts at macro pin edges, missed | 61 tracks of overflow after global routing; 110 violations after the ECO stage; sign-off: 12 Metal4 and 8 Metal5 shorts, 11 shorted net pairs, missed |
-| antennas | none | 4 nets after the ECO stage's two rounds (289 before them), missed | 4 nets, missed |
-| DRC and LVS | clean | DRC clean (density not checked by the command); LVS 2 shorts between signal nets at the Metal5 shorts, missed | not run on the trial layout |
-| slew and capacitance | the cells' limits | 50 pins over slew and 35 over capacitance at the slow corner, none over slew and 9 over capacitance at typical, missed | 65 over slew and 60 over capacitance at the slow corner, missed |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; 0 detailed-route violations after the ECO stage; sign-off: 0 violations, 0 shorts | 61 tracks of overflow after global routing; 110 violations after the ECO stage; sign-off: 12 Metal4 and 8 Metal5 shorts, 11 shorted net pairs, missed |
+| antennas | none | 0 nets after the ECO stage (289 before it), met | 4 nets, missed |
+| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | not run on the trial layout |
+| slew and capacitance | the cells' limits | 4 pins over slew (bank 7's write data, up to 0.978 ns against 0.595 ns) and 1 over capacitance (304.8 fF against 300 fF) at the slow corner, the 4 slew pins at typical too, missed | 65 over slew and 60 over capacitance at the slow corner, missed |
 | final netlist against the RTL | matches | sign-off's rtl check passes (45 of 25,815 compare points rest on 20,000 random cycles); equiv and gatesim pass | equiv and rtl not run |
-| static IR drop | 3% per rail | 0.187% (2.24 mV) at 63.03 mW, the workload's power | not run on the trial layout |
+| static IR drop | 3% per rail | 0.187% (2.25 mV) at 63.07 mW, the workload's power | not run on the trial layout |
 | level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
@@ -33,20 +33,19 @@ Each figure names the run that made it. The base revision's figures come from ru
 | utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.9% in this run (`make check-floorplan`) | 51.4% at global placement of the trial (`make check-floorplan`) |
 | scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the trial's final netlist (`make scan-sim`) |
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the trial's final netlist (`make reset-sim`) |
-| idle power | at most 15% of full-load standard-cell power | 6.1% (2.424 mW against 40.054 mW, typical corner, final netlist with extracted parasitics; `make idle-power`) | 5.2% (2.205 mW against 42.372 mW) on the trial's final netlist under the final bench (`make idle-power`) |
+| idle power | at most 15% of full-load standard-cell power | 6.1% (2.429 mW against 40.088 mW, typical corner, final netlist with extracted parasitics; `make idle-power`) | 5.2% (2.205 mW against 42.372 mW) on the trial's final netlist under the final bench (`make idle-power`) |
 | testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
 | coverage | 90% of lines and branches | passes | passes (a run outside CI) |
 | mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 23 of 30 and 16 of 20, open |
 
 ## Open items
 
-- Routing misses its target by 2 shorts. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took global routing from 120 to 2 tracks of overflow (runs/routing_capacity.rst) and detailed routing from 163 to 22 violations. At that density the pocket above the fifo held cells on 78% of its area, and detailed routing took 56 nets there round the macros (runs/capacity_run.rst). A partial placement blockage over the pocket during global placement held it to 35% and removed those detours, with 16 tracks of global overflow at the upper channel's mouth into the spine (runs/pocket_run.rst). The ECO stage then left 2 Metal5 shorts at macro pin edges, which are also the 2 LVS shorts.
-- Slew and capacitance: 50 and 35 pins at the slow corner. The ECO stage's repair reads the nets it adds on the wire-load model, and its reroute can lengthen a net many times in the channels, so each round gives some of its repair back; its worst capacitance pins are its own repair buffers.
-- Antennas: 4 nets over the ratio after the ECO stage's two rounds.
-- Clocks: clk_core misses skew by 0.084 ns at the slow corner and meets insertion (2.822 ns) and both figures at the fast corner; the port register spread and clk_fe pass. A tree rooted under the north pin window (runs/clock_tree_north_root.rst) passed skew at global route at both corners and missed insertion by 0.046 ns. It makes clk_fe worse and is kept in runs/trials/clock_tree, not in the flow.
-- Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 28 drivers partly annotated, since 292 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and fast-corner hold reads -0.005 ns against sign-off's +0.048 ns on the capacity run's views (runs/capacity_run.rst). With drm_demap_physical.v every slack equals sign-off's, and doc/integration.rst tells the chip to time flat from that netlist. The views check does not look for partly annotated drivers.
+- Global routing misses its target by 16 tracks of overflow at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), and a partial placement blockage over the pocket above the fifo removed the detours that the capacity run's crowded pocket caused, at 16 tracks (runs/pocket_run.rst). Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean (runs/mended_run.rst).
+- Slew and capacitance: 4 slew pins and 1 capacitance pin at the slow corner. The ECO stage now mends the drivers on their extracted nets (86 and 57 pins before it), and the four slew pins sit behind two sg13g2_buf_1 that the last round's repair_design put on the wire-load model. The stage after this run keeps those buffers from repair_design and mends the drivers again after the hold repair (commit 0af3cbc); no whole base run has used it.
+- Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which took slow-corner skew from 0.684 to 0.522 ns and leaves the SRAM lead between 0.188 and 0.408 ns against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.041 ns.
+- Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 28 drivers partly annotated, since 292 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and fast-corner hold read -0.005 ns against sign-off's +0.048 ns on the capacity run's views (runs/capacity_run.rst). With drm_demap_physical.v every slack equals sign-off's, and doc/integration.rst tells the chip to time flat from that netlist. The views check does not look for partly annotated drivers.
 - Mutants: 22 of 30 caught (bar 26). Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending.
-- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make final-lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan`), and `make final-signoff` builds and signs it off in the base's manner. Its only layout is the trial of runs/final_trial.rst, whose pins differ from the base revision's on 89 of 138 signal pins, since the flow then placed pins from each revision's placement. The pin plan (`make pin-plan`, flow/pin_plan.tcl, written from the pins of the pocket run) now places them in the floorplan for both revisions, and the base tag must include it for the frozen pins to be judged. CI runs the floorplan and global placement with it; no whole run of either revision has used it yet. The trial leaves 61 tracks of global overflow and misses setup by 6.389 ns at sign-off on nets that the ECO stage's rerouting made up to fifteen times longer (runs/final_trial.rst).
+- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make final-lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan`), and `make final-signoff` builds and signs it off in the base's manner. Its only layout is the trial of runs/final_trial.rst, whose pins differ from the base revision's on 89 of 138 signal pins, since the flow then placed pins from each revision's placement. The pin plan (`make pin-plan`, flow/pin_plan.tcl, written from the pins of the pocket run) now places them in the floorplan for both revisions, and the base tag must include it for the frozen pins to be judged. CI runs the floorplan and global placement with it, and the base revision's whole run of runs/mended_run.rst used it. The trial leaves 61 tracks of global overflow and misses setup by 6.389 ns at sign-off on nets that the ECO stage's rerouting made up to fifteen times longer (runs/final_trial.rst).
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
 
 ## Use
