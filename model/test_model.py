@@ -1,7 +1,10 @@
 #!/usr/bin/env python3
+import atexit
 import contextlib
+import functools
 import io
 import re
+import shutil
 import subprocess
 import sys
 import tempfile
@@ -379,10 +382,22 @@ def test_cases_are_current():
             assert committed.read_bytes() == (Path(folder) / name).read_bytes(), f"{name} is out of date"
 
 
+@functools.cache
+def base_cases():
+    # the tree holds the final revision's workload and iteration cases, so the replays read the base revision's
+    # cases, written afresh by the generator
+    folder = Path(tempfile.mkdtemp(prefix="base_cases_"))
+    atexit.register(shutil.rmtree, folder, ignore_errors=True)
+    subprocess.run([sys.executable, str(CASES / "generate.py"), "--revision", "base", "--root", str(folder)],
+                   check=True, capture_output=True)
+    return folder
+
+
 def replay(name, revision=receiver.BASE, clear_iterations=False):
-    beats = read_hex(CASES / name / "input.hex")
-    expected = read_hex(CASES / name / "metrics.hex")
-    decoded = read_hex(CASES / name / "decoded.hex")
+    folder = base_cases()
+    beats = read_hex(folder / name / "input.hex")
+    expected = read_hex(folder / name / "metrics.hex")
+    decoded = read_hex(folder / name / "decoded.hex")
     assert beats[-1] == 1 << 35 and expected[-1] == 1 << 71 and decoded[-1] == 8
 
     returned = iter(decoded[:-1])

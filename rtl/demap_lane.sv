@@ -5,9 +5,10 @@ module demap_lane
   input  logic       enable,
   input  logic       qam64,
   input  logic [1:0] level,
+  input  logic [2:0] pruning,
   input  cell_t      cell_data,
-  input  logic [1:0] decisions_i,
-  input  logic [1:0] decisions_q,
+  input  logic [2:0] decisions_i,
+  input  logic [2:0] decisions_q,
   output logic [7:0] metric_i,
   output logic [7:0] metric_q
 );
@@ -22,8 +23,13 @@ module demap_lane
   logic signed [6:0] window_last;
   logic [2:0] window_shift;
   logic [1:0] lower_mask;
+  logic [2:0] upper_mask;
   logic [2:0] magnitude_shift;
   logic       halve;
+  logic       levels_fixed;
+  logic [2:0] above;
+
+  assign above = 3'b110 << level;
 
   always_ff @(posedge clk) begin
     scale_shift <= qam64 ? 4'd8 : 4'd9;
@@ -34,17 +40,21 @@ module demap_lane
     magnitude_shift <= 3'(level) + 3'd1;
     halve <= !qam64;
 
+    // only the levels of the pruning set prune, and those above this one are decided only in an iteration
+    upper_mask <= pruning & above;
+    levels_fixed <= (pruning & above) != 3'd0;
+
     case (level)
       2'd0: begin
         lower_mask <= 2'b00;
         window_last <= qam64 ? 7'sd3 : 7'sd1;
       end
       2'd1: begin
-        lower_mask <= 2'b01;
+        lower_mask <= pruning[1:0] & 2'b01;
         window_last <= qam64 ? 7'sd1 : 7'sd0;
       end
       default: begin
-        lower_mask <= 2'b11;
+        lower_mask <= pruning[1:0];
         window_last <= 7'sd0;
       end
     endcase
@@ -86,7 +96,7 @@ module demap_lane
   logic signed [11:0] s4_value [2];
   logic signed [5:0] s4_ceiling [2];
   logic [7:0] s4_csi;
-  logic [1:0] s4_decisions [2];
+  logic [2:0] s4_decisions [2];
 
   always_ff @(posedge clk) begin
     if (enable) begin
@@ -108,15 +118,19 @@ module demap_lane
   end
 
   // nearest levels, z = 2y - v0 - v1
+  // with every other level decided both amplitude levels are fixed, so the search is bypassed
   logic [1:0] lower [2];
+  logic [1:0] upper [2];
   logic signed [13:0] level_gap [2];
   logic gap_negative [2];
   logic signed [6:0] s5_lower_twice [2];
   logic signed [6:0] s5_nearest_one [2];
   logic signed [6:0] s5_nearest_zero [2];
 
-  assign lower[0] = s4_decisions[0] & lower_mask;
-  assign lower[1] = s4_decisions[1] & lower_mask;
+  assign lower[0] = s4_decisions[0][1:0] & lower_mask;
+  assign lower[1] = s4_decisions[1][1:0] & lower_mask;
+  assign upper[0] = 2'((s4_decisions[0] & upper_mask) >> magnitude_shift);
+  assign upper[1] = 2'((s4_decisions[1] & upper_mask) >> magnitude_shift);
 
   for (genvar axis = 0; axis < 2; axis++) begin : g_nearest
     logic signed [6:0] lower_twice;
@@ -134,7 +148,9 @@ module demap_lane
     assign step_zero = rounded_zero >>> window_shift;
 
     always_comb begin
-      if (step_one < 0) begin
+      if (levels_fixed) begin
+        nearest_one = 7'(upper[axis]);
+      end else if (step_one < 0) begin
         nearest_one = 7'sd0;
       end else if (step_one > window_last) begin
         nearest_one = window_last;
@@ -142,7 +158,9 @@ module demap_lane
         nearest_one = step_one;
       end
 
-      if (step_zero < 0) begin
+      if (levels_fixed) begin
+        nearest_zero = 7'(upper[axis]);
+      end else if (step_zero < 0) begin
         nearest_zero = 7'sd0;
       end else if (step_zero > window_last) begin
         nearest_zero = window_last;

@@ -147,6 +147,8 @@ module drm_demap
   logic [2:0]    pass_slot;
   frame_config_t frame_config;
   logic [1:0]    level;
+  logic [2:0]    pruning;
+  logic          end_by_count;
   logic          pass_start;
   level_start_t  level_start;
   logic          pass_busy;
@@ -175,6 +177,8 @@ module drm_demap
     .pass_slot         (pass_slot),
     .frame_config      (frame_config),
     .level             (level),
+    .pruning           (pruning),
+    .end_by_count      (end_by_count),
     .pass_start        (pass_start),
     .level_start       (level_start),
     .pass_busy         (pass_busy),
@@ -258,6 +262,8 @@ module drm_demap
     .test_mode       (test_mode),
     .frame_config    (frame_config),
     .level           (level),
+    .pruning         (pruning),
+    .end_by_count    (end_by_count),
     .level_start     (level_start),
     .cells_valid     (cells_valid),
     .cells_data      (cells_data),
@@ -277,6 +283,31 @@ module drm_demap
     .s_dec_data      (s_dec_data),
     .s_dec_last      (s_dec_last)
   );
+
+  // pass limit
+  // the count serves the assertion alone, so synthesis removes it
+  logic        pass_waiting;
+  logic [12:0] pass_cycles;
+  logic [12:0] pass_bound;
+
+  assign pass_bound = 13'((32'(frame_config.cells) + LANES - 1) / LANES + 126);
+
+  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
+    if (!rst_core_sync_n) begin
+      pass_waiting <= 1'b0;
+      pass_cycles <= '0;
+    end else if (pass_start) begin
+      pass_waiting <= 1'b1;
+      pass_cycles <= 13'd1;
+    end else if (m_metric_tvalid) begin
+      pass_waiting <= 1'b0;
+    end else if (pass_waiting) begin
+      pass_cycles <= pass_cycles + 1'b1;
+    end
+  end
+
+  pass_limit: assert property (@(posedge clk_core) disable iff (!rst_core_sync_n)
+    !pass_waiting || pass_cycles <= pass_bound);
 
   // scan chains are stitched after synthesis
   assign scan_out = '0;

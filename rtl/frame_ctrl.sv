@@ -24,6 +24,8 @@ module frame_ctrl
   output logic [2:0]    pass_slot,
   output frame_config_t frame_config,
   output logic [1:0]    level,
+  output logic [2:0]    pruning,
+  output logic          end_by_count,
   output logic          pass_start,
   output level_start_t  level_start,
   input  logic          pass_busy,
@@ -350,12 +352,31 @@ module frame_ctrl
 
   // level sequencing
 
-  phase_t phase_next;
-  logic   last_level;
-  logic   level_interleaved;
-  logic   finish;
+  phase_t     phase_next;
+  logic       iteration;
+  logic       top_level;
+  logic       iteration_end;
+  logic [2:0] iterations_left;
+  logic       last_pass;
+  logic       level_return;
+  logic [1:0] level_next;
+  logic       iteration_next;
+  logic [2:0] frame_levels;
+  logic       level_interleaved;
+  logic       finish;
 
-  assign last_level = level == (frame_config.qam64 ? 2'd2 : 2'd1);
+  // the top level is decoded once, and each iteration runs the levels below it
+  assign top_level = level == (frame_config.qam64 ? 2'd2 : 2'd1);
+  assign iteration_end = iteration & (level == (frame_config.qam64 ? 2'd1 : 2'd0));
+  assign last_pass = top_level ? iterations_left == 3'd0 : iteration_end & (iterations_left == 3'd1);
+  assign level_return = top_level | iteration_end;
+  assign level_next = level_return ? 2'd0 : level + 1'b1;
+  assign iteration_next = iteration | level_return;
+  assign frame_levels = frame_config.qam64 ? 3'b111 : 3'b011;
+
+  // a frame that iterates ends each pass at its last decoded bit, without waiting for s_dec_last
+  assign end_by_count = frame_config.iterations != 3'd0;
+
   always_comb begin
     case (level)
       2'd0:    level_interleaved = frame_config.interleaver[0] != 2'd0;
@@ -395,7 +416,7 @@ module frame_ctrl
         if (!stream_busy) begin
           if (level_interleaved) begin
             phase_next = COPY_START;
-          end else if (last_level) begin
+          end else if (last_pass) begin
             phase_next = DRAIN;
             finish = 1'b1;
           end else begin
@@ -408,7 +429,7 @@ module frame_ctrl
       end
       default: begin
         if (!copy_busy) begin
-          if (last_level) begin
+          if (last_pass) begin
             phase_next = DRAIN;
             finish = 1'b1;
           end else begin
@@ -456,6 +477,9 @@ module frame_ctrl
     if (!rst_n) begin
       phase <= DRAIN;
       level <= '0;
+      iteration <= 1'b0;
+      pruning <= '0;
+      iterations_left <= '0;
       perm_busy_seen <= 1'b0;
 
       // the gates stay open during reset, so that every flop below them takes its reset in
@@ -471,8 +495,19 @@ module frame_ctrl
 
       if (phase == SETTLE) begin
         level <= '0;
+        iteration <= 1'b0;
+        pruning <= '0;
+        iterations_left <= frame_config.iterations;
       end else if (phase_next == PASS_START) begin
-        level <= level + 1'b1;
+        level <= level_next;
+        iteration <= iteration_next;
+
+        // the lower levels in the first sweep, and every other level of the frame in an iteration
+        pruning <= iteration_next ? frame_levels & ~(3'd1 << level_next) : (3'd1 << level_next) - 3'd1;
+
+        if (iteration_end) begin
+          iterations_left <= iterations_left - 1'b1;
+        end
       end
 
       // each root gate opens with its start pulse and closes after the phase's busy falls
@@ -549,6 +584,10 @@ module frame_ctrl
 
   stream_clocks_running : assert property (@(posedge clk) disable iff (!rst_n)
     !(stream_start || stream_busy) || (enable_stream && enable_reenc && enable_bank));
+
+  // a pass never prunes with its own level, nor with level 2 of a 16-QAM frame, whose bits an earlier frame left
+  pruning_in_frame : assert property (@(posedge clk) disable iff (!rst_n)
+    !(pass_start || pass_busy) || (!pruning[level] && (frame_config.qam64 || !pruning[2])));
 
   copy_clocks_running : assert property (@(posedge clk) disable iff (!rst_n)
     !(copy_start || copy_busy) || (enable_lanes && enable_bank));

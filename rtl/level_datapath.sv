@@ -15,6 +15,8 @@ module level_datapath
 
   input  frame_config_t     frame_config,
   input  logic [1:0]        level,
+  input  logic [2:0]        pruning,
+  input  logic              end_by_count,
   input  level_start_t      level_start,
   output logic              pass_busy,
   output logic              stream_busy,
@@ -52,7 +54,7 @@ module level_datapath
 
   // lanes
   logic                    lane_enable;
-  logic [GROUP-1:0][1:0]   lane_decisions;
+  logic [GROUP-1:0][2:0]   lane_decisions;
   logic [GROUP-1:0][7:0]   lane_metrics;
 
   for (genvar k = 0; k < LANES; k++) begin : g_lane
@@ -61,6 +63,7 @@ module level_datapath
       .enable      (lane_enable),
       .qam64       (frame_config.qam64),
       .level       (level),
+      .pruning     (pruning),
       .cell_data   (cells_data[k]),
       .decisions_i (lane_decisions[2*k]),
       .decisions_q (lane_decisions[2*k+1]),
@@ -145,6 +148,7 @@ module level_datapath
     .clk              (clk_bank),
     .rst_n            (rst_n),
     .level            (level),
+    .pruning          (pruning),
     .cells            (frame_config.cells),
     .interleaved      (interleaver != 2'd0),
     .pass_start       (level_start.xbar_pass),
@@ -214,6 +218,7 @@ module level_datapath
     .cells_a        (frame_config.cells_a),
     .rate_a         (rate_a),
     .rate_b         (rate_b),
+    .end_by_count   (end_by_count),
     .stream_open    (m_metric_tvalid),
     .write_room     (write_room),
     .active         (reencoder_active),

@@ -7,6 +7,7 @@ module pos_xbar
   input  logic                                clk,
   input  logic                                rst_n,
   input  logic [1:0]                          level,
+  input  logic [2:0]                          pruning,
   input  logic [12:0]                         cells,
   input  logic                                interleaved,
 
@@ -22,7 +23,7 @@ module pos_xbar
   input  logic [2:0]                          cells_count,
 
   output logic                                lane_enable,
-  output logic [2*LANES-1:0][1:0]             lane_decisions,
+  output logic [2*LANES-1:0][2:0]             lane_decisions,
   input  logic [2*LANES-1:0][7:0]             lane_metrics,
 
   input  logic                                perm_valid,
@@ -136,7 +137,8 @@ module pos_xbar
   logic [8:0]       lane_word [BANKS];
   logic [BANKS-1:0] lane_half;
 
-  assign decisions_needed = level != 2'd0;
+  // every pass but the frame's first has levels to prune with
+  assign decisions_needed = pruning != 3'd0;
   assign pass_octet = pass_base[12:3];
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_lane_read
@@ -186,16 +188,16 @@ module pos_xbar
     end
   end
 
-  logic [GROUP-1:0][1:0] landed_decisions;
+  logic [GROUP-1:0][2:0] landed_decisions;
 
   for (genvar position = 0; position < GROUP; position++) begin : g_landed
     logic [2:0] bank;
     assign bank = lane_tag_base[LAST_TAG] + 3'(position);
-    assign landed_decisions[position] = read_data[bank][lane_tag_half[LAST_TAG][bank]][10:9];
+    assign landed_decisions[position] = read_data[bank][lane_tag_half[LAST_TAG][bank]][11:9];
   end
 
   // decisions of waiting groups
-  logic [GROUP-1:0][1:0] decision_fifo [DECISION_FIFO];
+  logic [GROUP-1:0][2:0] decision_fifo [DECISION_FIFO];
   logic [FIFO_BITS-1:0]       fifo_head;
   logic [FIFO_BITS-1:0]       fifo_tail;
   logic [FIFO_COUNT_BITS-1:0] fifo_count;

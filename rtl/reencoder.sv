@@ -8,6 +8,7 @@ module reencoder
   input  logic [12:0]             cells_a,
   input  logic [3:0]              rate_a,
   input  logic [3:0]              rate_b,
+  input  logic                    end_by_count,
   input  logic                    stream_open,
   input  logic                    write_room,
   output logic                    active,
@@ -224,7 +225,7 @@ module reencoder
           if (complete) begin
             mode_next = TAIL;
             if (!s_dec_last) begin
-              discard_next = 1'b1;
+              discard_next = !end_by_count;
               error_next = 1'b1;
             end
           end else if (s_dec_last) begin

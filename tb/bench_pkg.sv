@@ -1,3 +1,7 @@
+`ifndef CASE_ROOT
+`define CASE_ROOT "tests/cases"
+`endif
+
 package bench_pkg;
 
   localparam real FE_PERIOD_NS = 40.690;
@@ -20,11 +24,41 @@ package bench_pkg;
   endfunction
 
   function automatic string case_file(string file);
-    return $sformatf("tests/cases/%s/%s", test_name(), file);
+    return $sformatf("%s/%s/%s", `CASE_ROOT, test_name(), file);
   endfunction
 
+  // the specification's limit on a pass and its bound between passes, for the built lane count
+  localparam int PASS_OVERHEAD = 126;
+  localparam int DECISION_DRAIN = 32;
+  localparam int COPY_MARGIN = 64;
+
+  function automatic int pass_limit(int cells);
+    return (cells + drm_demap_pkg::LANES - 1) / drm_demap_pkg::LANES + PASS_OVERHEAD;
+  endfunction
+
+  function automatic int part_sets(int positions);
+    int span;
+    span = 1;
+    while (span < positions) span = span * 2;
+    return (span + 5 * drm_demap_pkg::LANES - 1) / (5 * drm_demap_pkg::LANES);
+  endfunction
+
+  // copy loads of a level with a bit interleaver, W K
+  function automatic int copy_loads(int cells, int cells_a);
+    int sets;
+    sets = (cells_a == 0) ? part_sets(2 * cells) : part_sets(2 * cells_a) + part_sets(2 * (cells - cells_a));
+    return ((drm_demap_pkg::LANES == 2) ? 2 : 3) * sets;
+  endfunction
+
+  function automatic int pass_gap_limit(int cells, int cells_a, bit interleaved);
+    return pass_limit(cells) + DECISION_DRAIN + (interleaved ? copy_loads(cells, cells_a) + COPY_MARGIN : 0);
+  endfunction
+
+  // set by the testbench in a run that turns to back-pressure part way
+  bit late_backpressure = 1'b0;
+
   function automatic bit heavy_traffic();
-    return test_name() == "backpressure";
+    return test_name() == "backpressure" || late_backpressure;
   endfunction
 
   // m_metric_tready four cycles high and three low, and a decoder that answers every level from its first beat

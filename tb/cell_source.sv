@@ -140,6 +140,7 @@ module cell_source
         end else if (index > 0) begin
           int gap;
           if (test_name() == "idle" && phase == 0) gap = IDLE_GAP_CYCLES;
+          else if (test_name() == "iteration" && phase == 0) gap = 0;
           else gap = (draw(100) < gap_percent) ? 1 + draw(gap_longest) : 0;
           repeat (gap) next_edge();
         end

@@ -12,13 +12,15 @@ module decoder_model
   input  int         level_received,
   input  int         level_length,
   input  logic       level_open,
+  input  int         levels_skipped,
   output int         levels_done,
   output int         beats_total,
   output int         beats_sent,
+  output int         error_passes,
   output logic       done
 );
 
-  localparam int DEPTH = 65536;
+  localparam int DEPTH = 131072;
 
   typedef enum logic [2:0] {
     WAIT_STREAM,
@@ -28,8 +30,13 @@ module decoder_model
     GAP
   } state_t;
 
-  logic [3:0] decoded [DEPTH];
+  // bits 7:4 are the final revision's pass end, late answer, s_dec_last fault and prompt answer, zero in the base
+  // revision's cases
+  logic [7:0] decoded [DEPTH];
   int level_end [DEPTH];
+  logic marked_ends;
+  logic late;
+  int skipped_seen;
   int unsigned random_state;
   state_t state;
   int beat;
@@ -57,18 +64,24 @@ module decoder_model
     $readmemh(case_file("decoded.hex"), decoded);
     beats_total = -1;
     levels_total = 0;
+    marked_ends = 1'b0;
+    late = 1'b0;
+    error_passes = 0;
+    skipped_seen = 0;
+    for (int index = 0; index < DEPTH && !decoded[index][3]; index++) marked_ends |= decoded[index][4];
     for (int index = 0; index < DEPTH; index++) begin
       if (decoded[index][3]) begin
         beats_total = index;
         break;
       end
-      if (decoded[index][2]) begin
+      if (marked_ends ? decoded[index][4] : decoded[index][2]) begin
         level_end[levels_total] = index;
         levels_total++;
       end
     end
     if (beats_total < 0) fail({"no sentinel in ", case_file("decoded.hex")});
-    else if (beats_total > 0 && !decoded[beats_total - 1][2]) fail({"last level is open in ", case_file("decoded.hex")});
+    else if (beats_total > 0 && !decoded[beats_total - 1][marked_ends ? 4 : 2])
+      fail({"last level is open in ", case_file("decoded.hex")});
   end
 
   assign done = levels_done >= levels_total;
@@ -86,18 +99,30 @@ module decoder_model
       end
       s_dec_valid <= 1'b0;
       state <= WAIT_STREAM;
+      late <= 1'b0;
+      error_passes <= 0;
       levels_done <= level;
       beat <= next_beat;
     end else if (scramble) begin
       s_dec_valid <= 1'(draw(2));
       s_dec_data <= 2'(draw(4));
       s_dec_last <= 1'(draw(2));
+    end else if (levels_skipped != skipped_seen) begin
+      // the passes of a frame that a clk_fe reset dropped before its first pass
+      skipped_seen <= levels_skipped;
+      levels_done <= levels_done + (levels_skipped - skipped_seen);
+      beat <= level_end[levels_done + (levels_skipped - skipped_seen) - 1] + 1;
     end else begin
       case (state)
         WAIT_STREAM: begin
           s_dec_valid <= 1'b0;
           if (levels_done < levels_total && levels_started > levels_done) begin
-            if (paced_traffic() || draw(3) == 0) begin
+            if (decoded[beat][6]) error_passes <= error_passes + 1;
+            if (decoded[beat][5]) begin
+              late <= 1'b1;
+              threshold <= level_length;
+              state <= WAIT_COUNT;
+            end else if (decoded[beat][7] || paced_traffic() || draw(3) == 0) begin
               s_dec_valid <= 1'b1;
               s_dec_data <= decoded[beat][1:0];
               s_dec_last <= decoded[beat][2];
@@ -110,7 +135,8 @@ module decoder_model
         end
         WAIT_COUNT: begin
           if (level_received >= threshold || !level_open) begin
-            countdown <= heavy_traffic() ? draw(40) : draw(12);
+            countdown <= late ? 200 : heavy_traffic() ? draw(40) : draw(12);
+            late <= 1'b0;
             state <= LATENCY;
           end
         end

@@ -50,10 +50,22 @@ module drm_demap_tb
   int level_length;
   logic level_open;
   logic [1:0] next_level;
+  logic next_frame_start;
+  int next_frame_passes;
+  int next_pass_cells;
+  logic [32:0] next_fields;
+  logic [32:0] mark_fields;
+  int gaps_checked;
+  logic [63:0] drop_allowed = '0;
+  int levels_skipped;
+  int skip_frame_passes;
+  int frames_dropped;
+  int gap_margin_least;
   logic metrics_done;
   int levels_done;
   int decoded_total;
   int decoded_sent;
+  int decoder_errors;
   logic decoded_done;
   logic expected_error;
   logic error_cause;
@@ -148,6 +160,15 @@ module drm_demap_tb
     .level_length    (level_length),
     .level_open      (level_open),
     .next_level      (next_level),
+    .next_frame_start  (next_frame_start),
+    .next_frame_passes (next_frame_passes),
+    .next_pass_cells   (next_pass_cells),
+    .next_fields     (next_fields),
+    .mark_fields     (mark_fields),
+    .drop_allowed    (drop_allowed),
+    .levels_skipped  (levels_skipped),
+    .skip_frame_passes (skip_frame_passes),
+    .frames_dropped  (frames_dropped),
     .done            (metrics_done)
   );
 
@@ -163,9 +184,11 @@ module drm_demap_tb
     .level_received (level_received),
     .level_length   (level_length),
     .level_open     (level_open),
+    .levels_skipped (levels_skipped),
     .levels_done    (levels_done),
     .beats_total    (decoded_total),
     .beats_sent     (decoded_sent),
+    .error_passes   (decoder_errors),
     .done           (decoded_done)
   );
 
@@ -207,14 +230,23 @@ module drm_demap_tb
     .status_idle       (status_idle),
     .scan_out          (scan_out),
     .error_cause       (error_cause),
+    .decoder_errors    (decoder_errors),
     .clear_count       (clear_count),
     .levels_started    (levels_started),
     .levels_done       (levels_done),
     .level_open        (level_open),
     .next_level        (next_level),
+    .next_frame_start  (next_frame_start),
+    .next_frame_passes (next_frame_passes),
+    .next_pass_cells   (next_pass_cells),
+    .next_fields       (next_fields),
     .metrics_done      (metrics_done),
+    .levels_skipped    (levels_skipped),
+    .skip_frame_passes (skip_frame_passes),
     .frames_started    (frames_started),
-    .frames_finished   (frames_finished)
+    .frames_finished   (frames_finished),
+    .gaps_checked      (gaps_checked),
+    .gap_margin_least  (gap_margin_least)
   );
 
   handshake_rules #(.NAME("s_cell"), .WIDTH(34)) u_cell_rules (
@@ -272,7 +304,7 @@ module drm_demap_tb
   endtask
 
   // reset while a marked metric beat is held back
-  task automatic reset_at_mark(int mark, int stop, bit core, bit fe);
+  task automatic reset_at_mark(int mark, int stop, bit core, bit fe, int point = 0);
     int settled;
     int delay;
     mark_request = mark;
@@ -284,13 +316,25 @@ module drm_demap_tb
     hold_at = mark_position;
 
     // at a mark that follows a complete level, reset a few cycles after that level is decided, which lands in its decision writes or copy pass
+    // the final revision's marks may instead ask for the middle of the copy, or of the next pass's demapping
     settled = 0;
     delay = 4 + draw(16);
+    if (point == 1) delay = DECISION_DRAIN + copy_loads(int'(mark_fields[14:2]), int'(mark_fields[27:15])) / 2;
+    if (point == 2) delay = DECISION_DRAIN + pass_limit(int'(mark_fields[14:2])) / 2 +
+                           (mark_fields[28] ? copy_loads(int'(mark_fields[14:2]), int'(mark_fields[27:15])) + COPY_MARGIN : 0);
     do begin
       @(posedge clk_core);
       settled = (metrics_position == mark_position && !level_open && levels_done == levels_started) ? settled + 1 : 0;
     end while ((metrics_position != mark_position || m_metric_tvalid !== 1'b1) && settled < delay);
     #2.0;
+    if (test == "iteration") begin
+      string pins;
+      string presented;
+      pins = core ? (fe ? "both resets" : "rst_core_n") : "rst_fe_n";
+      presented = (m_metric_tvalid === 1'b1) ? ", with the marked beat presented" : "";
+      $display("%s at mark %0d, %0d of %0d cycles after the pass before it was decided%s", pins, mark, settled, delay,
+               presented);
+    end
     apply_reset(core, fe);
     if (!core) hold_at = -1;
     #(RESET_NS);
@@ -347,6 +391,34 @@ module drm_demap_tb
         if (stop_phase == 1) reset_at_mark(1, stop, 1'b1, 1'b1);
         else reset_after_beat(draw(6 * 40690) / 1000.0, stop, 1'b1, 1'b1);
       end
+      "iteration": begin
+        if (stop_phase >= 12 && stop_phase % 2 == 0) begin
+          wait_quiet();
+          release_stop = stop;
+        end else if (stop_phase >= 13) begin
+          int offset;
+          realtime target;
+          string outcome;
+          offset = (stop_phase - 13) / 2;
+          target = last_accept_ns + 0.5 + u_sink.optional_delays[offset % 64] * FE_PERIOD_NS / 2.0;
+          if ($realtime < target) #(target - $realtime);
+
+          // the frame may be dropped whole only if status_busy had not risen for it
+          drop_allowed[offset % 64] = status_busy !== 1'b1;
+          outcome = drop_allowed[offset % 64] ? "the frame may be dropped" : "status_busy high, the frame must come out";
+          $display("rst_fe_n %0d half clk_fe cycles after the last beat, %s", u_sink.optional_delays[offset % 64], outcome);
+          apply_reset(1'b0, 1'b1);
+          #(RESET_NS);
+          end_reset(stop);
+        end else if (stop_phase >= 2) begin
+          mark_request = stop_phase - 1;
+          #0.01;
+          if (mark_fields[30:29] == 2'd0) fail($sformatf("marked beat %0d gives no reset pins", stop_phase - 1));
+          reset_at_mark(stop_phase - 1, stop, mark_fields[29], mark_fields[30], int'(mark_fields[32:31]));
+        end else begin
+          release_stop = stop;
+        end
+      end
       default: release_stop = stop;
     endcase
   endtask
@@ -393,10 +465,20 @@ module drm_demap_tb
       fail($sformatf("%0d of %0d decoded beats taken", decoded_sent, decoded_total));
     $display("run %s: %0d input beats, %0d metric beats, %0d decoded beats, %0d frames, %0d framing errors",
              test, input_sent, metrics_position, decoded_sent, frames_finished, dropped_count);
+    if (test == "iteration") $display("FIGURE frames_dropped_by_reset %0d", frames_dropped);
+    if (gaps_checked > 0) begin
+      $display("FIGURE pass_gaps %0d", gaps_checked);
+      $display("FIGURE pass_gap_margin %0d", gap_margin_least);
+    end
     if (failures == 0) $display("BENCH PASS");
     $finish;
   end
 
+
+  // the iteration run's output ports take the back-pressure run's pattern once the sustained frames are done
+  always @(posedge clk_core) begin
+    if (test == "iteration" && frames_finished >= 2) late_backpressure = 1'b1;
+  end
 
   // watchdog
   localparam longint STALL_CYCLES = 60000;

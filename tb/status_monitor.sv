@@ -22,14 +22,23 @@ module status_monitor
   input  logic        status_idle,
   input  logic [7:0]  scan_out,
   input  logic        error_cause,
+  input  int          decoder_errors,
   input  int          clear_count,
   input  int          levels_started,
   input  int          levels_done,
   input  logic        level_open,
   input  logic [1:0]  next_level,
+  input  logic        next_frame_start,
+  input  int          next_frame_passes,
+  input  int          next_pass_cells,
+  input  logic [32:0] next_fields,
   input  logic        metrics_done,
+  input  int          levels_skipped,
+  input  int          skip_frame_passes,
   output int          frames_started,
-  output int          frames_finished
+  output int          frames_finished,
+  output int          gaps_checked,
+  output int          gap_margin_least
 );
 
   localparam int IDLE_RISE_CYCLES = 24;
@@ -66,8 +75,34 @@ module status_monitor
   int core_armed_cycles;
   logic frame_end_taken;
   int fe_armed_cycles;
+  int frame_pass_total;
+  int first_pass_cells;
+  logic first_pass_pending;
+  longint metric_end_cycle;
+  longint decoded_end_cycle;
+  int levels_done_before;
+  int gap_checked_at;
+  int frames_reported;
+  int decoder_errors_seen;
+  int skipped_seen;
+  logic metric_valid_before;
+  logic decoder_error_due;
 
   initial begin
+    frame_pass_total = 0;
+    first_pass_cells = 0;
+    first_pass_pending = 1'b0;
+    metric_end_cycle = 0;
+    decoded_end_cycle = 0;
+    levels_done_before = 0;
+    gap_checked_at = -1;
+    gaps_checked = 0;
+    gap_margin_least = 1 << 30;
+    frames_reported = 0;
+    decoder_errors_seen = 0;
+    skipped_seen = 0;
+    metric_valid_before = 1'b0;
+    decoder_error_due = 1'b0;
     busy_before = 1'b0;
     error_before = 1'b0;
     done_since_fall = 1'b0;
@@ -146,6 +181,9 @@ module status_monitor
         error_hold <= 1'b0;
         idle_pending <= 1'b0;
         busy_low_cycles <= 0;
+        first_pass_pending <= 1'b0;
+        decoder_errors_seen <= 0;
+        decoder_error_due <= 1'b0;
         if (m_metric_tvalid !== 1'b0) fail("m_metric_tvalid is not low while rst_core_n is asserted");
         if (s_dec_ready !== 1'b0) fail("s_dec_ready is not low while rst_core_n is asserted");
         if (status_busy !== 1'b0 || status_frame_done !== 1'b0 || status_error !== 1'b0 || status_idle !== 1'b1)
@@ -165,16 +203,30 @@ module status_monitor
         // streams only inside a frame
         if (m_metric_tvalid && !status_busy) fail($sformatf("m_metric_tvalid high while status_busy is low, core cycle %0d", cycle));
         if (s_dec_ready && !status_busy) fail($sformatf("s_dec_ready high while status_busy is low, core cycle %0d", cycle));
-        if (s_dec_ready && !(levels_started > levels_done || (m_metric_tvalid && !level_open)))
+        // the decision window opens in the cycle after the pass's m_metric_tvalid first rises
+        metric_valid_before <= m_metric_tvalid;
+        if (s_dec_ready && !(levels_started > levels_done || (metric_valid_before && !level_open)))
           fail($sformatf("s_dec_ready high with no level open for decisions, core cycle %0d", cycle));
+
+        // a frame dropped whole by a clk_fe reset counts no passes, and the busy window is the next frame's
+        if (levels_skipped != skipped_seen) begin
+          skipped_seen <= levels_skipped;
+          levels_at_rise <= levels_at_rise + (levels_skipped - skipped_seen);
+          frame_pass_total <= skip_frame_passes;
+        end
 
         // busy edges
         if (status_busy && !busy_before) begin
           frames_started <= frames_started + 1;
           levels_at_rise <= levels_started;
           rise_cycle <= cycle;
+          frame_pass_total <= next_frame_passes;
+          first_pass_cells <= next_pass_cells;
+          first_pass_pending <= 1'b1;
           if (level_open || next_level != 2'd0)
             fail($sformatf("status_busy rose while a level stream was still open, core cycle %0d", cycle));
+          if (!metrics_done && !next_frame_start)
+            fail($sformatf("status_busy rose while the next expected beat is inside a frame, core cycle %0d", cycle));
           if (test_name() == "workload" && frames_started == 0) $display("FIGURE load_start_ns %0d", longint'($realtime));
         end
         if (!status_busy && busy_before && since_core_release > 0) begin
@@ -185,18 +237,74 @@ module status_monitor
             fail($sformatf("status_busy fell with %0d of %0d levels decided, core cycle %0d", levels_done, levels_started, cycle));
           if (!metrics_done && next_level != 2'd0)
             fail($sformatf("status_busy fell before the frame's last level, core cycle %0d", cycle));
-          if (levels_started - levels_at_rise < 2 || levels_started - levels_at_rise > 3)
-            fail($sformatf("status_busy covered %0d level streams, core cycle %0d", levels_started - levels_at_rise, cycle));
+          if (!metrics_done && !next_frame_start)
+            fail($sformatf("status_busy fell before the frame's last pass, core cycle %0d", cycle));
+          if (frame_pass_total == 0 || levels_started - levels_at_rise != frame_pass_total)
+            fail($sformatf("status_busy covered %0d passes, the frame has %0d, core cycle %0d",
+                           levels_started - levels_at_rise, frame_pass_total, cycle));
           if (test_name() == "workload" && !load_reported) begin
             $display("FIGURE load_end_ns %0d", longint'($realtime));
             load_reported <= 1'b1;
           end
+
+          // busy windows of the sustained frames, from the first pass to the end of the last
+          if (frames_reported < 2 && (test_name() == "workload" || test_name() == "iteration")) begin
+            string figure;
+            if (test_name() == "workload") figure = (frames_reported == 0) ? "frame_cycles" : "frame_cycles_second";
+            else figure = (frames_reported == 0) ? "frame_cycles_no_iterations" : "frame_cycles_one_iteration";
+            $display("FIGURE %s %0d", figure, cycle - rise_cycle);
+          end
+          frames_reported <= frames_reported + 1;
         end
         if (test_name() == "workload" && !pass_measured && frames_started > 0 && m_metric_tvalid) begin
           $display("FIGURE pass_cycles %0d", cycle - rise_cycle);
           if (cycle - rise_cycle > PASS_LIMIT)
             fail($sformatf("the level-0 pass took %0d cycles, over the limit of %0d", cycle - rise_cycle, PASS_LIMIT));
           pass_measured <= 1'b1;
+        end
+
+        // a frame's first pass, from the rise of status_busy to its first m_metric_tvalid
+        if (first_pass_pending && status_busy && busy_before && m_metric_tvalid) begin
+          first_pass_pending <= 1'b0;
+          if (first_pass_cells > 0 && cycle - rise_cycle > pass_limit(first_pass_cells))
+            fail($sformatf("the first pass of a frame of %0d cells took %0d cycles, over its limit of %0d, core cycle %0d",
+                           first_pass_cells, cycle - rise_cycle, pass_limit(first_pass_cells), cycle));
+        end
+
+        // bound between passes, from the later of the last metric and decoded beats of a pass to the next pass's
+        // first m_metric_tvalid; only the final revision's cases give the frame's N and N1 at each later pass
+        levels_done_before <= levels_done;
+        if (levels_done != levels_done_before) decoded_end_cycle <= cycle - 1;
+        if (m_metric_tvalid && m_metric_tready && m_metric_tlast) metric_end_cycle <= cycle;
+        if (m_metric_tvalid && !level_open && gap_checked_at != levels_started && next_fields[14:2] != 0 &&
+            !next_fields[0]) begin
+          int limit;
+          longint gap;
+          gap_checked_at <= levels_started;
+          limit = pass_gap_limit(int'(next_fields[14:2]), int'(next_fields[27:15]), next_fields[28]);
+          gap = cycle - ((metric_end_cycle > decoded_end_cycle) ? metric_end_cycle : decoded_end_cycle);
+          if (levels_done != levels_started)
+            fail($sformatf("a pass's metric stream began before the decoded beats of the pass before it, core cycle %0d", cycle));
+          else if (drm_demap_pkg::LANES != 2 && drm_demap_pkg::LANES != 4)
+            fail($sformatf("the specification gives no bound between passes at LANES %0d", drm_demap_pkg::LANES));
+          else if (gap > limit)
+            fail($sformatf("a pass's first m_metric_tvalid came %0d cycles after the pass before it, over the bound of %0d, core cycle %0d",
+                           gap, limit, cycle));
+          else begin
+            gaps_checked <= gaps_checked + 1;
+            if (limit - gap < gap_margin_least) gap_margin_least <= int'(limit - gap);
+          end
+        end
+
+        // a pass with an s_dec_last error has raised status_error by the next pass's stream, or a cycle after the frame
+        if (decoder_errors != decoder_errors_seen) begin
+          decoder_errors_seen <= decoder_errors;
+          decoder_error_due <= 1'b1;
+        end else if (decoder_error_due && levels_done == levels_started &&
+                     ((m_metric_tvalid && !level_open) || (!status_busy && !busy_before))) begin
+          decoder_error_due <= 1'b0;
+          if (status_error !== 1'b1)
+            fail($sformatf("status_error low after a pass with an s_dec_last error, core cycle %0d", cycle));
         end
 
         // frame_done, one cycle of slack at each edge of busy
@@ -232,8 +340,8 @@ module status_monitor
 
         // error
         if (!rst_fe_n) fe_alone_seen <= 1'b1;
-        if (status_error && !error_before && !error_cause && !fe_alone_seen)
-          fail($sformatf("status_error rose with no dropped frame and no clk_fe reset, core cycle %0d", cycle));
+        if (status_error && !error_before && !error_cause && decoder_errors == 0 && !fe_alone_seen)
+          fail($sformatf("status_error rose with no dropped frame, s_dec_last error or clk_fe reset, core cycle %0d", cycle));
         if (!rst_fe_n) begin
           error_hold <= 1'b1;
           hold_clear_count <= clear_count;

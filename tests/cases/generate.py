@@ -848,23 +848,27 @@ DEEP_EDGE_DELAYS = (0, 2, 4, 6, 8, 10)
 
 RESET_LABEL = {"core": "rst_core_n", "fe": "rst_fe_n", "both": "both"}
 
-CASES = (workload, idle, depth1_qam16, skip_lengths, backpressure, config_change, framing,
-         reset_fe, reset_core, reset_both, iteration, noisy)
+BASE_CASES = (workload, idle, depth1_qam16, skip_lengths, backpressure, config_change, framing,
+              reset_fe, reset_core, reset_both, iteration, noisy)
 
-# the final revision's cases replace the base cases of their names in the final testbench
-FINAL_CASES = (workload_final, iteration_final)
+# the final revision's own workload and iteration cases take the place of the base cases of those names, and the
+# other ten are the same in both revisions
+FINAL_CASES = tuple({workload: workload_final, iteration: iteration_final}.get(build, build) for build in BASE_CASES)
+
+REVISIONS = {receiver.BASE: BASE_CASES, receiver.FINAL: FINAL_CASES}
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("names", nargs="*")
+    parser.add_argument("names", nargs="*", help="cases to write (default: every case of the revision)")
     parser.add_argument("--root", type=Path, default=HERE)
-    parser.add_argument("--revision", choices=(receiver.BASE, receiver.FINAL), default=receiver.BASE)
+    parser.add_argument("--revision", choices=tuple(REVISIONS), default=receiver.FINAL,
+                        help="final, the cases in the tree, or base")
     arguments = parser.parse_args()
-    for build in CASES if arguments.revision == receiver.BASE else FINAL_CASES:
-        if arguments.names and build.__name__ not in arguments.names:
-            continue
+    for build in REVISIONS[arguments.revision]:
         case = build()
+        if arguments.names and case.name not in arguments.names:
+            continue
         case.write(arguments.root)
         beats, metrics, decoded = case.totals()
         print(f"{case.name}: {beats} input beats, {metrics} metric beats, {decoded} decoded beats")
