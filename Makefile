@@ -238,7 +238,7 @@ MUTANT_PROOFS = build/mutant_proofs
 mutant-proofs:
 	python3 tests/mutant_proofs.py --work $(MUTANT_PROOFS)
 
-ci: model-check bench-assert bench-assert-bad final-bench final-lockstep final-lockstep-bad signoff-function ci-flow check-floorplan check-floorplan-bad signoff-early
+ci: model-check bench-assert bench-assert-bad lockstep lockstep-bad signoff-function ci-flow check-floorplan check-floorplan-bad signoff-early
 
 FORCE:
 
@@ -373,16 +373,17 @@ views-check-bad: $(VIEW_FILES)
 	grep -F "MISS drm_demap_typ.spef: empty" $(VIEWS_BAD)/typ_spef_empty.log
 	grep -F "MISS drm_demap.gds: no routing vias of the technology on Via1, Via2, Via3, Via4" $(VIEWS_BAD)/gds_vias_lost.log
 
-# sign-off: the flow from a clean checkout to gds, the sign-off command, and the project's own checks on the
-# final database; every check runs, and the target fails if any of them failed
+# sign-off: the base revision's floorplan from BASE_REF, the flow from a clean checkout to gds, the sign-off command
+# with the frozen pins and outline judged against that floorplan, and the project's own checks on the final
+# database; every check runs, and the target fails if any of them failed
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report clock-report-bad idle-power \
                  views views-check-bad
 
 .PHONY: signoff
-signoff: finish
+signoff: base-floorplan finish
 	failed=""; \
-	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) -D base=$(BASE_WORK)/flow $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -390,56 +391,61 @@ signoff: finish
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check ran and passed"
 
-# final revision: a copy of the frozen rtl and design.json with eco/final/rtl.patch applied, and a design.json
-# whose rtl paths name the copy; the patch must apply exactly, without fuzz
-FINAL_WORK ?= build/final
-FINAL_PATCH ?= eco/final/rtl.patch
+# base revision: a copy of rtl and design.json with eco/base/rtl.patch applied, and a design.json whose rtl paths
+# name the copy; the patch must apply exactly, without fuzz
+BASE_COPY ?= build/base
+BASE_PATCH ?= eco/base/rtl.patch
+BASE_TB_PATCH ?= eco/base/tb.patch
 
-.PHONY: final-rtl
+.PHONY: base-rtl base-tb base-patches
 
-final-rtl:
-	rm -rf $(FINAL_WORK)
-	mkdir -p $(FINAL_WORK)
-	cp -r rtl design.json $(FINAL_WORK)/
-	patch -d $(FINAL_WORK) -p1 -F0 -N --batch --no-backup-if-mismatch -r - < $(FINAL_PATCH)
-	sed -i 's#"rtl/#"$(FINAL_WORK)/rtl/#' $(FINAL_WORK)/design.json
+base-rtl:
+	rm -rf $(BASE_COPY)
+	mkdir -p $(BASE_COPY)
+	cp -r rtl design.json $(BASE_COPY)/
+	patch -d $(BASE_COPY) -p1 -F0 -N --batch --no-backup-if-mismatch -r - < $(BASE_PATCH)
+	sed -i 's#"rtl/#"$(BASE_COPY)/rtl/#' $(BASE_COPY)/design.json
 
-# final revision's testbench: eco/final/tb.patch on copies of tb and tests/cases beside the final rtl, whose cases
-# must equal the generator's, run through sign-off with the final design.json pointed at the copies
-FINAL_TB_PATCH ?= eco/final/tb.patch
-FINAL_BENCH_OUT ?= build/signoff/final_bench
-
-.PHONY: final-bench final-tb
-
-final-bench:
-	$(MAKE) --no-print-directory final-rtl
-	$(MAKE) --no-print-directory final-tb
-	signoff run signoff/drm_demap_final.toml -D final=$(FINAL_WORK) --only design,bench --out $(FINAL_BENCH_OUT)
-
-final-tb:
-	@test -f $(FINAL_WORK)/design.json || { echo "final-tb: $(FINAL_WORK)/design.json is missing, make final-rtl first"; exit 1; }
-	rm -rf $(FINAL_WORK)/tb $(FINAL_WORK)/tests
-	mkdir -p $(FINAL_WORK)/tests
-	cp -r tb $(FINAL_WORK)/
-	cp -r tests/cases $(FINAL_WORK)/tests/
-	patch -d $(FINAL_WORK) -p1 -F0 -N --batch --no-backup-if-mismatch -r - < $(FINAL_TB_PATCH)
-	rm -rf $(FINAL_WORK)/generated
-	python3 tests/cases/generate.py --revision final --root $(FINAL_WORK)/generated
-	for case in $$(ls $(FINAL_WORK)/generated); do \
-	  diff -r -q $(FINAL_WORK)/generated/$$case $(FINAL_WORK)/tests/cases/$$case || \
-	    { echo "final-tb: $(FINAL_TB_PATCH) holds cases that the generator no longer writes ($$case)"; exit 1; }; \
+# base revision's testbench: eco/base/tb.patch on copies of tb and tests/cases beside the base rtl, whose cases must
+# equal the generator's base cases, and the copy's design.json pointed at them. The base testbench reads its cases
+# from tests/cases under the folder that it runs in.
+base-tb:
+	@test -f $(BASE_COPY)/design.json || { echo "base-tb: $(BASE_COPY)/design.json is missing, make base-rtl first"; exit 1; }
+	rm -rf $(BASE_COPY)/tb $(BASE_COPY)/tests
+	mkdir -p $(BASE_COPY)/tests
+	cp -r tb $(BASE_COPY)/
+	cp -r tests/cases $(BASE_COPY)/tests/
+	patch -d $(BASE_COPY) -p1 -F0 -N --batch --no-backup-if-mismatch -r - < $(BASE_TB_PATCH)
+	rm -rf $(BASE_COPY)/generated
+	python3 tests/cases/generate.py --revision base --root $(BASE_COPY)/generated
+	for case in $$(ls $(BASE_COPY)/generated); do \
+	  diff -r -q $(BASE_COPY)/generated/$$case $(BASE_COPY)/tests/cases/$$case || \
+	    { echo "base-tb: $(BASE_TB_PATCH) holds cases that the generator no longer writes ($$case)"; exit 1; }; \
 	done
 	python3 -c 'import json, sys; path, root = sys.argv[1:]; design = json.load(open(path)); bench = design["bench"]; \
 	  bench["files"] = [root + "/" + name if name.startswith("tb/") else name for name in bench["files"]]; \
-	  bench["data"] = [root + "/tests/cases"]; bench["defines"] = {"CASE_ROOT": "\"" + root + "/tests/cases\""}; \
-	  json.dump(design, open(path, "w"), indent=2)' $(FINAL_WORK)/design.json $(FINAL_WORK)
+	  bench["data"] = [root + "/tests/cases"]; json.dump(design, open(path, "w"), indent=2)' \
+	  $(BASE_COPY)/design.json $(BASE_COPY)
 
-# final revision in lockstep with the base: the base rtl and a copy of the final rtl whose modules and packages are
-# renamed, side by side under the base testbench, on every base run with the iteration field cleared, and on reset_fe
-# with s_dec_last errors; every output is compared in every cycle of both clocks
+# the two patches, written by git from this tree back to BASE_REF's; the tb patch holds the testbench and the case
+# folders, and leaves out the scripts beside the cases. With -R git puts the source prefix on the new side, so the
+# prefixes are swapped to give the usual a/ and b/.
+PATCH_DIFF = git diff -R --no-color --no-ext-diff --src-prefix=b/ --dst-prefix=a/ "$(BASE_REF)" --
+
+base-patches:
+	git rev-parse --verify "$(BASE_REF)^{commit}"
+	mkdir -p eco/base
+	(echo "generated by make base-patches from rtl/ and that of the base revision, do not edit"; \
+	  $(PATCH_DIFF) rtl) > eco/base/rtl.patch
+	(echo "generated by make base-patches from tb/ and tests/cases and those of the base revision, do not edit"; \
+	  $(PATCH_DIFF) tb tests/cases ':(exclude,glob)tests/cases/*.*') > eco/base/tb.patch
+
+# final revision in lockstep with the base: the base copy and a copy of rtl whose modules and packages are renamed,
+# side by side under the base testbench, on every base run with the iteration field cleared, and on reset_fe with
+# s_dec_last errors; every output is compared in every cycle of both clocks
 LOCKSTEP_WORK ?= build/lockstep
 LOCKSTEP_JOBS ?= 2
-LOCKSTEP_TOOL = python3 tests/lockstep.py --jobs $(LOCKSTEP_JOBS)
+LOCKSTEP_TOOL = python3 tests/lockstep.py --jobs $(LOCKSTEP_JOBS) --base $(LOCKSTEP_WORK)/base/design.json
 LOCKSTEP = $(LOCKSTEP_TOOL) --final $(LOCKSTEP_WORK)/renamed/files.txt --work $(LOCKSTEP_WORK)/check
 
 # s_dec_last comes late in levels 0, 1 and 2 of the frames of phases 3, 4 and 5, and early in level 2 of phase 6's,
@@ -448,14 +454,15 @@ LOCKSTEP = $(LOCKSTEP_TOOL) --final $(LOCKSTEP_WORK)/renamed/files.txt --work $(
 DECODER_FAULTS = --run "+test=reset_fe" --label decoder_faults --late-last reset_fe:12 --late-last reset_fe:16 \
                  --late-last reset_fe:20 --early-last reset_fe:23
 
-.PHONY: final-lockstep final-lockstep-bad final-lockstep-rtl
+.PHONY: lockstep lockstep-bad lockstep-rtl
 
-final-lockstep-rtl:
-	$(MAKE) --no-print-directory final-rtl FINAL_WORK=$(LOCKSTEP_WORK)/final
+lockstep-rtl:
+	$(MAKE) --no-print-directory base-rtl BASE_COPY=$(LOCKSTEP_WORK)/base
+	$(MAKE) --no-print-directory base-tb BASE_COPY=$(LOCKSTEP_WORK)/base
 	rm -rf $(LOCKSTEP_WORK)/renamed
-	python3 tests/rename_modules.py $(LOCKSTEP_WORK)/final/design.json --prefix final_ --out $(LOCKSTEP_WORK)/renamed
+	python3 tests/rename_modules.py design.json --prefix final_ --out $(LOCKSTEP_WORK)/renamed
 
-final-lockstep: final-lockstep-rtl
+lockstep: lockstep-rtl
 	status=0; \
 	$(LOCKSTEP) || status=1; \
 	$(LOCKSTEP) $(DECODER_FAULTS) || status=1; \
@@ -463,39 +470,27 @@ final-lockstep: final-lockstep-rtl
 
 # the check must fail when the first packet of the iteration run asks for one iteration, and on the decoder faults
 # when the final re-encoder ends every level at its count
-final-lockstep-bad: final-lockstep-rtl
+lockstep-bad: lockstep-rtl
 	if $(LOCKSTEP) --run "+test=iteration" --starts ones --label iteration_set --set-iterations iteration:0=1 \
 	    > $(LOCKSTEP_WORK)/iteration_set.log 2>&1; then \
-	  echo "final-lockstep-bad: the check passed a frame with one iteration"; exit 1; \
+	  echo "lockstep-bad: the check passed a frame with one iteration"; exit 1; \
 	fi
 	grep -E "^FAIL test=iteration,start=ones .*: LOCKSTEP DIFF at [0-9.]+ ns, clk_(core|fe) cycle [0-9]+: " \
 	  $(LOCKSTEP_WORK)/iteration_set.log
 	python3 tests/cases/end_by_count_forced.py $(LOCKSTEP_WORK)/renamed $(LOCKSTEP_WORK)/end_by_count
 	if $(LOCKSTEP_TOOL) --final $(LOCKSTEP_WORK)/end_by_count/files.txt --work $(LOCKSTEP_WORK)/end_by_count_check \
 	    $(DECODER_FAULTS) --starts ones > $(LOCKSTEP_WORK)/end_by_count.log 2>&1; then \
-	  echo "final-lockstep-bad: the check passed a re-encoder that ends every level at its count"; exit 1; \
+	  echo "lockstep-bad: the check passed a re-encoder that ends every level at its count"; exit 1; \
 	fi
 	grep -E "^FAIL test=reset_fe,start=ones .*: LOCKSTEP DIFF at [0-9.]+ ns, clk_core cycle [0-9]+: s_dec_ready " \
 	  $(LOCKSTEP_WORK)/end_by_count.log
 
-# final revision's layout: the base's stages on the final copy, with its testbench, in a work folder of its own.
-# The testbench goes into the copy's design.json ahead of synthesis, since the stages hash that file.
-FINAL_FLOW_WORK ?= build/final_flow
-FINAL_STAGE ?= finish
-FINAL_FLOW = $(MAKE) --no-print-directory DESIGN_JSON=$(FINAL_WORK)/design.json FLOW_WORK=$(FINAL_FLOW_WORK) \
-             SCAN_SIM=$(FINAL_FLOW_WORK)/scan_sim POWER_WORK=$(FINAL_FLOW_WORK)/power
-
-.PHONY: final-flow final-signoff base-floorplan
-
-final-flow:
-	$(MAKE) --no-print-directory final-rtl
-	$(MAKE) --no-print-directory final-tb
-	$(FINAL_FLOW) $(FINAL_STAGE)
-
-# base revision's floorplan, built by make from an export of BASE_REF; the start database of the final
-# revision's frozen pins and outline
+# base revision's floorplan, built by make from an export of BASE_REF; the start database of the frozen pins and
+# outline that make signoff judges
 BASE_REF ?= base-1.0
 BASE_WORK ?= build/base_floorplan
+
+.PHONY: base-floorplan
 
 base-floorplan:
 	rm -rf $(BASE_WORK)/source $(BASE_WORK)/source.tar
@@ -505,17 +500,3 @@ base-floorplan:
 	tar -xf $(BASE_WORK)/source.tar -C $(BASE_WORK)/source
 	$(MAKE) --no-print-directory -C $(BASE_WORK)/source floorplan DESIGN_JSON=design.json \
 	  FLOW_WORK=$(abspath $(BASE_WORK))/flow NUM_CORES=$(NUM_CORES)
-
-# final revision's sign-off, in the manner of the base's: the flow to gds, the sign-off command against the base's
-# floorplan, and the project's own checks on the final database
-final-signoff: base-floorplan
-	$(MAKE) --no-print-directory final-flow FINAL_STAGE=finish
-	failed=""; \
-	signoff run signoff/drm_demap_final.toml -D flow=$(FINAL_FLOW_WORK) -D final=$(FINAL_WORK) -D base=$(BASE_WORK)/flow \
-	  $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
-	for check in $(SIGNOFF_CHECKS); do \
-	  echo "=== make $$check"; \
-	  $(FINAL_FLOW) $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "final-signoff: failed:$$failed"; exit 1; fi; \
-	echo "final-signoff: every check ran and passed"

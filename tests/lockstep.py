@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# the base rtl and a renamed copy of the final rtl side by side under the base testbench, on copies of the cases with
-# the iteration field cleared
+# the base revision's copy and a renamed copy of the final rtl side by side under the base testbench, on copies of the
+# base cases with the iteration field cleared
 import argparse
 import hashlib
 import json
@@ -31,6 +31,7 @@ def build(design, final_files, work, jobs):
     sources = [(ROOT / name).resolve() for name in design["files"]]
     sources += final_files
     sources += [(ROOT / name).resolve() for name in design["bench"]["files"]]
+    folders = sorted({path.parent for path in sources})
     sources.append(COMPARE)
     models = kit_models()
     if shutil.which("verilator") is None:
@@ -42,7 +43,7 @@ def build(design, final_files, work, jobs):
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
                "--Mdir", str(work / "obj"), "--top-module", design["bench"]["top"], "-o", "lockstep",
-               f"-I{ROOT / 'tb'}", f"-I{ROOT / 'rtl'}", *map(str, models), str(GATE_MODEL), *map(str, sources)]
+               *[f"-I{folder}" for folder in folders], *map(str, models), str(GATE_MODEL), *map(str, sources)]
 
     # the build is kept while its command and every source are unchanged
     digest = hashlib.sha256(" ".join(command).encode())
@@ -66,9 +67,9 @@ def build(design, final_files, work, jobs):
     return binary, True
 
 
-def copy_case(test, target, settings, late_levels, early_levels):
+def copy_case(cases, test, target, settings, late_levels, early_levels):
     # every packet's iteration field is cleared, then set where settings name the packet
-    source = ROOT / "tests/cases" / test
+    source = cases / test
     if not (source / "input.hex").exists():
         raise BenchError(f"no case {source}")
     target.mkdir(parents=True, exist_ok=True)
@@ -162,6 +163,7 @@ def run(binary, plusargs, start_state, period_ns, folder, seconds):
 
 def main():
     parser = argparse.ArgumentParser(description="The base and final rtl in lockstep under the base testbench.")
+    parser.add_argument("--base", required=True, help="design.json of the base revision's copy, with its testbench")
     parser.add_argument("--final", required=True, help="files.txt of the renamed final rtl")
     parser.add_argument("--work", required=True, help="folder for the build")
     parser.add_argument("--label", default="clear", help="folder under --work for the cases and the logs")
@@ -178,7 +180,14 @@ def main():
     arguments = parser.parse_args()
 
     start = time.monotonic()
-    design = json.loads((ROOT / "design.json").read_text())
+    base = Path(arguments.base)
+    if not base.exists():
+        raise BenchError(f"{base} is missing")
+    design = json.loads(base.read_text())
+    data = design["bench"].get("data", [])
+    if len(data) != 1 or not (ROOT / data[0]).is_dir():
+        raise BenchError(f"{base}: the bench's data is not one folder of cases")
+    cases = (ROOT / data[0]).resolve()
     final_list = Path(arguments.final)
     if not final_list.exists():
         raise BenchError(f"{final_list} is missing")
@@ -228,7 +237,7 @@ def main():
         chosen = settings.pop(test, {})
         levels = late.pop(test, set())
         cut = early.pop(test, set())
-        packets, cleared = copy_case(test, folder / "tests/cases" / test, dict(chosen), set(levels), set(cut))
+        packets, cleared = copy_case(cases, test, folder / "tests/cases" / test, dict(chosen), set(levels), set(cut))
         changed = "".join(f", then packet {packet} set to {value}" for packet, value in sorted(chosen.items()))
         changed += "".join(f", s_dec_last of level {level} late" for level in sorted(levels))
         changed += "".join(f", s_dec_last of level {level} early" for level in sorted(cut))
@@ -257,7 +266,7 @@ def main():
             print(f"FAIL {name} ({elapsed:.1f} s): {reason} (log {log})")
         else:
             print(f"PASS {name} ({elapsed:.1f} s): {core} clk_core and {fe} clk_fe cycles compared")
-    print(f"final-lockstep: {len(results) - failed} passed, {failed} failed, {core_total} clk_core and {fe_total} clk_fe "
+    print(f"lockstep: {len(results) - failed} passed, {failed} failed, {core_total} clk_core and {fe_total} clk_fe "
           f"cycles compared in {time.monotonic() - start:.0f} s")
     return 1 if failed else 0
 
@@ -266,5 +275,5 @@ if __name__ == "__main__":
     try:
         sys.exit(main())
     except BenchError as error:
-        print(f"final-lockstep: {error}", file=sys.stderr)
+        print(f"lockstep: {error}", file=sys.stderr)
         sys.exit(1)
