@@ -252,7 +252,7 @@ The following are not checked by this testbench.
 Final revision
 --------------
 
-The final revision's testbench is this testbench with eco/final/tb.patch applied. ``make final-bench`` runs ``make final-rtl``, copies tb/ and tests/cases/ into build/final beside the patched RTL, applies the patch, and checks that the cases in the patch equal what ``tests/cases/generate.py --revision final`` writes. It then points the copy's design.json at the patched testbench and its cases (the bench define CASE_ROOT) and runs the design and bench checks through signoff/drm_demap_final.toml. The bench keeps its twelve runs. The patch replaces two cases with the final revision's: workload, which the specification's Frame cycles section makes the sustained workload frame with two iterations in every packet, and iteration, since the base case expects the field to be ignored. The other ten runs read the base revision's cases unchanged.
+The final revision's testbench is the one in tb/, and its cases are those in tests/cases/, which ``tests/cases/generate.py`` writes by default. The base revision's testbench and cases are kept as eco/base/tb.patch. ``make base-tb`` applies it to copies of tb/ and tests/cases/ beside the base RTL of ``make base-rtl`` and checks that the patched cases equal what ``tests/cases/generate.py --revision base`` writes. Sign-off's design and bench checks run the final testbench through signoff/drm_demap.toml (``make signoff-function``). The bench keeps its twelve runs. The final revision has two cases of its own in place of the base revision's: workload, which the specification's Frame cycles section makes the sustained workload frame with two iterations in every packet, and iteration, since the base case expects the field to be ignored. The other ten runs read the base revision's cases unchanged.
 
 The patch changes these checks, in every run.
 
@@ -362,7 +362,7 @@ The ten resets at marks fall in an iteration pass's metric stream (rst_core_n an
 
 The model's figure for the sustained frame with two iterations is 44,059 cycles, for a decoder that answers at once. The testbench's decoder waits a random number of metric beats before most passes.
 
-A one-off assertion build of the final testbench, made with the build of ``make bench-assert`` and the CASE_ROOT define, passes all twelve runs on the final RTL with the RTL's assertions on, so that its pass_limit assertion holds every pass of these runs, iteration passes included. ``make bench-assert`` itself builds only the base design.
+A one-off assertion build of the final testbench, made with the build of ``make bench-assert`` and the CASE_ROOT define, passes all twelve runs on the final RTL with the RTL's assertions on, so that its pass_limit assertion holds every pass of these runs, iteration passes included. ``make bench-assert`` builds the design of the tree, which is the final revision.
 
 Sign-off's coverage and mutant checks on the final RTL with this testbench (the same twelve runs) give: coverage passes, and the bench catches 23 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20 in control logic (the bar is 14). The survivors are of the kinds listed under Mutants: decision reads that only delay a write (now through the final revision's decisions_needed), the store clock, queue entries that LANES 2 does not reach, and the re-encoder's start branch of plan_valid. The figures are the same with the testbench of commit 5b5827a, whose noisy run and checks the patch carries over, and its survivors are 0, 12, 17, 21, 26, 27 and 30, and 94, 97 and 99 in control logic. The sign-off command proves mutant 19 equivalent on the final RTL by itself.
 
@@ -378,7 +378,7 @@ The final revision's testbench leaves out the following.
 Lockstep with the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make final-lockstep`` checks the interface chapter's rule for the field at zero (Final revision): with the iteration field at 0 in every packet, every output of the final revision equals the base revision's in every cycle of both clocks. One Verilator build holds the base RTL from rtl/ and a copy of the final RTL, which ``make final-rtl`` writes to build/lockstep/final and tests/rename_modules.py copies again with the prefix final\_ on every module and package. The testbench is the base testbench of this chapter, unchanged. tests/lockstep_compare.sv is bound into the base revision's drm_demap and instantiates final_drm_demap on the same input pins, so both revisions take the same stimulus, resets and handshakes, while the testbench sees and checks the base revision's outputs alone.
+``make lockstep`` checks the interface chapter's rule for the field at zero (Final revision): with the iteration field at 0 in every packet, every output of the final revision equals the base revision's in every cycle of both clocks. One Verilator build holds the base RTL and a copy of the final RTL from rtl/. ``make base-rtl`` and ``make base-tb`` write the base RTL, testbench and cases to build/lockstep/base from eco/base/, and tests/rename_modules.py copies the final RTL with the prefix final\_ on every module and package. The testbench is the base testbench of this chapter, unchanged. tests/lockstep_compare.sv is bound into the base revision's drm_demap and instantiates final_drm_demap on the same input pins, so both revisions take the same stimulus, resets and handshakes, while the testbench sees and checks the base revision's outputs alone.
 
 All eleven outputs are compared: s_cell_tready, the five m_metric\_ outputs, s_dec_ready, the four status outputs and scan_out. They are read at every falling edge of clk_core and of clk_fe, which no register or macro of either revision uses, from the first time that both resets have been asserted. The first difference ends the run with a line that gives the time, the clock and its cycle count, the port and both values, for example ``LOCKSTEP DIFF at 13023.264 ns, clk_core cycle 1172: status_busy base 0 final 1``. A run passes when the testbench ends with BENCH PASS and the comparison has counted cycles of both clocks.
 
@@ -450,7 +450,7 @@ On eco/final/rtl.patch at LANES 2 all 26 runs pass, with the counts above from e
 
 After the run's first rst_fe_n alone the testbench takes any rise of status_error as that reset's, and each of these frames is followed by an rst_fe_n and a packet with the clear bit before the run's end, where status_error is checked. The decisions that reach later metrics are the transmitted ones, so every metric beat still matches the case.
 
-``make final-lockstep-bad`` runs two bad inputs, each of which must fail with a LOCKSTEP DIFF line. The iteration case with the field set to 1 in its first packet fails at 13,023.264 ns, clk_core cycle 1,172, with status_busy 0 in the base revision and 1 in the final revision, which goes on to the frame's iteration pass after the top level. A copy of the renamed final RTL whose re-encoder has end_by_count tied to 1 (tests/cases/end_by_count_forced.py) fails the decoder fault run at 71,605.728 ns, clk_core cycle 6,444, with s_dec_ready 1 in the base revision and 0 in the copy, which ends the first late level at its count instead of waiting for the extra beat. The same copy passes the twelve runs without faults from all ones, so the decoder fault run is the only one that reaches the base revision's discard in the final RTL. CI runs both targets after final-bench, about 55 s together with both builds. Two further faults, run once on a copy of the renamed final RTL, fail too. A register that delays status_frame_done by one clk_core cycle fails at the first frame end (workload at 1,087,520.328 ns, clk_core cycle 97,869, status_frame_done base 1 final 0). A register without reset that also delays s_cell_tready by one clk_fe cycle fails in the first compared cycle, during the first reset (11.112 ns, s_cell_tready base 0 final 1).
+``make lockstep-bad`` runs two bad inputs, each of which must fail with a LOCKSTEP DIFF line. The iteration case with the field set to 1 in its first packet fails at 13,023.264 ns, clk_core cycle 1,172, with status_busy 0 in the base revision and 1 in the final revision, which goes on to the frame's iteration pass after the top level. A copy of the renamed final RTL whose re-encoder has end_by_count tied to 1 (tests/cases/end_by_count_forced.py) fails the decoder fault run at 71,605.728 ns, clk_core cycle 6,444, with s_dec_ready 1 in the base revision and 0 in the copy, which ends the first late level at its count instead of waiting for the extra beat. The same copy passes the twelve runs without faults from all ones, so the decoder fault run is the only one that reaches the base revision's discard in the final RTL. CI runs both targets after bench-assert-bad, about 55 s together with both builds. Two further faults, run once on a copy of the renamed final RTL, fail too. A register that delays status_frame_done by one clk_core cycle fails at the first frame end (workload at 1,087,520.328 ns, clk_core cycle 97,869, status_frame_done base 1 final 0). A register without reset that also delays s_cell_tready by one clk_fe cycle fails in the first compared cycle, during the first reset (11.112 ns, s_cell_tready base 0 final 1).
 
 The lockstep run leaves out the following.
 

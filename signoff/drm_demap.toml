@@ -1,14 +1,20 @@
 include = "signoff/drm_demap.limits.toml"
 design = "design.json"
 
-# the flow's work folder; make signoff passes its FLOW_WORK
+# the flow's work folder and the base revision's floorplan work folder; make signoff passes both
 [vars]
 flow = "build/flow"
+base = "build/base_floorplan/flow"
 
 [files]
 synth = "$flow/results/ihp-sg13g2/drm_demap/base/1_2_yosys.v"
 odb = "$flow/results/ihp-sg13g2/drm_demap/base/6_final.odb"
 gds = "$flow/results/ihp-sg13g2/drm_demap/base/6_final.gds"
+
+# the final revision keeps the base revision's outline and pins, from the base revision's floorplan
+[frozen]
+start = "$base/results/ihp-sg13g2/drm_demap/base/2_floorplan.odb"
+keep = ["pins", "outline"]
 
 [[mode]]
 name = "func"

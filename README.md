@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Final layout of the latest whole run, runs/pocket_run.rst](runs/images/pocket_run.png)
 
-The design is **not signed off**. Two revisions are planned in one outline and pin set: the base revision, which is built and in closure, and the final revision, which adds iterative multistage decoding and exists as a specification, a reference model, an RTL patch and a testbench patch (eco/final/) that `make final-rtl` and `make final-bench` apply to a copy. The latest whole run of the base revision (runs/pocket_run.rst, commit 1284b81) went through every stage to GDS, `signoff run` in both modes at every corner and the project's checks. Timing, clocks, DRC, IR drop and the netlist checks pass. It leaves 2 Metal5 shorts and the 2 LVS shorts at the same places, 4 antenna nets, 50 slew and 35 capacitance pins, the clock report's slow-corner skew (0.684 ns against 0.6), and mutants open. Global routing ends at 16 tracks of overflow, against 120 in the density run (runs/density_run.rst) and 2 in the capacity run (runs/capacity_run.rst). Each miss is listed below and in signoff/pending.
+The design is **not signed off**. Two revisions are planned in one outline and pin set: the base revision, which is built and in closure, and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision is built from the tag base-1.0. The latest whole run of the base revision (runs/pocket_run.rst, commit 1284b81) went through every stage to GDS, `signoff run` in both modes at every corner and the project's checks. Timing, clocks, DRC, IR drop and the netlist checks pass. It leaves 2 Metal5 shorts and the 2 LVS shorts at the same places, 4 antenna nets, 50 slew and 35 capacitance pins, the clock report's slow-corner skew (0.684 ns against 0.6), and mutants open. Global routing ends at 16 tracks of overflow, against 120 in the density run (runs/density_run.rst) and 2 in the capacity run (runs/capacity_run.rst). Each miss is listed below and in signoff/pending.
 
 ## RTL
 
@@ -46,18 +46,28 @@ Each figure names the run that made it. The base revision's figures come from ru
 - Clocks: clk_core misses skew by 0.084 ns at the slow corner and meets insertion (2.822 ns) and both figures at the fast corner; the port register spread and clk_fe pass. A tree rooted under the north pin window (runs/clock_tree_north_root.rst) passed skew at global route at both corners and missed insertion by 0.046 ns. It makes clk_fe worse and is kept in runs/trials/clock_tree, not in the flow.
 - Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 28 drivers partly annotated, since 292 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and fast-corner hold reads -0.005 ns against sign-off's +0.048 ns on the capacity run's views (runs/capacity_run.rst). With drm_demap_physical.v every slack equals sign-off's, and doc/integration.rst tells the chip to time flat from that netlist. The views check does not look for partly annotated drivers.
 - Mutants: 22 of 30 caught (bar 26). Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending.
-- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make final-lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan`), and `make final-signoff` builds and signs it off in the base's manner. Its only layout is the trial of runs/final_trial.rst, whose pins differ from the base revision's on 89 of 138 signal pins, since the flow then placed pins from each revision's placement. The pin plan (`make pin-plan`, flow/pin_plan.tcl, written from the pins of the pocket run) now places them in the floorplan for both revisions, and the base tag must include it for the frozen pins to be judged. CI runs the floorplan and global placement with it; no whole run of either revision has used it yet. The trial leaves 61 tracks of global overflow and misses setup by 6.389 ns at sign-off on nets that the ECO stage's rerouting made up to fifteen times longer (runs/final_trial.rst).
+- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan`), and `make signoff` builds and signs it off in the base's manner. Its only layout is the trial of runs/final_trial.rst, whose pins differ from the base revision's on 89 of 138 signal pins, since the flow then placed pins from each revision's placement. The pin plan (`make pin-plan`, flow/pin_plan.tcl, written from the pins of the pocket run) now places them in the floorplan for both revisions, and the base tag must include it for the frozen pins to be judged. CI runs the floorplan and global placement with it; no whole run of either revision has used it yet. The trial leaves 61 tracks of global overflow and misses setup by 6.389 ns at sign-off on nets that the ECO stage's rerouting made up to fifteen times longer (runs/final_trial.rst).
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
 
 ## Use
 
 The project needs these tools on the machine: the sign-off command `signoff` (the project's sign-off, configured in signoff/), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, Python 3.11 with NumPy and, for `make views`, the klayout module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
+The tree builds and signs off the final revision. The base revision is built from its tag, with its own sign-off configuration:
+
+```
+git checkout base-1.0
+make signoff
+```
+
+`make signoff` on the final revision first builds the base revision's floorplan from the tag with `make base-floorplan` and passes its folder to `signoff run` (-D base), whose frozen check compares the final layout's pins and outline with it. CI has no build of the tag. Its sign-off steps (`make signoff-function` and `make signoff-early`) leave the frozen check out, so CI does not judge the frozen pins and outline. Without the base floorplan the frozen check fails on the missing start database, so only `make signoff` with the tag present judges them. The lockstep run needs no tag, since it builds the base revision from eco/base/.
+
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs every step below in order |
 | `make model-check` | the reference model's tests and the bit permutation proof |
 | `make bench-assert`, `make bench-assert-bad` | the testbench built with the RTL assertions on, and the same on pos_xbar without its same-word hold, and on pos_xbar without that hold in its decision writes alone (noisy run), each of which must fail |
+| `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
 | `make signoff-function` | `signoff run` of lock, design, bench, coverage and mutants |
 | `make ci-flow` | synthesis, floorplan and global placement, with the constraints checked on the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
@@ -66,19 +76,17 @@ The project needs these tools on the machine: the sign-off command `signoff` (th
 | `make place` | placement through detailed placement, with setup repair |
 | `make cts` | the clock tree from flow/pre_cts.tcl and flow/post_cts.tcl, with timing repair |
 | `make global-route`, `make route`, `make eco`, `make finish` | global routing with repair, detailed routing with fill cells, the ECO stage on the routed database (hold delay cells, timing repair and antenna repair, flow/eco.tcl), and metal fill, final report and GDS |
-| `make signoff` | the whole flow to GDS, `signoff run` of every check, and the project's own checks on the final database (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
+| `make signoff` | the base revision's floorplan (`make base-floorplan`), the whole flow to GDS, `signoff run` of every check with the frozen pins and outline judged against that floorplan, and the project's own checks on the final database (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
 | `make scan-sim`, `make scan-sim-bad` | shifts a pattern through every scan chain of the final netlist, and the same on a chain that skips a flop, which must fail |
 | `make reset-sim`, `make reset-sim-bad` | four-state simulation of the final netlist through both resets, and the same with one status register unreset, which must fail |
 | `make clock-report`, `make clock-report-bad` | insertion delay, skew and port register spread at both corners, and the same on a placement without a tree and on a delayed sink, which must fail |
 | `make idle-power` | idle against workload-window standard-cell power from gate-level activity |
 | `make views`, `make views-check-bad` | the hand-off views of a finished run (FLOW_WORK) in FLOW_WORK/views, checked against each other, and the check on four planted faults, which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
-| `make final-rtl`, `make final-bench` | the final revision's RTL patch applied to a copy in build/final, and its testbench patch with design and bench run there through signoff/drm_demap_final.toml |
-| `make final-flow` | the base's stages on the final copy with its testbench (FINAL_WORK), in a work folder of its own (FINAL_FLOW_WORK, default build/final_flow), up to FINAL_STAGE (default finish) |
-| `make base-floorplan` | the base revision's floorplan, built by make from an export of BASE_REF (default the tag base-1.0) in BASE_WORK |
-| `make final-signoff` | both of the above, `signoff run` of signoff/drm_demap_final.toml against that floorplan, and the project's own checks on the final revision's database |
+| `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
+| `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of BASE_REF |
+| `make base-floorplan` | the base revision's floorplan, built by make from an export of BASE_REF (default the tag base-1.0) in BASE_WORK, the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
-| `make final-lockstep`, `make final-lockstep-bad` | the base RTL and a renamed copy of the final RTL in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
 | `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ (outside CI) |
 
 ## Layout
@@ -93,6 +101,6 @@ The project needs these tools on the machine: the sign-off command `signoff` (th
 | flow/ | ORFS configuration, Tcl hooks and the floorplan generator |
 | scripts/ | the floorplan check and the project's netlist and clock checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| eco/final/ | the final revision's RTL and testbench as patches, applied to a copy until the base revision is tagged |
+| eco/base/ | the base revision's RTL, testbench and cases as patches against the tree, applied to a copy for the lockstep run |
 | doc/ | specification, interface, coding facts, verification, integration notes and design review |
 | runs/ | the table of runs and a record of each |
