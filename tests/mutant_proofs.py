@@ -62,7 +62,7 @@ PROOFS = [
     Proof(
         name="26",
         unit="reencoder",
-        about="rtl/reencoder.sv:285: start stuck at 0 as the condition of the start branch, for plan_valid",
+        about="rtl/reencoder.sv:286: start stuck at 0 as the condition of the start branch, for plan_valid",
         mutant=[("plan_valid <= 1'b0;\n    end else begin", "plan_valid <= step || tail_go;\n    end else begin")],
         environment=REENCODER_ENVIRONMENT),
     Proof(
@@ -79,7 +79,7 @@ PROOFS = [
     Proof(
         name="96",
         unit="pos_xbar",
-        about="rtl/pos_xbar.sv:586: constant 1 of INDEX_ARRIVAL_BITS'(r) < index_arrivals inverted, "
+        about="rtl/pos_xbar.sv:588: constant 1 of INDEX_ARRIVAL_BITS'(r) < index_arrivals inverted, "
               "at g_queue[4].g_index_entry[2]",
         mutant=[("INDEX_ARRIVAL_BITS'(r) < index_arrivals",
                  "INDEX_ARRIVAL_BITS'(bank == 4 && entry == 2 && r == 1 ? 0 : r) < index_arrivals")],
