@@ -294,7 +294,7 @@ Field at zero
 
 With I = 0 in every packet the final revision must behave as the base revision cycle for cycle at every output in functional mode (interface chapter, Final revision). Every addition is therefore enabled by I alone and sits beside the base revision's paths: with I = 0 no pass is an iteration pass, the pruning sets are those of the base revision, the re-encoder keeps the base rule for s_dec_last, and no unit gains a pipeline stage, a state or a cycle of latency on any path that a base frame uses. A change that would add one, for timing closure for example, breaks the interface chapter's rule and returns to review.
 
-Two checks cover the rule. The reference model's test gives the final revision's beats at I = 0 equal to the base revision's on every case in tests/cases without a reset. A lockstep run of the base and final RTL, built side by side in one testbench, drives both with the same stimulus of every base run with the iteration field cleared, resets, back-pressure and decoder timing included, and fails on the first cycle of either clock in which any output differs. ``make lockstep`` runs it, and the verification chapter gives its runs and results.
+Two checks cover the rule. The reference model's test gives the final revision's beats at I = 0 equal to the base revision's on every base revision case without a reset, as tests/cases/generate.py writes them. A lockstep run of the base and final RTL, built side by side in one testbench, drives both with the same stimulus of every base run with the iteration field cleared, resets, back-pressure and decoder timing included, and fails on the first cycle of either clock in which any output differs. ``make lockstep`` runs it, and the verification chapter gives its runs and results.
 
 Pass limit
 ~~~~~~~~~~
