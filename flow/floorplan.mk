@@ -9,6 +9,7 @@ export MACRO_PLACEMENT_TCL = flow/macro_place.tcl
 export MACRO_PLAN = $(FLOORPLAN_DIR)/macros.tcl
 export MACRO_KEEPOUT = 4.0
 export POCKET_DENSITY = 65
+export PIN_EDGE_DENSITY ?= 50
 export POST_FLOORPLAN_TCL = flow/scan_replace.tcl
 export TAPCELL_TCL = flow/tapcell.tcl
 export PDN_TCL = flow/pdn.tcl

@@ -22,6 +22,7 @@ POCKET = 84.0
 FEEDTHROUGH = 60.0
 SIDE_GAP = 10.0
 KEEPOUT = 4.0
+PIN_EDGE_DEPTH = float(os.environ.get("PIN_EDGE_DEPTH", "12.0"))
 DIE_MARGIN = (10.08, 11.34)
 SITE_WIDTH = 0.48
 ROW_HEIGHT = 3.78
@@ -231,6 +232,21 @@ def write(result, out):
     lines.append("}")
     x1, y1, x2, y2 = result["pocket"]
     lines.append(f"set pocket_box {{{x1 + margin_x:.3f} {y1 + margin_y:.3f} {x2 + margin_x:.3f} {y2 + margin_y:.3f}}}")
+
+    # strips along each macro's pin edge, beyond the halo
+    lines.append("set pin_edge_boxes {")
+    for macro in result["macros"]:
+        if macro["orient"] == "MX":
+            low = macro["y"] + macro["h"] + KEEPOUT
+            high = min(low + PIN_EDGE_DEPTH, height)
+        else:
+            high = macro["y"] - KEEPOUT
+            low = max(high - PIN_EDGE_DEPTH, 0.0)
+        if high - low < ROW_HEIGHT:
+            continue
+        lines.append(f"  {{{macro['x'] + margin_x:.3f} {low + margin_y:.3f} {macro['x'] + macro['w'] + margin_x:.3f} "
+                     f"{high + margin_y:.3f}}}")
+    lines.append("}")
     (out / "macros.tcl").write_text("\n".join(lines) + "\n")
 
     groups = {
