@@ -29,9 +29,9 @@ foreach inst [$block getInsts] {
 # the pocket around the fifo, held below the placement density
 create_blockage -region $pocket_box -max_density $::env(POCKET_DENSITY)
 
-# The pin edges of the macros, held below the placement density. In the final revision's first global route 117
-# of its 130 tracks of overflow were on Metal4 at the pin edges of the lower channel, where the port registers and
-# their fanout filled the rows in front of the pins.
+# The pin edges of the macros, held below the placement density over 20 um beyond the halo. In the final revision's
+# first global route 117 of its 130 tracks of overflow were on Metal4 at the pin edges of the lower channel, where
+# the port registers and their fanout filled the rows in front of the pins; with the strips at 40% it ended at 13.
 foreach box $pin_edge_boxes {
   create_blockage -region $box -max_density $::env(PIN_EDGE_DENSITY)
 }
