@@ -168,7 +168,7 @@ taken as complete. The verification chapter (Final revision) gives the tests wri
    * - FR4
      - Every base run replayed on the final revision with the field at zero. The interface promises beat for beat, the specification names only an untimed model check without resets.
      - Cycle for cycle: with the field at 0 every output equals the base revision's in every cycle of both clocks, checked by the model's comparison and a lockstep run of both RTLs. Interface chapter, Final revision; specification, Final revision, Field at zero.
-     - A lockstep run of the base and final RTL on the same stimulus, resets and back-pressure included, every output compared in every cycle of both clocks. Written as make lockstep, in CI with its bad cases: the twelve base runs with the field cleared and reset_fe with four s_dec_last errors, each from all ones and from a random state, pass with 1,342,024 clk_core and 366,480 clk_fe cycles compared. One packet with one iteration fails at status_busy, and a final re-encoder that always ends by count fails the s_dec_last run at s_dec_ready (verification chapter, Final revision, Lockstep with the base revision).
+     - A lockstep run of the base and final RTL on the same stimulus, resets and back-pressure included, every output compared in every cycle of both clocks. Written as make lockstep, in CI with its bad cases: the twelve base runs with the field cleared and reset_fe with four s_dec_last errors, each from all ones and from a random state, pass with 1,330,724 clk_core and 363,394 clk_fe cycles compared (make lockstep at commit 66880e0). One packet with one iteration fails at status_busy, and a final re-encoder that always ends by count fails the s_dec_last run at s_dec_ready (verification chapter, Final revision, Lockstep with the base revision).
    * - FR5
      - 64-QAM frames leave level-2 decisions in bit 11, then a 16-QAM frame with one iteration. The demap_lane text masks only the lane's own level, so the stale level-2 bit could prune.
      - The lane prunes only with the levels of frame_ctrl's pruning set, so stale bits of undecided levels are masked in every pass. Interface chapter, Final revision, Pruning; specification, Final revision, Units (demap_lane).

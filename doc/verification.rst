@@ -424,16 +424,16 @@ tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of t
      - 3,949
      - 1,078
    * - noisy
-     - 125,685
-     - 34,323
+     - 120,035
+     - 32,780
    * - decoder faults (reset_fe)
      - 35,368
      - 9,658
    * - thirteen runs, each start
-     - 671,012
-     - 183,240
+     - 665,362
+     - 181,697
 
-On eco/final/rtl.patch at LANES 2 all 26 runs pass, with the counts above from each start, 1,342,024 clk_core and 366,480 clk_fe cycles in all. The build and the runs take 30 s on two threads. The runs cover frames that vary the constellation, depth, N, N1, code rates and interleavers from packet to packet, configuration changes with frames in the store, framing errors, each reset alone and both together in mid-traffic and at the offsets of the reset runs, random m_metric_tready and decoder gaps (backpressure), and the idle run.
+On the final RTL at LANES 2 all 26 runs of `make lockstep` at commit 66880e0 pass, with the counts above from each start, 1,330,724 clk_core and 363,394 clk_fe cycles in all. The noisy run is paced, so its counts are lower than those of the unpaced run that the table held before. The build and the runs take 30 s on two threads. The runs cover frames that vary the constellation, depth, N, N1, code rates and interleavers from packet to packet, configuration changes with frames in the store, framing errors, each reset alone and both together in mid-traffic and at the offsets of the reset runs, random m_metric_tready and decoder gaps (backpressure), and the idle run.
 
 .. list-table::
    :header-rows: 1
