@@ -287,7 +287,7 @@ Units
 
 The bank layout is unchanged. Bits 9 to 11 of a half hold the latest position-order decision of each level, from whichever frame decided that level last. A pass of level l writes bits 7:0 and 8, and its copy (or the re-encoder, for a level without a bit interleaver) writes bit 9 + l. The pass reads the bits of the other levels only, so it never reads a bit that it or its decisions write. The root clock gates open for the phases of an iteration pass as they do for a base pass.
 
-The added logic is the lanes' pruning by higher levels with its level mask, the counter and level sequence in frame_ctrl, the read enable in pos_xbar and the re-encoder's end by count. The requirements put this at about 8% more logic than the base revision. Synthesized with the flow's script, the final revision's RTL (eco/final/rtl.patch) measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of standard-cell area against 730,100 um2 (+1.03%), so the planned size is corrected to about 1% more logic and no logic is added to reach a size. At the same ratio the final revision places near 51.6% utilization in the base revision's outline, an estimate that no placement of the final revision has measured yet.
+The added logic is the lanes' pruning by higher levels with its level mask, the counter and level sequence in frame_ctrl, the read enable in pos_xbar and the re-encoder's end by count. The requirements put this at about 8% more logic than the base revision. Synthesized with the flow's script, the final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of standard-cell area against 730,100 um2 (+1.03%), so the planned size is corrected to about 1% more logic and no logic is added to reach a size. In the base revision's outline the placed final revision measures 51.4% utilization (check-floorplan in CI at commit de7f653).
 
 Field at zero
 ~~~~~~~~~~~~~

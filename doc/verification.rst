@@ -364,7 +364,7 @@ The model's figure for the sustained frame with two iterations is 44,059 cycles,
 
 A one-off assertion build of the final testbench, made with the build of ``make bench-assert`` and the CASE_ROOT define, passes all twelve runs on the final RTL with the RTL's assertions on, so that its pass_limit assertion holds every pass of these runs, iteration passes included. ``make bench-assert`` builds the design of the tree, which is the final revision.
 
-Sign-off's coverage and mutant checks on the final RTL with this testbench (the same twelve runs) give: coverage passes, and the bench catches 23 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20 in control logic (the bar is 14). The survivors are of the kinds listed under Mutants: decision reads that only delay a write (now through the final revision's decisions_needed), the store clock, queue entries that LANES 2 does not reach, and the re-encoder's start branch of plan_valid. The figures are the same with the testbench of commit 5b5827a, whose noisy run and checks the patch carries over, and its survivors are 0, 12, 17, 21, 26, 27 and 30, and 94, 97 and 99 in control logic. The sign-off command proves mutant 19 equivalent on the final RTL by itself.
+Sign-off's coverage and mutant checks on the final RTL with this testbench (the same twelve runs) give: coverage passes, and the bench catches 23 of the 30 mutants drawn over all modules (the bar is 26) and 16 of the 20 in control logic (the bar is 14). The survivors are of the kinds listed under Mutants: decision reads that only delay a write (now through the final revision's decisions_needed), the store clock, queue entries that LANES 2 does not reach, and the re-encoder's start branch of plan_valid. The figures are the same with the testbench of commit 5b5827a, whose noisy run and checks the patch carries over, and its survivors are 0, 12, 17, 21, 26, 27 and 30, and 94, 97 and 99 in control logic. The sign-off command proves mutant 19 equivalent on the final RTL by itself. With the final revision in rtl/, `make signoff-function` at commit de7f653 caught 22 of the 30 (16 of 20 in control logic): mutant 19 survived there, and the command proved 2 and 4 equivalent instead.
 
 Each new comparison has been seen to fail. The base workload case, rewritten in the final format with its later passes claiming N = 1024, fails the bound between passes on the base RTL (4,147 cycles against 1,146). A copy of the base RTL whose frame_ctrl waits 300 cycles after each pass fails the first-pass limit in every run that processes a frame (2,375 cycles against 2,174 in workload) and, run on, the bound between passes (4,447 against 4,320). A copy of the iteration case that flags a pass with a correct s_dec_last fails the error check on the final RTL. A copy of the final RTL whose re-encoder raises s_dec_ready at its start fails the decision window in eleven runs, though the window's first cycle, which the base check allowed, has not been seen to fail on its own. With no frame allowed to drop at the reset offsets, iteration fails on the final RTL at the first dropped frame. The iteration case differs from the model with each of the review's faults in a copy of it: pruning with a level's first decisions (5,077 of 31,386 metric beats), a copy skipped in iterations (2,397), a copy without the permutation (5,426) and the top level's decisions written after the next pass begins (4,118). The workload case, whose decoder is exact, catches only the last two. With the base cases rewritten in the final format, which is not committed, the base RTL and the final RTL meet the bound at all 174 gaps of the other runs with at least 121 cycles to spare.
 
