@@ -195,6 +195,7 @@ proc stronger_master {master} {
 # standard cell is replaced by the next stronger cell of its kind, which keeps the net's pins and so its extracted
 # parasitics; a driver without a stronger kind, or an SRAM output, gets an sg13g2_buf_8 beside its pin that takes over
 # all of its loads. Passes repeat while a driver changes, at most six; clock nets are left to the clock tree.
+set ::mend_count 0
 proc mend_electrical {round} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -250,7 +251,7 @@ proc mend_electrical {round} {
       set box [$driver getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
       set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      set tag eco${round}_mend_$buffered
+      set tag eco${round}_mend_[incr ::mend_count]
       insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -buffer_name $tag -net_name $tag -location [list $x $y]
       incr buffered
       incr changed
@@ -429,7 +430,14 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
 
   # slew and capacitance first: the drivers on their extracted nets, then repair_design with a tenth in hand
   mend_electrical $rounds
+
+  # Its new nets read as free wire until the next extraction, so repair_design buys sg13g2_buf_1 and _2 for long
+  # wires. In the third round of the first run with these steps one such sg13g2_buf_1 left two bank write data pins
+  # at 0.978 ns of slew against 0.595 ns, and none is allowed here.
+  set small_buffers [get_lib_cells {*/sg13g2_buf_1 */sg13g2_buf_2}]
+  set_dont_use $small_buffers
   repair_design -slew_margin 10 -cap_margin 10 -verbose
+  unset_dont_use $small_buffers
 
   # setup by sizing alone, then clock slew and hold
   # A net whose pins change (a buffer, a swapped or cloned pin) falls back to the wire-load model (EST-0027), which
@@ -441,6 +449,7 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   mend_clock_skew $rounds
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   mend_hold $rounds
+  mend_electrical $rounds
   foreach diode $diodes {
     lassign $diode iterm net
     $iterm connect $net
