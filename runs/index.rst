@@ -203,5 +203,14 @@ Runs
      - 16 after 30 iterations
      - 29 after twelve passes, 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
      - 926,725 placed (sign-off)
+   * - :doc:`pin_edge_trials`
+     - final revision in rtl/, 7100244 with the strip depth and density from the make line; dc9540e keeps 20 um at 40%
+     - global routing, five settings
+     - +0.60 after repair at global route (20 um, 40%)
+     - 0
+     - -0.02 after repair at global route (20 um, 40%)
+     - 130 without strips, 13 with 20 um at 40%
+     -
+     -
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
