@@ -203,7 +203,11 @@ proc mend_electrical {round} {
   set resized 0
   set buffered 0
   set left {}
-  set buffered_nets [dict create]
+  # a net buffered earlier in the round still reads its old extracted wire
+  if {![info exists ::mend_round] || $::mend_round != $round} {
+    set ::mend_round $round
+    set ::mend_buffered [dict create]
+  }
   for {set pass 1} {$pass <= 6} {incr pass} {
     set drivers [dict create]
     foreach name [violating_pins] {
@@ -237,11 +241,11 @@ proc mend_electrical {round} {
       }
       # an SRAM output's net keeps its extracted wire on the timer after the buffer takes its loads, so a net is
       # buffered once
-      if {[dict exists $buffered_nets $net_name] || [string match "eco*_mend_*" [$inst getName]]} {
+      if {[dict exists $::mend_buffered $net_name] || [string match "eco*_mend_*" [$inst getName]]} {
         lappend left $net_name
         continue
       }
-      dict set buffered_nets $net_name 1
+      dict set ::mend_buffered $net_name 1
       set loads {}
       foreach load [[$driver getNet] getITerms] {
         if {$load eq $driver || ![$load isInputSignal]} { continue }
