@@ -6,7 +6,7 @@ drm_demap is placed once in the receiver SoC, between the OFDM demodulator and t
 Status of the figures
 ---------------------
 
-Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run.
+Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run. The base revision is the one tagged base-1.0, whose latest whole run is the mended run below. The final revision, now in rtl/, has no whole run yet, so its hand-off figures are to come from its own run.
 
 .. list-table::
    :header-rows: 1
@@ -14,12 +14,12 @@ Neither revision is signed off, and every figure in these notes comes from a lay
    * - Run
      - What it is
      - Sign-off status of its layout
-   * - the capacity run
-     - The base revision's latest whole run, made at commit 24c26cc with the routing capacity changes and two rounds of the ECO stage (run record "Whole run with the routing capacity changes"). Sign-off, the project's clock report, the idle power script and the scan simulation ran on its final database.
-     - SIGNOFF FAIL. Setup (+0.312 ns at the slow corner), hold (+0.048 ns at the fast corner), the clock checks and DRC pass. Mutants stay open, with 22 of 30 caught (73%, against 85%). The layout has 5 Metal5 shorts at macro pin edges and 4 LVS shorts between signal nets at the same places, 2 antenna nets, and 67 pins over slew and 53 over capacitance at the slow corner. The project's clock report gives clk_core an insertion delay of 3.035 ns and a skew of 0.708 ns at the slow corner, over their limits.
-   * - the capacity run's views
-     - ``make views`` on the capacity run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
-     - The capacity run's layout, as above.
+   * - the mended run
+     - The base revision's latest whole run, made at commit 3a41b4b with the pins of the pin plan and three rounds of the ECO stage that mends the drivers of pins over their slew or capacitance limit (run record "Whole run with the pin plan and the mending ECO stage"). The tag base-1.0 marks its record. Sign-off, the project's clock report, the idle power script and the scan simulation ran on its final database.
+     - SIGNOFF FAIL. Setup (+0.372 ns at the slow corner), hold (+0.041 ns at the fast corner), routing, LVS, antennas, the clock checks and DRC pass. routing, antenna and lvs still fail on their pending rows alone, since nothing fails under them any more. Mutants stay open, with 22 of 30 caught (73%, against 85%), and electrical stays open with 4 pins over slew and 1 over capacitance at the slow corner (the data inputs B_DIN[2], [3], [18] and [19] of position bank 7 at up to 0.978 ns against 0.5952 ns, and place22398/X at 304.8 fF against 300 fF). The project's clock report passes, with clk_core at 2.815 ns of insertion delay and 0.522 ns of skew at the slow corner.
+   * - the mended run's views
+     - ``make views`` on the mended run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
+     - The mended run's layout, as above.
 
 The layout does not yet pass sign-off. The figures are those of the current layout, and the views of the signed-off layout will replace them.
 
@@ -447,7 +447,7 @@ The chip drives test_mode = 1 for the whole test and scan_en = 1 during shift. t
 Final revision
 --------------
 
-The final revision adds iterative multistage decoding in the same outline, pins, ports and reset lengths. Bits 19:17 of beat 0 of the configuration packet give the number of iterations I, from 0 to 7 (interface chapter, sections Configuration packet and Final revision). The base revision reads the field and ignores it. With I = 0 in every packet the final revision behaves as the base revision cycle for cycle at every output in functional mode, so the chip can take the final revision in place of the base one with the field at zero. A frame with I iterations has P = L + I (L - 1) passes, which the Viterbi decoder must count (see Viterbi decoder). The final revision's views come from ``make views`` on its own finished run, which does not exist yet.
+The final revision adds iterative multistage decoding in the same outline, pins, ports and reset lengths. Bits 19:17 of beat 0 of the configuration packet give the number of iterations I, from 0 to 7 (interface chapter, sections Configuration packet and Final revision). The base revision reads the field and ignores it. With I = 0 in every packet the final revision behaves as the base revision cycle for cycle at every output in functional mode, so the chip can take the final revision in place of the base one with the field at zero. A frame with I iterations has P = L + I (L - 1) passes, which the Viterbi decoder must count (see Viterbi decoder). The final revision's views come from ``make views`` on its own finished run, which does not exist yet, and every figure of these notes is to be taken again from that run.
 
 Viterbi decoder
 ---------------
