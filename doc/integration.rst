@@ -16,7 +16,7 @@ Neither revision is signed off, and every figure in these notes comes from a lay
      - Sign-off status of its layout
    * - the mended run
      - The base revision's latest whole run, made at commit 3a41b4b with the pins of the pin plan and three rounds of the ECO stage that mends the drivers of pins over their slew or capacitance limit (run record "Whole run with the pin plan and the mending ECO stage"). The tag base-1.0 marks its record. Sign-off, the project's clock report, the idle power script and the scan simulation ran on its final database.
-     - SIGNOFF FAIL. Setup (+0.372 ns at the slow corner), hold (+0.041 ns at the fast corner), routing, LVS, antennas, the clock checks and DRC pass. routing, antenna and lvs still fail on their pending rows alone, since nothing fails under them any more. Mutants stay open, with 22 of 30 caught (73%, against 85%), and electrical stays open with 4 pins over slew and 1 over capacitance at the slow corner (the data inputs B_DIN[2], [3], [18] and [19] of position bank 7 at up to 0.978 ns against 0.5952 ns, and place22398/X at 304.8 fF against 300 fF). The project's clock report passes, with clk_core at 2.815 ns of insertion delay and 0.522 ns of skew at the slow corner.
+     - SIGNOFF FAIL. Setup (+0.372 ns at the slow corner), hold (+0.041 ns at the fast corner), routing, LVS, antennas, the clock checks and DRC pass. The checks routing, antenna and lvs still fail on their pending rows alone, since nothing fails under them any more. Mutants stay open, with 22 of 30 caught (73%, against 85%), and electrical stays open with 4 pins over slew and 1 over capacitance at the slow corner (the data inputs B_DIN[2], [3], [18] and [19] of position bank 7 at up to 0.978 ns against 0.5952 ns, and place22398/X at 304.8 fF against 300 fF). The project's clock report passes, with clk_core at 2.815 ns of insertion delay and 0.522 ns of skew at the slow corner.
    * - the mended run's views
      - ``make views`` on the mended run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
      - The mended run's layout, as above.
@@ -81,7 +81,7 @@ Hand-off views
 
 The GDS is streamed from the final database itself rather than copied from the flow's GDS, so it holds the same cells as the netlists. In the first build of the views (run record "Hand-off views of the second ECO round") the flow's own GDS was older than its database and held 453 antenna diodes against the database's 490.
 
-The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the capacity run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 4.4 ps of the block's own timing with its SPEF at each corner.
+The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the mended run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 9.5 ps of the block's own timing with its SPEF at each corner. The model was the earlier at every output, edge and corner, by 0.2 to 0.9 ps at status_idle and s_cell_tready, 3.1 to 4.1 ps at m_metric_tlast and 7.4 to 9.5 ps at m_metric_tdata[63].
 
 The models have these limits:
 
@@ -90,9 +90,11 @@ The models have these limits:
 - VDD and VSS appear as plain input pins, as the writer gives them.
 - Shift mode is not modelled. test_mode and scan_en are held at 0, so they have no arcs. Scan at the chip level is timed flat, from drm_demap_physical.v, the SPEF and drm_demap_shift.sdc.
 
-The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the capacity run's views the totals are 946.8, 845.3 and 743.9 pF over 52,460 nets, equal to sign-off's own extraction of the same database.
+The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the mended run's views the totals are 894.8, 798.9 and 703.0 pF over 52,283 nets, equal to sign-off's own extraction of the same database.
 
-The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the capacity run's views give the slack that sign-off found on the same database (setup +0.312 ns at the slow corner, hold +0.048 ns at the fast corner), and with drm_demap_shift.sdc that of shift mode (+4.655 and +0.053 ns). The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 292 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 28 drivers incomplete, and from drm_demap.v hold reads -0.005 ns at the fast corner, at a data input of a position bank SRAM.
+The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the mended run's views give the setup slack that sign-off found on the same database (+0.372 ns at the slow corner), and with drm_demap_shift.sdc that of shift mode (+5.403 ns at the slow corner). Hold at the fast corner reads +0.037 ns in both modes, against sign-off's +0.041 ns, at scan_in[3] into a scan input of the bit permutation's queue. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.020 ns earlier than sign-off's (for clk_fe the two differ by under 1 ps). At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.020 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.020 ns looser. Sign-off read +0.056 ns on the scan_in[3] path.
+
+The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 325 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 35 drivers incomplete. In the mended run's views drm_demap.v still gives the same worst slack in functional mode at the fast corner, but in the capacity run (run record "Whole run with the routing capacity changes") hold from drm_demap.v read -0.005 ns at the fast corner, at a data input of a position bank SRAM, where the physical netlist gave +0.048 ns.
 
 ``make views`` ends with a check of the views against each other, which fails on a missing or empty view and on any of these:
 
