@@ -119,7 +119,7 @@ The die is 2823.36 x 1890.00 um with its origin at the lower left corner, and th
      - Ports
      - Layer
      - Window (floorplan)
-     - Pins (capacity run)
+     - Pins (mended run)
    * - west
      - s_cell\_
      - Metal3
@@ -129,26 +129,26 @@ The die is 2823.36 x 1890.00 um with its origin at the lower left corner, and th
      - m_metric\_, s_dec\_
      - Metal3
      - y from 642.04 to 1247.96 um
-     - y from 642.18 to 860.58 um
+     - y from 642.18 to 918.54 um
    * - north
      - clk_core, clk_fe, rst_core_n, rst_fe_n, scan_en, test_mode, scan_in, scan_out, status\_
      - Metal2
      - x from 1593.04 to 2024.80 um
      - x from 1593.12 to 2024.16 um
 
-The east pins face the Viterbi decoder. Within the north window, clk_fe stands at x = 1600.80 um and clk_core at 1960.80 um. The LEF gives every pin's place.
+The east pins face the Viterbi decoder. Within the north window, clk_fe stands at x = 1600.80 um and clk_core at 1832.16 um. The LEF gives every pin's place.
 
 Supply and power grid
 ---------------------
 
 The supply pins are the TopMetal1 straps of the block's grid, 37 for VDD and 37 for VSS. They are 4.0 um wide, 75.6 um apart for each net with the two nets alternating, and run the full height of the die from the south edge to the north edge. The first VSS strap is at x = 28.08 um and the first VDD strap at 65.88 um. TopMetal1 also carries the grid across the SRAMs, which joins their Metal4 supply pins through Metal5 straps. The block uses no TopVia2 or TopMetal2, so TopMetal2 is left free for the chip, and the views check holds the LEF and the GDS to that.
 
-The static IR drop budget is 3% on each rail, shared between the block and the chip, since their drops add. Sign-off measured the block's own drop in the capacity run as 0.079% (0.951 mV) at the workload's power of 63.89 mW, with every TopMetal1 strap held at the supply along its whole length. The chip's grid must therefore feed every strap along its length, for example by TopMetal2 straps across them with vias at each crossing, and keep its own drop to the straps within the rest of the 3%.
+The static IR drop budget is 3% on each rail, shared between the block and the chip, since their drops add. Sign-off measured the block's own drop in the mended run as 0.187% (2.25 mV) on VSS and 0.062% (0.741 mV) on VDD at the workload's power of 63.07 mW, with every TopMetal1 strap held at the supply along its whole length. The chip's grid must therefore feed every strap along its length, for example by TopMetal2 straps across them with vias at each crossing, and keep its own drop to the straps within the rest of the 3%.
 
 Power
 -----
 
-Power was measured in the capacity run by the project's idle power script at the typical corner, on the final netlist with its extracted parasitics, from the testbench's activity in each window.
+Power was measured in the mended run by the project's idle power script at the typical corner, on the final netlist with its extracted parasitics, from the testbench's activity in each window.
 
 .. list-table::
    :header-rows: 1
@@ -158,15 +158,15 @@ Power was measured in the capacity run by the project's idle power script at the
      - SRAMs
      - Total
    * - full load, the processing window of the workload run (835,183 to 1,087,526 ns)
-     - 40.919 mW
+     - 40.088 mW
      - 22.777 mW
-     - 63.695 mW
+     - 62.865 mW
    * - idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run)
-     - 2.517 mW
+     - 2.429 mW
      - 0.051 mW
-     - 2.568 mW
+     - 2.479 mW
 
-Idle standard-cell power is 6.2% of full load, within the specification's 15%. Sign-off's power check gave 63.89 mW over the workload window.
+Idle standard-cell power is 6.1% of full load, within the specification's 15%. Sign-off's power check gave 63.07 mW over the workload window.
 
 Clocks
 ------
