@@ -177,51 +177,51 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
    :header-rows: 1
 
    * - Clock and corner
-     - Latest sink (capacity run)
-     - Earliest sink (capacity run)
-     - Skew (capacity run)
-     - Mean at port registers (capacity run)
-     - Model clock tree, least and most (capacity run's views)
+     - Latest sink (mended run)
+     - Earliest sink (mended run)
+     - Skew (mended run)
+     - Mean at port registers (mended run)
+     - Model clock tree, least and most (mended run's views)
    * - clk_core, slow
-     - 3.035 ns
-     - 2.327 ns
-     - 0.708 ns
-     - 2.790 ns
-     - 2.225 and 2.925 ns
+     - 2.815 ns
+     - 2.293 ns
+     - 0.522 ns
+     - 2.625 ns
+     - 2.183 and 2.689 ns
    * - clk_core, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 1.432 and 1.843 ns
+     - 1.398 and 1.723 ns
    * - clk_core, fast
-     - 1.382 ns
-     - 1.084 ns
-     - 0.298 ns
-     - 1.280 ns
-     - 0.985 and 1.255 ns
+     - 1.327 ns
+     - 1.055 ns
+     - 0.272 ns
+     - 1.210 ns
+     - 0.960 and 1.204 ns
    * - clk_fe, slow
-     - 1.683 ns
-     - 1.323 ns
-     - 0.360 ns
-     - 1.627 ns
-     - 1.047 and 1.390 ns
+     - 1.860 ns
+     - 1.327 ns
+     - 0.533 ns
+     - 1.771 ns
+     - 1.047 and 1.562 ns
    * - clk_fe, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 0.739 and 0.958 ns
+     - 0.768 and 1.091 ns
    * - clk_fe, fast
-     - 0.850 ns
-     - 0.701 ns
-     - 0.149 ns
-     - 0.832 ns
-     - 0.547 and 0.691 ns
+     - 0.982 ns
+     - 0.750 ns
+     - 0.232 ns
+     - 0.942 ns
+     - 0.584 and 0.803 ns
 
-The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the capacity run's models, without derate and with each corner's scaled extraction.
+The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the mended run's models, without derate and with each corner's scaled extraction.
 
-In the capacity run clk_core misses its insertion limit by 0.035 ns and its skew limit by 0.108 ns at the slow corner, with the latest sink in the metric stream's queue and the earliest at the clock pin of store 0. It meets both at the fast corner. Sign-off's clock checks pass, clock slew included. The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.790 ns after the block's clk_core pin at the slow corner and 1.280 ns at the fast corner in the capacity run). The port registers of clk_core spread 0.196 ns from their mean at the slow corner, within the specification's 0.25 ns.
+In the mended run clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is in the level datapath's address rank and the earliest is port A's clock pin of position bank 7. Sign-off's clock checks pass, clock slew included. The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.625 ns after the block's clk_core pin at the slow corner and 1.210 ns at the fast corner in the mended run). The port registers of clk_core spread 0.106 ns from their mean at the slow corner, within the specification's 0.25 ns.
 
 Port timing
 -----------
