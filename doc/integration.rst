@@ -280,7 +280,7 @@ The block's SDC sets these delays outside each port. They are the budgets that t
      - held by case analysis in each mode
      -
 
-The block as built gives these figures at its pins, read from the capacity run's models. Clock-to-output is quoted at 20 fF outside the block, as the range over a group's bits of each bit's later edge. Setup and hold are the largest over a group's bits and edges. All refer to the clock at the block's pin.
+The block as built gives these figures at its pins, read from the mended run's models. Clock-to-output is quoted at 20 fF outside the block, as the range over a group's bits of each bit's later edge. Setup and hold are the largest over a group's bits and edges. All refer to the clock at the block's pin.
 
 .. list-table::
    :header-rows: 1
@@ -292,44 +292,44 @@ The block as built gives these figures at its pins, read from the capacity run's
      - Fast
    * - m_metric_tdata
      - clk_core
-     - 3.126 to 5.848 ns
-     - 1.996 to 3.594 ns
-     - 1.363 to 2.321 ns
+     - 3.135 to 5.297 ns
+     - 2.001 to 3.248 ns
+     - 1.355 to 2.110 ns
    * - m_metric_tvalid
      - clk_core
-     - 4.595 ns
-     - 2.839 ns
-     - 1.856 ns
+     - 4.112 ns
+     - 2.549 ns
+     - 1.682 ns
    * - m_metric_tlast
      - clk_core
-     - 4.155 ns
-     - 2.586 ns
-     - 1.694 ns
+     - 3.501 ns
+     - 2.206 ns
+     - 1.475 ns
    * - m_metric_tuser
      - clk_core
-     - 3.368 to 4.123 ns
-     - 2.144 to 2.563 ns
-     - 1.451 to 1.679 ns
+     - 3.271 to 3.935 ns
+     - 2.077 to 2.448 ns
+     - 1.400 to 1.613 ns
    * - s_dec_ready
      - clk_core
-     - 3.854 ns
-     - 2.412 ns
-     - 1.606 ns
+     - 3.648 ns
+     - 2.291 ns
+     - 1.530 ns
    * - status\_
      - clk_core
-     - 4.191 to 4.768 ns
-     - 2.601 to 2.951 ns
-     - 1.722 to 1.935 ns
+     - 3.746 to 4.879 ns
+     - 2.352 to 3.016 ns
+     - 1.587 to 1.976 ns
    * - s_cell_tready
      - clk_fe
-     - 12.544 ns
-     - 7.384 ns
-     - 4.720 ns
+     - 8.264 ns
+     - 5.161 ns
+     - 3.454 ns
    * - scan_out
      - clk_core, and clk_fe for scan_out[0]
-     - 3.458 to 5.037 ns
-     - 2.177 to 3.141 ns
-     - 1.471 to 2.064 ns
+     - 3.509 to 5.089 ns
+     - 2.203 to 3.225 ns
+     - 1.477 to 2.161 ns
 
 .. list-table::
    :header-rows: 1
@@ -340,46 +340,46 @@ The block as built gives these figures at its pins, read from the capacity run's
      - Hold, slow, typical, fast
    * - m_metric_tready
      - clk_core
-     - 2.419, 1.241, 0.617 ns
-     - 1.328, 0.880, 0.652 ns
+     - 1.939, 1.039, 0.536 ns
+     - 1.695, 1.074, 0.754 ns
    * - s_dec_valid
      - clk_core
-     - -0.275, -0.201, -0.167 ns
-     - 1.645, 1.021, 0.703 ns
+     - -0.496, -0.333, -0.255 ns
+     - 1.685, 1.056, 0.729 ns
    * - s_dec_data
      - clk_core
-     - -1.041, -0.735, -0.551 ns
-     - 1.716, 1.123, 0.798 ns
+     - -0.706, -0.533, -0.430 ns
+     - 1.639, 1.077, 0.767 ns
    * - s_dec_last
      - clk_core
-     - -1.075, -0.686, -0.485 ns
-     - 1.723, 1.069, 0.731 ns
+     - -0.835, -0.539, -0.384 ns
+     - 1.626, 0.996, 0.672 ns
    * - s_cell_tvalid
      - clk_fe
-     - 4.495, 2.566, 1.561 ns
-     - -1.616, -0.870, -0.488 ns
+     - 2.762, 1.544, 0.924 ns
+     - -2.010, -1.097, -0.635 ns
    * - s_cell_tdata
      - clk_fe
-     - 5.641, 3.288, 2.036 ns
-     - -1.788, -0.955, -0.541 ns
+     - 3.960, 2.273, 1.368 ns
+     - -1.791, -0.932, -0.518 ns
    * - s_cell_tuser
      - clk_fe
-     - 5.645, 3.287, 2.028 ns
-     - -2.491, -1.374, -0.803 ns
+     - 3.715, 2.047, 1.176 ns
+     - -2.281, -1.198, -0.679 ns
    * - s_cell_tlast
      - clk_fe
-     - 4.051, 2.329, 1.412 ns
-     - -3.820, -2.201, -1.333 ns
+     - 4.121, 2.320, 1.385 ns
+     - -3.572, -1.999, -1.194 ns
    * - scan_in[7:1]
      - clk_core
-     - -1.247, -0.889, -0.644 ns
-     - 1.840, 1.235, 0.893 ns
+     - -0.270, -0.295, -0.325 ns
+     - 1.922, 1.258, 0.888 ns
    * - scan_in[0]
      - clk_fe
-     - 2.076, 1.151, 0.672 ns
-     - -1.960, -1.063, -0.618 ns
+     - 1.822, 0.982, 0.552 ns
+     - -1.703, -0.895, -0.493 ns
 
-The hold figures of the clk_core inputs (up to 1.723 ns at the slow corner) come from the block's clock tree. The decoder's data must stay at the pins that long after the edge at the block's clk_core pin, which a decoder clocked near the block's mean port-register arrival gives. Sign-off of the capacity run timed every port against its budget and found no slack miss.
+The hold figures of the clk_core inputs from the decoder (up to 1.695 ns at the slow corner) come from the block's clock tree. The decoder's data must stay at the pins that long after the edge at the block's clk_core pin, which a decoder clocked near the block's mean port-register arrival gives. Sign-off of the mended run timed every port against its budget and found no slack miss.
 
 Resets
 ------
