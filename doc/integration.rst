@@ -414,19 +414,19 @@ Every flip-flop is a scan flip-flop on one of eight chains, each in one clock do
 
    * - Chain
      - Clock
-     - Flip-flops (capacity run)
+     - Flip-flops (mended run)
    * - 0
      - clk_fe
      - 91
-   * - 1 to 3, 5 and 7
+   * - 1 to 3 and 5
      - clk_core
      - 967 each
-   * - 4
+   * - 4 and 6
      - clk_core
-     - 970
-   * - 6
+     - 968 each
+   * - 7
      - clk_core
-     - 965
+     - 966
 
 .. list-table::
    :header-rows: 1
@@ -444,7 +444,7 @@ Every flip-flop is a scan flip-flop on one of eight chains, each in one clock do
      - 1
      - 1
 
-The chip drives test_mode = 1 for the whole test and scan_en = 1 during shift. test_mode disables every SRAM and bypasses the reset synchronizers, and scan_en drives the test enable of every clock gate. The SRAMs' BIST ports are tied off inside the block. In shift mode every scan port has 20 ns in and out. In the capacity run the project's scan simulation shifted a pattern through all eight chains of the final netlist (6,861 flip-flops) in 2,140 cycles.
+The chip drives test_mode = 1 for the whole test and scan_en = 1 during shift. test_mode disables every SRAM and bypasses the reset synchronizers, and scan_en drives the test enable of every clock gate. The SRAMs' BIST ports are tied off inside the block. In shift mode every scan port has 20 ns in and out. In the mended run the project's scan simulation shifted a pattern through all eight chains of the final netlist (6,861 flip-flops) in 2,136 cycles.
 
 Final revision
 --------------
