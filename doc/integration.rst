@@ -94,7 +94,7 @@ The SPEF comes from one extraction with the kit's rules, which are nominal. As i
 
 The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the mended run's views give the setup slack that sign-off found on the same database (+0.372 ns at the slow corner), and with drm_demap_shift.sdc that of shift mode (+5.403 ns at the slow corner). Hold at the fast corner reads +0.037 ns in both modes, against sign-off's +0.041 ns, at scan_in[3] into a scan input of the bit permutation's queue. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.020 ns earlier than sign-off's (for clk_fe the two differ by under 1 ps). At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.020 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.020 ns looser. Sign-off read +0.056 ns on the scan_in[3] path.
 
-The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 325 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 35 drivers incomplete. In the mended run's views drm_demap.v still gives the same worst slack in functional mode at the fast corner, but in the capacity run (run record "Whole run with the routing capacity changes") hold from drm_demap.v read -0.005 ns at the fast corner, at a data input of a position bank SRAM, where the physical netlist gave +0.048 ns.
+The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 325 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 35 drivers incomplete. From drm_demap.v the mended run's views give the same worst slack as from the physical netlist in functional mode at the fast corner (hold +0.037 ns), but in the capacity run (run record "Whole run with the routing capacity changes") hold from drm_demap.v read -0.005 ns at the fast corner, at a data input of a position bank SRAM, where the physical netlist gave +0.048 ns.
 
 ``make views`` ends with a check of the views against each other, which fails on a missing or empty view and on any of these:
 
