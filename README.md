@@ -43,7 +43,7 @@ Each figure names the run that made it. The base revision's figures come from ru
 - Global routing misses its target by 16 tracks of overflow at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), and a partial placement blockage over the pocket above the fifo removed the detours that the capacity run's crowded pocket caused, at 16 tracks (runs/pocket_run.rst). Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean (runs/mended_run.rst).
 - Slew and capacitance: 4 slew pins and 1 capacitance pin at the slow corner. The ECO stage now mends the drivers on their extracted nets (86 and 57 pins before it), and the four slew pins sit behind two sg13g2_buf_1 that the last round's repair_design put on the wire-load model. The stage after this run keeps those buffers from repair_design and mends the drivers again after the hold repair (commit 0af3cbc); no whole base run has used it.
 - Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which took slow-corner skew from 0.684 to 0.522 ns and leaves the SRAM lead between 0.188 and 0.408 ns against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.041 ns.
-- Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 28 drivers partly annotated, since 292 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and fast-corner hold read -0.005 ns against sign-off's +0.048 ns on the capacity run's views (runs/capacity_run.rst). With drm_demap_physical.v every slack equals sign-off's, and doc/integration.rst tells the chip to time flat from that netlist. The views check does not look for partly annotated drivers.
+- Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 35 drivers partly annotated in the mended run's views, since 325 nets of the SPEF have nodes on antenna diodes that this netlist lacks; in the capacity run's views this read -0.005 ns of fast-corner hold against sign-off's +0.048 ns, and doc/integration.rst tells the chip to time flat from drm_demap_physical.v. The views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views time clk_core input hold and output setup 0.020 ns tighter than sign-off (hold +0.037 ns at scan_in[3] against +0.041 ns) and input setup and output hold 0.020 ns looser.
 - Mutants: 22 of 30 caught (bar 26). Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending.
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan`), and `make signoff` builds and signs it off in the base's manner. Both revisions place their pins from the pin plan (`make pin-plan`, flow/pin_plan.tcl, written from the pins of the pocket run), which the base revision's whole run of runs/mended_run.rst used. The final revision's global routing ended at 130 tracks of overflow on the flow of the base tag, mostly on Metal4 at the lower channel's pin edges, and at 13 with 20 um strips at 40% placement density along every macro's pin edge (runs/pin_edge_trials.rst), which the flow now keeps. Its only layout to GDS is still the trial of runs/final_trial.rst, on an older flow, with 61 tracks of global overflow and setup missed by 6.389 ns at sign-off.
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
