@@ -212,5 +212,14 @@ Runs
      - 130 without strips, 13 with 20 um at 40%
      -
      -
+   * - :doc:`final_first_run`
+     - final revision in rtl/ at 0af3cbc (pin-edge strips, three ECO rounds), synthesis of the strip trials
+     - whole flow to GDS; signoff run and the project's checks as two parallel jobs
+     - +0.486 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.046 at sign-off (fast corner)
+     - 13 after 30 iterations
+     - 29 after twelve passes, 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
+     - 941,895 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -1,21 +1,28 @@
 name,figure,value
+drm_demap,bench_frame_cycles,49057
+drm_demap,bench_frame_cycles_no_iterations,22709
+drm_demap,bench_frame_cycles_one_iteration,35004
+drm_demap,bench_frame_cycles_second,48759
+drm_demap,bench_frames_dropped_by_reset,11
 drm_demap,bench_idle_end_ns,1.46597e+06
 drm_demap,bench_idle_start_ns,522
 drm_demap,bench_lanes,2
-drm_demap,bench_load_end_ns,1.08753e+06
+drm_demap,bench_load_end_ns,1.3803e+06
 drm_demap,bench_load_start_ns,835183
 drm_demap,bench_pass_cycles,2075
-drm_demap,cell_area_um2,926725
+drm_demap,bench_pass_gap_margin,160
+drm_demap,bench_pass_gaps,12
+drm_demap,cell_area_um2,941895
 drm_demap,core_area_um2,5.23447e+06
 drm_demap,die_area_um2,5.33615e+06
-drm_demap,excepted_endpoints,3182
+drm_demap,excepted_endpoints,3220
 drm_demap,exceptions,10
-drm_demap,hold_slack_ns,0.04085
+drm_demap,hold_slack_ns,0.04646
 drm_demap,max_delays_ns,11.111
 drm_demap,pass_overhead_cycles,27
 drm_demap,period_ns,11.111
-drm_demap,power_mw,63.0683
-drm_demap,setup_slack_ns,0.371685
-drm_demap,synth_cells,42287
-drm_demap,timed_endpoints,32603
-drm_demap,wire_length_um,4.25328e+06
+drm_demap,power_mw,68.4338
+drm_demap,setup_slack_ns,0.486438
+drm_demap,synth_cells,42858
+drm_demap,timed_endpoints,32900
+drm_demap,wire_length_um,4.26078e+06

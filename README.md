@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Final layout of the base revision's latest whole run, runs/mended_run.rst](runs/images/mended_run.png)
 
-The design is **not signed off**. Two revisions are planned in one outline and pin set: the base revision, which is built and in closure, and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision is built from the tag base-1.0 (commit c10a6f4). The latest whole run of the base revision (runs/mended_run.rst, commit 3a41b4b, with the pin plan) went through every stage to GDS, `signoff run` in both modes at every corner and the project's checks. Timing, clocks, routing, DRC, LVS, antennas, IR drop and the netlist checks pass, and every project check passes, the clock report included. It leaves 4 slew pins and 1 capacitance pin and the mutants open. Global routing ends at 16 tracks of overflow, which detailed routing and the ECO stage resolve to 0 violations. Each miss is listed below and in signoff/pending.
+The design is **not signed off**. Two revisions are planned in one outline and pin set: the base revision, which is built and in closure, and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision is built from the tag base-1.0 (commit c10a6f4). The latest whole run of the base revision (runs/mended_run.rst, commit 3a41b4b, with the pin plan) went through every stage to GDS, `signoff run` in both modes at every corner and the project's checks. Timing, clocks, routing, DRC, LVS, antennas, IR drop and the netlist checks pass, and every project check passes, the clock report included. It leaves 4 slew pins and 1 capacitance pin and the mutants open. Global routing ends at 16 tracks of overflow, which detailed routing and the ECO stage resolve to 0 violations. The final revision's first whole run (runs/final_first_run.rst, commit 0af3cbc) kept the base revision's pins and outline, which sign-off's frozen check confirms, passes timing, clocks, routing, DRC, LVS, antennas, IR drop, the netlist checks and every project check, with 1 slew pin, 1 capacitance pin and the mutants open. Each miss is listed below and in signoff/pending.
 
 ## RTL
 
@@ -12,31 +12,31 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The base revision's figures come from runs/mended_run.rst (commit 3a41b4b) unless a row names another run. The final revision's come from a trial layout of the patched copy before the base tag (runs/final_trial.rst), on which `signoff run` checked slack, electrical, clocks, routing, antenna and frozen only.
+Each figure names the run that made it. The base revision's figures come from runs/mended_run.rst (commit 3a41b4b) unless a row names another run. The final revision's come from its first whole run (runs/final_first_run.rst, commit 0af3cbc) unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| clk_core period, slow corner | 11.111 ns | setup +0.372 ns at sign-off (func), shift mode +5.403 ns, met | setup -6.389 ns at sign-off (func, 193 of 15,490 endpoints) on routes that the ECO stage lengthened, +0.14 ns at global route, missed |
-| hold | met at every corner | +0.041 ns at the fast corner (func), +0.041 ns (shift), met | +0.028 ns at sign-off |
-| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.815 ns and 0.522 ns at the slow corner, 1.327 ns and 0.272 ns at the fast corner; port register spread 0.106 and 0.077 ns against 0.25; met (`make clock-report`) | 2.935 ns and 0.683 ns at the slow corner, port register spread 0.133 ns; slow skew missed (`make clock-report` on the trial) |
-| clock slew | 150 ps at the clock pins | met (sign-off clocks check) | sign-off's clocks check passes |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; 0 detailed-route violations after the ECO stage; sign-off: 0 violations, 0 shorts | 61 tracks of overflow after global routing; 110 violations after the ECO stage; sign-off: 12 Metal4 and 8 Metal5 shorts, 11 shorted net pairs, missed |
-| antennas | none | 0 nets after the ECO stage (289 before it), met | 4 nets, missed |
-| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | not run on the trial layout |
-| slew and capacitance | the cells' limits | 4 pins over slew (bank 7's write data, up to 0.978 ns against 0.595 ns) and 1 over capacitance (304.8 fF against 300 fF) at the slow corner, the 4 slew pins at typical too, missed | 65 over slew and 60 over capacitance at the slow corner, missed |
-| final netlist against the RTL | matches | sign-off's rtl check passes (45 of 25,815 compare points rest on 20,000 random cycles); equiv and gatesim pass | equiv and rtl not run |
-| static IR drop | 3% per rail | 0.187% (2.25 mV) at 63.07 mW, the workload's power | not run on the trial layout |
+| clk_core period, slow corner | 11.111 ns | setup +0.372 ns at sign-off (func), shift mode +5.403 ns, met | setup +0.486 ns at sign-off (func), shift mode +4.664 ns, met |
+| hold | met at every corner | +0.041 ns at the fast corner (func), +0.041 ns (shift), met | +0.046 ns at the fast corner (func), +0.052 ns (shift), met |
+| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.815 ns and 0.522 ns at the slow corner, 1.327 ns and 0.272 ns at the fast corner; port register spread 0.106 and 0.077 ns against 0.25; met (`make clock-report`) | 2.677 ns and 0.466 ns at the slow corner, 1.277 ns and 0.269 ns at the fast corner; port register spread 0.114 and 0.070 ns; met (`make clock-report`) |
+| clock slew | 150 ps at the clock pins | met (sign-off clocks check) | met (sign-off clocks check) |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; 0 detailed-route violations after the ECO stage; sign-off: 0 violations, 0 shorts | 13 tracks of overflow after global routing (130 without the pin-edge strips, runs/pin_edge_trials.rst), missed; sign-off: 0 violations, 0 shorts |
+| antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the ECO stage (274 before it), met |
+| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean over 862 rules (density not checked by the command); LVS clean, met |
+| slew and capacitance | the cells' limits | 4 pins over slew (bank 7's write data, up to 0.978 ns against 0.595 ns) and 1 over capacitance (304.8 fF against 300 fF) at the slow corner, the 4 slew pins at typical too, missed | 1 pin over slew (store 2's A_ADDR[8], 0.608 ns against 0.595 ns) and 1 over capacitance (bank 5's A_DOUT[11], 70.4 fF against 64 fF) at the slow corner, none at typical, missed |
+| final netlist against the RTL | matches | sign-off's rtl check passes (45 of 25,815 compare points rest on 20,000 random cycles); equiv and gatesim pass | sign-off's rtl check passes (45 of 26,012 compare points rest on 20,000 random cycles); equiv and gatesim pass |
+| static IR drop | 3% per rail | 0.187% (2.25 mV) at 63.07 mW, the workload's power | 0.082% (0.99 mV) on VSS at 68.43 mW, the workload's power |
 | level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
 | size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,872 cells (+1.35%) |
-| utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.9% in this run (`make check-floorplan`) | 51.4% at global placement of the trial (`make check-floorplan`) |
-| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the trial's final netlist (`make scan-sim`) |
-| reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the trial's final netlist (`make reset-sim`) |
-| idle power | at most 15% of full-load standard-cell power | 6.1% (2.429 mW against 40.088 mW, typical corner, final netlist with extracted parasitics; `make idle-power`) | 5.2% (2.205 mW against 42.372 mW) on the trial's final netlist under the final bench (`make idle-power`) |
+| utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.9% in this run (`make check-floorplan`) | 51.4% (`make check-floorplan`) |
+| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`) |
+| reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
+| idle power | at most 15% of full-load standard-cell power | 6.1% (2.429 mW against 40.088 mW, typical corner, final netlist with extracted parasitics; `make idle-power`) | 6.1% (2.628 mW against 42.908 mW, typical corner, final netlist under the final bench; `make idle-power`) |
 | testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
-| coverage | 90% of lines and branches | passes | passes (a run outside CI) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 23 of 30 and 16 of 20, open |
+| coverage | 90% of lines and branches | passes | passes (sign-off) |
+| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 22 of 30 and 16 of 20, open (2 more proved equivalent by the command) |
 
 ## Open items
 
@@ -45,7 +45,7 @@ Each figure names the run that made it. The base revision's figures come from ru
 - Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which took slow-corner skew from 0.684 to 0.522 ns and leaves the SRAM lead between 0.188 and 0.408 ns against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.041 ns.
 - Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 35 drivers partly annotated in the mended run's views, since 325 nets of the SPEF have nodes on antenna diodes that this netlist lacks; in the capacity run's views this read -0.005 ns of fast-corner hold against sign-off's +0.048 ns, and doc/integration.rst tells the chip to time flat from drm_demap_physical.v. The views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views time clk_core input hold and output setup 0.020 ns tighter than sign-off (hold +0.037 ns at scan_in[3] against +0.041 ns) and input setup and output hold 0.020 ns looser.
 - Mutants: 22 of 30 caught (bar 26). Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending.
-- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan`), and `make signoff` builds and signs it off in the base's manner. Both revisions place their pins from the pin plan (`make pin-plan`, flow/pin_plan.tcl, written from the pins of the pocket run), which the base revision's whole run of runs/mended_run.rst used. The final revision's global routing ended at 130 tracks of overflow on the flow of the base tag, mostly on Metal4 at the lower channel's pin edges, and at 13 with 20 um strips at 40% placement density along every macro's pin edge (runs/pin_edge_trials.rst), which the flow now keeps. Its only layout to GDS is still the trial of runs/final_trial.rst, on an older flow, with 61 tracks of global overflow and setup missed by 6.389 ns at sign-off.
+- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan` of base-1.0), and the frozen check passed on its first whole run (runs/final_first_run.rst). Its global routing ended at 130 tracks of overflow on the base tag's flow, mostly on Metal4 at the lower channel's pin edges, and at 13 with 20 um strips at 40% placement density along every macro's pin edge (runs/pin_edge_trials.rst), which the flow now keeps. That run's sign-off leaves 1 slew pin and 1 capacitance pin at SRAM pins and the mutants open. It ran the steps of `make signoff` as two parallel jobs at commit 0af3cbc, and main has since changed the ECO stage (fdba213, a net is buffered once in a round), so no `make signoff` of main's head has run yet, and the base revision has not yet been rebuilt from its tag.
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
 
 ## Use
