@@ -146,7 +146,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW)
+	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN)
 	touch $@
 
 # metal fill, final report with extracted parasitics, netlist and gds
@@ -382,13 +382,18 @@ SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad c
                  views views-check-bad
 
 .PHONY: signoff
+# signoff run (its DRC alone takes about 40 minutes) goes on beside the project's checks, which read only the finished
+# database; its output is kept in $(FLOW_WORK)/signoff_run.log and printed after them
 signoff: base-floorplan finish
 	failed=""; \
-	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) -D base=$(BASE_WORK)/flow $(SIGNOFF_ARGS) || failed="$$failed signoff"; \
+	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) -D base=$(BASE_WORK)/flow $(SIGNOFF_ARGS) \
+	  > $(FLOW_WORK)/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
+	wait $$signoff_pid || failed="$$failed signoff"; \
+	echo "=== signoff run"; cat $(FLOW_WORK)/signoff_run.log; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check ran and passed"
 

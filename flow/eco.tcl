@@ -150,16 +150,37 @@ proc mend_clock_slew {round} {
   return $count
 }
 
-# Pins over their slew or capacitance limit at any corner, from the timer's report of violators.
+# Pins over their slew or capacitance limit at any corner, less ECO_ELECTRICAL_MARGIN of the limit, from the timer's
+# report of its worst pins. The reroute of a round moves a net's extracted figures by several percent: in the final
+# revision's first run, bank 5's A_DOUT[11] read 61.1, 57.8 and then 67.8 fF of wire after rounds 1, 2 and 3 against
+# 64 fF, and store 2's A_ADDR[8], behind an sg13g2_buf_2, 102.4 and then 125.2 fF with an antenna diode, so that
+# each ended the last round just over its limit without having been over it before. The electrical_misses count that
+# decides whether a round runs at all stays on the limits themselves.
 proc violating_pins {} {
   set file $::env(REPORTS_DIR)/eco_electrical.rpt
-  report_check_types -max_slew -max_capacitance -violators > $file
+  report_check_types -max_slew -max_capacitance -max_count 5000 -digits 4 > $file
   set stream [open $file]
   set text [read $stream]
   close $stream
+  set keep [expr {1.0 - $::env(ECO_ELECTRICAL_MARGIN)}]
   set pins {}
+  set rows 0
+  # the report lists each check's 5000 worst pins by slack; the last row of each must be outside the margin
+  set last {}
   foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> name]} { lappend pins $name }
+    if {[regexp {^max (slew|capacitance)$} $line]} { lappend last 0 }
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\((VIOLATED|MET)\)} $line -> name limit value slack]} { continue }
+    incr rows
+    if {![string is double -strict $limit] || ![string is double -strict $value]} {
+      error "eco: unparsed row of the electrical report: $line"
+    }
+    set within [expr {$value > $keep * $limit}]
+    if {$within} { lappend pins $name }
+    lset last end $within
+  }
+  if {[lsearch $last 1] >= 0} { error "eco: the 5000 worst pins of a check in $file are all within the margin" }
+  if {$rows == 0 && [electrical_misses] > 0} {
+    error "eco: [electrical_misses] pins over their limits, none read from $file"
   }
   return [lsort -unique $pins]
 }
