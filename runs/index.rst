@@ -221,5 +221,14 @@ Runs
      - 13 after 30 iterations
      - 29 after twelve passes, 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
      - 941,895 placed (sign-off)
+   * - :doc:`final_signoff_run`
+     - final revision, clean clone of 1641f1a advanced to 83014c1 before finishing (same stage inputs)
+     - make signoff from a clean checkout, and signoff run --release
+     - +0.449 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.029 at sign-off (fast corner)
+     - 13 after 30 iterations
+     - 29 after twelve passes, 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
+     - 941,790 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
