@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-drm_demap is placed once in the receiver SoC, between the OFDM demodulator and the Viterbi decoder. It is delivered as a hard block with GDS, an abstract LEF, Liberty timing models at the slow, typical and fast corners, the final netlist with and without physical cells, SPEF at each corner and the SDC of each mode. The base revision and the final revision share the outline, the pins and everything in these notes except the iteration field (see Final revision).
+drm_demap is placed once in the receiver SoC, between the OFDM demodulator and the Viterbi decoder. It is delivered as a hard block with GDS, an abstract LEF, Liberty timing models at the slow, typical and fast corners, the final netlist with and without physical cells, SPEF at each corner and the SDC of each mode. The base revision and the final revision share the outline, the pins, the ports and their budgets, and differ in the iteration field (see Final revision) and in their figures as built. The figures in these notes are those of the final revision.
 
 Status of the figures
 ---------------------
 
-Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run. The base revision is the one tagged base-1.0, whose latest whole run is the mended run below. The final revision, now in rtl/, has no whole run yet, so its hand-off figures are to come from its own run.
+Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run. The final revision, now in rtl/, is the release, and its hand-off figures come from its run from a clean checkout and the views built there. The base revision's figures appear only where the notes compare the two revisions, and come from the mended run of the tag base-1.0. The base revision's next build, from the tag base-1.1 (base-1.0 with the main line's ECO stage), has no figures in these notes.
 
 .. list-table::
    :header-rows: 1
@@ -14,14 +14,17 @@ Neither revision is signed off, and every figure in these notes comes from a lay
    * - Run
      - What it is
      - Sign-off status of its layout
+   * - the final run
+     - ``make signoff`` of the final revision from a clean checkout (run record "make signoff of the final revision from a clean checkout"). The clone was made at commit 1641f1a and advanced to commit 83014c1 before the finishing stage, with the same inputs to every stage. Sign-off, the project's clock report, the idle power script, the floorplan check and the scan simulation ran on its final database.
+     - SIGNOFF OPEN, so the final revision is not signed off. 28 checks pass, among them setup (+0.449 ns at the slow corner), hold (+0.029 ns at the fast corner), shift mode (+4.615 and +0.050 ns), electrical with no pin over its slew or capacitance limit, routing, DRC, LVS, antennas, IR and the clock checks. The mutants are the only open check, with 22 of 30 caught (73%, against 85%), and the release run fails on them alone. Lock, rebuilt, levels, faults and record were not applicable. The project's clock report passes, with clk_core at 2.683 ns of insertion delay and 0.473 ns of skew at the slow corner.
+   * - the final run's views
+     - ``make views`` on the final run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
+     - The final run's layout, as above.
    * - the mended run
-     - The base revision's latest whole run, made at commit 3a41b4b with the pins of the pin plan and three rounds of the ECO stage that mends the drivers of pins over their slew or capacitance limit (run record "Whole run with the pin plan and the mending ECO stage"). The tag base-1.0 marks its record. Sign-off, the project's clock report, the idle power script and the scan simulation ran on its final database.
-     - SIGNOFF FAIL. Setup (+0.372 ns at the slow corner), hold (+0.041 ns at the fast corner), routing, LVS, antennas, the clock checks and DRC pass. The checks routing, antenna and lvs still fail on their pending rows alone, since nothing fails under them any more. Mutants stay open, with 22 of 30 caught (73%, against 85%), and electrical stays open with 4 pins over slew and 1 over capacitance at the slow corner (the data inputs B_DIN[2], [3], [18] and [19] of position bank 7 at up to 0.978 ns against 0.5952 ns, and place22398/X at 304.8 fF against 300 fF). The project's clock report passes, with clk_core at 2.815 ns of insertion delay and 0.522 ns of skew at the slow corner.
-   * - the mended run's views
-     - ``make views`` on the mended run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
-     - The mended run's layout, as above.
+     - The base revision's latest whole run, made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage"). The tag base-1.0 marks its record.
+     - SIGNOFF FAIL, with the mutants and electrical open.
 
-The layout does not yet pass sign-off. The figures are those of the current layout, and the views of the signed-off layout will replace them.
+Sign-off of the final revision passes every check but the mutants, and the release run fails on the mutants alone, so the final revision is not signed off. The figures are those of its current layout, and the views of the signed-off release will replace them.
 
 Neighbours
 ----------
