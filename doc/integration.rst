@@ -84,7 +84,7 @@ Hand-off views
 
 The GDS is streamed from the final database itself rather than copied from the flow's GDS, so it holds the same cells as the netlists. In the first build of the views (run record "Hand-off views of the second ECO round") the flow's own GDS was older than its database and held 453 antenna diodes against the database's 490.
 
-The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the mended run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 9.5 ps of the block's own timing with its SPEF at each corner. The model was the earlier at every output, edge and corner, by 0.2 to 0.9 ps at status_idle and s_cell_tready, 3.1 to 4.1 ps at m_metric_tlast and 7.4 to 9.5 ps at m_metric_tdata[63].
+The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the final run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 6.7 ps of the block's own timing, which was taken flat from drm_demap_physical.v with its SPEF at each corner, without derate and with an ideal edge at the clock pin. The model was the earlier at every output, edge and corner, by 0.4 to 0.8 ps at s_cell_tready, 1.2 to 1.7 ps at status_idle, 2.9 to 4.3 ps at m_metric_tlast and 2.6 to 6.7 ps at m_metric_tdata[63].
 
 The models have these limits:
 
@@ -93,11 +93,11 @@ The models have these limits:
 - VDD and VSS appear as plain input pins, as the writer gives them.
 - Shift mode is not modelled. test_mode and scan_en are held at 0, so they have no arcs. Scan at the chip level is timed flat, from drm_demap_physical.v, the SPEF and drm_demap_shift.sdc.
 
-The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the mended run's views the totals are 894.8, 798.9 and 703.0 pF over 52,283 nets, equal to sign-off's own extraction of the same database.
+The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the final run's views the totals are 887.4, 792.3 and 697.2 pF over 53,272 nets, equal to sign-off's own extraction of the same database.
 
-The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the mended run's views give the setup slack that sign-off found on the same database (+0.372 ns at the slow corner), and with drm_demap_shift.sdc that of shift mode (+5.403 ns at the slow corner). Hold at the fast corner reads +0.037 ns in both modes, against sign-off's +0.041 ns, at scan_in[3] into a scan input of the bit permutation's queue. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.020 ns earlier than sign-off's (for clk_fe the two differ by under 1 ps). At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.020 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.020 ns looser. Sign-off read +0.056 ns on the scan_in[3] path.
+The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat in OpenSTA from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the final run's views give the worst slacks that sign-off found on the same database, setup +0.449 ns at the slow corner and hold +0.029 ns at the fast corner (at an address input of position bank 5). With drm_demap_shift.sdc they give those of shift mode, +4.615 ns at the slow corner (from rst_core_n to a reset pin) and hold +0.050 ns at the fast corner. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.010 ns earlier than sign-off's, and the one for the clk_fe ports 0.009 ns later. At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.010 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.010 ns looser. The clk_fe ports move the other way by 0.009 ns. None of the worst slacks above is at a port, so they do not show the difference. At the fast corner the views give +0.196 ns of hold at the clk_core inputs, against +0.206 ns with sign-off's register, and +3.872 ns of setup at the clk_core outputs, against sign-off's +3.883 ns.
 
-The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 325 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 35 drivers incomplete. From drm_demap.v the mended run's views give the same worst slack as from the physical netlist in functional mode at the fast corner (hold +0.037 ns), but in the capacity run (run record "Whole run with the routing capacity changes") hold from drm_demap.v read -0.005 ns at the fast corner, at a data input of a position bank SRAM, where the physical netlist gave +0.048 ns.
+The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 294 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 41 drivers incomplete. From drm_demap.v the final run's views read hold -0.016 ns in functional mode at the fast corner, at a data input of port B of position bank 4, where the physical netlist gives +0.029 ns, and setup +0.467 ns at the slow corner against +0.449 ns. In the capacity run (run record "Whole run with the routing capacity changes") the same comparison gave fast-corner hold of -0.005 ns against +0.048 ns. The views check does not look for partly annotated drivers.
 
 ``make views`` ends with a check of the views against each other, which fails on a missing or empty view and on any of these:
 
