@@ -122,7 +122,7 @@ The die is 2823.36 x 1890.00 um with its origin at the lower left corner, and th
      - Ports
      - Layer
      - Window (floorplan)
-     - Pins (mended run)
+     - Pins (final run)
    * - west
      - s_cell\_
      - Metal3
@@ -139,19 +139,19 @@ The die is 2823.36 x 1890.00 um with its origin at the lower left corner, and th
      - x from 1593.04 to 2024.80 um
      - x from 1593.12 to 2024.16 um
 
-The east pins face the Viterbi decoder. Within the north window, clk_fe stands at x = 1600.80 um and clk_core at 1832.16 um. The LEF gives every pin's place.
+The east pins face the Viterbi decoder. Within the north window, clk_fe stands at x = 1600.80 um and clk_core at 1832.16 um. The LEF gives every pin's place. The pins of the final run span the same ranges as those of the mended run, and sign-off's frozen check passed on the final revision's pins and outline against the floorplan of base-1.0.
 
 Supply and power grid
 ---------------------
 
 The supply pins are the TopMetal1 straps of the block's grid, 37 for VDD and 37 for VSS. They are 4.0 um wide, 75.6 um apart for each net with the two nets alternating, and run the full height of the die from the south edge to the north edge. The first VSS strap is at x = 28.08 um and the first VDD strap at 65.88 um. TopMetal1 also carries the grid across the SRAMs, which joins their Metal4 supply pins through Metal5 straps. The block uses no TopVia2 or TopMetal2, so TopMetal2 is left free for the chip, and the views check holds the LEF and the GDS to that.
 
-The static IR drop budget is 3% on each rail, shared between the block and the chip, since their drops add. Sign-off measured the block's own drop in the mended run as 0.187% (2.25 mV) on VSS and 0.062% (0.741 mV) on VDD at the workload's power of 63.07 mW, with every TopMetal1 strap held at the supply along its whole length. The chip's grid must therefore feed every strap along its length, for example by TopMetal2 straps across them with vias at each crossing, and keep its own drop to the straps within the rest of the 3%.
+The static IR drop budget is 3% on each rail, shared between the block and the chip, since their drops add. Sign-off measured the block's own drop in the final run as 0.081% (0.976 mV) on VSS and 0.066% (0.790 mV) on VDD at the workload's power of 68.43 mW, with every TopMetal1 strap held at the supply along its whole length. The chip's grid must therefore feed every strap along its length, for example by TopMetal2 straps across them with vias at each crossing, and keep its own drop to the straps within the rest of the 3%.
 
 Power
 -----
 
-Power was measured in the mended run by the project's idle power script at the typical corner, on the final netlist with its extracted parasitics, from the testbench's activity in each window.
+Power was measured in the final run by the project's idle power script at the typical corner, on the final netlist with its extracted parasitics, from the testbench's activity in each window.
 
 .. list-table::
    :header-rows: 1
@@ -160,16 +160,16 @@ Power was measured in the mended run by the project's idle power script at the t
      - Standard cells
      - SRAMs
      - Total
-   * - full load, the processing window of the workload run (835,183 to 1,087,526 ns)
-     - 40.088 mW
-     - 22.777 mW
-     - 62.865 mW
+   * - full load, the processing window of the workload run (835,183 to 1,380,305 ns)
+     - 42.904 mW
+     - 25.242 mW
+     - 68.145 mW
    * - idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run)
-     - 2.429 mW
+     - 2.628 mW
      - 0.051 mW
-     - 2.479 mW
+     - 2.679 mW
 
-Idle standard-cell power is 6.1% of full load, within the specification's 15%. Sign-off's power check gave 63.07 mW over the workload window.
+Idle standard-cell power is 6.1% of full load, within the specification's 15%. Sign-off's power check gave 68.43 mW over the same workload window.
 
 Clocks
 ------
