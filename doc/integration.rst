@@ -180,51 +180,51 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
    :header-rows: 1
 
    * - Clock and corner
-     - Latest sink (mended run)
-     - Earliest sink (mended run)
-     - Skew (mended run)
-     - Mean at port registers (mended run)
-     - Model clock tree, least and most (mended run's views)
+     - Latest sink (final run)
+     - Earliest sink (final run)
+     - Skew (final run)
+     - Mean at port registers (final run)
+     - Model clock tree, least and most (final run's views)
    * - clk_core, slow
-     - 2.815 ns
-     - 2.293 ns
-     - 0.522 ns
-     - 2.625 ns
-     - 2.183 and 2.689 ns
+     - 2.683 ns
+     - 2.210 ns
+     - 0.473 ns
+     - 2.517 ns
+     - 2.096 and 2.571 ns
    * - clk_core, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 1.398 and 1.723 ns
+     - 1.337 and 1.667 ns
    * - clk_core, fast
-     - 1.327 ns
-     - 1.055 ns
-     - 0.272 ns
-     - 1.210 ns
-     - 0.960 and 1.204 ns
+     - 1.281 ns
+     - 1.005 ns
+     - 0.276 ns
+     - 1.162 ns
+     - 0.916 and 1.163 ns
    * - clk_fe, slow
-     - 1.860 ns
-     - 1.327 ns
-     - 0.533 ns
-     - 1.771 ns
-     - 1.047 and 1.562 ns
+     - 1.710 ns
+     - 1.254 ns
+     - 0.456 ns
+     - 1.666 ns
+     - 0.925 and 1.360 ns
    * - clk_fe, typical
      - not measured
      - not measured
      - not measured
      - not measured
-     - 0.768 and 1.091 ns
+     - 0.667 and 0.941 ns
    * - clk_fe, fast
-     - 0.982 ns
-     - 0.750 ns
-     - 0.232 ns
-     - 0.942 ns
-     - 0.584 and 0.803 ns
+     - 0.863 ns
+     - 0.671 ns
+     - 0.191 ns
+     - 0.846 ns
+     - 0.502 and 0.682 ns
 
-The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the mended run's models, without derate and with each corner's scaled extraction.
+The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the final run's models, without derate and with each corner's scaled extraction.
 
-In the mended run clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is in the level datapath's address rank and the earliest is port A's clock pin of position bank 7. Sign-off's clock checks pass, clock slew included. The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.625 ns after the block's clk_core pin at the slow corner and 1.210 ns at the fast corner in the mended run). The port registers of clk_core spread 0.106 ns from their mean at the slow corner, within the specification's 0.25 ns.
+In the final run clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read data register of the level datapath and the earliest is port A's clock pin of position bank 4. Sign-off's clock checks pass, clock slew included (112.4 ps at worst). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.517 ns after the block's clk_core pin at the slow corner and 1.162 ns at the fast corner in the final run). The port registers of clk_core spread 0.117 ns from their mean at the slow corner, within the specification's 0.25 ns.
 
 Port timing
 -----------
