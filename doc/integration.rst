@@ -283,7 +283,7 @@ The block's SDC sets these delays outside each port. They are the budgets that t
      - held by case analysis in each mode
      -
 
-The block as built gives these figures at its pins, read from the mended run's models. Clock-to-output is quoted at 20 fF outside the block, as the range over a group's bits of each bit's later edge. Setup and hold are the largest over a group's bits and edges. All refer to the clock at the block's pin.
+The block as built gives these figures at its pins, read from the final run's models. Clock-to-output is quoted at 20 fF outside the block, as the range over a group's bits of each bit's later edge. Setup and hold are the largest over a group's bits and edges. All refer to the clock at the block's pin.
 
 .. list-table::
    :header-rows: 1
@@ -295,44 +295,44 @@ The block as built gives these figures at its pins, read from the mended run's m
      - Fast
    * - m_metric_tdata
      - clk_core
-     - 3.135 to 5.297 ns
-     - 2.001 to 3.248 ns
-     - 1.355 to 2.110 ns
+     - 3.262 to 5.753 ns
+     - 2.056 to 3.520 ns
+     - 1.376 to 2.248 ns
    * - m_metric_tvalid
      - clk_core
-     - 4.112 ns
-     - 2.549 ns
-     - 1.682 ns
+     - 4.282 ns
+     - 2.664 ns
+     - 1.767 ns
    * - m_metric_tlast
      - clk_core
-     - 3.501 ns
-     - 2.206 ns
-     - 1.475 ns
+     - 3.679 ns
+     - 2.302 ns
+     - 1.522 ns
    * - m_metric_tuser
      - clk_core
-     - 3.271 to 3.935 ns
-     - 2.077 to 2.448 ns
-     - 1.400 to 1.613 ns
+     - 3.280 to 4.201 ns
+     - 2.068 to 2.607 ns
+     - 1.384 to 1.700 ns
    * - s_dec_ready
      - clk_core
-     - 3.648 ns
-     - 2.291 ns
-     - 1.530 ns
+     - 3.509 ns
+     - 2.211 ns
+     - 1.484 ns
    * - status\_
      - clk_core
-     - 3.746 to 4.879 ns
-     - 2.352 to 3.016 ns
-     - 1.587 to 1.976 ns
+     - 3.914 to 4.458 ns
+     - 2.429 to 2.743 ns
+     - 1.597 to 1.790 ns
    * - s_cell_tready
      - clk_fe
-     - 8.264 ns
-     - 5.161 ns
-     - 3.454 ns
+     - 8.905 ns
+     - 5.515 ns
+     - 3.643 ns
    * - scan_out
      - clk_core, and clk_fe for scan_out[0]
-     - 3.509 to 5.089 ns
-     - 2.203 to 3.225 ns
-     - 1.477 to 2.161 ns
+     - 3.305 to 4.641 ns
+     - 2.066 to 2.922 ns
+     - 1.375 to 1.938 ns
 
 .. list-table::
    :header-rows: 1
@@ -343,46 +343,46 @@ The block as built gives these figures at its pins, read from the mended run's m
      - Hold, slow, typical, fast
    * - m_metric_tready
      - clk_core
-     - 1.939, 1.039, 0.536 ns
-     - 1.695, 1.074, 0.754 ns
+     - 2.716, 1.464, 0.801 ns
+     - 1.104, 0.753, 0.556 ns
    * - s_dec_valid
      - clk_core
-     - -0.496, -0.333, -0.255 ns
-     - 1.685, 1.056, 0.729 ns
+     - 0.887, 0.403, 0.146 ns
+     - 0.665, 0.534, 0.428 ns
    * - s_dec_data
      - clk_core
-     - -0.706, -0.533, -0.430 ns
-     - 1.639, 1.077, 0.767 ns
+     - -0.310, -0.307, -0.285 ns
+     - 1.385, 0.935, 0.679 ns
    * - s_dec_last
      - clk_core
-     - -0.835, -0.539, -0.384 ns
-     - 1.626, 0.996, 0.672 ns
+     - -0.911, -0.599, -0.428 ns
+     - 1.483, 0.945, 0.660 ns
    * - s_cell_tvalid
      - clk_fe
-     - 2.762, 1.544, 0.924 ns
-     - -2.010, -1.097, -0.635 ns
+     - 2.335, 1.261, 0.726 ns
+     - -1.722, -0.926, -0.523 ns
    * - s_cell_tdata
      - clk_fe
-     - 3.960, 2.273, 1.368 ns
-     - -1.791, -0.932, -0.518 ns
+     - 4.888, 2.776, 1.674 ns
+     - -1.633, -0.874, -0.505 ns
    * - s_cell_tuser
      - clk_fe
-     - 3.715, 2.047, 1.176 ns
-     - -2.281, -1.198, -0.679 ns
+     - 4.692, 2.695, 1.614 ns
+     - -2.366, -1.312, -0.769 ns
    * - s_cell_tlast
      - clk_fe
-     - 4.121, 2.320, 1.385 ns
-     - -3.572, -1.999, -1.194 ns
+     - 2.765, 1.557, 0.912 ns
+     - -2.482, -1.387, -0.843 ns
    * - scan_in[7:1]
      - clk_core
-     - -0.270, -0.295, -0.325 ns
-     - 1.922, 1.258, 0.888 ns
+     - -0.290, -0.303, -0.318 ns
+     - 1.413, 0.919, 0.635 ns
    * - scan_in[0]
      - clk_fe
-     - 1.822, 0.982, 0.552 ns
-     - -1.703, -0.895, -0.493 ns
+     - 2.494, 1.375, 0.794 ns
+     - -2.167, -1.164, -0.673 ns
 
-The hold figures of the clk_core inputs from the decoder (up to 1.695 ns at the slow corner) come from the block's clock tree. The decoder's data must stay at the pins that long after the edge at the block's clk_core pin, which a decoder clocked near the block's mean port-register arrival gives. Sign-off of the mended run timed every port against its budget and found no slack miss.
+The hold figures of the clk_core inputs from the decoder (up to 1.483 ns at the slow corner) come from the block's clock tree. The decoder's data must stay at the pins that long after the edge at the block's clk_core pin, which a decoder clocked near the block's mean port-register arrival gives. Sign-off of the final run timed every port against its budget and found no slack miss.
 
 Resets
 ------
