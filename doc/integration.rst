@@ -417,19 +417,16 @@ Every flip-flop is a scan flip-flop on one of eight chains, each in one clock do
 
    * - Chain
      - Clock
-     - Flip-flops (mended run)
+     - Flip-flops (final run)
    * - 0
      - clk_fe
      - 91
-   * - 1 to 3 and 5
+   * - 1, 3, 5 and 7
      - clk_core
-     - 967 each
-   * - 4 and 6
+     - 977 each
+   * - 2, 4 and 6
      - clk_core
-     - 968 each
-   * - 7
-     - clk_core
-     - 966
+     - 976 each
 
 .. list-table::
    :header-rows: 1
@@ -447,12 +444,12 @@ Every flip-flop is a scan flip-flop on one of eight chains, each in one clock do
      - 1
      - 1
 
-The chip drives test_mode = 1 for the whole test and scan_en = 1 during shift. test_mode disables every SRAM and bypasses the reset synchronizers, and scan_en drives the test enable of every clock gate. The SRAMs' BIST ports are tied off inside the block. In shift mode every scan port has 20 ns in and out. In the mended run the project's scan simulation shifted a pattern through all eight chains of the final netlist (6,861 flip-flops) in 2,136 cycles.
+The chip drives test_mode = 1 for the whole test and scan_en = 1 during shift. test_mode disables every SRAM and bypasses the reset synchronizers, and scan_en drives the test enable of every clock gate. The SRAMs' BIST ports are tied off inside the block. In shift mode every scan port has 20 ns in and out. In the final run the project's scan simulation shifted a pattern through all eight chains of the final netlist (6,927 flip-flops) in 2,154 cycles.
 
 Final revision
 --------------
 
-The final revision adds iterative multistage decoding in the same outline, pins, ports and reset lengths. Bits 19:17 of beat 0 of the configuration packet give the number of iterations I, from 0 to 7 (interface chapter, sections Configuration packet and Final revision). The base revision reads the field and ignores it. With I = 0 in every packet the final revision behaves as the base revision cycle for cycle at every output in functional mode, so the chip can take the final revision in place of the base one with the field at zero. A frame with I iterations has P = L + I (L - 1) passes, which the Viterbi decoder must count (see Viterbi decoder). The final revision's views come from ``make views`` on its own finished run, which does not exist yet, and every figure of these notes is to be taken again from that run.
+The final revision adds iterative multistage decoding in the same outline, pins, ports and reset lengths. Bits 19:17 of beat 0 of the configuration packet give the number of iterations I, from 0 to 7 (interface chapter, sections Configuration packet and Final revision). The base revision reads the field and ignores it. With I = 0 in every packet the final revision behaves as the base revision cycle for cycle at every output in functional mode, so the chip can take the final revision in place of the base one with the field at zero. A frame with I iterations has P = L + I (L - 1) passes, which the Viterbi decoder must count (see Viterbi decoder). The figures of these notes are the final revision's, from its run from a clean checkout and the views that ``make signoff`` built there.
 
 Viterbi decoder
 ---------------
