@@ -16,7 +16,7 @@ Neither revision is signed off, and every figure in these notes comes from a lay
      - Sign-off status of its layout
    * - the final run
      - ``make signoff`` of the final revision from a clean checkout (run record "make signoff of the final revision from a clean checkout"). The clone was made at commit 1641f1a and advanced to commit 83014c1 before the finishing stage, with the same inputs to every stage. Sign-off, the project's clock report, the idle power script, the floorplan check and the scan simulation ran on its final database.
-     - SIGNOFF OPEN, so the final revision is not signed off. 28 checks pass, among them setup (+0.449 ns at the slow corner), hold (+0.029 ns at the fast corner), shift mode (+4.615 and +0.050 ns), electrical with no pin over its slew or capacitance limit, routing, DRC, LVS, antennas, IR and the clock checks. The mutants are the only open check, with 22 of 30 caught (73%, against 85%), and the release run fails on them alone. Lock, rebuilt, levels, faults and record were not applicable. The project's clock report passes, with clk_core at 2.683 ns of insertion delay and 0.473 ns of skew at the slow corner.
+     - SIGNOFF OPEN, so the final revision is not signed off. 28 checks pass, among them setup (+0.449 ns at the slow corner), hold (+0.029 ns at the fast corner), shift mode (setup +4.615 ns at the slow corner and hold +0.050 ns at the fast corner), electrical with no pin over its slew or capacitance limit, routing, DRC, LVS, antennas, IR and the clock checks. The mutants are the only open check, with 22 of 30 caught (73%, against 85%), and the release run fails on them alone. Lock, rebuilt, levels, faults and record were not applicable. The project's clock report passes, with clk_core at 2.683 ns of insertion delay and 0.473 ns of skew at the slow corner.
    * - the final run's views
      - ``make views`` on the final run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
      - The final run's layout, as above.
@@ -24,7 +24,7 @@ Neither revision is signed off, and every figure in these notes comes from a lay
      - The base revision's latest whole run, made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage"). The tag base-1.0 marks its record.
      - SIGNOFF FAIL, with the mutants and electrical open.
 
-Sign-off of the final revision passes every check but the mutants, and the release run fails on the mutants alone, so the final revision is not signed off. The figures are those of its current layout, and the views of the signed-off release will replace them.
+The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.
 
 Neighbours
 ----------
