@@ -95,7 +95,7 @@ The models have these limits:
 
 The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the final run's views the totals are 887.4, 792.3 and 697.2 pF over 53,272 nets, equal to sign-off's own extraction of the same database.
 
-The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat in OpenSTA from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the final run's views give the worst slacks that sign-off found on the same database, setup +0.449 ns at the slow corner and hold +0.029 ns at the fast corner (at an address input of position bank 5). With drm_demap_shift.sdc they give those of shift mode, +4.615 ns at the slow corner (from rst_core_n to a reset pin) and hold +0.050 ns at the fast corner. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.010 ns earlier than sign-off's, and the one for the clk_fe ports 0.009 ns later. At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.010 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.010 ns looser. The clk_fe ports move the other way by 0.009 ns. None of the worst slacks above is at a port, so they do not show the difference. At the fast corner the views give +0.196 ns of hold at the clk_core inputs, against +0.206 ns with sign-off's register, and +3.872 ns of setup at the clk_core outputs, against sign-off's +3.883 ns.
+The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat in OpenSTA from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the final run's views give the worst slacks that sign-off found on the same database, setup +0.449 ns at the slow corner and hold +0.029 ns at the fast corner (at an address input of position bank 5). With drm_demap_shift.sdc they give those of shift mode, setup +4.615 ns at the slow corner (from rst_core_n to a reset pin) and hold +0.050 ns at the fast corner. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.010 ns earlier than sign-off's, and the one for the clk_fe ports 0.009 ns later. At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.010 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.010 ns looser. The clk_fe ports move the other way by 0.009 ns. None of the worst slacks above is at a port, so they do not show the difference. At the fast corner the views give +0.196 ns of hold at the clk_core inputs, against +0.206 ns with sign-off's register, and +3.872 ns of setup at the clk_core outputs, against sign-off's +3.883 ns.
 
 The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 294 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 41 drivers incomplete. From drm_demap.v the final run's views read hold -0.016 ns in functional mode at the fast corner, at a data input of port B of position bank 4, where the physical netlist gives +0.029 ns, and setup +0.467 ns at the slow corner against +0.449 ns. In the capacity run (run record "Whole run with the routing capacity changes") the same comparison gave fast-corner hold of -0.005 ns against +0.048 ns. The views check does not look for partly annotated drivers.
 
