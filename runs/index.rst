@@ -230,5 +230,14 @@ Runs
      - 13 after 30 iterations
      - 29 after twelve passes, 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
      - 941,790 placed (sign-off)
+   * - :doc:`base_rebuild_run`
+     - base revision, clean clone of the tag base-1.1 (e9a2f6f); a stopped trial of a tag with the pin-edge strips
+     - make signoff from a clean checkout of the tag
+     - +0.411 at sign-off (slow corner, scaled extraction); the strips trial -3.347 before its ECO stage
+     - 0 at sign-off
+     - +0.024 at sign-off (fast corner)
+     - 16 (24 in the strips trial)
+     - 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
+     - 927,296 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

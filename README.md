@@ -2,9 +2,9 @@
 
 drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receiver SoC. It takes equalized cells from the OFDM demodulator on clk_fe, undoes the long cell interleaving over five frames, computes max-log bit metrics for one coding level at a time on clk_core at 90 MHz, streams them in decoder order to the Viterbi decoder beside it, and re-encodes the decoded bits into decisions that prune the constellation for the next level. It is one flat level in IHP SG13G2 with fourteen SRAM macros, built with OpenROAD-flow-scripts.
 
-![Final layout of the base revision's latest whole run, runs/mended_run.rst](runs/images/mended_run.png)
+![Layout of the final revision, runs/final_signoff_run.rst](runs/images/final_signoff_run.png)
 
-The design is **not signed off**. Two revisions are planned in one outline and pin set: the base revision, which is built and in closure, and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision is built from the tag base-1.0 (commit c10a6f4). The latest whole run of the base revision (runs/mended_run.rst, commit 3a41b4b, with the pin plan) went through every stage to GDS, `signoff run` in both modes at every corner and the project's checks. Timing, clocks, routing, DRC, LVS, antennas, IR drop and the netlist checks pass, and every project check passes, the clock report included. It leaves 4 slew pins and 1 capacitance pin and the mutants open. Global routing ends at 16 tracks of overflow, which detailed routing and the ECO stage resolve to 0 violations. The final revision's first whole run (runs/final_first_run.rst, commit 0af3cbc) kept the base revision's pins and outline, which sign-off's frozen check confirms, passes timing, clocks, routing, DRC, LVS, antennas, IR drop, the netlist checks and every project check, with 1 slew pin, 1 capacitance pin and the mutants open. Each miss is listed below and in signoff/pending.
+The final revision is **not signed off**: its `make signoff` from a clean checkout (runs/final_signoff_run.rst, commit 83014c1) ends in SIGNOFF OPEN, with every check of the sign-off command passing except the mutants (22 of 30 caught against a bar of 26), and every project check passing. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases. The base revision is built from the tag base-1.1 (commit e9a2f6f), base-1.0's RTL, pins, floorplan and flow with the main line's ECO stage. Its `make signoff` from a clean checkout of that tag (runs/base_rebuild_run.rst) also ends in SIGNOFF OPEN with only the mutants open, and every project check passes. The earlier tag base-1.0 (runs/mended_run.rst) left 4 slew pins and 1 capacitance pin open as well. Global routing of both revisions ends with overflow (13 and 16 tracks), which detailed routing resolves. Each miss is listed below and in signoff/pending.
 
 ## RTL
 
@@ -12,50 +12,51 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The base revision's figures come from runs/mended_run.rst (commit 3a41b4b) unless a row names another run. The final revision's come from its first whole run (runs/final_first_run.rst, commit 0af3cbc) unless a row names another run.
+Each figure names the run that made it. The base revision's figures come from its rebuild from the tag base-1.1 (runs/base_rebuild_run.rst, commit e9a2f6f) unless a row names another run. The final revision's come from its `make signoff` from a clean checkout (runs/final_signoff_run.rst, commit 83014c1) unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| clk_core period, slow corner | 11.111 ns | setup +0.372 ns at sign-off (func), shift mode +5.403 ns, met | setup +0.486 ns at sign-off (func), shift mode +4.664 ns, met |
-| hold | met at every corner | +0.041 ns at the fast corner (func), +0.041 ns (shift), met | +0.046 ns at the fast corner (func), +0.052 ns (shift), met |
-| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.815 ns and 0.522 ns at the slow corner, 1.327 ns and 0.272 ns at the fast corner; port register spread 0.106 and 0.077 ns against 0.25; met (`make clock-report`) | 2.677 ns and 0.466 ns at the slow corner, 1.277 ns and 0.269 ns at the fast corner; port register spread 0.114 and 0.070 ns; met (`make clock-report`) |
-| clock slew | 150 ps at the clock pins | met (sign-off clocks check) | met (sign-off clocks check) |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; 0 detailed-route violations after the ECO stage; sign-off: 0 violations, 0 shorts | 13 tracks of overflow after global routing (130 without the pin-edge strips, runs/pin_edge_trials.rst), missed; sign-off: 0 violations, 0 shorts |
+| clk_core period, slow corner | 11.111 ns | setup +0.411 ns at sign-off (func), shift mode +5.873 ns, met | setup +0.449 ns at sign-off (func), shift mode +4.615 ns, met |
+| hold | met at every corner | +0.024 ns at the fast corner (func), +0.050 ns (shift), met | +0.029 ns at the fast corner (func), +0.050 ns (shift), met |
+| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.820 ns and 0.538 ns at the slow corner, 1.319 ns and 0.261 ns at the fast corner; port register spread 0.102 and 0.075 ns against 0.25; met (`make clock-report`) | 2.683 ns and 0.473 ns at the slow corner, 1.281 ns and 0.276 ns at the fast corner; port register spread 0.117 and 0.061 ns; met (`make clock-report`) |
+| clock slew | 150 ps at the clock pins | 56 ps at worst, met (sign-off clocks check) | 112 ps at worst, met (sign-off clocks check) |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; sign-off: 0 violations, 0 shorts | 13 tracks of overflow after global routing (130 without the pin-edge strips, runs/pin_edge_trials.rst), missed; sign-off: 0 violations, 0 shorts |
 | antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the ECO stage (274 before it), met |
 | DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean over 862 rules (density not checked by the command); LVS clean, met |
-| slew and capacitance | the cells' limits | 4 pins over slew (bank 7's write data, up to 0.978 ns against 0.595 ns) and 1 over capacitance (304.8 fF against 300 fF) at the slow corner, the 4 slew pins at typical too, missed | 1 pin over slew (store 2's A_ADDR[8], 0.608 ns against 0.595 ns) and 1 over capacitance (bank 5's A_DOUT[11], 70.4 fF against 64 fF) at the slow corner, none at typical, missed |
-| final netlist against the RTL | matches | sign-off's rtl check passes (45 of 25,815 compare points rest on 20,000 random cycles); equiv and gatesim pass | sign-off's rtl check passes (45 of 26,012 compare points rest on 20,000 random cycles); equiv and gatesim pass |
-| static IR drop | 3% per rail | 0.187% (2.25 mV) at 63.07 mW, the workload's power | 0.082% (0.99 mV) on VSS at 68.43 mW, the workload's power |
+| slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met |
+| final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
+| static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.081% (0.976 mV) at 68.43 mW, the workload's power, met |
 | level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
-| size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,872 cells (+1.35%) |
+| size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,872 cells (+1.35%, runs/final_trial.rst); sign-off counts 42,858 after synthesis in this run |
 | utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.9% in this run (`make check-floorplan`) | 51.4% (`make check-floorplan`) |
 | scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`) |
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
-| idle power | at most 15% of full-load standard-cell power | 6.1% (2.429 mW against 40.088 mW, typical corner, final netlist with extracted parasitics; `make idle-power`) | 6.1% (2.628 mW against 42.908 mW, typical corner, final netlist under the final bench; `make idle-power`) |
+| idle power | at most 15% of full-load standard-cell power | 6.1% (2.425 mW against 40.082 mW, typical corner; `make idle-power`) | 6.1% (2.628 mW against 42.904 mW, typical corner, final netlist under the final bench; `make idle-power`) |
 | testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
-| coverage | 90% of lines and branches | passes | passes (sign-off) |
-| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 22 of 30 and 16 of 20, open (2 more proved equivalent by the command) |
+| coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off), met | 99.85% of lines and 99.66% of branches (sign-off), met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 22 of 30 and 16 of 20, open |
 
 ## Open items
 
-- Global routing misses its target by 16 tracks of overflow at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), and a partial placement blockage over the pocket above the fifo removed the detours that the capacity run's crowded pocket caused, at 16 tracks (runs/pocket_run.rst). Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean (runs/mended_run.rst).
-- Slew and capacitance: 4 slew pins and 1 capacitance pin at the slow corner. The ECO stage now mends the drivers on their extracted nets (86 and 57 pins before it), and the four slew pins sit behind two sg13g2_buf_1 that the last round's repair_design put on the wire-load model. The stage after this run keeps those buffers from repair_design and mends the drivers again after the hold repair (commit 0af3cbc); no whole base run has used it.
-- Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which took slow-corner skew from 0.684 to 0.522 ns and leaves the SRAM lead between 0.188 and 0.408 ns against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.041 ns.
-- Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 35 drivers partly annotated in the mended run's views, since 325 nets of the SPEF have nodes on antenna diodes that this netlist lacks; in the capacity run's views this read -0.005 ns of fast-corner hold against sign-off's +0.048 ns, and doc/integration.rst tells the chip to time flat from drm_demap_physical.v. The views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views time clk_core input hold and output setup 0.020 ns tighter than sign-off (hold +0.037 ns at scan_in[3] against +0.041 ns) and input setup and output hold 0.020 ns looser.
-- Mutants: 22 of 30 caught (bar 26). Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending.
-- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors. The final revision's sign-off configuration holds its pins and outline against the base revision's floorplan ([frozen], from `make base-floorplan` of base-1.0), and the frozen check passed on its first whole run (runs/final_first_run.rst). Its global routing ended at 130 tracks of overflow on the base tag's flow, mostly on Metal4 at the lower channel's pin edges, and at 13 with 20 um strips at 40% placement density along every macro's pin edge (runs/pin_edge_trials.rst), which the flow now keeps. That run's sign-off leaves 1 slew pin and 1 capacitance pin at SRAM pins and the mutants open. It ran the steps of `make signoff` as two parallel jobs at commit 0af3cbc, and main has since changed the ECO stage (fdba213, a net is buffered once in a round), so no `make signoff` of main's head has run yet, and the base revision has not yet been rebuilt from its tag.
+- Mutants: 22 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision; the base revision's survivors carry the same numbers. Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending. This is the only check that the sign-off command leaves open on the final revision, so its release run fails (runs/final_signoff_run.rst).
+- Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so base-1.1 keeps base-1.0's floorplan. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
+- Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which leaves the final revision's SRAM lead at 0.162 to 0.333 ns at the slow corner against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
+- `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe reads only its exit status (runs/final_signoff_run.rst). The verdict is the last line of the `signoff run` output that the recipe prints before its own last line.
+- Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 41 drivers partly annotated in the final run's views, since 294 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and reads fast-corner hold at -0.016 ns at bank 4's B_DIN[2], where drm_demap_physical.v gives sign-off's +0.029 ns. doc/integration.rst tells the chip to time flat from drm_demap_physical.v, and the views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views' clk_core reference register is 0.010 ns earlier than sign-off's and clk_fe's 0.009 ns later (input hold at the clk_core inputs +0.196 ns against +0.206 ns). These figures come from the final run's views (runs/final_signoff_run.rst); the scripts that measured them are not in the repository.
+- pos_xbar's no_metric_overflow assertion is not disabled in reset.
+- The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
 
 ## Use
 
 The project needs these tools on the machine: the sign-off command `signoff` (the project's sign-off, configured in signoff/), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, Python 3.11 with NumPy and, for `make views`, the klayout module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The tree builds and signs off the final revision. The base revision is built from its tag, with its own sign-off configuration:
+The tree builds and signs off the final revision. The release of the final revision is tagged 1.0, and `signoff run signoff/drm_demap.toml --release` on its run fails on the mutants alone (runs/final_signoff_run.rst). The base revision is built from its tag, with its own sign-off configuration:
 
 ```
-git checkout base-1.0
+git checkout base-1.1
 make signoff
 ```
 
