@@ -383,7 +383,8 @@ SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad c
 
 .PHONY: signoff
 # signoff run (its DRC alone takes about 40 minutes) goes on beside the project's checks, which read only the finished
-# database; its output is kept in $(FLOW_WORK)/signoff_run.log and printed after them
+# database; its output is kept in $(FLOW_WORK)/signoff_run.log and printed after them. The command exits 0 on SIGNOFF
+# OPEN, so its last verdict line decides.
 signoff: base-floorplan finish
 	failed=""; \
 	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) -D base=$(BASE_WORK)/flow $(SIGNOFF_ARGS) \
@@ -394,6 +395,8 @@ signoff: base-floorplan finish
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
 	echo "=== signoff run"; cat $(FLOW_WORK)/signoff_run.log; \
+	verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(FLOW_WORK)/signoff_run.log | tail -1); \
+	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff"; echo "signoff: not signed off: $$verdict";; esac; \
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every check ran and passed"
 
