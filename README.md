@@ -43,7 +43,7 @@ Each figure names the run that made it. The base revision's figures come from it
 - Mutants: 22 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision; the base revision's survivors carry the same numbers. Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending. This is the only check that the sign-off command leaves open on the final revision, so its release run fails (runs/final_signoff_run.rst).
 - Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so base-1.1 keeps base-1.0's floorplan. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
 - Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which leaves the final revision's SRAM lead at 0.162 to 0.333 ns at the slow corner against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
-- `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe reads only its exit status (runs/final_signoff_run.rst). The verdict is the last line of the `signoff run` output that the recipe prints before its own last line.
+- At the tags 1.0 and base-1.1, `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). After the tag 1.0 the recipe fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict; no whole run has used it yet.
 - Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 41 drivers partly annotated in the final run's views, since 294 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and reads fast-corner hold at -0.016 ns at bank 4's B_DIN[2], where drm_demap_physical.v gives sign-off's +0.029 ns. doc/integration.rst tells the chip to time flat from drm_demap_physical.v, and the views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views' clk_core reference register is 0.010 ns earlier than sign-off's and clk_fe's 0.009 ns later (input hold at the clk_core inputs +0.196 ns against +0.206 ns). These figures come from the final run's views (runs/final_signoff_run.rst); the scripts that measured them are not in the repository.
 - pos_xbar's no_metric_overflow assertion is not disabled in reset.
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
