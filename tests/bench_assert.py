@@ -42,12 +42,13 @@ def kit_models():
     return models
 
 
-def build(design, work, replace, jobs):
+def build(design, work, replace, jobs, extra=()):
     sources = []
     for name in design["files"]:
         sources.append(Path(replace.get(name, ROOT / name)).resolve())
     bench = design["bench"]
     sources += [(ROOT / name).resolve() for name in bench["files"]]
+    sources += [(ROOT / name).resolve() for name in extra]
     includes = [f"-I{ROOT / folder}" for folder in ["tb", "rtl"] + design["inc"] + bench["inc"]]
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not installed")
@@ -104,6 +105,8 @@ def main():
                         help="build COPY in place of the RTL file FILE of design.json")
     parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
                         help="run only these entries of the plusargs (default: every entry)")
+    parser.add_argument("--extra", action="append", default=[], metavar="FILE",
+                        help="build FILE after the bench's files, as an extra bench does")
     parser.add_argument("--jobs", type=int, default=4, help="compile threads")
     arguments = parser.parse_args()
 
@@ -124,7 +127,10 @@ def main():
     if arguments.run:
         entries = arguments.run
 
-    binary = build(design, work, replace, arguments.jobs)
+    missing = [name for name in arguments.extra if not (ROOT / name).exists()]
+    if missing:
+        raise BenchError(f"--extra: {', '.join(missing)} missing")
+    binary = build(design, work, replace, arguments.jobs, arguments.extra)
     print(f"built {binary} in {time.monotonic() - start:.0f} s")
     period_ns = design["clocks"][0]["period_ns"]
     failed = 0

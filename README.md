@@ -68,7 +68,8 @@ make signoff
 | `make model-check` | the reference model's tests and the bit permutation proof |
 | `make bench-assert`, `make bench-assert-bad` | the testbench built with the RTL assertions on, and the same on pos_xbar without its same-word hold, and on pos_xbar without that hold in its decision writes alone (noisy run), each of which must fail |
 | `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
-| `make signoff-function` | `signoff run` of lock, design, bench, coverage and mutants |
+| `make base-reference`, `make base-reference-bad` | the base revision's RTL renamed base_* in build/base_reference, which sign-off's extra bench (tests/base_reference.sv) runs beside the design as a cycle-exact reference on the ten runs with the iteration field at 0, and the assertion build with the reference on the workload run (two iterations), which must fail |
+| `make signoff-function` | `make base-reference`, then `signoff run` of lock, design, bench, coverage and mutants |
 | `make ci-flow` | synthesis, floorplan and global placement, with the constraints checked on the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-bad` | the same check on a floorplan that must fail |
@@ -76,7 +77,7 @@ make signoff
 | `make place` | placement through detailed placement, with setup repair |
 | `make cts` | the clock tree from flow/pre_cts.tcl and flow/post_cts.tcl, with timing repair |
 | `make global-route`, `make route`, `make eco`, `make finish` | global routing with repair, detailed routing with fill cells, the ECO stage on the routed database (hold delay cells, timing repair and antenna repair, flow/eco.tcl), and metal fill, final report and GDS |
-| `make signoff` | the base revision's floorplan (`make base-floorplan`), the whole flow to GDS, `signoff run` of every check with the frozen pins and outline judged against that floorplan, and the project's own checks on the final database (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
+| `make signoff` | the base revision's floorplan (`make base-floorplan`) and reference (`make base-reference`), the whole flow to GDS, `signoff run` of every check with the frozen pins and outline judged against that floorplan, and the project's own checks on the final database (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
 | `make scan-sim`, `make scan-sim-bad` | shifts a pattern through every scan chain of the final netlist, and the same on a chain that skips a flop, which must fail |
 | `make reset-sim`, `make reset-sim-bad` | four-state simulation of the final netlist through both resets, and the same with one status register unreset, which must fail |
 | `make clock-report`, `make clock-report-bad` | insertion delay, skew and port register spread at both corners, and the same on a placement without a tree and on a delayed sink, which must fail |
