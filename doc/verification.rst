@@ -202,7 +202,7 @@ The extra bench catches mutant 12, whose inverted store clock raises m_metric_tv
      - Not reached at LANES 2. It needs eight entries.
    * - 30
      - bit_perm total[6] bit 2 stuck at 0
-     - Not reached at LANES 2. It needs four positions of a group in one bank.
+     - Not reached at LANES 2. It needs four positions of a group in one bank, and the bit permutation proof's sweeps find at most three.
    * - 94
      - pos_xbar lane_request of bank 2 outside the group (control logic)
      - Timing only, as for mutant 0.
@@ -543,7 +543,7 @@ Decision reads (levels 1 and 2) act on the pass through the same-word hold and t
      - 1
      - pass
 
-A dry cycle is one in which the lanes wait for a group of banks from the position queue. At LANES 3 and 4 a lane stall of four cycles or more finds groups at lane stages 0 to 3, and all four groups' decisions then land while the lanes wait. With the RTL's first decision FIFO of three groups, 36 passes failed there (the first of them N = 4096, N1 = 3832, multiplier 13 at LANES 3, and N = 1321, N1 = 0, multiplier 13 at LANES 4, each with decision reads), the FIFO's two-bit count wrapped, and the RTL's decisions_in_time assertion failed on both in the comparison below. The FIFO now holds four groups at LANES 3 and 4, and the decision_room assertion fires on a push into a full FIFO. At LANES 2, the built configuration, the FIFO holds at most one group and keeps its three entries, so the built netlist is unchanged. The RTL's index queue at LANES 2 never uses its ninth entry, and its metric queue peaks at 4 of its 9 entries, whose depth is set by the reserve for copy and decision writes.
+A dry cycle is one in which the lanes wait for a group of banks from the position queue. At LANES 3 and 4 a lane stall of four cycles or more finds groups at lane stages 0 to 3, and all four groups' decisions then land while the lanes wait. With the RTL's first decision FIFO of three groups, 36 passes failed there (the first of them N = 4096, N1 = 3832, multiplier 13 at LANES 3, and N = 1321, N1 = 0, multiplier 13 at LANES 4, each with decision reads), the FIFO's two-bit count wrapped, and the RTL's decisions_in_time assertion failed on both in the comparison below. The FIFO now holds four groups at LANES 3 and 4, and the decision_room assertion fires on a push into a full FIFO. At LANES 2, the built configuration, the FIFO holds at most one group and keeps its three entries, so the built netlist is unchanged. The RTL's index queue at LANES 2 never uses its ninth entry, and its metric queue peaks at 4 of its 9 entries, whose depth is set by the reserve for copy and decision writes. The proof also reports the largest number of positions of one group that fall into one bank, which bit_perm loads into its per-bank totals. At LANES 2 it is 3 of the group's 4 in both sweeps (first at N = 514 with multiplier 21, and at N = 4096, N1 = 1028 with multiplier 13), so the top bit of a total is never set in them.
 
 The cycle model is written from the RTL, and model/compare_rtl.py checks it against the RTL itself. It builds cell_store and level_datapath with Verilator (with --assert) and the kit's behavioral SRAM models, runs random passes and the passes with the largest figures in a sample of the sweeps, and compares the pass length, the cycle at which pass_busy falls, the three queue peaks, the dry cycles, the same-word holds, the decision FIFO peak and the failed assertions with the model. With ``--passes 1000`` it ran 870, 856 and 844 distinct passes at LANES 2, 3 and 4, and the model agreed with the RTL on all of them (111 s). The model's pass of N = 4096, N1 = 1024 and multiplier 13 at level 0 takes 2,075 cycles, which equals the bench figure pass_cycles of the sign-off run. compare_rtl.py runs outside ``make model-check``.
 

@@ -468,7 +468,7 @@ def run(orbits, configs, sizes, bad=None):
         for row, (n, n1, t0, reads) in enumerate(chunk):
             result = {key: value[row].item() for key, value in stats.items()}
             result.update(n=n, n1=n1, t0=t0, reads=reads, limit=-(-n // sizes.lanes) + OVERHEAD_LIMIT,
-                          address_problem=batch.problems[row])
+                          address_problem=batch.problems[row], bank_share=int(batch.totals[row].max()))
             results.append(result)
     return results
 
@@ -524,6 +524,8 @@ def summarize(title, results, sizes):
           f" most store gaps {worst(results, 'store_gaps')['store_gaps']}")
     print(f"    decision fifo peak {worst(results, 'decision_peak')['decision_peak']} of {sizes.decision_fifo}"
           f" ({label(worst(results, 'decision_peak'))})")
+    print(f"    largest share of one bank in a group {worst(results, 'bank_share')['bank_share']} of {sizes.group}"
+          f" ({label(worst(results, 'bank_share'))})")
     if finished:
         longest = worst(finished, "cycles")
         margin = min(finished, key=lambda r: r["limit"] - r["cycles"])
