@@ -501,7 +501,7 @@ The address check follows the RTL's two paths. A metric goes to the bank that th
    * - every N1 from 32 to 4064 at N = 4096, with multipliers 13 and 21 with and without decision reads
      - 16,132
 
-Decision reads (levels 1 and 2) act on the pass through the same-word hold and the decision FIFO. A pass without an interleaver is run with reads only. Its head writes are for positions at least 12 groups behind the group being read, never in the same word, so a run without reads would differ only in leaving the FIFO unused. The run covers 108,891 passes and takes 109 s in one process on a loaded machine, against 56 s for the previous one-queue model at the same load. It runs one process for each LANES up to NUM_CORES (``--jobs``), as in CI, and took 77 s in two. ``--full-n1 K`` adds every N1 at every Kth N. The run with ``--full-n1 256`` at LANES 2 added 122,944 passes at 16 more values of N, and all of them passed, with a least margin of 96 cycles.
+Decision reads (levels 1 and 2) act on the pass through the same-word hold and the decision FIFO. A pass without an interleaver is run with reads only. Its head writes are for positions at least 12 groups behind the group being read, never in the same word, so a run without reads would differ only in leaving the FIFO unused. The run covers 108,891 passes and takes 109 s in one process on a loaded machine, against 56 s for the previous one-queue model at the same load. It runs one process for each LANES up to NUM_CORES (``--jobs``), as in CI, and took 77 s in two. ``--full-n1 K`` adds every N1 at every Kth N. The run with ``--full-n1 256`` at LANES 2 added 122,944 passes at 16 more values of N, and all of them passed, with a least margin of 96 cycles. The run with ``--full-n1 32`` at LANES 2 (commit 44388bc, 1,126 s in one process) added 1,024,636 passes at 127 values of N, and all of them passed, with a least margin of 95 cycles (N = 2144, N1 = 1095, multiplier 21), a metric queue peak of 4, no dry cycle and at most 3 positions of a group in one bank.
 
 .. list-table::
    :header-rows: 1
