@@ -401,6 +401,49 @@ views-check-bad: $(VIEW_FILES)
 	grep -F "MISS drm_demap_typ.spef: empty" $(VIEWS_BAD)/typ_spef_empty.log
 	grep -F "MISS drm_demap.gds: no routing vias of the technology on Via1, Via2, Via3, Via4" $(VIEWS_BAD)/gds_vias_lost.log
 
+# flat timing of the views in OpenSTA at each corner, against sign-off's report of the same database (VIEWS_SIGNOFF),
+# and each model's clock-to-output against the block's own. ORFS runs the sessions for its Liberty lists, with sta
+# in place of openroad, which links a netlist only onto the technology's LEF and only once in a session.
+VIEWS_SIGNOFF ?= build/signoff/drm_demap
+VIEWS_TIMING = $(FLOW_WORK)/views_timing
+STA_EXE ?= $(shell command -v sta)
+VIEWS_TIMING_RUN = $(ORFS) run WORK_HOME=$(VIEWS_TIMING) OPENROAD_EXE=$(STA_EXE) RUN_SCRIPT=flow/views_timing.tcl \
+                   VIEWS_DIR=$(abspath $(VIEWS)) VIEWS_TIMING_WORK=$(abspath $(VIEWS_TIMING))
+
+.PHONY: views-timing views-timing-bad
+
+views-timing:
+	@test -x "$(STA_EXE)" || { echo "views-timing: no sta on PATH"; exit 1; }
+	python3 scripts/views_timing.py prepare $(VIEWS) $(VIEWS_SIGNOFF) $(VIEWS_TIMING)
+	failed=0; \
+	for corner in $(VIEW_CORNERS); do \
+	  $(VIEWS_TIMING_RUN) VIEW_CORNER=$$corner RUN_LOG_NAME_STEM=views_timing_$$corner > /dev/null || failed=1; \
+	done; \
+	python3 scripts/views_timing.py report $(VIEWS) $(VIEWS_SIGNOFF) $(VIEWS_TIMING) \
+	  --logs $(VIEWS_TIMING)/logs/ihp-sg13g2/drm_demap/base && test $$failed = 0
+
+# the timing must fail on views whose fast SPEF is the slow one's, and on a physical netlist without its antenna
+# diodes, which leaves drivers partly annotated
+VIEWS_TIMING_BAD = $(FLOW_WORK)/views_timing_bad
+VIEW_TIMING_FAULTS = fast_spef_slow physical_diodes_lost
+
+views-timing-bad:
+	rm -rf $(VIEWS_TIMING_BAD)
+	for fault in $(VIEW_TIMING_FAULTS); do \
+	  mkdir -p $(VIEWS_TIMING_BAD)/$$fault/views && ln -s $(abspath $(VIEW_FILES)) $(VIEWS_TIMING_BAD)/$$fault/views/ || exit 1; \
+	done
+	ln -sf $(abspath $(VIEWS))/drm_demap_slow.spef $(VIEWS_TIMING_BAD)/fast_spef_slow/views/drm_demap_fast.spef
+	ln -sf $(abspath $(VIEWS))/drm_demap.v $(VIEWS_TIMING_BAD)/physical_diodes_lost/views/drm_demap_physical.v
+	for fault in $(VIEW_TIMING_FAULTS); do \
+	  if $(MAKE) --no-print-directory views-timing VIEWS=$(VIEWS_TIMING_BAD)/$$fault/views \
+	      VIEWS_TIMING=$(VIEWS_TIMING_BAD)/$$fault/timing > $(VIEWS_TIMING_BAD)/$$fault.log 2>&1; then \
+	    echo "views-timing-bad: the timing passed views with $$fault"; exit 1; \
+	  fi; \
+	done
+	grep -F "MISS flat func hold at fast: " $(VIEWS_TIMING_BAD)/fast_spef_slow.log
+	grep -E "MISS drm_demap_physical.v physical_func at slow: [0-9]+ drivers partly annotated" \
+	  $(VIEWS_TIMING_BAD)/physical_diodes_lost.log
+
 # sign-off: the base revision's floorplan from BASE_REF, the flow from a clean checkout to gds, the sign-off command
 # with the frozen pins and outline judged against that floorplan, and the project's own checks on the final
 # database; every check runs, and the target fails if any of them failed

@@ -1,0 +1,101 @@
+# Every corner is timed in a session of its own, as the chip would, so that no other corner's libraries are loaded.
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS_DIR)
+set work $::env(VIEWS_TIMING_WORK)
+set spef $views/drm_demap_$corner.spef
+set libs [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES) \
+  typ [string map {slow_1p08V_125C typ_1p20V_25C} $::env(SLOW_LIB_FILES)]] $corner]
+foreach lib $libs {
+  read_liberty $lib
+}
+
+# The kit's Liberty files have no supply pins, so each supply connection of the physical netlist would warn.
+suppress_msg 201
+
+set outputs {m_metric_tlast m_metric_tdata[63] status_idle s_cell_tready}
+
+proc worst {name side args} {
+  set end [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] 0]
+  if {$end eq ""} {
+    puts "figure $name none"
+    return
+  }
+  puts "figure $name [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
+}
+
+proc clock_to_output {ports} {
+  foreach port $ports {
+    foreach edge {rise fall} {
+      set end [lindex [find_timing_paths -unconstrained -path_delay max -${edge}_to [get_ports $port]] 0]
+      set arrival [get_property [lindex [get_property $end points] end] arrival]
+      puts "figure clock_to_output $port $edge $arrival"
+    }
+  }
+}
+
+# the model at 20 fF outside the block, with an ideal edge at the clock pins
+puts "section model"
+read_liberty $views/drm_demap_$corner.lib
+read_verilog $work/chip.v
+link_design chip
+create_clock -name clk_core -period 11.111 [get_ports clk_core]
+create_clock -name clk_fe -period 40.690 [get_ports clk_fe]
+set_input_transition 0 [get_ports {clk_core clk_fe}]
+set_propagated_clock [all_clocks]
+set_load 0.020 [all_outputs]
+clock_to_output $outputs
+
+# functional mode from the physical netlist
+puts "section physical_func"
+read_verilog $views/drm_demap_physical.v
+link_design drm_demap
+read_sdc $views/drm_demap_func.sdc
+read_spef $spef
+report_parasitic_annotation
+worst setup max
+worst hold min
+worst input_hold_clk_core min -from [all_inputs] -path_group clk_core
+worst output_setup_clk_core max -to [all_outputs] -path_group clk_core
+
+# clock arrival at the port delays' reference registers, midway between early and late
+set source [open $work/reference_pins]
+foreach {clock origin name} [read $source] {
+  set pin [get_pins $name]
+  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+  puts "figure reference $clock $origin [format %.6f $arrival] $name"
+}
+close $source
+
+# The block's own clock-to-output is taken with the constraints that the models were written from, without
+# derate and with an ideal edge at the clock pins. The netlist is read and linked again, which clears the
+# constraints and the parasitics.
+puts "section physical_clock_to_output"
+read_verilog $views/drm_demap_physical.v
+link_design drm_demap
+read_sdc $work/model.sdc
+read_spef $spef
+unset_timing_derate
+set_input_transition 0 [get_ports {clk_core clk_fe}]
+clock_to_output $outputs
+
+# shift mode from the physical netlist
+puts "section physical_shift"
+read_verilog $views/drm_demap_physical.v
+link_design drm_demap
+read_sdc $views/drm_demap_shift.sdc
+read_spef $spef
+report_parasitic_annotation
+worst setup max
+worst hold min
+
+# functional mode from the netlist without physical cells, whose SPEF nodes on antenna diodes have no pin here
+puts "section logical_func"
+read_verilog $views/drm_demap.v
+link_design drm_demap
+read_sdc $views/drm_demap_func.sdc
+read_spef $spef
+report_parasitic_annotation
+worst setup max
+worst hold min
+
+puts "section end"

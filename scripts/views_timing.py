@@ -1,0 +1,321 @@
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+TOP = "drm_demap"
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
+OUTPUTS = ("m_metric_tlast", "m_metric_tdata[63]", "status_idle", "s_cell_tready")
+SECTIONS = ("model", "physical_func", "physical_clock_to_output", "physical_shift", "logical_func")
+
+# The flat slacks of the physical netlist agreed with sign-off's within 2 fs in the final run, since both come from
+# the same timer on the same extraction. 1 ps leaves room for rounding, and is a tenth of the 0.010 ns by which the
+# written SDC's reference registers move the port slacks at the fast corner.
+TOLERANCE_NS = 0.001
+
+# the flat slacks compared with sign-off's: (mode, side, corner)
+COMPARED = (("func", "setup", "slow"), ("func", "hold", "fast"), ("shift", "setup", "slow"), ("shift", "hold", "fast"))
+
+misses = []
+lines = []
+
+
+def miss(name, text):
+    message = f"MISS {name}: {text}"
+    if message not in misses:
+        misses.append(message)
+        print(message)
+
+
+def line(text):
+    lines.append(text)
+    print(text)
+
+
+def signed(value):
+    return f"{value:+.6f} ns"
+
+
+def views_files(views):
+    names = [f"{TOP}.v", f"{TOP}_physical.v"]
+    names += [f"{TOP}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+    names += [f"{TOP}_{mode}.sdc" for mode in MODES]
+    return [views / name for name in names]
+
+
+def signoff_corner(signoff, mode, corner):
+    found = sorted((signoff / "timing" / mode).glob(f"{corner}_*"))
+    if len(found) != 1:
+        miss(f"sign-off timing of {mode} at {corner}", f"{len(found)} folders under {signoff / 'timing' / mode}")
+        return None
+    return found[0]
+
+
+def read_facts(path):
+    return [text.split("\t") for text in path.read_text().splitlines()]
+
+
+def port_clocks(facts, command):
+    clocks = {}
+    for fields in facts:
+        if fields[:2] != ["sdc", command]:
+            continue
+        clock = next((field[len("clocks:"):] for field in fields if field.startswith("clocks:")), None)
+        port = next((field[len("ports:"):] for field in fields if field.startswith("ports:")), None)
+        if clock and port:
+            clocks[port] = clock
+    return clocks
+
+
+def prepare(views, signoff, work):
+    for path in views_files(views):
+        if not path.is_file() or path.stat().st_size == 0:
+            miss(path.name, "missing or empty")
+    fast = signoff_corner(signoff, "func", "fast")
+    if fast and not (fast / "sta.tsv").is_file():
+        miss("sign-off", f"no {fast / 'sta.tsv'}")
+    if misses:
+        return
+
+    # a top around the block for its model, with the block's own ports
+    header = re.search(rf"^module {TOP}\s*\(([^;]*)\);(.*?)^\s*$", (views / f"{TOP}.v").read_text(), re.S | re.M)
+    if not header:
+        miss(f"{TOP}.v", "no module header")
+        return
+    ports = [port.strip() for port in header.group(1).split(",")]
+    declarations = [text.strip() for text in header.group(2).strip().splitlines()]
+    connections = ", ".join(f".{port}({port})" for port in ports)
+    chip = [f"module chip ({', '.join(ports)});"] + [f"  {text}" for text in declarations]
+    chip += [f"  {TOP} block ({connections});", "endmodule"]
+    (work / "chip.v").write_text("\n".join(chip) + "\n")
+
+    # the constraints that the models were written from, without the inputs' driving cells
+    sdc = (views / f"{TOP}_func.sdc").read_text().splitlines()
+    (work / "model.sdc").write_text("".join(f"{text}\n" for text in sdc if not text.startswith("set_driving_cell ")))
+
+    # the registers that the port delays count from, in the written SDC and in sign-off at the fast corner
+    references = []
+    for text in sdc:
+        found = re.search(r"-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]", text)
+        if found and (found.group(1), "views", found.group(2)) not in references:
+            references.append((found.group(1), "views", found.group(2)))
+    for fields in read_facts(fast / "sta.tsv"):
+        if fields[0] == "reference":
+            references.append((fields[1], "signoff", fields[2]))
+    for clock in ("clk_core", "clk_fe"):
+        for origin in ("views", "signoff"):
+            count = sum(1 for reference in references if reference[:2] == (clock, origin))
+            if count != 1:
+                miss(f"reference register of {clock}", f"{count} in the {origin} constraints")
+    (work / "reference_pins").write_text("".join(f"{clock} {origin} {{{pin}}}\n" for clock, origin, pin in references))
+
+
+def masters(path):
+    return set(re.findall(r"^ (\w+) \S+ \(", path.read_text(), re.M))
+
+
+def diode_nets(views, corner):
+    # nets whose SPEF has nodes on cells of the physical netlist alone, the antenna diodes
+    physical = masters(views / f"{TOP}_physical.v") - masters(views / f"{TOP}.v")
+    count = 0
+    on_physical = False
+    with open(views / f"{TOP}_{corner}.spef") as spef:
+        for text in spef:
+            if text.startswith("*D_NET"):
+                on_physical = False
+            elif text.startswith("*I ") and text.split("*D ")[-1].strip() in physical:
+                on_physical = True
+            elif text.startswith("*END") and on_physical:
+                count += 1
+    return count
+
+
+def read_session(path, corner):
+    sections = {}
+    current = None
+    if not path.is_file():
+        miss(f"{corner} session", f"no log {path}")
+        return None
+    for text in path.read_text().splitlines():
+        if text.startswith("section "):
+            current = sections.setdefault(text.split()[1], {"figures": [], "warnings": [], "annotation": {}})
+            continue
+        if current is None:
+            continue
+        if text.startswith("figure "):
+            current["figures"].append(text.split()[1:])
+        elif text.startswith("Warning"):
+            current["warnings"].append(text)
+        elif text.startswith("Error"):
+            miss(f"{corner} session", text)
+        else:
+            found = re.match(r"Found (\d+) (unannotated|partially unannotated) drivers\.", text)
+            if found:
+                current["annotation"][found.group(2)] = int(found.group(1))
+    for name in SECTIONS + ("end",):
+        if name not in sections:
+            miss(f"{corner} session", f"no section {name}; the session ended early")
+    return sections
+
+
+def number(text, name):
+    try:
+        return float(text)
+    except (TypeError, ValueError):
+        miss(name, f"unparsed value {text!r}")
+        return None
+
+
+def slack(sections, section, side, corner):
+    name = f"{section} {side} at {corner}"
+    found = [fields for fields in sections.get(section, {}).get("figures", []) if fields[0] == side]
+    if len(found) != 1 or len(found[0]) != 4:
+        miss(name, f"unparsed or missing figure {found}")
+        return None, None
+    return number(found[0][1], name), found[0][3]
+
+
+def clock_to_output(sections, section, corner):
+    arrivals = {}
+    for fields in sections.get(section, {}).get("figures", []):
+        if fields[0] == "clock_to_output" and len(fields) == 4:
+            arrivals[(fields[1], fields[2])] = number(fields[3], f"{section} {fields[1]} {fields[2]} at {corner}")
+    for port in OUTPUTS:
+        for edge in ("rise", "fall"):
+            if arrivals.get((port, edge)) is None:
+                miss(f"{section} at {corner}", f"no arrival at {port} {edge}")
+    return arrivals
+
+
+def check_annotation(sections, corner):
+    for section in ("physical_func", "physical_clock_to_output", "physical_shift"):
+        found = sections.get(section)
+        if found is None:
+            continue
+        if found["warnings"]:
+            miss(f"{TOP}_physical.v {section} at {corner}",
+                 f"{len(found['warnings'])} timer warnings, the first: {found['warnings'][0]}")
+    for section in ("physical_func", "physical_shift"):
+        partial = sections.get(section, {}).get("annotation", {}).get("partially unannotated")
+        if partial is None:
+            miss(f"{TOP}_physical.v {section} at {corner}", "no parasitic annotation report")
+        elif partial:
+            miss(f"{TOP}_physical.v {section} at {corner}", f"{partial} drivers partly annotated")
+
+
+def report(views, signoff, logs):
+    figures = json.loads((signoff / "report.json").read_text()).get("figures", {}) \
+        if (signoff / "report.json").is_file() else None
+    if figures is None:
+        miss("sign-off", f"no {signoff / 'report.json'}")
+    sessions = {corner: read_session(logs / f"views_timing_{corner}.log", corner) for corner in CORNERS}
+    if misses or figures is None or None in sessions.values():
+        return
+    for corner, sections in sessions.items():
+        check_annotation(sections, corner)
+
+    # flat slacks of the physical netlist against sign-off's
+    for mode, side, corner in COMPARED:
+        value, where = slack(sessions[corner], f"physical_{mode}", side, corner)
+        folder = signoff_corner(signoff, mode, corner)
+        key = f"{side}_slack_{mode}_{folder.name}_ns" if folder else None
+        reference = figures.get(key)
+        if reference is None:
+            miss(f"flat {mode} {side} at {corner}", f"sign-off's report has no figure {key}")
+            continue
+        if value is None:
+            continue
+        difference = value - reference
+        line(f"flat {mode} {side} at {corner}: {signed(value)} at {where}, sign-off {signed(reference)}, "
+             f"difference {difference:+.6f} ns")
+        if abs(difference) > TOLERANCE_NS:
+            miss(f"flat {mode} {side} at {corner}", f"{signed(value)} differs from sign-off's {signed(reference)} "
+                 f"by more than {TOLERANCE_NS} ns")
+
+    # the netlist without physical cells, against the physical netlist
+    for side, corner in (("setup", "slow"), ("hold", "fast")):
+        logical, where = slack(sessions[corner], "logical_func", side, corner)
+        physical, _ = slack(sessions[corner], "physical_func", side, corner)
+        if logical is not None and physical is not None:
+            line(f"{TOP}.v func {side} at {corner}: {signed(logical)} at {where}, "
+                 f"{TOP}_physical.v {signed(physical)}")
+    for corner in CORNERS:
+        partial = sessions[corner].get("logical_func", {}).get("annotation", {}).get("partially unannotated")
+        if partial is None:
+            miss(f"{TOP}.v at {corner}", "no parasitic annotation report")
+        else:
+            line(f"{TOP}.v at {corner}: {partial} drivers partly annotated, "
+                 f"{len(sessions[corner]['logical_func']['warnings'])} SPEF warnings, "
+                 f"{diode_nets(views, corner)} nets with SPEF nodes on antenna diodes")
+
+    # each model's clock-to-output at 20 fF outside the block against the block's own
+    for corner in CORNERS:
+        model = clock_to_output(sessions[corner], "model", corner)
+        block = clock_to_output(sessions[corner], "physical_clock_to_output", corner)
+        for port in OUTPUTS:
+            for edge in ("rise", "fall"):
+                if model.get((port, edge)) is None or block.get((port, edge)) is None:
+                    continue
+                earlier = (block[(port, edge)] - model[(port, edge)]) * 1000
+                line(f"clock-to-output {port} {edge} at {corner}: model {model[(port, edge)]:.6f} ns, "
+                     f"block {block[(port, edge)]:.6f} ns, model earlier by {earlier:.1f} ps")
+
+    # the written SDC's reference registers against sign-off's at the fast corner, and the port slacks with each
+    arrivals = {}
+    for fields in sessions["fast"].get("physical_func", {}).get("figures", []):
+        if fields[0] == "reference" and len(fields) == 5:
+            arrivals[(fields[1], fields[2])] = (number(fields[3], f"reference {fields[1]} {fields[2]}"), fields[4])
+    for clock in ("clk_core", "clk_fe"):
+        views_register, signoff_register = arrivals.get((clock, "views")), arrivals.get((clock, "signoff"))
+        if views_register is None or signoff_register is None or None in (views_register[0], signoff_register[0]):
+            miss(f"reference register of {clock} at fast", "no clock arrival")
+            continue
+        offset = views_register[0] - signoff_register[0]
+        line(f"reference register of {clock} at fast: the views' {views_register[1]} at {views_register[0]:.6f} ns, "
+             f"sign-off's {signoff_register[1]} at {signoff_register[0]:.6f} ns, "
+             f"the views' {abs(offset):.6f} ns {'earlier' if offset < 0 else 'later'}")
+
+    facts = read_facts(signoff_corner(signoff, "func", "fast") / "sta.tsv")
+    inputs, outputs = port_clocks(facts, "set_input_delay"), port_clocks(facts, "set_output_delay")
+    signoff_slacks = {
+        "input_hold_clk_core": [float(fields[4]) for fields in facts if fields[:3] == ["slack", "min", "hold"]
+                                and inputs.get(fields[6]) == "clk_core"],
+        "output_setup_clk_core": [float(fields[4]) for fields in facts
+                                  if fields[:3] == ["slack", "max", "output setup"]
+                                  and outputs.get(fields[5]) == "clk_core"],
+    }
+    for name, side in (("input_hold_clk_core", "hold at the clk_core inputs"),
+                       ("output_setup_clk_core", "setup at the clk_core outputs")):
+        value, _ = slack(sessions["fast"], "physical_func", name, "fast")
+        if not signoff_slacks[name]:
+            miss(f"{side} at fast", "no slack in sign-off's report")
+        elif value is not None:
+            line(f"{side} at fast: views {signed(value)}, sign-off's register {signed(min(signoff_slacks[name]))}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Flat timing of the hand-off views against sign-off and the models.")
+    parser.add_argument("step", choices=("prepare", "report"))
+    parser.add_argument("views", type=Path)
+    parser.add_argument("signoff", type=Path, help="sign-off's report folder of the same run")
+    parser.add_argument("work", type=Path)
+    parser.add_argument("--logs", type=Path, help="the folder of the sessions' logs")
+    arguments = parser.parse_args()
+    arguments.work.mkdir(parents=True, exist_ok=True)
+
+    if arguments.step == "prepare":
+        prepare(arguments.views, arguments.signoff, arguments.work)
+    else:
+        report(arguments.views, arguments.signoff, arguments.logs)
+        (arguments.work / "views_timing.rpt").write_text("".join(f"{text}\n" for text in lines + misses))
+    if misses:
+        print(f"views-timing: {len(misses)} misses")
+        sys.exit(1)
+    if arguments.step == "report":
+        print(f"views-timing: {len(lines)} figures, flat slacks within {TOLERANCE_NS} ns of sign-off's")
+
+
+if __name__ == "__main__":
+    main()

@@ -83,6 +83,7 @@ make signoff
 | `make clock-report`, `make clock-report-bad` | insertion delay, skew and port register spread at both corners, and the same on a placement without a tree and on a delayed sink, which must fail |
 | `make idle-power` | idle against workload-window standard-cell power from gate-level activity |
 | `make views`, `make views-check-bad` | the hand-off views of a finished run (FLOW_WORK) in FLOW_WORK/views, checked against each other, and the check on four planted faults, which must fail |
+| `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with each model's clock-to-output against the block's own and the written SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one and with drm_demap.v as the physical netlist, each of which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
 | `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
 | `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of BASE_REF |
