@@ -84,7 +84,7 @@ Hand-off views
 
 The GDS is streamed from the final database itself rather than copied from the flow's GDS, so it holds the same cells as the netlists. In the first build of the views (run record "Hand-off views of the second ECO round") the flow's own GDS was older than its database and held 453 antenna diodes against the database's 490.
 
-The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the final run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 6.7 ps of the block's own timing, which was taken flat from drm_demap_physical.v with its SPEF at each corner, without derate and with an ideal edge at the clock pin. The model was the earlier at every output, edge and corner, by 0.4 to 0.8 ps at s_cell_tready, 1.2 to 1.7 ps at status_idle, 2.9 to 4.3 ps at m_metric_tlast and 2.6 to 6.7 ps at m_metric_tdata[63].
+The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the final run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 6.7 ps of the block's own timing, which ``make views-timing`` takes flat from drm_demap_physical.v with its SPEF at each corner, without derate and with an ideal edge at the clock pin. The model was the earlier at every output, edge and corner, by 0.5 to 0.8 ps at s_cell_tready, 1.2 to 1.7 ps at status_idle, 2.9 to 4.3 ps at m_metric_tlast and 2.7 to 6.7 ps at m_metric_tdata[63], with both arrivals read to 1 fs.
 
 The models have these limits:
 
@@ -95,9 +95,9 @@ The models have these limits:
 
 The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the final run's views the totals are 887.4, 792.3 and 697.2 pF over 53,272 nets, equal to sign-off's own extraction of the same database.
 
-The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. Timed flat in OpenSTA from drm_demap_physical.v, the SPEF and drm_demap_func.sdc alone, the final run's views give the worst slacks that sign-off found on the same database, setup +0.449 ns at the slow corner and hold +0.029 ns at the fast corner (at an address input of position bank 5). With drm_demap_shift.sdc they give those of shift mode, setup +4.615 ns at the slow corner (from rst_core_n to a reset pin) and hold +0.050 ns at the fast corner. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.010 ns earlier than sign-off's, and the one for the clk_fe ports 0.009 ns later. At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.010 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.010 ns looser. The clk_fe ports move the other way by 0.009 ns. None of the worst slacks above is at a port, so they do not show the difference. At the fast corner the views give +0.196 ns of hold at the clk_core inputs, against +0.206 ns with sign-off's register, and +3.872 ns of setup at the clk_core outputs, against sign-off's +3.883 ns.
+The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. ``make views-timing`` times the views flat in OpenSTA, in one session for each corner, from drm_demap_physical.v, the SPEF and the SDC of each mode alone, and compares the worst setup slack at the slow corner and the worst hold slack at the fast corner with sign-off's report of the same database (VIEWS_SIGNOFF). It fails on a difference of more than 1 ps, and ``make views-timing-bad`` must fail on views with the slow SPEF in place of the fast one, and on drm_demap.v in place of drm_demap_physical.v. Timed this way, the final run's views give the worst slacks that sign-off found on the same database, setup +0.449 ns at the slow corner and hold +0.029 ns at the fast corner (at an address input of position bank 5). With drm_demap_shift.sdc they give those of shift mode, setup +4.615 ns at the slow corner (from rst_core_n to a reset pin) and hold +0.050 ns at the fast corner. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.010 ns earlier than sign-off's, and the one for the clk_fe ports 0.009 ns later, taking each register's arrival midway between early and late. At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.010 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.010 ns looser. The clk_fe ports move the other way by 0.009 ns. None of the worst slacks above is at a port, so they do not show the difference. At the fast corner the views give +0.196 ns of hold at the clk_core inputs, against +0.206 ns with sign-off's register, and +3.872 ns of setup at the clk_core outputs, against sign-off's +3.883 ns.
 
-The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 294 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 41 drivers incomplete. From drm_demap.v the final run's views read hold -0.016 ns in functional mode at the fast corner, at a data input of port B of position bank 4, where the physical netlist gives +0.029 ns, and setup +0.467 ns at the slow corner against +0.449 ns. In the capacity run (run record "Whole run with the routing capacity changes") the same comparison gave fast-corner hold of -0.005 ns against +0.048 ns. The views check does not look for partly annotated drivers.
+The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 294 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 41 drivers incomplete. From drm_demap.v the final run's views read hold -0.016 ns in functional mode at the fast corner, at a data input of port B of position bank 4, where the physical netlist gives +0.029 ns, and setup +0.467 ns at the slow corner against +0.449 ns. In the capacity run (run record "Whole run with the routing capacity changes") the same comparison gave fast-corner hold of -0.005 ns against +0.048 ns. The views check does not look for partly annotated drivers. ``make views-timing`` prints their count from drm_demap.v, and fails on a partly annotated driver or a SPEF warning from drm_demap_physical.v.
 
 ``make views`` ends with a check of the views against each other, which fails on a missing or empty view and on any of these:
 
