@@ -9,10 +9,23 @@ foreach lib $libs {
   read_liberty $lib
 }
 
-# The kit's Liberty files have no supply pins, so each supply connection of the physical netlist would warn.
-suppress_msg 201
-
 set outputs {m_metric_tlast m_metric_tdata[63] status_idle s_cell_tready}
+
+# The kit's Liberty files have no supply pins, so every supply connection of the physical netlist warns at the
+# link. Those warnings are counted, and any other is passed on.
+proc link_physical {} {
+  sta::redirect_string_begin
+  link_design drm_demap
+  set supplies 0
+  foreach message [split [sta::redirect_string_end] \n] {
+    if {[regexp {^Warning 201: .* port (VDD|VSS|VDDARRAY)!? not found\.$} $message]} {
+      incr supplies
+    } elseif {$message ne ""} {
+      puts $message
+    }
+  }
+  puts "supply connections without a Liberty pin: $supplies"
+}
 
 proc worst {name side args} {
   set end [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] 0]
@@ -48,7 +61,7 @@ clock_to_output $outputs
 # functional mode from the physical netlist
 puts "section physical_func"
 read_verilog $views/drm_demap_physical.v
-link_design drm_demap
+link_physical
 read_sdc $views/drm_demap_func.sdc
 read_spef $spef
 report_parasitic_annotation
@@ -71,7 +84,7 @@ close $source
 # constraints and the parasitics.
 puts "section physical_clock_to_output"
 read_verilog $views/drm_demap_physical.v
-link_design drm_demap
+link_physical
 read_sdc $work/model.sdc
 read_spef $spef
 unset_timing_derate
@@ -81,7 +94,7 @@ clock_to_output $outputs
 # shift mode from the physical netlist
 puts "section physical_shift"
 read_verilog $views/drm_demap_physical.v
-link_design drm_demap
+link_physical
 read_sdc $views/drm_demap_shift.sdc
 read_spef $spef
 report_parasitic_annotation
