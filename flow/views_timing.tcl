@@ -9,8 +9,6 @@ foreach lib $libs {
   read_liberty $lib
 }
 
-set outputs {m_metric_tlast m_metric_tdata[63] status_idle s_cell_tready}
-
 # The kit's Liberty files have no supply pins, so every supply connection of the physical netlist warns at the
 # link. Those warnings are counted, and any other is passed on.
 proc link_physical {} {
@@ -48,6 +46,7 @@ proc clock_to_output {ports} {
 
 # the model at 20 fF outside the block, with an ideal edge at the clock pins
 puts "section model"
+set outputs {m_metric_tlast m_metric_tdata[63] status_idle s_cell_tready}
 read_liberty $views/drm_demap_$corner.lib
 read_verilog $work/chip.v
 link_design chip
