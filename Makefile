@@ -453,7 +453,8 @@ SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad c
 
 .PHONY: signoff
 # signoff run (its DRC alone takes about 40 minutes) goes on beside the project's checks, which read only the finished
-# database; its output is kept in $(FLOW_WORK)/signoff_run.log and printed after them. The command exits 0 on SIGNOFF
+# database; its output is kept in $(FLOW_WORK)/signoff_run.log and printed after them.
+# The views' timing reads sign-off's report, so it runs after it. The command exits 0 on SIGNOFF
 # OPEN, so its last verdict line decides.
 signoff: base-floorplan base-reference finish
 	failed=""; \
@@ -464,6 +465,10 @@ signoff: base-floorplan base-reference finish
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	wait $$signoff_pid || failed="$$failed signoff"; \
+	for check in views-timing views-timing-bad; do \
+	  echo "=== make $$check"; \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
 	echo "=== signoff run"; cat $(FLOW_WORK)/signoff_run.log; \
 	verdict=$$(grep -E '^SIGNOFF [A-Z]+ ' $(FLOW_WORK)/signoff_run.log | tail -1); \
 	case "$$verdict" in "SIGNOFF PASS "*) ;; *) failed="$$failed signoff"; echo "signoff: not signed off: $$verdict";; esac; \
