@@ -16,7 +16,7 @@ Neither revision is signed off, and every figure in these notes comes from a lay
      - Sign-off status of its layout
    * - the final run
      - ``make signoff`` of the final revision from a clean checkout (run record "make signoff of the final revision from a clean checkout"). The clone was made at commit 1641f1a and advanced to commit 83014c1 before the finishing stage, with the same inputs to every stage. Sign-off, the project's clock report, the idle power script, the floorplan check and the scan simulation ran on its final database.
-     - SIGNOFF OPEN, so the final revision is not signed off. 28 checks pass, among them setup (+0.449 ns at the slow corner), hold (+0.029 ns at the fast corner), shift mode (setup +4.615 ns at the slow corner and hold +0.050 ns at the fast corner), electrical with no pin over its slew or capacitance limit, routing, DRC, LVS, antennas, IR and the clock checks. The mutants are the only open check, with 22 of 30 caught (73%, against 85%), and the release run fails on them alone. Lock, rebuilt, levels, faults and record were not applicable. The project's clock report passes, with clk_core at 2.683 ns of insertion delay and 0.473 ns of skew at the slow corner.
+     - SIGNOFF OPEN, so the final revision is not signed off. 28 checks pass, among them setup (+0.449 ns at the slow corner), hold (+0.029 ns at the fast corner), shift mode (setup +4.615 ns at the slow corner and hold +0.050 ns at the fast corner), electrical with no pin over its slew or capacitance limit, routing, DRC, LVS, antennas, IR and the clock checks. The mutants are the only open check, with 22 of 30 caught (73%, against 85%), and the release run fails on them alone. ``make signoff`` from a clean checkout of commit 921754d (run record "make signoff of the final revision with the base revision as reference") repeated this run, with databases the same bit for bit and every figure the same but the mutants, of which the benches catch 23 of 30 with the extra bench that runs the base revision as reference, and 22 by the design's own bench. Lock, rebuilt, levels, faults and record were not applicable. The project's clock report passes, with clk_core at 2.683 ns of insertion delay and 0.473 ns of skew at the slow corner.
    * - the final run's views
      - ``make views`` on the final run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
      - The final run's layout, as above.

@@ -239,5 +239,14 @@ Runs
      - 16 (24 in the strips trial)
      - 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
      - 927,296 placed (sign-off)
+   * - :doc:`reference_signoff_run`
+     - final revision, clean clone of 921754d, with the base revision as reference in an extra bench
+     - make signoff from a clean checkout, which now fails on SIGNOFF OPEN; databases equal to final_signoff_run's
+     - +0.449 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.029 at sign-off (fast corner)
+     - 13 after 30 iterations
+     - 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
+     - 941,790 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -2,9 +2,9 @@
 
 drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receiver SoC. It takes equalized cells from the OFDM demodulator on clk_fe, undoes the long cell interleaving over five frames, computes max-log bit metrics for one coding level at a time on clk_core at 90 MHz, streams them in decoder order to the Viterbi decoder beside it, and re-encodes the decoded bits into decisions that prune the constellation for the next level. It is one flat level in IHP SG13G2 with fourteen SRAM macros, built with OpenROAD-flow-scripts.
 
-![Layout of the final revision, runs/final_signoff_run.rst](runs/images/final_signoff_run.png)
+![Layout of the final revision, runs/reference_signoff_run.rst](runs/images/reference_signoff_run.png)
 
-The final revision is **not signed off**: its `make signoff` from a clean checkout (runs/final_signoff_run.rst, commit 83014c1) ends in SIGNOFF OPEN, with every check of the sign-off command passing except the mutants (22 of 30 caught against a bar of 26), and every project check passing. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases. The base revision is built from the tag base-1.1 (commit e9a2f6f), base-1.0's RTL, pins, floorplan and flow with the main line's ECO stage. Its `make signoff` from a clean checkout of that tag (runs/base_rebuild_run.rst) also ends in SIGNOFF OPEN with only the mutants open, and every project check passes. The earlier tag base-1.0 (runs/mended_run.rst) left 4 slew pins and 1 capacitance pin open as well. Global routing of both revisions ends with overflow (13 and 16 tracks), which detailed routing resolves. Each miss is listed below and in signoff/pending.
+The final revision is **not signed off**: its `make signoff` from a clean checkout (runs/reference_signoff_run.rst, commit 921754d) ends in SIGNOFF OPEN, with every check of the sign-off command passing except the mutants (23 of 30 caught against a bar of 26), and every project check passing, so the target fails. Its databases are bit for bit those of the earlier run of commit 83014c1 (runs/final_signoff_run.rst). Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases. The base revision is built from the tag base-1.1 (commit e9a2f6f), base-1.0's RTL, pins, floorplan and flow with the main line's ECO stage. Its `make signoff` from a clean checkout of that tag (runs/base_rebuild_run.rst) also ends in SIGNOFF OPEN with only the mutants open, and every project check passes. The earlier tag base-1.0 (runs/mended_run.rst) left 4 slew pins and 1 capacitance pin open as well. Global routing of both revisions ends with overflow (13 and 16 tracks), which detailed routing resolves. Each miss is listed below and in signoff/pending.
 
 ## RTL
 
@@ -12,7 +12,7 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The base revision's figures come from its rebuild from the tag base-1.1 (runs/base_rebuild_run.rst, commit e9a2f6f) unless a row names another run. The final revision's come from its `make signoff` from a clean checkout (runs/final_signoff_run.rst, commit 83014c1) unless a row names another run.
+Each figure names the run that made it. The base revision's figures come from its rebuild from the tag base-1.1 (runs/base_rebuild_run.rst, commit e9a2f6f) unless a row names another run. The final revision's come from its `make signoff` from a clean checkout (runs/reference_signoff_run.rst, commit 921754d), which repeated every figure of runs/final_signoff_run.rst (commit 83014c1) but the mutants, unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -36,14 +36,14 @@ Each figure names the run that made it. The base revision's figures come from it
 | idle power | at most 15% of full-load standard-cell power | 6.1% (2.425 mW against 40.082 mW, typical corner; `make idle-power`) | 6.1% (2.628 mW against 42.904 mW, typical corner, final netlist under the final bench; `make idle-power`) |
 | testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
 | coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off), met | 99.85% of lines and 99.66% of branches (sign-off), met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 22 of 30 and 16 of 20, open |
+| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 23 of 30 (22 by the design's own bench) and 16 of 20, open |
 
 ## Open items
 
-- Mutants: 22 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision; the base revision's survivors carry the same numbers. Three survivors are proved on their units to change no output that is used (`make mutant-proofs`). Six others need queue states that no bench run reaches at two lanes and that a sweep of 30,000 passes of the RTL never reached (model/queue_peaks.py), and two add decision reads that change no output in any run. The paced noisy run and the stream gap and pass length checks did not catch any of them. The evidence for each is in signoff/pending. This is the only check that the sign-off command leaves open on the final revision, so its release run fails (runs/final_signoff_run.rst).
+- Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/reference_signoff_run.rst), 22 of 30 by the design's own bench alone, which is the count that binds at a release. The base revision's run counts 22 of 30 (runs/base_rebuild_run.rst), and its survivors carry the same numbers. Three attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. This is the only check that the sign-off command leaves open on the final revision, so its release run fails.
 - Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so base-1.1 keeps base-1.0's floorplan. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
 - Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which leaves the final revision's SRAM lead at 0.162 to 0.333 ns at the slow corner against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
-- At the tags 1.0 and base-1.1, `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). After the tag 1.0 the recipe fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict; no whole run has used it yet.
+- At the tags 1.0 and base-1.1, `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). After the tag 1.0 the recipe fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict, as it did in runs/reference_signoff_run.rst.
 - Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 41 drivers partly annotated in the final run's views, since 294 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and reads fast-corner hold at -0.016 ns at bank 4's B_DIN[2], where drm_demap_physical.v gives sign-off's +0.029 ns. doc/integration.rst tells the chip to time flat from drm_demap_physical.v, and the views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views' clk_core reference register is 0.010 ns earlier than sign-off's and clk_fe's 0.009 ns later (input hold at the clk_core inputs +0.196 ns against +0.206 ns). These figures come from the final run's views (runs/final_signoff_run.rst), measured again by `make views-timing`, which reports them and does not check them.
 - pos_xbar's no_metric_overflow assertion is not disabled in reset.
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
