@@ -214,17 +214,17 @@ base-reference:
 	  cat $$(cat $(BASE_REFERENCE)/renamed/files.txt)) > $(BASE_REFERENCE)/base_drm_demap.sv
 
 # the reference must fail on the workload run, whose packets ask for two iterations, so that the final revision
-# rightly leaves the base revision's cycles; the assertion build carries it with the reference's two files
+# rightly leaves the base revision's cycles; the assertion build carries it with the reference's files
 .PHONY: base-reference-bad
 
 base-reference-bad: base-reference
 	mkdir -p $(BENCH_ASSERT)
 	if python3 tests/bench_assert.py --work $(BENCH_ASSERT)/base_reference --jobs $(BENCH_JOBS) --run "+test=workload" \
-	    --extra $(BASE_REFERENCE)/base_drm_demap.sv --extra tests/base_reference.sv \
+	    --extra $(BASE_REFERENCE)/base_drm_demap.sv --extra tests/output_compare.sv --extra tests/base_reference.sv \
 	    > $(BENCH_ASSERT)/base_reference.log 2>&1; then \
 	  echo "base-reference-bad: the reference passed a run with two iterations"; exit 1; \
 	fi
-	grep -E "^FAIL test=workload .*BENCH FAIL at [0-9.]+ ns: base reference: [a-z_]+ differs in clk_(core|fe) cycle [0-9]+" \
+	grep -E "^FAIL test=workload .*BENCH FAIL at [0-9.]+ ns: lockstep: [a-z_]+ differs in clk_(core|fe) cycle [0-9]+" \
 	  $(BENCH_ASSERT)/base_reference.log
 
 model-check:

@@ -167,7 +167,7 @@ Sign-off's mutant check draws 30 mutants over all modules and 20 in control logi
 Base revision as reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification (Final revision, Field at zero) requires that with I = 0 in every packet the final revision behaves as the base revision cycle for cycle at every output in functional mode. Sign-off's configuration runs this rule as an extra bench of the same testbench, so that the mutant and coverage checks count it. tests/base_reference.sv is bound into drm_demap_tb and instantiates base_drm_demap, the base revision's RTL with every module and package renamed base\_, which ``make base-reference`` writes to build/base_reference/base_drm_demap.sv from rtl/ and eco/base/rtl.patch (the same copy as ``make base-rtl``). The copy takes the testbench's own input signals, with scan_en, test_mode and scan_in at 0 as the testbench drives the design, and its eleven outputs are compared with the design's at every falling edge of both clocks from the first assertion of both resets, valid or not. The first difference fails the run with the port, the clock, the cycle and both values; a run that compared no cycle of either clock fails too. The extra bench runs the ten entries of the bench's plusargs whose cases hold I = 0 in every packet: all but workload (I = 2) and iteration. ``make base-reference-bad`` builds the assertion build with the two files and runs workload, which must fail with a base reference line: it fails at 1,087,520.328 ns, clk_core cycle 97,869, on status_busy (base 0, design 1), where the first frame's iteration passes begin. CI runs it.
+The specification (Final revision, Field at zero) requires that with I = 0 in every packet the final revision behaves as the base revision cycle for cycle at every output in functional mode. Sign-off's configuration runs this rule as an extra bench of the same testbench, so that the mutant and coverage checks count it. tests/base_reference.sv is bound into drm_demap_tb and instantiates base_drm_demap, the base revision's RTL with every module and package renamed base\_, which ``make base-reference`` writes to build/base_reference/base_drm_demap.sv from rtl/ and eco/base/rtl.patch (the same copy as ``make base-rtl``). The copy takes the testbench's own input signals, with scan_en, test_mode and scan_in at 0 as the testbench drives the design, and tests/output_compare.sv, which the lockstep run below also uses, compares its eleven outputs with the design's at every falling edge of both clocks from the first assertion of both resets, valid or not. The first difference fails the run with a LOCKSTEP DIFF line that gives the port, the clock, the cycle and both values, and a run that compared no cycle of either clock fails too. The extra bench runs the ten entries of the bench's plusargs whose cases hold I = 0 in every packet: all but workload (I = 2) and iteration. ``make base-reference-bad`` builds the assertion build with the two files and runs workload, which must fail with a LOCKSTEP DIFF line: it fails at 1,087,520.328 ns, clk_core cycle 97,869, on status_busy (base 0, final 1), where the first frame's iteration passes begin. CI runs it.
 
 The extra bench catches mutant 12, whose inverted store clock raises m_metric_tvalid a cycle early, in 9 of the 10 runs; idle processes no frame. It catches no other survivor. Mutants 0 and 94 add port A reads during a level pass, and a read of the word that a metric write leaves for holds that write for a cycle. A probe outside the repository, an RTL copy with each mutant and a counter of the holds, counted 16 to 132 more holds a run than the design (noisy: 4,218 without a mutant, 4,306 and 4,308 with them), and the reference found no output moved by a cycle in any of the ten runs: the held writes leave before the pass would end, so the passes end in the same cycle.
 
@@ -385,9 +385,9 @@ The final revision's testbench leaves out the following.
 Lockstep with the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make lockstep`` checks the interface chapter's rule for the field at zero (Final revision): with the iteration field at 0 in every packet, every output of the final revision equals the base revision's in every cycle of both clocks. One Verilator build holds the base RTL and a copy of the final RTL from rtl/. ``make base-rtl`` and ``make base-tb`` write the base RTL, testbench and cases to build/lockstep/base from eco/base/, and tests/rename_modules.py copies the final RTL with the prefix final\_ on every module and package. The testbench is the base testbench of this chapter, unchanged. tests/lockstep_compare.sv is bound into the base revision's drm_demap and instantiates final_drm_demap on the same input pins, so both revisions take the same stimulus, resets and handshakes, while the testbench sees and checks the base revision's outputs alone.
+``make lockstep`` checks the interface chapter's rule for the field at zero (Final revision): with the iteration field at 0 in every packet, every output of the final revision equals the base revision's in every cycle of both clocks. One Verilator build holds the base RTL and a copy of the final RTL from rtl/. ``make base-rtl`` and ``make base-tb`` write the base RTL, testbench and cases to build/lockstep/base from eco/base/, and tests/rename_modules.py copies the final RTL with the prefix final\_ on every module and package. The testbench is the base testbench of this chapter, unchanged. tests/lockstep_compare.sv is bound into the base revision's drm_demap and instantiates final_drm_demap on the same input pins, with tests/output_compare.sv for the comparison, so both revisions take the same stimulus, resets and handshakes, while the testbench sees and checks the base revision's outputs alone.
 
-All eleven outputs are compared: s_cell_tready, the five m_metric\_ outputs, s_dec_ready, the four status outputs and scan_out. They are read at every falling edge of clk_core and of clk_fe, which no register or macro of either revision uses, from the first time that both resets have been asserted. The first difference ends the run with a line that gives the time, the clock and its cycle count, the port and both values, for example ``LOCKSTEP DIFF at 13023.264 ns, clk_core cycle 1172: status_busy base 0 final 1``. A run passes when the testbench ends with BENCH PASS and the comparison has counted cycles of both clocks.
+All eleven outputs are compared: s_cell_tready, the five m_metric\_ outputs, s_dec_ready, the four status outputs and scan_out. They are read at every falling edge of clk_core and of clk_fe, which no register or macro of either revision uses, from the first time that both resets have been asserted. The first difference ends the run with a line that gives the time, the clock and its cycle count, the port and both values, for example ``LOCKSTEP DIFF at 13023.264 ns, clk_core cycle 1172: status_busy base 0 final 1``. A run passes when the testbench ends with BENCH PASS and the comparison has counted cycles of both clocks, which it prints when the run is given +lockstep_counts.
 
 tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of their cases in which bits 19:17 of the first beat of every configuration packet are cleared. Only the iteration case sets the field (1, 7 and 3 in three of its four packets). Its expected beats hold for the copy too, since the base revision ignores the field. A thirteenth run, decoder faults, repeats reset_fe with s_dec_last errors in a copy of its decoded.hex, since no base case has one (see Not covered). The faults are chosen so that the base testbench, which expects none, still passes. Each run goes twice, once from all ones and once from a random state (+verilator+rand+reset+2), in which the two revisions start from different values. The build leaves out the RTL's assertions (--no-assert), because from a random state pos_xbar's no_metric_overflow, which is not disabled in reset, fails during the first reset (17 ns with seed 1). The assertion build of the base testbench fails in the same way when it is run from a random state (workload at 6 ns with seed 4), which its own runs from all ones do not show.
 

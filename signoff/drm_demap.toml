@@ -23,7 +23,7 @@ keep = ["pins", "outline"]
 top = "drm_demap_tb"
 files = ["tb/bench_pkg.sv", "tb/handshake_rules.sv", "tb/cell_source.sv", "tb/metric_sink.sv", "tb/decoder_model.sv",
          "tb/framing_model.sv", "tb/status_monitor.sv", "tb/drm_demap_tb.sv",
-         "build/base_reference/base_drm_demap.sv", "tests/base_reference.sv"]
+         "build/base_reference/base_drm_demap.sv", "tests/output_compare.sv", "tests/base_reference.sv"]
 plusargs = ["+test=idle", "+test=depth1_qam16", "+test=skip_lengths", "+test=backpressure +seed=3",
             "+test=config_change", "+test=framing", "+test=reset_fe", "+test=reset_core", "+test=reset_both +seed=5",
             "+test=noisy"]

@@ -15,7 +15,7 @@ from pathlib import Path
 from bench_assert import FAILURE, GATE_MODEL, BenchError, kit_models
 
 ROOT = Path(__file__).resolve().parent.parent
-COMPARE = ROOT / "tests/lockstep_compare.sv"
+COMPARE = [ROOT / "tests/output_compare.sv", ROOT / "tests/lockstep_compare.sv"]
 CASE_FILES = ["input.hex", "metrics.hex", "decoded.hex", "case.txt"]
 SUMMARY = re.compile(r"^LOCKSTEP compared (\d+) clk_core cycles and (\d+) clk_fe cycles$")
 DIFFERENCE = re.compile(r"^LOCKSTEP DIFF ")
@@ -32,7 +32,7 @@ def build(design, final_files, work, jobs):
     sources += final_files
     sources += [(ROOT / name).resolve() for name in design["bench"]["files"]]
     folders = sorted({path.parent for path in sources})
-    sources.append(COMPARE)
+    sources += COMPARE
     models = kit_models()
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not installed")
@@ -128,7 +128,8 @@ def copy_case(cases, test, target, settings, late_levels, early_levels):
 def run(binary, plusargs, start_state, period_ns, folder, seconds):
     name = ",".join([argument.lstrip("+") for argument in plusargs.split()] + [f"start={start_state}"])
     log = folder / f"{name}.log"
-    command = [str(binary), "+verilator+seed+1", *STARTS[start_state], *plusargs.split(), f"+period_ns={period_ns}"]
+    command = [str(binary), "+verilator+seed+1", *STARTS[start_state], *plusargs.split(), "+lockstep_counts",
+               f"+period_ns={period_ns}"]
     start = time.monotonic()
     with open(log, "w") as stream:
         try:
