@@ -1,6 +1,6 @@
 package drm_demap_pkg;
 
-  localparam int LANES = 2;
+  localparam int LANES = `ifdef DRM_DEMAP_LANES `DRM_DEMAP_LANES `else 2 `endif ;  // 2 to 4; the lane benches define DRM_DEMAP_LANES
 
   typedef struct packed {
     logic [7:0]        csi;

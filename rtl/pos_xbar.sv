@@ -619,8 +619,8 @@ module pos_xbar
       end
     end
 
-    no_metric_overflow: assert property (@(posedge clk) metric_next <= COUNT_BITS'(METRIC_SLOTS));
-    no_index_overflow: assert property (@(posedge clk) index_next <= INDEX_COUNT_BITS'(INDEX_SLOTS));
+    no_metric_overflow: assert property (@(posedge clk) disable iff (!rst_n) metric_next <= COUNT_BITS'(METRIC_SLOTS));
+    no_index_overflow: assert property (@(posedge clk) disable iff (!rst_n) index_next <= INDEX_COUNT_BITS'(INDEX_SLOTS));
 
     // port b
     half_mask_t kind;
