@@ -1,22 +1,43 @@
 FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 NUM_CORES ?= 4
+
+# The revision to build: final, the tree's own RTL, or base, whose RTL, testbench and cases come from eco/base/
+# applied to a copy. Each has its own work folder and sign-off configuration.
+REVISION ?= final
+BASE_PATCH ?= eco/base/rtl.patch
+BASE_TB_PATCH ?= eco/base/tb.patch
+REVISION_COPY = build/revision_base
+
+ifeq ($(REVISION),final)
 DESIGN_JSON ?= design.json
+FLOW_WORK ?= build/flow
+SIGNOFF_NAME = drm_demap
+FLOORPLAN_SETTINGS =
+else ifeq ($(REVISION),base)
+DESIGN_JSON ?= $(REVISION_COPY)/design.json
+FLOW_WORK ?= build/flow_base
+SIGNOFF_NAME = drm_demap_base
+# the base revision's floorplan has no pin-edge strips
+FLOORPLAN_SETTINGS = PIN_EDGE_DENSITY=none
+REVISION_SOURCES = $(REVISION_COPY)/design.json
+else
+$(error REVISION must be final or base, not $(REVISION))
+endif
 
 # core outline in um, fixed at rtl freeze for 51% utilization of the base netlist
 CORE_SIZE ?= 2803.20 1867.32
 
-FLOW_WORK ?= build/flow
 # settings of the eco stage, kept out of flow/config.mk so that a change reruns that stage alone
 include flow/eco.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drm_demap/base
 STAMPS = $(FLOW_WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
-       DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES)
+       DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) $(FLOORPLAN_SETTINGS)
 OPENROAD_PYTHON = openroad -python -no_splash -exit
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
-RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
+RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 SYNTH_INPUTS = $(DESIGN_JSON) $(RTL_FILES) flow/config.mk flow/synth.tcl
 FLOORPLAN_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(CONSTRAINTS) flow/floorplan.mk flow/floorplan.py flow/macro_place.tcl \
@@ -42,7 +63,7 @@ endef
 # synthesis
 synth: $(STAMPS)/synth.done
 
-$(STAMPS)/synth.sum: FORCE
+$(STAMPS)/synth.sum: $(REVISION_SOURCES) FORCE
 	$(call hash_inputs,$(SYNTH_INPUTS))
 
 $(STAMPS)/synth.done: $(STAMPS)/synth.sum
@@ -53,7 +74,7 @@ $(STAMPS)/synth.done: $(STAMPS)/synth.sum
 floorplan: $(STAMPS)/floorplan.done
 
 $(STAMPS)/floorplan.sum: $(STAMPS)/synth.done FORCE
-	$(call hash_inputs,$(FLOORPLAN_INPUTS),core $(CORE_SIZE))
+	$(call hash_inputs,$(FLOORPLAN_INPUTS),core $(CORE_SIZE)$(if $(FLOORPLAN_SETTINGS), $(FLOORPLAN_SETTINGS)))
 
 $(STAMPS)/floorplan.done: $(STAMPS)/floorplan.sum
 	python3 flow/floorplan.py --netlist $(FLOW_RESULTS)/1_2_yosys.v \
@@ -200,6 +221,16 @@ SIGNOFF_FUNCTION = build/signoff/function
 signoff-function: base-reference
 	signoff run signoff/drm_demap.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_FUNCTION)
 
+# the base revision's own configuration: its copy from eco/base/ builds, and sign-off's lock, design and bench checks
+# pass on it
+BASE_FUNCTION = build/signoff/base_function
+
+.PHONY: base-function
+
+base-function:
+	$(MAKE) --no-print-directory $(REVISION_COPY)/design.json REVISION=base
+	signoff run signoff/drm_demap_base.toml --only lock,design,bench --out $(BASE_FUNCTION)
+
 # the base revision's rtl as the extra bench's cycle-exact reference (tests/base_reference.sv): the base copy of
 # make base-rtl with every module and package renamed base_*, in design.json's order in one file
 BASE_REFERENCE = build/base_reference
@@ -266,7 +297,7 @@ MUTANT_PROOFS = build/mutant_proofs
 mutant-proofs:
 	python3 tests/mutant_proofs.py --work $(MUTANT_PROOFS)
 
-ci: model-check bench-assert bench-assert-bad base-reference-bad lockstep lockstep-bad signoff-function ci-flow check-floorplan check-floorplan-bad signoff-early
+ci: model-check bench-assert bench-assert-bad base-reference-bad lockstep lockstep-bad signoff-function base-function ci-flow check-floorplan check-floorplan-bad signoff-early
 
 FORCE:
 
@@ -330,7 +361,7 @@ clock-report-bad:
 	grep -F "MISS slow clk_core: insertion delay" $(POWER_WORK)/clock_delayed_sink.log \
 	  | grep -F "at u_cell_store.g_macro[0].u_sram.u_macro/A_CLK"
 
-idle-power:
+idle-power: $(REVISION_SOURCES)
 	$(OPENROAD_PYTHON) scripts/idle_power.py $(POWER_DB) --work $(POWER_WORK)/idle --design $(DESIGN_JSON)
 
 # hand-off views of the final database, built into the work folder: gds, abstract lef, a timing model and
@@ -404,7 +435,7 @@ views-check-bad: $(VIEW_FILES)
 # flat timing of the views in OpenSTA at each corner, against sign-off's report of the same database (VIEWS_SIGNOFF),
 # and each model's clock-to-output against the block's own. ORFS runs the sessions for its Liberty lists, with sta
 # in place of openroad, which links a netlist only onto the technology's LEF and only once in a session.
-VIEWS_SIGNOFF ?= build/signoff/drm_demap
+VIEWS_SIGNOFF ?= build/signoff/$(SIGNOFF_NAME)
 VIEWS_TIMING = $(FLOW_WORK)/views_timing
 STA_EXE ?= $(shell command -v sta)
 VIEWS_TIMING_RUN = $(ORFS) run WORK_HOME=$(VIEWS_TIMING) OPENROAD_EXE=$(STA_EXE) RUN_SCRIPT=flow/views_timing.tcl \
@@ -444,10 +475,18 @@ views-timing-bad:
 	grep -E "MISS drm_demap_physical.v physical_func at slow: [0-9]+ drivers partly annotated" \
 	  $(VIEWS_TIMING_BAD)/physical_diodes_lost.log
 
-# sign-off: the base revision's floorplan from BASE_REF, the flow from a clean checkout to gds, the sign-off command
-# with the frozen pins and outline judged against that floorplan, and the project's own checks on the final
-# database; every check runs, and the target fails if any of them failed
+# sign-off: the flow from a clean checkout to gds, the sign-off command, and the project's own checks on the final
+# database; every check runs, and the target fails if any of them failed. The final revision's frozen pins and
+# outline are judged against the base revision's floorplan, built from this tree by base-floorplan.
 SIGNOFF_ARGS ?=
+SIGNOFF_CONFIG = signoff/$(SIGNOFF_NAME).toml
+ifeq ($(REVISION),final)
+SIGNOFF_INPUTS = base-floorplan base-reference
+SIGNOFF_VARS = -D flow=$(FLOW_WORK) -D base=$(BASE_WORK)/flow
+else
+SIGNOFF_INPUTS = $(REVISION_SOURCES)
+SIGNOFF_VARS = -D flow=$(FLOW_WORK)
+endif
 SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report clock-report-bad idle-power \
                  views views-check-bad
 
@@ -456,10 +495,9 @@ SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad c
 # database; its output is kept in $(FLOW_WORK)/signoff_run.log and printed after them.
 # The views' timing reads sign-off's report, so it runs after it. The command exits 0 on SIGNOFF
 # OPEN, so its last verdict line decides.
-signoff: base-floorplan base-reference finish
+signoff: $(SIGNOFF_INPUTS) finish
 	failed=""; \
-	signoff run signoff/drm_demap.toml -D flow=$(FLOW_WORK) -D base=$(BASE_WORK)/flow $(SIGNOFF_ARGS) \
-	  > $(FLOW_WORK)/signoff_run.log 2>&1 & signoff_pid=$$!; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) > $(FLOW_WORK)/signoff_run.log 2>&1 & signoff_pid=$$!; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  echo "=== make $$check"; \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -478,8 +516,6 @@ signoff: base-floorplan base-reference finish
 # base revision: a copy of rtl and design.json with eco/base/rtl.patch applied, and a design.json whose rtl paths
 # name the copy; the patch must apply exactly, without fuzz
 BASE_COPY ?= build/base
-BASE_PATCH ?= eco/base/rtl.patch
-BASE_TB_PATCH ?= eco/base/tb.patch
 
 .PHONY: base-rtl base-tb base-patches
 
@@ -511,9 +547,19 @@ base-tb:
 	  bench["data"] = [root + "/tests/cases"]; json.dump(design, open(path, "w"), indent=2)' \
 	  $(BASE_COPY)/design.json $(BASE_COPY)
 
-# the two patches, written by git from this tree back to BASE_REF's; the tb patch holds the testbench and the case
-# folders, and leaves out the scripts beside the cases. With -R git puts the source prefix on the new side, so the
-# prefixes are swapped to give the usual a/ and b/.
+# The base revision's sources for its own flow and sign-off (REVISION=base): the copy of base-rtl and base-tb, whose
+# testbench then reads its cases from the copy, since sign-off runs every bench from the project's root.
+$(REVISION_COPY)/design.json: design.json $(BASE_PATCH) $(BASE_TB_PATCH) $(wildcard rtl/*.sv tb/*.sv tests/cases/*/*)
+	$(MAKE) --no-print-directory base-rtl BASE_COPY=$(REVISION_COPY)
+	$(MAKE) --no-print-directory base-tb BASE_COPY=$(REVISION_COPY)
+	sed -i 's#"tests/cases/%s/%s"#"$(REVISION_COPY)/tests/cases/%s/%s"#' $(REVISION_COPY)/tb/bench_pkg.sv
+	grep -q -F '"$(REVISION_COPY)/tests/cases/%s/%s"' $(REVISION_COPY)/tb/bench_pkg.sv || \
+	  { echo "$@: the base testbench no longer names its cases as tests/cases/%s/%s"; rm -f $@; exit 1; }
+
+# the two patches, written by git from this tree back to the base revision's commit on main (BASE_REF); the tb patch
+# holds the testbench and the case folders, and leaves out the scripts beside the cases. With -R git puts the source
+# prefix on the new side, so the prefixes are swapped to give the usual a/ and b/.
+BASE_REF ?= 3a41b4b697203112c6d575ad0a436d2b3575a9f2
 PATCH_DIFF = git diff -R --no-color --no-ext-diff --src-prefix=b/ --dst-prefix=a/ "$(BASE_REF)" --
 
 base-patches:
@@ -569,18 +615,11 @@ lockstep-bad: lockstep-rtl
 	grep -E "^FAIL test=reset_fe,start=ones .*: LOCKSTEP DIFF at [0-9.]+ ns, clk_core cycle [0-9]+: s_dec_ready " \
 	  $(LOCKSTEP_WORK)/end_by_count.log
 
-# base revision's floorplan, built by make from an export of BASE_REF; the start database of the frozen pins and
-# outline that make signoff judges
-BASE_REF ?= base-1.0
+# base revision's floorplan, built from this tree with the same pin plan: the start database of the frozen pins and
+# outline that the final revision's sign-off judges
 BASE_WORK ?= build/base_floorplan
 
 .PHONY: base-floorplan
 
 base-floorplan:
-	rm -rf $(BASE_WORK)/source $(BASE_WORK)/source.tar
-	mkdir -p $(BASE_WORK)/source
-	git rev-parse --verify "$(BASE_REF)^{commit}" > $(BASE_WORK)/commit
-	git archive -o $(BASE_WORK)/source.tar $(BASE_REF)
-	tar -xf $(BASE_WORK)/source.tar -C $(BASE_WORK)/source
-	$(MAKE) --no-print-directory -C $(BASE_WORK)/source floorplan DESIGN_JSON=design.json \
-	  FLOW_WORK=$(abspath $(BASE_WORK))/flow NUM_CORES=$(NUM_CORES)
+	$(MAKE) --no-print-directory floorplan REVISION=base FLOW_WORK=$(BASE_WORK)/flow NUM_CORES=$(NUM_CORES)

@@ -32,6 +32,10 @@ create_blockage -region $pocket_box -max_density $::env(POCKET_DENSITY)
 # The pin edges of the macros, held below the placement density over 20 um beyond the halo. In the final revision's
 # first global route 117 of its 130 tracks of overflow were on Metal4 at the pin edges of the lower channel, where
 # the port registers and their fanout filled the rows in front of the pins; with the strips at 40% it ended at 13.
-foreach box $pin_edge_boxes {
-  create_blockage -region $box -max_density $::env(PIN_EDGE_DENSITY)
+# The base revision's floorplan has none (PIN_EDGE_DENSITY none), since on its placement they left a setup path of
+# -3.35 ns through a gate placed far from its loads.
+if {$::env(PIN_EDGE_DENSITY) ne "none"} {
+  foreach box $pin_edge_boxes {
+    create_blockage -region $box -max_density $::env(PIN_EDGE_DENSITY)
+  }
 }
