@@ -444,12 +444,23 @@ views-timing-bad:
 	grep -E "MISS drm_demap_physical.v physical_func at slow: [0-9]+ drivers partly annotated" \
 	  $(VIEWS_TIMING_BAD)/physical_diodes_lost.log
 
+# the sram clock pins' lead on the registers at their ports, and the worst slacks into and out of every sram port, at
+# the slow and fast corners in the functional mode, on the final database with the views' parasitics; a report only
+SRAM_LEAD = build/sram_lead
+
+.PHONY: sram-lead
+
+sram-lead:
+	mkdir -p $(SRAM_LEAD)
+	python3 scripts/sram_lead.py $(FINAL_DB) --views $(VIEWS) --work $(SRAM_LEAD) > $(SRAM_LEAD)/sram_lead.rpt; \
+	  status=$$?; cat $(SRAM_LEAD)/sram_lead.rpt; exit $$status
+
 # sign-off: the base revision's floorplan from BASE_REF, the flow from a clean checkout to gds, the sign-off command
 # with the frozen pins and outline judged against that floorplan, and the project's own checks on the final
 # database; every check runs, and the target fails if any of them failed
 SIGNOFF_ARGS ?=
 SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report clock-report-bad idle-power \
-                 views views-check-bad
+                 views views-check-bad sram-lead
 
 .PHONY: signoff
 # signoff run (its DRC alone takes about 40 minutes) goes on beside the project's checks, which read only the finished
