@@ -85,7 +85,7 @@ Clocking
 
 The clocks are asynchronous. The crossings are the FIFO's Gray pointers, each side's reset flag and the resets. Pointers pass through three flip-flops and reset flags through two, so a flag always arrives no later than a pointer that changed at the same moment, and a flush holds the pointer comparison in the same cycle. The FIFO's word crosses as held data, qualified by the synchronized write pointer.
 
-clk_core enters in the north pin window. Below it stand five root clock gates, for cell_store, the lanes with bit_perm, pos_bank with pos_xbar, metric_stream and reencoder, enabled by frame_ctrl. The FIFO's read side and frame_ctrl are on the ungated branch. Synthesis inserts enable gates below the root gates. Every gate is sg13g2_slgcp_1, and scan_en drives its test enable. The tree is balanced over the root gates and the fourteen macros to at most 3.0 ns of insertion delay and 0.6 ns of skew, and the registers on port paths lie within 0.25 ns of their mean arrival. The macros are clocked 0.3 to 0.4 ns ahead of their port registers, because their inputs need about 1 ns of hold at the slow corner.
+clk_core enters in the north pin window. Below it stand five root clock gates, for cell_store, the lanes with bit_perm, pos_bank with pos_xbar, metric_stream and reencoder, enabled by frame_ctrl. The FIFO's read side and frame_ctrl are on the ungated branch. Synthesis inserts enable gates below the root gates. Every gate is sg13g2_slgcp_1, and scan_en drives its test enable. The tree is balanced over the root gates and the fourteen macros to at most 3.0 ns of insertion delay and 0.6 ns of skew, and the registers on port paths lie within 0.25 ns of their mean arrival. Each SRAM clock pin is clocked ahead of the registers at its port, as SRAM clock lead gives.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,77 @@ clk_core enters in the north pin window. Below it stand five root clock gates, f
      - a metric stream
    * - u_cg_reenc
      - taking a level's decisions
+
+SRAM clock lead
+~~~~~~~~~~~~~~~
+
+Each SRAM clock pin has a branch of its own and is clocked ahead of the registers at its port. A macro clocked early gains hold margin at its inputs, whose hold requirement in the kit's models reaches 1.38 ns at the slow corner and 0.64 ns at the fast corner, and setup margin on its read data, which the store gives 9.0 ns after its clock. It loses as much setup at its inputs and hold on its read data, which have several nanoseconds to spare.
+
+The lead is set in two stages. The clock tree stage builds each branch to arrive 0.35 ns before the mean clock arrival of the registers at the macro's pins, and rebuilds any branch that lands outside 0.3 to 0.4 ns on placement estimates. The skew limit of 0.6 ns counts every sink of clk_core, macros included. The ECO stage therefore delays each clk_core SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop clock pin at the slow corner on extracted parasitics, with up to three sg13g2_buf_2 at the pin in each round, and its hold repair then pads the inputs that the later clock leaves short. A macro's lead at the slow corner is therefore at most 0.55 ns less the time from the mean arrival of its port registers to the latest flip-flop. The FIFO's write port is on clk_fe, which the rule does not cover.
+
+The figures below come from ``make sram-lead`` on the final database of the run of commit 921754d (run record "make signoff of the final revision with the base revision as reference"), in functional mode with the slow and fast SPEF of its views. Arrivals are late and rising, with the 5% derate. In that run the ECO stage delayed 17 of the 22 clk_core SRAM clock pins by one or two buffers. At the slow corner the latest flip-flop clock pin is at 2.756 ns, and the SRAM clock pins arrive 0.051 to 0.165 ns after the 2.206 ns that the rule allows. The whole block's worst slacks in the same sessions are sign-off's, setup +0.449 ns at the slow corner and hold +0.029 ns at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Lead, slow
+     - Lead, fast
+     - Input setup
+     - Input hold, slow
+     - Input hold, fast
+     - Read setup
+     - Read hold
+     - Delay cells
+   * - store, port A (five)
+     - 0.187 to 0.319 ns
+     - 0.085 to 0.142 ns
+     - +8.153 ns
+     - +0.092 ns
+     - +0.040 ns
+     - +0.890 ns
+     - +2.949 ns
+     - 246
+   * - bank, port A (eight, read)
+     - 0.181 to 0.331 ns
+     - 0.084 to 0.154 ns
+     - +8.145 ns
+     - +0.195 ns
+     - +0.029 ns
+     - +2.664 ns
+     - +2.024 ns
+     - 63
+   * - bank, port B (eight, write)
+     - 0.180 to 0.371 ns
+     - 0.069 to 0.166 ns
+     - +7.590 ns
+     - +0.136 ns
+     - +0.053 ns
+     -
+     -
+     - 211
+   * - FIFO, port A (write, clk_fe)
+     - 0.429 ns
+     - 0.171 ns
+     - +34.899 ns
+     - +1.559 ns
+     - +0.083 ns
+     -
+     -
+     - 181
+   * - FIFO, port B (read)
+     - 0.161 ns
+     - 0.064 ns
+     - +8.824 ns
+     - +0.295 ns
+     - +0.094 ns
+     - +4.173 ns
+     - +1.719 ns
+     - 8
+
+A lead is the mean arrival of the registers at the port's pins less the arrival at its clock pin. The slacks are the worst over each row's ports. Input slacks cover the address, data, mask and enable pins, and read slacks the path from the read data to its landing register. Setup is given at the slow corner and read hold at the fast corner, where each is least. The delay cells are the sg13g2_dlygate4sd3_1 cells between the registers and the pins. The project's clock report gives 0.162 to 0.333 ns at the slow corner for the same layout, because it takes the registers of both ports of a macro together and reads the flow's nominal extraction.
+
+The 0.3 to 0.4 ns first planned for every macro is not kept, because the skew limit does not allow it where a macro's registers are clocked early. The registers of the FIFO's read port arrive 0.276 ns before the latest flip-flop at the slow corner, so that port's lead can be at most 0.274 ns, and bank 0's at most 0.308 ns. The lead that the ECO stage leaves is enough. Every SRAM path meets setup and hold at both corners, and the least margins are the store's read data (+0.890 ns of setup at the slow corner) and the inputs' hold after repair (+0.029 ns at the fast corner, at an address pin of bank 5's port A, which is also the block's worst hold). A longer lead would add to both and could be paid for by the inputs' setup and the read data's hold, but the skew limit leaves room for it only where the latest flip-flops come closer to the port registers.
 
 Modes
 -----
@@ -131,7 +202,7 @@ Cell store
 
 Cell c of deinterleaved frame o is in word w = c / 2, half c mod 2 (bits 31:0 for even c). Word w of frame o lives in macro (o + w) mod 5 at address base(w mod 5) + w / 5, with bases 0, 410, 820, 1230 and 1639. Consecutive words of a frame are therefore in different macros, the five frames in flight share no word, and frame o + 5 reuses the words of frame o. The same layout serves depth 1.
 
-A write stores one cell through the macro's bit mask. A level pass reads two words a cycle, from two different macros, so LANES cells a cycle are available from a small buffer in front of the lanes. Each macro has its address and write data registered beside it and its read data registered at its pin edge with no logic before the flip-flop. The read data travels to the lanes through one more register stage. The 2048x64 macro gives read data 9.0 ns after its clock at the slow corner, about 9.5 ns with derating, which leaves about 0.9 ns for the landing register's setup and clock variation.
+A write stores one cell through the macro's bit mask. A level pass reads two words a cycle, from two different macros, so LANES cells a cycle are available from a small buffer in front of the lanes. Each macro has its address and write data registered beside it and its read data registered at its pin edge with no logic before the flip-flop. The read data travels to the lanes through one more register stage. The 2048x64 macro gives read data 9.0 ns after its clock at the slow corner, about 9.5 ns with derating, which leaves about 0.9 ns for the landing register's setup and clock variation. The worst store read path of the final layout keeps +0.890 ns of setup slack (see SRAM clock lead).
 
 Cell permutation
 ----------------
