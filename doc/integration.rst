@@ -151,25 +151,34 @@ The static IR drop budget is 3% on each rail, shared between the block and the c
 Power
 -----
 
-Power was measured in the final run by the project's idle power script at the typical corner, on the final netlist with its extracted parasitics, from the testbench's activity in each window.
+Power was measured by the project's idle power script (``make idle-power``) on the final database of the run of commit 921754d (run record "make signoff of the final revision with the base revision as reference"), which is the final run's database bit for bit and gives the same figures. The script takes the typical corner, the final netlist with the flow's extraction and the testbench's activity in each window. The standard cells are split as the timer's power report groups them. The clock tree holds the buffers and clock gates of both clocks, the registers are the flip-flops, and the logic is every other standard cell, the hold delay cells included.
 
 .. list-table::
    :header-rows: 1
 
    * - Window
+     - Clock tree
+     - Registers
+     - Logic
      - Standard cells
      - SRAMs
      - Total
    * - full load, the processing window of the workload run (835,183 to 1,380,305 ns)
+     - 23.143 mW
+     - 13.821 mW
+     - 5.939 mW
      - 42.904 mW
      - 25.242 mW
      - 68.145 mW
    * - idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run)
+     - 2.137 mW
+     - 0.485 mW
+     - 0.005 mW
      - 2.628 mW
      - 0.051 mW
      - 2.679 mW
 
-Idle standard-cell power is 6.1% of full load, within the specification's 15%. Sign-off's power check gave 68.43 mW over the same workload window.
+Idle standard-cell power is 6.1% of full load, within the specification's 15%. The clock tree draws 54% of the standard cells' power at full load and 81% when idle, since the root gates are then closed for nearly all of the window while the trunk and the ungated branch keep switching. OpenSTA's power report by instance on the same idle activity, which no make target runs, puts 1.322 mW of the idle clock tree in the 57 buffers of clk_core's trunk and ungated branch and 0.646 mW in the 84 balancing delay buffers ahead of the branches that keep running. Sign-off's power check gave 68.43 mW over the same workload window.
 
 Clocks
 ------
@@ -224,7 +233,7 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
 
 The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the final run's models, without derate and with each corner's scaled extraction.
 
-In the final run clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read data register of the level datapath and the earliest is port A's clock pin of position bank 4. Sign-off's clock checks pass, clock slew included (112.4 ps at worst). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.517 ns after the block's clk_core pin at the slow corner and 1.162 ns at the fast corner in the final run). The port registers of clk_core spread 0.117 ns from their mean at the slow corner, within the specification's 0.25 ns.
+In the final run clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read data register of the level datapath and the earliest is port A's clock pin of position bank 4. Every SRAM clock pin is clocked ahead of the registers at its port (specification, SRAM clock lead), by 0.161 to 0.371 ns at the slow corner and 0.064 to 0.166 ns at the fast corner on clk_core, as ``make sram-lead`` measured on the final database of the run of commit 921754d. Sign-off's clock checks pass, clock slew included (112.4 ps at worst). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.517 ns after the block's clk_core pin at the slow corner and 1.162 ns at the fast corner in the final run). The port registers of clk_core spread 0.117 ns from their mean at the slow corner, within the specification's 0.25 ns.
 
 Port timing
 -----------
