@@ -82,6 +82,7 @@ make signoff
 | `make reset-sim`, `make reset-sim-bad` | four-state simulation of the final netlist through both resets, and the same with one status register unreset, which must fail |
 | `make clock-report`, `make clock-report-bad` | insertion delay, skew and port register spread at both corners, and the same on a placement without a tree and on a delayed sink, which must fail |
 | `make idle-power` | idle against workload-window standard-cell power from gate-level activity |
+| `make sram-lead` | each SRAM clock pin's lead on the registers at its port and the worst setup and hold slacks into and out of every SRAM port, at the slow and fast corners in func mode, on the final database with the views' SPEF (FLOW_WORK), in build/sram_lead/sram_lead.rpt; a report that judges nothing and fails only when it can't read its inputs |
 | `make views`, `make views-check-bad` | the hand-off views of a finished run (FLOW_WORK) in FLOW_WORK/views, checked against each other, and the check on four planted faults, which must fail |
 | `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with each model's clock-to-output against the block's own and the written SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one and with drm_demap.v as the physical netlist, each of which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
