@@ -475,6 +475,17 @@ views-timing-bad:
 	grep -E "MISS drm_demap_physical.v physical_func at slow: [0-9]+ drivers partly annotated" \
 	  $(VIEWS_TIMING_BAD)/physical_diodes_lost.log
 
+# the sram clock pins' lead on the registers at their ports, and the worst slacks into and out of every sram port, at
+# the slow and fast corners in the functional mode, on the final database with the views' parasitics; a report only
+SRAM_LEAD = $(FLOW_WORK)/sram_lead
+
+.PHONY: sram-lead
+
+sram-lead:
+	mkdir -p $(SRAM_LEAD)
+	python3 scripts/sram_lead.py $(FINAL_DB) --views $(VIEWS) --work $(SRAM_LEAD) > $(SRAM_LEAD)/sram_lead.rpt; \
+	  status=$$?; cat $(SRAM_LEAD)/sram_lead.rpt; exit $$status
+
 # sign-off: the flow from a clean checkout to gds, the sign-off command, and the project's own checks on the final
 # database; every check runs, and the target fails if any of them failed. The final revision's frozen pins and
 # outline are judged against the base revision's floorplan, built from this tree by base-floorplan.
@@ -488,7 +499,7 @@ SIGNOFF_INPUTS = $(REVISION_SOURCES)
 SIGNOFF_VARS = -D flow=$(FLOW_WORK)
 endif
 SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report clock-report-bad idle-power \
-                 views views-check-bad
+                 views views-check-bad sram-lead
 
 .PHONY: signoff
 # signoff run (its DRC alone takes about 40 minutes) goes on beside the project's checks, which read only the finished
