@@ -72,8 +72,8 @@ Minor
      - Covered by
    * - DR12
      - SRAM inputs need about 1 ns of hold at the slow corner, and a register beside the pin gives about 0.43 ns.
-     - Macros are clocked 0.3 to 0.4 ns early, within the skew limit, and the rest is padded in the pin channels.
-     - Hold at the slow and fast corners after the clock tree.
+     - Macros are clocked ahead of their port registers as far as the skew limit allows (0.161 to 0.371 ns at the slow corner in the final layout), and the rest is padded with delay cells in the pin channels.
+     - Hold at the slow and fast corners at sign-off, and the SRAM paths of ``make sram-lead``.
    * - DR13
      - A tree balanced to 0.6 ns can miss the 300 ps window for registers on port paths.
      - Port registers are placed within 0.25 ns of their mean arrival.

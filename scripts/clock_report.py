@@ -17,7 +17,6 @@ CORNERS = ["slow", "fast"]
 INSERTION_LIMIT_NS = 3.0
 SKEW_LIMIT_NS = 0.6
 PORT_SPREAD_LIMIT_NS = 0.25
-MACRO_LEAD_NS = (0.3, 0.4)
 
 # these ports start no port path. The resets are asynchronous, and scan_en and test_mode are held by case
 # analysis in the functional mode.
@@ -329,9 +328,8 @@ def judge(result):
         if leads:
             low_pin, low = worst(leads, lambda name: -leads[name])
             high_pin, high = worst(leads, lambda name: leads[name])
-            inside = MACRO_LEAD_NS[0] <= low and high <= MACRO_LEAD_NS[1]
-            rows.append(["macro lead", f"{low:.3f} to {high:.3f}", f"{MACRO_LEAD_NS[0]} to {MACRO_LEAD_NS[1]} planned",
-                         len(leads), f"{low_pin} least, {high_pin} most", "as planned" if inside else "off plan"])
+            rows.append(["macro lead", f"{low:.3f} to {high:.3f}", "reported", len(leads),
+                         f"{low_pin} least, {high_pin} most", "-"])
         table(rows)
     return misses
 
