@@ -16,7 +16,7 @@ module decoder_model
   output int         levels_done,
   output int         beats_total,
   output int         beats_sent,
-  output int         error_passes,
+  output int         error_beats,
   output logic       done
 );
 
@@ -30,9 +30,9 @@ module decoder_model
     GAP
   } state_t;
 
-  // bits 7:4 are the final revision's pass end, late answer, s_dec_last fault and prompt answer, zero in the base
-  // revision's cases
-  logic [7:0] decoded [DEPTH];
+  // bits 11:4 are the final revision's pass end, late answer, s_dec_last error, prompt answer and code bits, zero in
+  // the base revision's cases
+  logic [11:0] decoded [DEPTH];
   int level_end [DEPTH];
   logic marked_ends;
   logic late;
@@ -66,7 +66,7 @@ module decoder_model
     levels_total = 0;
     marked_ends = 1'b0;
     late = 1'b0;
-    error_passes = 0;
+    error_beats = 0;
     skipped_seen = 0;
     for (int index = 0; index < DEPTH && !decoded[index][3]; index++) marked_ends |= decoded[index][4];
     for (int index = 0; index < DEPTH; index++) begin
@@ -100,7 +100,7 @@ module decoder_model
       s_dec_valid <= 1'b0;
       state <= WAIT_STREAM;
       late <= 1'b0;
-      error_passes <= 0;
+      error_beats <= 0;
       levels_done <= level;
       beat <= next_beat;
     end else if (scramble) begin
@@ -117,7 +117,6 @@ module decoder_model
         WAIT_STREAM: begin
           s_dec_valid <= 1'b0;
           if (levels_done < levels_total && levels_started > levels_done) begin
-            if (decoded[beat][6]) error_passes <= error_passes + 1;
             if (decoded[beat][5]) begin
               late <= 1'b1;
               threshold <= level_length;
@@ -154,6 +153,7 @@ module decoder_model
           if (s_dec_ready) begin
             beats_sent <= beats_sent + 1;
             beat <= beat + 1;
+            if (decoded[beat][6]) error_beats <= error_beats + 1;
             if (beat == level_end[levels_done]) begin
               s_dec_valid <= 1'b0;
               levels_done <= levels_done + 1;

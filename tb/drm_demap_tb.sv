@@ -188,7 +188,7 @@ module drm_demap_tb
     .levels_done    (levels_done),
     .beats_total    (decoded_total),
     .beats_sent     (decoded_sent),
-    .error_passes   (decoder_errors),
+    .error_beats    (decoder_errors),
     .done           (decoded_done)
   );
 

@@ -23,6 +23,7 @@ module metric_sink
   output int          next_frame_passes,
   output int          next_pass_cells,
   output logic [32:0] next_fields,
+  output int          next_completing,
   output logic [32:0] mark_fields,
   input  logic [63:0] drop_allowed,
   output int          levels_skipped,
@@ -159,6 +160,7 @@ module metric_sink
     next_frame_passes = (position < beats_total) ? frame_passes[position] : 0;
     next_pass_cells = (position < beats_total) ? pass_cells[position] : 0;
     next_fields = (position < beats_total && pass_start[position]) ? expected[position][102:70] : '0;
+    next_completing = (next_frame_start && !expected[position][69]) ? int'(expected[position][102:85]) - 1 : -1;
     mark_fields = (mark_position >= 0) ? expected[mark_position][102:70] : '0;
     done = position >= beats_total;
   end

@@ -45,7 +45,8 @@ class FrameOutput:
     decoded: list
     levels: list
     late: set = field(default_factory=set)
-    faults: set = field(default_factory=set)
+    decisions: list = field(default_factory=list)
+    completing: int = -1
     optional: bool = False
     reset_delay: int = 0
     stalls: dict = field(default_factory=dict)
@@ -77,17 +78,16 @@ class Phase:
         return beats
 
     def decoded_fields(self):
-        # bits above 3 of each decoded line in the final revision's cases: the last beat of a pass (4), and on a
-        # pass's first beat that the decoder answers only 200 cycles after the pass's stream has ended (5), that
-        # the pass's s_dec_last is missing or early (6), and that the decoder answers from the stream's first beat (7)
+        # bits above 3 of each decoded line in the final revision's cases: the last beat of a pass (4), on a pass's
+        # first beat that the decoder answers only 200 cycles after the pass's stream has ended (5), and that the
+        # decoder answers from the stream's first beat (7); bit 6 and bits 11:8 come from the model's decisions
         fields = []
         for frame in self.frames:
             for number, beats in enumerate(frame.decoded):
                 for k in range(len(beats)):
                     first = k == 0
                     fields.append((int(k == len(beats) - 1) << 4) | (int(first and number in frame.late) << 5) |
-                                  (int(first and number in frame.faults) << 6) |
-                                  (int(first and number in frame.eager) << 7))
+                                  (int(first and number in frame.eager) << 7) | frame.decisions[number][k])
         return fields
 
     def pass_fields(self):
@@ -97,6 +97,8 @@ class Phase:
         # N, N1 and the interleaver of the pass that the reset follows; bit 103 marks the first beat of a frame that
         # a reset may drop whole, with the reset's delay after the frame's last beat in half clk_fe cycles (84:72);
         # on any other beat that is not marked, bits 84:72 give the cycles that m_metric_tready stays low before it
+        # the first beat of a frame that no reset may drop, and that is not marked, also gives the input.hex index,
+        # plus one, of the beat with tlast whose end marker completes the frame (102:85)
         fields = []
         for frame in self.frames:
             config = frame.config
@@ -105,6 +107,8 @@ class Phase:
                     value = 0
                     if k == 0 and number == 0:
                         value = 1 | (int(frame.optional) << 33) | (frame.reset_delay << 2)
+                        if not frame.optional and len(fields) not in self.resets and frame.completing >= 0:
+                            value |= (frame.completing + 1) << 15
                     elif k == 0:
                         previous = config.levels[frame.levels[number - 1]]
                         value = (config.n << 2) | (config.n1 << 15) | (int(previous.multiplier is not None) << 28)
@@ -139,6 +143,7 @@ class Case:
         self.decoder_faults = {}
         self.passes_decoded = {}
         self.sent = {}
+        self.decisions = {}
 
     def decode(self, config, level, count, metrics):
         bits = self.frames[config.tag].info[level]
@@ -158,10 +163,19 @@ class Case:
         fault = self.decoder_faults.get((config.tag, number))
         if fault == "missing":
             beats[-1] = (beats[-1][0], 0)
+        elif fault in LATE_BEATS:
+            beats[-1] = (beats[-1][0], 0)
+            beats += [(0, 0)] * (LATE_BEATS[fault] - 1) + [(0, 1)]
         elif fault == "early":
-            beats = beats[:len(beats) // 2]
+            beats = beats[:max(1, len(beats) // 2)]
             beats[-1] = (beats[-1][0], 1)
+        elif fault == "first":
+            beats = [(beats[0][0], 1)]
+        elif fault == "lone":
+            beats = [(0, 1)]
         self.sent.setdefault(config.tag, []).append(beats)
+        information, plan = receiver.puncture_plan(config, config.levels[level])
+        self.decisions.setdefault(config.tag, []).append(decision_fields(beats, information, plan))
         return receiver.DecodedBeats(beats) if fault else bits
 
     def phase(self, title, reset="", apply=""):
@@ -190,16 +204,19 @@ class Case:
             metrics = [receiver.metric_beats(values, level)
                        for level, values in zip(record["levels"], record["metrics"])]
             decoded = [receiver.decoded_beats(bits) for bits in record["bits"]]
+            decisions = []
             if self.revision == receiver.FINAL:
                 decoded = list(self.sent[record["config"].tag])
+                decisions = list(self.decisions[record["config"].tag])
             if self.mark_next:
                 phase.marks.add(len(phase.metric_beats()))
                 if self.reset_next:
                     phase.resets[len(phase.metric_beats())] = self.reset_next
                 self.mark_next = False
                 self.reset_next = None
-            faults = {number for tag, number in self.decoder_faults if tag == record["config"].tag}
-            phase.frames.append(FrameOutput(record["config"], metrics, decoded, list(record["levels"]), faults=faults))
+            completing = sum(len(p.beats) for p in self.phases) - 1
+            phase.frames.append(FrameOutput(record["config"], metrics, decoded, list(record["levels"]),
+                                            decisions=decisions, completing=completing))
 
     def packet(self, config, tag=None, payloads=None, indices=range(5)):
         payloads = payloads or packet_payloads(config)
@@ -291,11 +308,11 @@ class Case:
         lines = [HEX_NOTE]
         for phase in self.phases:
             if final:
-                lines += [f"{data | (last << 2) | extra:02x}"
+                lines += [f"{data | (last << 2) | extra:03x}"
                           for (data, last), extra in zip(phase.decoded_beats(), phase.decoded_fields())]
             else:
                 lines += [f"{data | (last << 2):x}" for data, last in phase.decoded_beats()]
-        lines.append("08" if final else "8")
+        lines.append("008" if final else "8")
         (folder / "decoded.hex").write_text("\n".join(lines) + "\n")
 
         (folder / "case.txt").write_text(self.summary())
@@ -319,8 +336,12 @@ class Case:
                 "beat of each frame (70), the frame's N (84:72) and N1 (97:85) and whether the pass before had a",
                 "bit interleaver (98) on the first beat of every later pass, and on a marked beat the reset pins",
                 "(100:99, 1 rst_core_n, 2 rst_fe_n, 3 both) and the point of the reset (102:101, 0 decisions,",
-                "1 copy, 2 demap pass). Bit 4 of decoded.hex marks the last beat of each pass, and bit 5 the first",
-                "beat of a pass that the decoder answers only 200 cycles after the pass's stream has ended.",
+                "1 copy, 2 demap pass). Bits 102:85 of a frame's first beat, where no reset marks it, give the",
+                "input.hex index plus one of the beat with tlast whose end marker completes the frame. Bit 4 of",
+                "decoded.hex marks the last beat of each pass, bit 5 the first beat of a pass that the decoder",
+                "answers only 200 cycles after the pass's stream has ended, bit 6 the beat at which the block",
+                "finds an s_dec_last error, bit 7 the first beat of a pass that the decoder answers from the",
+                "stream's first beat, and bits 11:8 the code bits that the beat's information bits make.",
             ]
         lines.append(f"{'phase':<6}{'input':>7}{'metrics':>9}{'decoded':>9}  {'error':<7}{'reset':<28}content")
         for number, phase in enumerate(self.phases):
@@ -362,6 +383,24 @@ class Case:
 
 def rate(index):
     return standard.RATES[index].name
+
+
+def decision_fields(beats, information, plan):
+    # bits 11:8 give the code bits that a beat's information bits make, and bit 6 marks the beat at which the block
+    # finds an s_dec_last error: one before the M bits are complete, or the beat that completes them without it
+    fields = []
+    taken = 0
+    for data, last in beats:
+        value = 0
+        if taken < information:
+            steps = range(taken, min(taken + 2, information))
+            value |= sum(sum(plan[step]) for step in steps) << 8
+            after = taken + 2
+            if (last and after < information) or (not last and after >= information):
+                value |= 1 << 6
+            taken = information if last else after
+        fields.append(value)
+    return fields
 
 
 def reset_fields(frame, number, reset):
@@ -566,12 +605,14 @@ def framing():
     return case
 
 
-def episodes(case, kind, config, count, pins, first_reset):
+def episodes(case, kind, config, count, pins, first_reset, faults=None):
     junk_cells = FIFO_WORDS + 44
     for episode in range(count):
         reset = first_reset if episode == 0 else f"{pins} after last beat"
         case.phase(f"frame after reset, then a packet and {junk_cells} cells of an unfinished frame",
                    reset=reset, apply=kind)
+        for number, fault in (faults or {}).get(episode, ()):
+            case.decoder_faults[(len(case.frames), number)] = fault
         case.frame(replace(config, clear=True))
         case.junk(junk_cells)
     case.phase("frame after the last reset", reset=f"{pins} after last beat", apply=kind)
@@ -588,8 +629,8 @@ EPISODE_NOTE = [
 ]
 
 
-def reset_fe():
-    case = Case("reset_fe", 108)
+def reset_fe(revision=receiver.BASE):
+    case = Case("reset_fe", 108, revision=revision)
     deep = qam64(64, 0, 5, PL0_64, PL1_64)
     case.description = [
         "rst_fe_n alone. Phase 0 is six frames at depth 5 (two processed) and a packet with 30 cells of",
@@ -611,8 +652,33 @@ def reset_fe():
         case.frame(deep)
     case.mark_last_frame(1, 3)
 
-    episodes(case, "fe", qam64(64, 0, 1, PL0_64, PL2_64), 18, "rst_fe_n", "rst_fe_n at the mark")
+    faults = DECODER_FAULTS if revision == receiver.FINAL else None
+    if faults:
+        case.description += textwrap.wrap(
+            "The decoder's s_dec_last is late in level 0 of phase 3's frame, in level 1 of phase 4's with three "
+            "beats after the level's last and in level 2 of phase 5's, early in level 2 of phase 6's and in level "
+            "0 of phase 7's, on the first beat of level 1 of phase 8's, and late in level 0 and early in level 2 of "
+            "phase 9's. Each raises status_error, which the packet of the next phase clears. A late s_dec_last "
+            "comes on an extra beat after the level's last, which the block takes and discards. After an early "
+            "one the missing bits are taken as 0, and the later levels of the frame prune with those decisions.",
+            100)
+    episodes(case, "fe", qam64(64, 0, 1, PL0_64, PL2_64), 18, "rst_fe_n", "rst_fe_n at the mark", faults)
     return case
+
+
+# s_dec_last errors of the final revision's reset_fe case, by episode: the level and the fault
+DECODER_FAULTS = {
+    1: ((0, "late"),),
+    2: ((1, "late by three beats"),),
+    3: ((2, "late"),),
+    4: ((2, "early"),),
+    5: ((0, "early"),),
+    6: ((1, "first"),),
+    7: ((0, "late"), (2, "early")),
+}
+
+# extra beats that a late s_dec_last brings after the level's last beat
+LATE_BEATS = {"late": 1, "late by three beats": 3}
 
 
 def reset_core():
@@ -721,8 +787,10 @@ def iteration_final():
         "each deinterleaved frame takes the count of the received frame with its number. Two 64-QAM "
         "frames with two iterations follow, whose decoder drops s_dec_last on an iteration pass and on "
         "the frame's last pass, and sends it halfway through a first-sweep pass, so that each raises "
-        "status_error and ends the pass by its count or at the early beat, until the packet with the "
-        "clear bit that opens the resets. Two 64-QAM frames at depth 1 with one iteration and level 2 "
+        "status_error and ends the pass by its count or at the early beat. A third such frame, with one "
+        "iteration, drops s_dec_last on the top level's pass and sends it on one extra beat, as the base "
+        "rule expects, which the block takes as the whole of the next pass with a second error. "
+        "status_error stays high until the packet with the clear bit that opens the resets. Two 64-QAM frames at depth 1 with one iteration and level 2 "
         "without an interleaver follow back to back: the first is decoded as all zeros, and the decoder "
         "answers the second's level-2 pass 200 cycles after its stream, so that its level-0 iteration "
         "pass must prune with its own level-2 decisions. Before them a frame at rate 1/4 with level 0 "
@@ -767,6 +835,9 @@ def iteration_final():
     case.decoder_faults[(len(case.frames), 1)] = "early"
     case.decoder_faults[(len(case.frames), 6)] = "missing"
     case.frame(faulty)
+    case.decoder_faults[(len(case.frames), 2)] = "missing"
+    case.decoder_faults[(len(case.frames), 3)] = "lone"
+    case.frame(replace(faulty, iterations=1))
     stalled = qam64(512, 0, 1, ("1/4", "1/2", "3/4"), ("1/4", "1/2", "3/4"), (None, 13, 21), iterations=1)
     case.frame(stalled)
     frame = case.phases[-1].frames[-1]
@@ -853,7 +924,8 @@ BASE_CASES = (workload, idle, depth1_qam16, skip_lengths, backpressure, config_c
 
 # the final revision's own workload and iteration cases take the place of the base cases of those names, and the
 # other ten are the same in both revisions
-FINAL_CASES = tuple({workload: workload_final, iteration: iteration_final}.get(build, build) for build in BASE_CASES)
+FINAL_CASES = tuple({workload: workload_final, iteration: iteration_final,
+                     reset_fe: lambda: reset_fe(receiver.FINAL)}.get(build, build) for build in BASE_CASES)
 
 REVISIONS = {receiver.BASE: BASE_CASES, receiver.FINAL: FINAL_CASES}
 
