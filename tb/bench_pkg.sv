@@ -8,6 +8,10 @@ package bench_pkg;
   localparam real RESET_NS = 8 * FE_PERIOD_NS;
   localparam int IDLE_GAP_CYCLES = 2400;
 
+  // framing events kept for the status_error check, and the words that the cell FIFO holds
+  localparam int EVENTS = 1024;
+  localparam int FIFO_WORDS = 256;
+
   int failures = 0;
   int max_failures = 1;
 

@@ -54,6 +54,7 @@ module drm_demap_tb
   int next_frame_passes;
   int next_pass_cells;
   logic [32:0] next_fields;
+  int next_completing;
   logic [32:0] mark_fields;
   int gaps_checked;
   logic [63:0] drop_allowed = '0;
@@ -68,9 +69,14 @@ module drm_demap_tb
   int decoder_errors;
   logic decoded_done;
   logic expected_error;
-  logic error_cause;
   int clear_count;
   int dropped_count;
+  int event_count;
+  logic [EVENTS-1:0] event_clear;
+  int fifo_fills;
+  int fifo_words_least;
+  int fifo_words_most;
+  int fifo_recovery_most;
   int frames_started;
   int frames_finished;
 
@@ -164,6 +170,7 @@ module drm_demap_tb
     .next_frame_passes (next_frame_passes),
     .next_pass_cells   (next_pass_cells),
     .next_fields     (next_fields),
+    .next_completing (next_completing),
     .mark_fields     (mark_fields),
     .drop_allowed    (drop_allowed),
     .levels_skipped  (levels_skipped),
@@ -188,7 +195,7 @@ module drm_demap_tb
     .levels_done    (levels_done),
     .beats_total    (decoded_total),
     .beats_sent     (decoded_sent),
-    .error_beats    (decoder_errors),
+    .error_beats   (decoder_errors),
     .done           (decoded_done)
   );
 
@@ -203,9 +210,10 @@ module drm_demap_tb
     .s_cell_tuser   (s_cell_tuser),
     .s_cell_tlast   (s_cell_tlast),
     .expected_error (expected_error),
-    .error_cause    (error_cause),
     .clear_count    (clear_count),
-    .dropped_count  (dropped_count)
+    .dropped_count  (dropped_count),
+    .event_count    (event_count),
+    .event_clear    (event_clear)
   );
 
   status_monitor u_status (
@@ -229,9 +237,10 @@ module drm_demap_tb
     .status_error      (status_error),
     .status_idle       (status_idle),
     .scan_out          (scan_out),
-    .error_cause       (error_cause),
     .decoder_errors    (decoder_errors),
     .clear_count       (clear_count),
+    .event_count       (event_count),
+    .event_clear       (event_clear),
     .levels_started    (levels_started),
     .levels_done       (levels_done),
     .level_open        (level_open),
@@ -240,13 +249,18 @@ module drm_demap_tb
     .next_frame_passes (next_frame_passes),
     .next_pass_cells   (next_pass_cells),
     .next_fields       (next_fields),
+    .next_completing   (next_completing),
     .metrics_done      (metrics_done),
     .levels_skipped    (levels_skipped),
     .skip_frame_passes (skip_frame_passes),
     .frames_started    (frames_started),
     .frames_finished   (frames_finished),
     .gaps_checked      (gaps_checked),
-    .gap_margin_least  (gap_margin_least)
+    .gap_margin_least  (gap_margin_least),
+    .fifo_fills        (fifo_fills),
+    .fifo_words_least  (fifo_words_least),
+    .fifo_words_most   (fifo_words_most),
+    .fifo_recovery_most (fifo_recovery_most)
   );
 
   handshake_rules #(.NAME("s_cell"), .WIDTH(34)) u_cell_rules (
@@ -466,6 +480,12 @@ module drm_demap_tb
     $display("run %s: %0d input beats, %0d metric beats, %0d decoded beats, %0d frames, %0d framing errors",
              test, input_sent, metrics_position, decoded_sent, frames_finished, dropped_count);
     if (test == "iteration") $display("FIGURE frames_dropped_by_reset %0d", frames_dropped);
+    if (fifo_fills > 0) begin
+      $display("FIGURE fifo_fills %0d", fifo_fills);
+      $display("FIGURE fifo_words_least %0d", fifo_words_least);
+      $display("FIGURE fifo_words_most %0d", fifo_words_most);
+      $display("FIGURE fifo_recovery_cycles %0d", fifo_recovery_most);
+    end
     if (gaps_checked > 0) begin
       $display("FIGURE pass_gaps %0d", gaps_checked);
       $display("FIGURE pass_gap_margin %0d", gap_margin_least);

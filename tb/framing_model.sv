@@ -11,9 +11,10 @@ module framing_model
   input  logic        s_cell_tuser,
   input  logic        s_cell_tlast,
   output logic        expected_error,
-  output logic        error_cause,
   output int          clear_count,
-  output int          dropped_count
+  output int          dropped_count,
+  output int          event_count,
+  output logic [EVENTS-1:0] event_clear
 );
 
   typedef enum logic [1:0] {
@@ -42,10 +43,16 @@ module framing_model
     return 1'b1;
   endfunction
 
+  // drops and clears in the order of the accepted beats, which is the order in which the core reads them
+  task automatic log_event(bit clear);
+    event_clear[event_count % EVENTS] <= clear;
+    event_count <= event_count + 1;
+  endtask
+
   task automatic drop();
     expected_error <= 1'b1;
-    error_cause <= 1'b1;
     dropped_count <= dropped_count + 1;
+    log_event(1'b0);
   endtask
 
   initial begin
@@ -54,9 +61,10 @@ module framing_model
     cells = 0;
     cell_count = 0;
     expected_error = 1'b0;
-    error_cause = 1'b0;
     clear_count = 0;
     dropped_count = 0;
+    event_count = 0;
+    event_clear = '0;
     for (int beat = 0; beat < 5; beat++) payload[beat] = '0;
   end
 
@@ -64,11 +72,9 @@ module framing_model
     if (!armed || !rst_core_n) begin
       state = EXPECT_PACKET;
       expected_error <= 1'b0;
-      error_cause <= 1'b0;
     end else if (!rst_fe_n) begin
       state = EXPECT_PACKET;
       expected_error <= 1'b1;
-      error_cause <= 1'b1;
     end else if (s_cell_tvalid && s_cell_tready) begin
       if (s_cell_tuser) begin
         int index;
@@ -89,6 +95,7 @@ module framing_model
               if (payload[1][13]) begin
                 expected_error <= 1'b0;
                 clear_count <= clear_count + 1;
+                log_event(1'b1);
               end
               cells = int'(payload[0][12:0]);
               cell_count = 0;

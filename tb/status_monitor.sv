@@ -21,9 +21,10 @@ module status_monitor
   input  logic        status_error,
   input  logic        status_idle,
   input  logic [7:0]  scan_out,
-  input  logic        error_cause,
   input  int          decoder_errors,
   input  int          clear_count,
+  input  int          event_count,
+  input  logic [EVENTS-1:0] event_clear,
   input  int          levels_started,
   input  int          levels_done,
   input  logic        level_open,
@@ -32,18 +33,38 @@ module status_monitor
   input  int          next_frame_passes,
   input  int          next_pass_cells,
   input  logic [32:0] next_fields,
+  input  int          next_completing,
   input  logic        metrics_done,
   input  int          levels_skipped,
   input  int          skip_frame_passes,
   output int          frames_started,
   output int          frames_finished,
   output int          gaps_checked,
-  output int          gap_margin_least
+  output int          gap_margin_least,
+  output int          fifo_fills,
+  output int          fifo_words_least,
+  output int          fifo_words_most,
+  output int          fifo_recovery_most
 );
 
   localparam int IDLE_RISE_CYCLES = 24;
   localparam int IDLE_SETTLE_CYCLES = 1500;
   localparam int INPUT_QUIET_CYCLES = 100;
+
+  // status_error after a clk_fe reset: two synchronizer stages and the status register, read at the next edge
+  localparam int FE_ERROR_EDGE = 4;
+
+  // status_error after a decoded beat with an s_dec_last error, read at the edge that ends the beat's decision latency
+  localparam int DECODER_ERROR_EDGE = 6;
+
+  // a full FIFO's s_cell_tready rises after the frame in process ends within the bound of a reset release, which
+  // crosses the same synchronizer, and the FIFO's read pointer reaches the write side in the first cycles of a frame
+  localparam int FIFO_RECOVERY_CYCLES = 6;
+  localparam int FIFO_SETTLE_CYCLES = 5;
+
+  // words behind the completing end marker that the read side may already have fetched when the frame goes into
+  // process; the interface chapter leaves them open, and the runs take up to four
+  localparam int READ_AHEAD = 4;
 
   // the specification's limit of a level pass over 4096 cells
   localparam int PASS_LIMIT = (4096 + drm_demap_pkg::LANES - 1) / drm_demap_pkg::LANES + 126;
@@ -52,7 +73,6 @@ module status_monitor
   logic error_before;
   logic done_since_fall;
   logic core_released;
-  logic fe_alone_seen;
   logic error_hold;
   int hold_clear_count;
   int since_core_release;
@@ -87,6 +107,18 @@ module status_monitor
   int skipped_seen;
   logic metric_valid_before;
   logic decoder_error_due;
+  int event_next;
+  int fe_low_edges;
+  int decoder_rise_left;
+  logic fifo_watch;
+  int fifo_mark;
+  int fifo_releases;
+  int fifo_releases_seen;
+  int fifo_settle;
+  int fifo_recovery;
+  logic fifo_full;
+  int word_count;
+  int words_through [262144];
 
   initial begin
     frame_pass_total = 0;
@@ -103,11 +135,25 @@ module status_monitor
     skipped_seen = 0;
     metric_valid_before = 1'b0;
     decoder_error_due = 1'b0;
+    event_next = 0;
+    fe_low_edges = 0;
+    decoder_rise_left = 0;
+    fifo_watch = 1'b0;
+    fifo_mark = 0;
+    fifo_releases = 0;
+    fifo_releases_seen = 0;
+    fifo_settle = 0;
+    fifo_recovery = -1;
+    fifo_full = 1'b0;
+    fifo_fills = 0;
+    fifo_words_least = 0;
+    fifo_words_most = 0;
+    fifo_recovery_most = 0;
+    word_count = 0;
     busy_before = 1'b0;
     error_before = 1'b0;
     done_since_fall = 1'b0;
     core_released = 1'b0;
-    fe_alone_seen = 1'b0;
     error_hold = 1'b0;
     hold_clear_count = 0;
     since_core_release = 0;
@@ -134,11 +180,65 @@ module status_monitor
     fe_armed_cycles = 0;
   end
 
+  // the next framing drop or clear from the last one that status_error has shown, or -1
+  function automatic int next_event(bit clear);
+    for (int index = event_next; index < event_count; index++) begin
+      if (event_clear[index % EVENTS] == clear) return index;
+    end
+    return -1;
+  endfunction
+
   // clk_fe side
   always @(posedge clk_fe) begin
     if (armed) begin
       fe_armed_cycles <= fe_armed_cycles + 1;
-      if (s_cell_tvalid && s_cell_tready) accept_count <= accept_count + 1;
+      if (s_cell_tvalid && s_cell_tready) begin
+        int words;
+        words = word_count + 1 + ((s_cell_tlast && !s_cell_tuser) ? 1 : 0);
+        words_through[accept_count % 262144] <= words;
+        word_count <= words;
+        accept_count <= accept_count + 1;
+      end
+
+      // while a frame is in process the core reads no word, so the block holds every word after the end marker
+      // that completed the frame, and s_cell_tready falls only once the 256-word FIFO is full
+      fifo_settle <= fifo_watch ? fifo_settle + 1 : 0;
+      if (fifo_watch && fifo_settle >= FIFO_SETTLE_CYCLES && rst_fe_n && rst_core_n) begin
+        int held;
+        held = word_count - words_through[fifo_mark % 262144];
+        if (s_cell_tvalid && s_cell_tready && held >= FIFO_WORDS + READ_AHEAD)
+          fail($sformatf("s_cell_tready high with %0d words held after the end marker of the frame in process", held));
+        if (s_cell_tready === 1'b0 && !frame_end_taken && held < FIFO_WORDS)
+          fail($sformatf("s_cell_tready low with %0d words held after the end marker of the frame in process", held));
+        if (s_cell_tready === 1'b0 && held >= FIFO_WORDS && !fifo_full) begin
+          fifo_full <= 1'b1;
+          fifo_fills <= fifo_fills + 1;
+          if (fifo_words_least == 0 || held < fifo_words_least) fifo_words_least <= held;
+          if (held > fifo_words_most) fifo_words_most <= held;
+        end
+      end
+
+      // once the frame ends the core drains the FIFO and s_cell_tready rises again
+      if (fifo_releases != fifo_releases_seen) begin
+        fifo_releases_seen <= fifo_releases;
+        fifo_recovery <= fifo_full ? 0 : -1;
+        fifo_full <= 1'b0;
+      end else if (!rst_fe_n || !rst_core_n) begin
+        fifo_recovery <= -1;
+        fifo_full <= 1'b0;
+      end else if (fifo_recovery >= 0) begin
+        if (s_cell_tready === 1'b1) begin
+          if (fifo_recovery > fifo_recovery_most) fifo_recovery_most <= fifo_recovery;
+          fifo_recovery <= -1;
+        end else if (fifo_recovery == FIFO_RECOVERY_CYCLES) begin
+          fail($sformatf("s_cell_tready still low %0d clk_fe cycles after the frame that filled the FIFO ended",
+                         fifo_recovery));
+          fifo_recovery <= -1;
+        end else begin
+          fifo_recovery <= fifo_recovery + 1;
+        end
+      end
+      if (!fifo_watch && fifo_releases == fifo_releases_seen && fifo_recovery < 0) fifo_full <= 1'b0;
       frame_end_taken <= s_cell_tvalid && s_cell_tready && s_cell_tlast && !s_cell_tuser;
       if (frame_end_taken && s_cell_tready === 1'b1) fail("s_cell_tready high in the cycle after a cell with tlast");
 
@@ -170,6 +270,11 @@ module status_monitor
       error_before <= status_error;
 
       // judge the power-on reset from its second edge, since a flip-flop that starts at its reset value sees no reset edge
+      if (!rst_core_n) begin
+        event_next <= event_count;
+        decoder_rise_left <= 0;
+        fifo_watch <= 1'b0;
+      end
       if (!rst_core_n && core_armed_cycles < 2) begin
         core_released <= 1'b1;
       end else if (!rst_core_n) begin
@@ -177,7 +282,6 @@ module status_monitor
         since_core_release <= 0;
         since_reset <= 0;
         done_since_fall <= 1'b0;
-        fe_alone_seen <= 1'b0;
         error_hold <= 1'b0;
         idle_pending <= 1'b0;
         busy_low_cycles <= 0;
@@ -223,6 +327,10 @@ module status_monitor
           frame_pass_total <= next_frame_passes;
           first_pass_cells <= next_pass_cells;
           first_pass_pending <= 1'b1;
+          if (next_completing >= 0 && rst_fe_n) begin
+            fifo_watch <= 1'b1;
+            fifo_mark <= next_completing;
+          end
           if (level_open || next_level != 2'd0)
             fail($sformatf("status_busy rose while a level stream was still open, core cycle %0d", cycle));
           if (!metrics_done && !next_frame_start)
@@ -231,6 +339,8 @@ module status_monitor
         end
         if (!status_busy && busy_before && since_core_release > 0) begin
           frames_finished <= frames_finished + 1;
+          if (fifo_watch) fifo_releases <= fifo_releases + 1;
+          fifo_watch <= 1'b0;
           if (level_open)
             fail($sformatf("status_busy fell with metric level %0d still open, core cycle %0d", levels_started, cycle));
           if (levels_done != levels_started)
@@ -300,6 +410,7 @@ module status_monitor
         if (decoder_errors != decoder_errors_seen) begin
           decoder_errors_seen <= decoder_errors;
           decoder_error_due <= 1'b1;
+          decoder_rise_left <= DECODER_ERROR_EDGE - 1;
         end else if (decoder_error_due && levels_done == levels_started &&
                      ((m_metric_tvalid && !level_open) || (!status_busy && !busy_before))) begin
           decoder_error_due <= 1'b0;
@@ -338,10 +449,43 @@ module status_monitor
         if (!status_idle && busy_low_cycles > IDLE_SETTLE_CYCLES && since_accept > INPUT_QUIET_CYCLES && since_reset > IDLE_SETTLE_CYCLES)
           fail($sformatf("status_idle low with no frame in process and no input for %0d cycles, core cycle %0d", since_accept, cycle));
 
-        // error
-        if (!rst_fe_n) fe_alone_seen <= 1'b1;
-        if (status_error && !error_before && !error_cause && decoder_errors == 0 && !fe_alone_seen)
-          fail($sformatf("status_error rose with no dropped frame, s_dec_last error or clk_fe reset, core cycle %0d", cycle));
+        // error: a rise after an s_dec_last error, a clk_fe reset or a framing drop, a fall after a clear
+        if (!rst_fe_n) fifo_watch <= 1'b0;
+        fe_low_edges <= rst_fe_n ? 0 : fe_low_edges + 1;
+        if (!rst_fe_n && fe_low_edges == FE_ERROR_EDGE - 1 && since_core_release >= FE_ERROR_EDGE) begin
+          if (status_error !== 1'b1)
+            fail($sformatf("status_error low at the core edge %0d after rst_fe_n fell, core cycle %0d", FE_ERROR_EDGE, cycle));
+          event_next <= event_count;
+        end
+        if (decoder_errors == decoder_errors_seen && decoder_rise_left > 0) begin
+          if (status_error === 1'b1) begin
+            decoder_rise_left <= 0;
+          end else if (decoder_rise_left == 1) begin
+            fail($sformatf("status_error low %0d cycles after a decoded beat with an s_dec_last error, core cycle %0d",
+                           DECODER_ERROR_EDGE, cycle));
+            decoder_rise_left <= 0;
+          end else begin
+            decoder_rise_left <= decoder_rise_left - 1;
+          end
+        end
+        if (status_error === 1'b1 && error_before === 1'b0 && since_core_release > 0) begin
+          int drop;
+          drop = next_event(1'b0);
+          if (decoder_rise_left > 0 || decoder_errors != decoder_errors_seen) begin
+          end else if (!rst_fe_n && fe_low_edges == FE_ERROR_EDGE - 1) begin
+          end else if (drop >= 0) begin
+            event_next <= drop + 1;
+          end else begin
+            fail($sformatf("status_error rose with no dropped frame, s_dec_last error or clk_fe reset before it, core cycle %0d",
+                           cycle));
+          end
+        end
+        if (status_error === 1'b0 && error_before === 1'b1 && since_core_release > 0) begin
+          int clear;
+          clear = next_event(1'b1);
+          if (clear >= 0) event_next <= clear + 1;
+          else fail($sformatf("status_error fell with no packet with the clear bit taken since it rose, core cycle %0d", cycle));
+        end
         if (!rst_fe_n) begin
           error_hold <= 1'b1;
           hold_clear_count <= clear_count;
