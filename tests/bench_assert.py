@@ -24,6 +24,9 @@ SRAM_MODELS = [
 # the kit's clock gate model takes its inputs through timing checks, which Verilator does not evaluate
 GATE_MODEL = ROOT / "tb/clock_gate_cell.sv"
 
+# checks bound into the testbench that look inside the design, which sign-off's bench may not
+BOUND = [ROOT / "tests/decision_latency.sv"]
+
 FAILURE = re.compile(r"BENCH FAIL|%Error|Assertion failed|\$error", re.I)
 
 
@@ -42,12 +45,13 @@ def kit_models():
     return models
 
 
-def build(design, work, replace, jobs, extra=()):
+def build(design, work, replace, jobs, extra=(), defines=()):
     sources = []
     for name in design["files"]:
         sources.append(Path(replace.get(name, ROOT / name)).resolve())
     bench = design["bench"]
     sources += [(ROOT / name).resolve() for name in bench["files"]]
+    sources += BOUND
     sources += [(ROOT / name).resolve() for name in extra]
     includes = [f"-I{ROOT / folder}" for folder in ["tb", "rtl"] + design["inc"] + bench["inc"]]
     if shutil.which("verilator") is None:
@@ -56,6 +60,7 @@ def build(design, work, replace, jobs, extra=()):
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
+               *[f"-D{define}" for define in defines],
                "--Mdir", str(work / "obj"), "--top-module", bench["top"], "-o", "bench", *includes,
                *map(str, kit_models()), str(GATE_MODEL), *map(str, sources)]
     log = work / "build.log"
@@ -107,6 +112,8 @@ def main():
                         help="run only these entries of the plusargs (default: every entry)")
     parser.add_argument("--extra", action="append", default=[], metavar="FILE",
                         help="build FILE after the bench's files, as an extra bench does")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a define for the build, such as CASE_ROOT for a copy of the cases")
     parser.add_argument("--jobs", type=int, default=4, help="compile threads")
     arguments = parser.parse_args()
 
@@ -130,7 +137,7 @@ def main():
     missing = [name for name in arguments.extra if not (ROOT / name).exists()]
     if missing:
         raise BenchError(f"--extra: {', '.join(missing)} missing")
-    binary = build(design, work, replace, arguments.jobs, arguments.extra)
+    binary = build(design, work, replace, arguments.jobs, arguments.extra, arguments.define)
     print(f"built {binary} in {time.monotonic() - start:.0f} s")
     period_ns = design["clocks"][0]["period_ns"]
     failed = 0
