@@ -258,6 +258,57 @@ bench-assert-bad:
 	grep -E "^FAIL test=noisy .*u_pos_bank\.g_bank\[[0-7]\]\.u_sram\.same_word: 'assert' failed" \
 	  $(BENCH_ASSERT)/decision_hold_removed.log
 
+# the bench's own checks must each fail on a bad input: a copy of one rtl file with a fault (tests/cases/rtl_faults.py)
+# or a copy of a case with a wrong expected value (tests/cases/case_faults.py), in the assertion build
+BENCH_BAD = $(BENCH_ASSERT)/bad
+
+# $(call rtl_fault,FAULT,FILE,TEST,FAILURE LINE): the run TEST must fail with that line on rtl/FILE with FAULT
+define rtl_fault
+	python3 tests/cases/rtl_faults.py $(1) rtl/$(2) $(BENCH_BAD)/$(1)/$(2)
+	if python3 tests/bench_assert.py --work $(BENCH_BAD)/$(1) --jobs $(BENCH_JOBS) --run "+test=$(3)" \
+	    --replace rtl/$(2)=$(BENCH_BAD)/$(1)/$(2) > $(BENCH_BAD)/$(1).log 2>&1; then \
+	  echo "$@: test=$(3) passed on rtl/$(2) with the fault $(1)"; exit 1; \
+	fi
+	grep -E "^FAIL test=$(3) .*$(4)" $(BENCH_BAD)/$(1).log
+endef
+
+# $(call case_fault,FAULT,TEST,FAILURE LINE): the run TEST must fail with that line on its case with FAULT
+define case_fault
+	python3 tests/cases/case_faults.py $(1) tests/cases/$(2) $(BENCH_BAD)/$(1)/cases/$(2)
+	if python3 tests/bench_assert.py --work $(BENCH_BAD)/$(1) --jobs $(BENCH_JOBS) --run "+test=$(2)" \
+	    --define 'CASE_ROOT="$(BENCH_BAD)/$(1)/cases"' > $(BENCH_BAD)/$(1).log 2>&1; then \
+	  echo "$@: test=$(2) passed on its case with the fault $(1)"; exit 1; \
+	fi
+	grep -E "^FAIL test=$(2) .*$(3)" $(BENCH_BAD)/$(1).log
+endef
+
+BENCH_FAIL = BENCH FAIL at [0-9.]+ ns:
+
+.PHONY: bench-decoder-bad bench-error-bad bench-fifo-bad bench-latency-bad
+
+# the s_dec_last rules: a re-encoder that ends a level without iterations at its count closes the decision window
+# before the extra beat with s_dec_last, which then lands in the next level's stream
+bench-decoder-bad:
+	$(call rtl_fault,end_by_count,level_datapath.sv,reset_fe,$(BENCH_FAIL) a pass's metric stream began before the decoded beats of the pass before it)
+
+# status_error: a clk_fe reset seen one edge late, a clear from every packet, an error from every store restart, and
+# error beats that the case places eight beats early
+bench-error-bad:
+	$(call rtl_fault,fe_flag_late,cell_fifo.sv,reset_fe,$(BENCH_FAIL) status_error low at the core edge 4 after rst_fe_n fell)
+	$(call rtl_fault,clear_always,frame_ctrl.sv,framing,$(BENCH_FAIL) status_error fell with no packet with the clear bit taken)
+	$(call rtl_fault,restart_error,frame_ctrl.sv,config_change,$(BENCH_FAIL) status_error rose with no dropped frame)
+	$(call case_fault,error_beat,reset_fe,$(BENCH_FAIL) status_error low 6 cycles after a decoded beat with an s_dec_last error)
+
+# the FIFO: completing beats that the case places eight beats early, so that 260 words seem held while s_cell_tready
+# is still high, and a read pointer that reaches the write side through twelve stages
+bench-fifo-bad:
+	$(call case_fault,completing_beat,workload,$(BENCH_FAIL) s_cell_tready high with 260 words held after the end marker)
+	$(call rtl_fault,read_sync_slow,cell_fifo.sv,workload,$(BENCH_FAIL) s_cell_tready still low 6 clk_fe cycles after the frame that filled the FIFO ended)
+
+# the decision latency: decision writes that wait while their bank reads any word
+bench-latency-bad:
+	$(call rtl_fault,decision_wait,pos_xbar.sv,workload,u_decision_latency\..*decision_in_time: decisions of the decoded beat taken at core cycle [0-9]+ not in the banks 6 cycles later)
+
 # proofs that surviving mutants change no output of their units, with their controls
 MUTANT_PROOFS = build/mutant_proofs
 
@@ -266,7 +317,8 @@ MUTANT_PROOFS = build/mutant_proofs
 mutant-proofs:
 	python3 tests/mutant_proofs.py --work $(MUTANT_PROOFS)
 
-ci: model-check bench-assert bench-assert-bad base-reference-bad lockstep lockstep-bad signoff-function ci-flow check-floorplan check-floorplan-bad signoff-early
+ci: model-check bench-assert bench-assert-bad bench-decoder-bad bench-error-bad bench-fifo-bad bench-latency-bad \
+    base-reference-bad lockstep lockstep-bad signoff-function ci-flow check-floorplan check-floorplan-bad signoff-early
 
 FORCE:
 

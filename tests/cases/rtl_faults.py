@@ -1,0 +1,56 @@
+#!/usr/bin/env python3
+# bad designs for the bench's own bad cases: a copy of one rtl file with one fault, which a named check of the
+# bench must catch
+import sys
+from pathlib import Path
+
+FAULTS = {
+    # re-encoder ends every level at its count, also in a frame without iterations
+    "end_by_count": ("level_datapath.sv",
+                     "    .end_by_count   (end_by_count),",
+                     "    .end_by_count   (1'b1),"),
+
+    # the core sees a clk_fe reset through three stages instead of two
+    "fe_flag_late": ("cell_fifo.sv",
+                     "    .STAGES      (2),\n    .RESET_VALUE (1'b0)\n  ) u_fe_flag (",
+                     "    .STAGES      (3),\n    .RESET_VALUE (1'b0)\n  ) u_fe_flag ("),
+
+    # every accepted packet clears status_error, with or without its clear bit
+    "clear_always": ("frame_ctrl.sv",
+                     "assign error_clear = accept_packet & packet_clear;",
+                     "assign error_clear = accept_packet;"),
+
+    # every store restart raises status_error, a change of N or depth included
+    "restart_error": ("frame_ctrl.sv",
+                      "assign error_set = framing_error | fe_reset_seen | decision_error;",
+                      "assign error_set = restart | decision_error;"),
+
+    # s_cell_tready ignores a full FIFO
+    "full_ignored": ("cell_fifo.sv",
+                     "assign s_cell_tready = ~fe_flush & ~full & ~marker_pending;",
+                     "assign s_cell_tready = ~fe_flush & ~marker_pending;"),
+
+    # the write side sees the read pointer through twelve stages
+    "read_sync_slow": ("cell_fifo.sv",
+                       "      .STAGES      (3),\n      .RESET_VALUE (1'b0)\n    ) u_read_sync (",
+                       "      .STAGES      (12),\n      .RESET_VALUE (1'b0)\n    ) u_read_sync ("),
+
+    # a decision write waits while its bank reads any word, not only its own
+    "decision_wait": ("pos_xbar.sv",
+                      "assign leaving = paired && !(read_enable[bank] && same_word);",
+                      "assign leaving = paired && !(read_enable[bank] && (same_word || !(bank_pass_busy[bank] || "
+                      "bank_copy_busy[bank])));"),
+}
+
+name, source, copy = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
+if name not in FAULTS:
+    sys.exit(f"rtl_faults: no fault {name}; the faults are {', '.join(FAULTS)}")
+file_name, line, replacement = FAULTS[name]
+if source.name != file_name:
+    sys.exit(f"rtl_faults: {name} changes {file_name}, not {source.name}")
+text = source.read_text()
+if text.count(line) != 1:
+    sys.exit(f"rtl_faults: {source} has no single '{line}'")
+copy.parent.mkdir(parents=True, exist_ok=True)
+copy.write_text(text.replace(line, replacement))
+print(f"{copy}: {name}")
