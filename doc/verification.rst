@@ -18,11 +18,11 @@ Testbench
    * - metric_sink
      - drives m_metric_tready, compares every metric beat with metrics.hex, and holds back the marked beat until its reset
    * - decoder_model
-     - plays the Viterbi decoder on s_dec\_ from decoded.hex, level by level, and shares rst_core_n
+     - plays the Viterbi decoder on s_dec\_ from decoded.hex, level by level, counts the s_dec_last errors that the case marks as their beats are taken, and shares rst_core_n
    * - framing_model
-     - the framing rules of the interface chapter applied to the accepted beats, giving the expected status_error
+     - the framing rules of the interface chapter applied to the accepted beats, giving the expected status_error and the drops and clears in the order in which the core reads them
    * - status_monitor
-     - status outputs, outputs under reset, unknown values after reset, busy windows and the workload figures
+     - status outputs, outputs under reset, unknown values after reset, busy windows, the cell FIFO while a frame is in process, and the workload figures
    * - handshake_rules
      - valid and payload held until the transfer, one instance for each of s_cell\_, m_metric\_ and s_dec\_
    * - bench_pkg
@@ -86,7 +86,13 @@ The checks below run in every run. The first failure prints BENCH FAIL with the 
    * - status_idle
      - never high together with status_busy after busy's first cycle, falls within 24 core cycles after an input beat is taken, and is high once busy has been low for 1,500 cycles and no beat has come for 100
    * - status_error
-     - equal to the framing model wherever the run waits for the block to be idle and at the end, never rises without a dropped frame or a clk_fe reset, and stays high after a clk_fe reset until a packet with the clear bit has been accepted
+     - equal to the framing model wherever the run waits for the block to be idle and at the end, and high after a clk_fe reset until a packet with the clear bit has been accepted
+   * - status_error rise
+     - high at the fourth core edge after rst_fe_n falls alone, and by the sixth core edge after the transfer of a decoded beat at which the case places an s_dec_last error; any other rise needs a framing drop among the beats accepted after the last drop or clear that status_error has shown
+   * - status_error fall
+     - only where a packet with the clear bit has been accepted after the last drop or clear that status_error has shown
+   * - cell FIFO
+     - while a frame is in process and its case names the beat whose end marker completed it, s_cell_tready is low only with at least 256 words held after that marker (or in the cycle after a tlast), no beat is taken with 260 held, and a full FIFO's s_cell_tready rises within 6 clk_fe cycles after status_busy falls
    * - outputs under rst_core_n
      - m_metric_tvalid and s_dec_ready low, status at its reset values (busy 0, frame_done 0, error 0, idle 1), and m_metric_tvalid and s_dec_ready low for 2 cycles after the release
    * - s_cell_tready under reset
@@ -102,10 +108,14 @@ The checks below run in every run. The first failure prints BENCH FAIL with the 
 
 A flip-flop whose start value equals its reset value sees no reset edge in a two-state simulation, and takes the power-on reset only at its first clock. The status values under rst_core_n are therefore judged from the second core edge of the first reset, and from the first edge of every later reset.
 
+The interface chapter gives status_error no latency of its own. The fourth core edge after rst_fe_n is that of the two-stage synchronizer through which the core sees the reset, with the status register behind it, read at the next edge. The sixth edge after an s_dec_last error is the decision latency of the beat that shows the error. A rise from a framing drop and a fall from a clear follow the core's read of the word, which the ports do not show, so they are held to their order and, where the block is idle, to the framing model. A new error and a clear in one core cycle cannot be brought about at the ports: the core reads no word in a cycle in which it sees a clk_fe reset, a packet's last beat is either a clear or a drop, and an s_dec_last error comes while a frame is in process, when no word is read. The clk_fe reset runs check the outcome that the rule gives, status_error high from the reset until a later clear.
+
+The FIFO check counts the words accepted after the beat whose end marker completed the frame in process, a cell beat with tlast counting two. Bits 102:85 of the frame's first metric beat name that beat, in the final revision's cases only. From five clk_fe cycles after status_busy rises, which lets the read pointer settle at the write side, until status_busy falls, the core reads nothing, so the block holds all of these words. Some of them may already sit in the read side, fetched before the frame went into process, and the interface chapter does not say how many. The runs fill the FIFO 24 times, once in workload and 23 times in iteration, and s_cell_tready falls with 257 to 260 words held, never with exactly 256, so the check allows up to four words of read-ahead. A full FIFO's s_cell_tready rises 2 clk_fe cycles after status_busy falls. The reset_fe episodes do not fill it, since their frames of 64 cells end with about 110 words of the following 300 cells held.
+
 Runs
 ----
 
-The bench's plusargs in design.json list these runs. The time is the wall time of each run in the sign-off build of commit 5b5827a, on a loaded machine, 3.5 s for all twelve together.
+The bench's plusargs in design.json list these runs. The time is the wall time of each run in the sign-off build of commit 1a92057 with two jobs, on a loaded machine, 4.9 s for all twelve together and 18 s for the bench check with its build.
 
 .. list-table::
    :header-rows: 1
@@ -115,49 +125,98 @@ The bench's plusargs in design.json list these runs. The time is the wall time o
      - Time
    * - test=workload
      - Sustained traffic with no input gaps, no back-pressure and a short decoder latency. Prints the figures lanes, pass_cycles (from the rise of status_busy to the first m_metric_tvalid of the first frame that is processed, which fails the run above the specification's limit of 2,174 cycles for 4,096 cells at LANES 2), and load_start_ns and load_end_ns (that frame's busy window, the full load of the power measurement).
-     - 0.72 s
+     - 0.81 s
    * - test=idle
      - Phase 0 is sent at one beat every 2,400 clk_fe cycles, the rate of a 4,096-cell frame every 400 ms. The transfers of its first and last beats give idle_start_ns and idle_end_ns, and no frame may be in process in that window. Phase 1 goes at full rate and completes no frame.
-     - 0.56 s
+     - 0.39 s
    * - test=depth1_qam16
      - 16-QAM frames at interleaver depth 1.
-     - 0.05 s
+     - 0.04 s
    * - test=skip_lengths
      - Frame lengths whose permutations skip many candidates.
-     - 0.57 s
+     - 0.36 s
    * - test=backpressure +seed=3
      - Random m_metric_tready in runs of 1 to 10 cycles, frequent input gaps of up to 12 cycles, and a decoder with a latency of up to 40 cycles and frequent gaps.
      - 0.11 s
    * - test=config_change
      - Configuration changes with frames in the store.
-     - 0.14 s
+     - 0.12 s
    * - test=framing
      - Framing errors. Before each phase and before every packet with the clear bit, the run waits until status_idle has been high for 16 cycles and compares status_error with the framing model.
-     - 0.11 s
+     - 0.08 s
    * - test=reset_fe
-     - Phase 1 starts with rst_fe_n once the block is idle with a frame partly collected. Phase 2 starts with rst_fe_n at the marked beat, while a frame is being decoded, and that frame must still come out complete. Phase k from 3 on starts with rst_fe_n at 0.5 ns plus (k - 3) mod 18 thirds of a clk_fe cycle after the edge that took the last beat, so that the resets cover six clk_fe cycles of the pointer transfers.
-     - 0.12 s
+     - Phase 1 starts with rst_fe_n once the block is idle with a frame partly collected. Phase 2 starts with rst_fe_n at the marked beat, while a frame is being decoded, and that frame must still come out complete. Phase k from 3 on starts with rst_fe_n at 0.5 ns plus (k - 3) mod 18 thirds of a clk_fe cycle after the edge that took the last beat, so that the resets cover six clk_fe cycles of the pointer transfers. The frames of phases 3 to 9 carry s_dec_last errors at I = 0 (see Final revision).
+     - 0.16 s
    * - test=reset_core
      - Phase 1 starts with rst_core_n at the marked beat, in the middle of a metric stream. Phase k from 2 on starts with rst_core_n at the stepped offsets of reset_fe, counted from k - 2.
-     - 0.19 s
+     - 0.13 s
    * - test=reset_both +seed=5
      - Every input pin is random for 20 clk_fe cycles before the first reset. Phase 1 starts with both resets at the marked beat, and each later phase with both resets at a random offset within six clk_fe cycles of the last beat. A reset of both domains must not raise status_error.
-     - 0.10 s
+     - 0.08 s
    * - test=iteration
-     - Packets with the iteration field set, which the base revision ignores.
-     - 0.03 s
+     - Iterative decoding, with the iteration field set from 0 to 7, s_dec_last errors in frames that iterate, and resets in every phase of a pass (see Final revision).
+     - 2.05 s
    * - test=noisy
      - Strong noise and weak CSI, so that the metrics of every level spread over the whole 8-bit range, with every level bit-interleaved at N = 2049. Four more frames at N of 2000 to 2485 make decision reads hold queued metric writes long enough to fill a bank's metric queue to four entries. m_metric_tready repeats four cycles high and three low, and the decoder answers every level from its first metric beat without gaps, so that the decision writes catch up with the stream's reads of their own words. The same-word hold then keeps up to four decision writes in every bank's queue, where the other runs keep at most one.
-     - 0.79 s
+     - 0.56 s
 
-The cases of the stepped and random offsets end each phase with a packet for N = 4096 and 300 cells, which overfill the FIFO. The last of these beats is therefore accepted only after the frame before them has been processed, and the reset then cuts only an unfinished frame, whatever its offset.
+The cases of the stepped and random offsets end each phase with a packet for N = 4096 and 300 cells, more than the FIFO holds. The frame before them takes less time than these beats, so it has been processed when the last of them is accepted (in reset_fe it ends with about 110 of them held), and the reset then cuts only an unfinished frame, whatever its offset.
 
 Assertion build
 ---------------
 
 Sign-off builds the testbench without Verilator's --assert. Verilator 5.046 evaluates concurrent assertions even so, as a one-line test showed, so the RTL's concurrent assertions (the bank wrapper's same-word rule, the queue, flag and clock checks) also act in sign-off's bench runs on the RTL. They do not act in its mutant runs, whose netlist is read without assertions. A second build of the same testbench makes sure of them. ``make bench-assert`` (tests/bench_assert.py) builds it from design.json with --assert, the kit's SRAM models and a model of the clock gate cell (tb/clock_gate_cell.sv), and runs every entry of the bench's plusargs with the sign-off command's clock period, from an initial state of all ones (+verilator+rand+reset+1). A run passes when its last line is BENCH PASS and no assertion has failed. The testbench turns the assertions on when it asserts the first reset, since the state before that is arbitrary. Without this the random inputs of reset_both fired same_word at 6 ns.
 
+The assertion build also binds tests/decision_latency.sv into the testbench, since the decisions are seen at the ports only through the next level's metrics. It counts the decision writes at the banks' port B, those with the decision bit in their mask, and requires the code bits that a decoded beat's information bits make (bits 11:8 of decoded.hex) to be written within 6 core cycles of the beat's transfer, the interface chapter's decision latency. A beat whose decisions meet a port A read of one of their words within that time is counted apart and not held to the bound, as the interface chapter allows. Only the final revision's cases give the code bits, so workload, iteration and reset_fe are checked: 29,444, 59,654 and 2,519 decoded beats, the longest at 4, 6 and 4 cycles, and none beside a read.
+
 ``make bench-assert-bad`` builds pos_xbar without its same-word hold (tests/cases/hold_removed.py) and must fail on the same_word assertion of a bank in the workload run. It then builds pos_xbar with the hold in the level pass and the copy only, and the noisy run must fail on same_word in the decision writes. CI runs both targets. At LANES 2 all twelve runs pass on the design, and on the design without the hold 11 of the 12 fail on same_word (the workload run at 892.055 us). Only idle passes, since it processes no frame. Without the hold in the decision writes, noisy fails at 110.259 us, and the other eleven runs pass. The testbench before the paced noisy run passed all twelve runs on that design.
+
+Bad cases
+~~~~~~~~~
+
+Each check that the status_error, FIFO, s_dec_last and decision latency rules added is seen to fail on a bad input in the assertion build. A bad input is a copy of one RTL file with a fault (tests/cases/rtl_faults.py) or a copy of one case with a wrong expected value (tests/cases/case_faults.py, built with CASE_ROOT pointing at the copy). Each target below must see its run fail with the line given, and CI runs all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Bad input
+     - Run
+     - Failure line
+   * - bench-decoder-bad
+     - the re-encoder's end_by_count tied to 1, so that a level without iterations ends at its count and leaves the extra beat with s_dec_last to the next level
+     - reset_fe
+     - BENCH FAIL at 72366.900 ns: a pass's metric stream began before the decoded beats of the pass before it
+   * - bench-error-bad
+     - the core's flag of the clk_fe reset through three stages
+     - reset_fe
+     - BENCH FAIL at 28741.188 ns: status_error low at the core edge 4 after rst_fe_n fell
+   * - bench-error-bad
+     - every accepted packet clears status_error
+     - framing
+     - BENCH FAIL at 18440.364 ns: status_error fell with no packet with the clear bit taken since it rose
+   * - bench-error-bad
+     - every store restart raises status_error, a change of N or depth included
+     - config_change
+     - BENCH FAIL at 58154.652 ns: status_error rose with no dropped frame, s_dec_last error or clk_fe reset before it
+   * - bench-error-bad
+     - the case's error beats placed eight beats early in their passes
+     - reset_fe
+     - BENCH FAIL at 71544.612 ns: status_error low 6 cycles after a decoded beat with an s_dec_last error
+   * - bench-fifo-bad
+     - the case's completing beats placed eight beats early
+     - workload
+     - BENCH FAIL at 845287.415 ns: s_cell_tready high with 260 words held after the end marker of the frame in process
+   * - bench-fifo-bad
+     - the write side's copy of the read pointer through twelve stages
+     - workload
+     - BENCH FAIL at 1380605.055 ns: s_cell_tready still low 6 clk_fe cycles after the frame that filled the FIFO ended
+   * - bench-latency-bad
+     - a decision write held while its bank reads any word, not only its own
+     - workload
+     - decision_in_time: decisions of the decoded beat taken at core cycle 78218 not in the banks 6 cycles later
+
+A FIFO whose s_cell_tready ignores the full flag is caught first by the RTL's own no_write_while_full assertion (workload at 845,532 ns), so it does not show the bench's check and is not among the targets. The four targets take 146 s together with two jobs, eight builds included.
 
 Mutants
 -------
@@ -247,11 +306,11 @@ Not covered
 
 The following are not checked by this testbench.
 
-- Errors of s_dec_last (early or missing) and the status_error that they raise. The cases contain none, since the testbench cannot tell M from the case files.
-- The exact cycle in which status_error rises or clears, and the rule that a new error wins over a clear in the same cycle. status_error is compared only where the block is idle.
-- The decision latency of 6 cycles, which is seen only through the metrics of the next level. The same-word hold between the banks' ports is seen at the ports in the same way, and the bank wrapper's assertion holds it in the assertion build, in the level pass, the copy and the decision writes.
-- FIFO occupancy. The testbench does not count the words that the FIFO holds before s_cell_tready falls.
-- Test mode and scan shift. test_mode and scan_en are held at 0 here. The gate-level scan shift simulation (scripts/scan_sim.py) flushes a pattern through every chain without timing, and the four-state reset simulation (scripts/reset_sim.py) checks that no control output is unknown after both resets. Both have run only on a trial placement so far.
+- s_dec_last errors in the nine runs with base cases, which carry no error beats, and errors in a frame at depth 5. reset_fe and iteration carry them (see Final revision).
+- The exact cycle in which status_error rises after a framing drop and falls after a clear, which follows the core's read of the word and is not seen at the ports. Only the order is checked, and the value where the block is idle. The rule that a new error wins over a clear in the same cycle cannot be reached at the ports (see Checks).
+- The decision latency of 6 cycles in sign-off's bench, which sees the decisions only through the metrics of the next level. The assertion build checks it in the three runs with final cases. The same-word hold between the banks' ports is seen at the ports in the same way, and the bank wrapper's assertion holds it in the assertion build, in the level pass, the copy and the decision writes.
+- The exact number of words that the FIFO takes while a frame is in process. The interface chapter gives 256 and no read-ahead, the runs take 257 to 260, and the check allows 256 to 260 (see Checks). The FIFO is checked only in the runs with final cases, and it fills only in workload and iteration.
+- Test mode and scan shift. test_mode and scan_en are held at 0 here. The gate-level scan shift simulation (scripts/scan_sim.py) flushes a pattern through every chain without timing, and the four-state reset simulation (scripts/reset_sim.py) checks that no control output is unknown after both resets. Both ran on the final netlist in the whole runs of runs/reference_signoff_run.rst and runs/base_rebuild_run.rst, and passed.
 - Metastability. The reset offsets vary the phase of a reset against the pointer transfers, but a simulation resolves every flip-flop.
 - Unknown values in Verilator, which has two states. The check takes effect in four-state simulations.
 - The iterative decoding of the final revision, which the final revision's testbench checks (see Final revision).
@@ -259,7 +318,7 @@ The following are not checked by this testbench.
 Final revision
 --------------
 
-The final revision's testbench is the one in tb/, and its cases are those in tests/cases/, which ``tests/cases/generate.py`` writes by default. The base revision's testbench and cases are kept as eco/base/tb.patch. ``make base-tb`` applies it to copies of tb/ and tests/cases/ beside the base RTL of ``make base-rtl`` and checks that the patched cases equal what ``tests/cases/generate.py --revision base`` writes. Sign-off's design and bench checks run the final testbench through signoff/drm_demap.toml (``make signoff-function``). The bench keeps its twelve runs. The final revision has two cases of its own in place of the base revision's: workload, which the specification's Frame cycles section makes the sustained workload frame with two iterations in every packet, and iteration, since the base case expects the field to be ignored. The other ten runs read the base revision's cases unchanged.
+The final revision's testbench is the one in tb/, and its cases are those in tests/cases/, which ``tests/cases/generate.py`` writes by default. The base revision's testbench and cases are kept as eco/base/tb.patch. ``make base-tb`` applies it to copies of tb/ and tests/cases/ beside the base RTL of ``make base-rtl`` and checks that the patched cases equal what ``tests/cases/generate.py --revision base`` writes. Sign-off's design and bench checks run the final testbench through signoff/drm_demap.toml (``make signoff-function``). The bench keeps its twelve runs. The final revision has three cases of its own in place of the base revision's: workload, which the specification's Frame cycles section makes the sustained workload frame with two iterations in every packet, iteration, since the base case expects the field to be ignored, and reset_fe, which adds s_dec_last errors at I = 0 to the base case's frames. The other nine runs read the base revision's cases unchanged. The checks of the status_error rise and fall and of the cell FIFO, and the decoder model's count of error beats, are in the final revision's testbench only, and the patch takes them out of the base testbench with the rest.
 
 The patch changes these checks, in every run.
 
@@ -277,13 +336,13 @@ The patch changes these checks, in every run.
    * - decisions
      - s_dec_ready is high only from the cycle after the pass's m_metric_tvalid first rises until the pass's last decoded beat has been taken
    * - s_dec_last errors
-     - status_error may rise after a pass whose decoded beats drop or move s_dec_last, and must be high by the next pass's first m_metric_tvalid, or one cycle after status_busy falls when it was the frame's last pass
+     - status_error may rise once the case's error beat of a pass has been taken, and must be high by the sixth core edge after it, by the next pass's first m_metric_tvalid, and one cycle after status_busy falls when it was the frame's last pass
    * - frames around a clk_fe reset
      - a frame marked as one that a reset may drop comes out whole, or not at all if status_busy had not risen for it when rst_fe_n was asserted
    * - figures
-     - frame_cycles and frame_cycles_second (workload), frame_cycles_no_iterations and frame_cycles_one_iteration (iteration) give the busy windows of the sustained frames, frames_dropped_by_reset the frames dropped at the reset offsets, and pass_gaps and pass_gap_margin the gaps checked and the least margin
+     - frame_cycles and frame_cycles_second (workload), frame_cycles_no_iterations and frame_cycles_one_iteration (iteration) give the busy windows of the sustained frames, frames_dropped_by_reset the frames dropped at the reset offsets, pass_gaps and pass_gap_margin the gaps checked and the least margin, and fifo_fills, fifo_words_least, fifo_words_most and fifo_recovery_cycles (workload and iteration) the FIFO's fills while a frame is in process, the words held when s_cell_tready fell and the clk_fe cycles to its rise after the frame
 
-The bound between passes needs N, N1 and the previous level's interleaver, which only the final revision's cases carry, so it is checked in workload and iteration alone. Their metrics.hex lines have 26 hex digits and their decoded.hex lines two, with these fields above the base format.
+The bound between passes needs N, N1 and the previous level's interleaver, which only the final revision's cases carry, so it is checked in workload, iteration and reset_fe alone. Their metrics.hex lines have 26 hex digits and their decoded.hex lines three, with these fields above the base format.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +361,8 @@ The bound between passes needs N, N1 and the previous level's interleaver, which
      - point of that reset: 0 decisions, 1 copy, 2 demap pass
    * - metrics.hex 103
      - first beat of a frame that a clk_fe reset may drop whole, whose bits 84:72 then give the reset's delay
+   * - metrics.hex 102:85, on the first beat of a frame that is neither marked nor one that a reset may drop
+     - index in input.hex plus one of the beat with tlast whose end marker completes the frame, for the FIFO check
    * - metrics.hex 84:72, on any other unmarked beat
      - cycles that m_metric_tready stays low before the beat is taken
    * - decoded.hex 4
@@ -309,9 +370,41 @@ The bound between passes needs N, N1 and the previous level's interleaver, which
    * - decoded.hex 5
      - first beat of a pass that the decoder answers 200 cycles after the pass's stream has ended
    * - decoded.hex 6
-     - first beat of a pass whose s_dec_last is missing or early
+     - the beat at which the block finds an s_dec_last error: one with s_dec_last before the pass's M bits are complete, or the one that completes them without it
    * - decoded.hex 7
      - first beat of a pass that the decoder answers from the stream's first beat
+   * - decoded.hex 11:8
+     - code bits that the beat's information bits make as decisions, 0 for a beat that the block discards
+
+The final revision's reset_fe case is the base case with the model's answer to a decoder that moves or drops s_dec_last in the frames of phases 3 to 9, all at I = 0, where the base revision's rules hold. Each of these frames is 64-QAM at depth 1 with N = 64, and its packet carries the clear bit, so that the first error of each frame raises status_error from low. The later levels of a frame are pruned with the decisions as stored, which the model gives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Level
+     - Decoder
+     - Outcome at the block
+   * - 3, 5
+     - 0, 2
+     - s_dec_last on one extra beat after the level's last
+     - status_error, and the extra beat is taken and discarded
+   * - 4
+     - 1
+     - s_dec_last on the third extra beat
+     - status_error, and three beats are discarded
+   * - 6, 7
+     - 2, 0
+     - s_dec_last halfway through the level, the rest not sent
+     - status_error, and the missing bits are taken as 0
+   * - 8
+     - 1
+     - s_dec_last on the level's first beat
+     - status_error, and all but two bits are taken as 0
+   * - 9
+     - 0 and 2
+     - one extra beat in level 0, and halfway in level 2
+     - two errors, the second while status_error is high
 
 The decoder of the iteration case returns about 2% of each pass's information bits wrong, drawn afresh for every pass, so the decisions of every pass differ from the level's earlier ones. From the end of the two sustained frames m_metric_tready and the decoder follow the backpressure run's pattern.
 
@@ -323,7 +416,7 @@ The decoder of the iteration case returns about 2% of each pass's information bi
    * - 0
      - the sustained workload frame (64-QAM, depth 5, N 4096, N1 1024, no input gaps) with iteration fields 0, 1, 2, 5, 0 and 7, so the two processed frames take 3 and 5 passes
    * - 1
-     - the field toggled between frames at 64-QAM and 16-QAM, at depth 1 and at depth 5 (where each deinterleaved frame takes the count of the received frame of its number), I up to 7; two frames with two iterations whose decoder drops s_dec_last on an iteration pass and on the frame's last pass and sends it halfway through a first-sweep pass; a frame at rate 1/4 with level 0 not interleaved, whose level-0 passes hold m_metric_tready low ten times for 150 to 2,000 cycles while the decoder, answering from the stream's first beat, returns its bits; two frames with one iteration and level 2 without an interleaver, the first decoded as all zeros and the second's level 2 answered 200 cycles after its stream; the first frame of the resets
+     - the field toggled between frames at 64-QAM and 16-QAM, at depth 1 and at depth 5 (where each deinterleaved frame takes the count of the received frame of its number), I up to 7; two frames with two iterations whose decoder drops s_dec_last on an iteration pass and on the frame's last pass and sends it halfway through a first-sweep pass, and a frame with one iteration whose decoder drops it on the top level's pass and sends it on one extra beat, which the block takes as the whole of the next pass with a second error; a frame at rate 1/4 with level 0 not interleaved, whose level-0 passes hold m_metric_tready low ten times for 150 to 2,000 cycles while the decoder, answering from the stream's first beat, returns its bits; two frames with one iteration and level 2 without an interleaver, the first decoded as all zeros and the second's level 2 answered 200 cycles after its stream; the first frame of the resets
    * - 2 to 11
      - each begins with a reset at a marked beat of the frame before it, and holds one depth-1 frame (N 512, the last N 256) with the clear bit
    * - 12 to 56
@@ -389,7 +482,7 @@ Lockstep with the base revision
 
 All eleven outputs are compared: s_cell_tready, the five m_metric\_ outputs, s_dec_ready, the four status outputs and scan_out. They are read at every falling edge of clk_core and of clk_fe, which no register or macro of either revision uses, from the first time that both resets have been asserted. The first difference ends the run with a line that gives the time, the clock and its cycle count, the port and both values, for example ``LOCKSTEP DIFF at 13023.264 ns, clk_core cycle 1172: status_busy base 0 final 1``. A run passes when the testbench ends with BENCH PASS and the comparison has counted cycles of both clocks, which it prints when the run is given +lockstep_counts.
 
-tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of their cases in which bits 19:17 of the first beat of every configuration packet are cleared. Only the iteration case sets the field (1, 7 and 3 in three of its four packets). Its expected beats hold for the copy too, since the base revision ignores the field. A thirteenth run, decoder faults, repeats reset_fe with s_dec_last errors in a copy of its decoded.hex, since no base case has one (see Not covered). The faults are chosen so that the base testbench, which expects none, still passes. Each run goes twice, once from all ones and once from a random state (+verilator+rand+reset+2), in which the two revisions start from different values. The build leaves out the RTL's assertions (--no-assert), because from a random state pos_xbar's no_metric_overflow, which is not disabled in reset, fails during the first reset (17 ns with seed 1). The assertion build of the base testbench fails in the same way when it is run from a random state (workload at 6 ns with seed 4), which its own runs from all ones do not show.
+tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of their cases in which bits 19:17 of the first beat of every configuration packet are cleared. Only the iteration case sets the field (1, 7 and 3 in three of its four packets). Its expected beats hold for the copy too, since the base revision ignores the field. A thirteenth run, decoder faults, repeats reset_fe with s_dec_last errors in a copy of its decoded.hex, since no base case has one. The final revision's reset_fe case carries errors of its own, from the model (see Final revision). The faults are chosen so that the base testbench, which expects none, still passes. Each run goes twice, once from all ones and once from a random state (+verilator+rand+reset+2), in which the two revisions start from different values. The build leaves out the RTL's assertions (--no-assert), because from a random state pos_xbar's no_metric_overflow, which is not disabled in reset, fails during the first reset (17 ns with seed 1). The assertion build of the base testbench fails in the same way when it is run from a random state (workload at 6 ns with seed 4), which its own runs from all ones do not show.
 
 .. list-table::
    :header-rows: 1
