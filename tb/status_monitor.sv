@@ -469,15 +469,16 @@ module status_monitor
           end
         end
         if (status_error === 1'b1 && error_before === 1'b0 && since_core_release > 0) begin
+          bit decoder_cause;
+          bit reset_cause;
           int drop;
+          decoder_cause = decoder_rise_left > 0 || decoder_errors != decoder_errors_seen;
+          reset_cause = !rst_fe_n && fe_low_edges == FE_ERROR_EDGE - 1;
           drop = next_event(1'b0);
-          if (decoder_rise_left > 0 || decoder_errors != decoder_errors_seen) begin
-          end else if (!rst_fe_n && fe_low_edges == FE_ERROR_EDGE - 1) begin
-          end else if (drop >= 0) begin
-            event_next <= drop + 1;
-          end else begin
-            fail($sformatf("status_error rose with no dropped frame, s_dec_last error or clk_fe reset before it, core cycle %0d",
-                           cycle));
+          if (!decoder_cause && !reset_cause) begin
+            if (drop >= 0) event_next <= drop + 1;
+            else fail($sformatf("status_error rose with no dropped frame, s_dec_last error or clk_fe reset before it, core cycle %0d",
+                                cycle));
           end
         end
         if (status_error === 1'b0 && error_before === 1'b1 && since_core_release > 0) begin
