@@ -57,8 +57,9 @@ module status_monitor
   // status_error after a decoded beat with an s_dec_last error, read at the edge that ends the beat's decision latency
   localparam int DECODER_ERROR_EDGE = 6;
 
-  // a full FIFO's s_cell_tready rises after the frame in process ends within the bound of a reset release, which
-  // crosses the same synchronizer, and the FIFO's read pointer reaches the write side in the first cycles of a frame
+  // a full FIFO's s_cell_tready rises after the frame in process ends within the bound that the interface gives
+  // after a reset release, as it gives none here, and the read pointer's last move reaches the write side through
+  // three stages early in the frame
   localparam int FIFO_RECOVERY_CYCLES = 6;
   localparam int FIFO_SETTLE_CYCLES = 5;
 
