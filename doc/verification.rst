@@ -221,7 +221,7 @@ A FIFO whose s_cell_tready ignores the full flag is caught first by the RTL's ow
 Mutants
 -------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. With the extra bench below, the benches catch 23 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The design's own bench alone catches 22 of the 30, and only that count binds at a release. The numbers below are those of the draw of signoff 1.6d on this RTL. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a. Only mutant 12 changes an output, and it moves the metric stream one cycle earlier.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. With the extra bench below, the benches catch 23 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The design's own bench alone catches 22 of the 30, and only that count binds at a release. The numbers below are those of the draw of signoff 1.6d on this RTL. The mutant check with the status_error, FIFO and s_dec_last checks of commit 2e5a42b gives the same counts and the same survivors (594 s with two jobs), and the design's own bench alone still catches 22 of the 30 and 16 of the 20. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a. Only mutant 12 changes an output, and it moves the metric stream one cycle earlier.
 
 Base revision as reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
