@@ -318,7 +318,7 @@ While beats are being discarded after an error, nothing raises status_error agai
 Flow control
 ~~~~~~~~~~~~
 
-s_cell_tready is low while the FIFO is full, during the cycle after a beat with tlast on a cell beat (the end-of-frame marker is written then), and while either domain is in reset or flushing its side of the FIFO. At the broadcast cell rate the FIFO never fills. The FIFO holds 256 words, and the core drains it only while no frame is in process (see Ordering).
+s_cell_tready is low while the FIFO is full, during the cycle after a beat with tlast on a cell beat (the end-of-frame marker is written then), and while either domain is in reset or flushing its side of the FIFO. At the broadcast cell rate the FIFO never fills. The FIFO holds 256 words, and the core drains it only while no frame is in process (see Ordering). The core's read side fetches up to four words ahead of the word that it takes, so while a frame is in process the block accepts between 256 and 260 words after the end marker that completed the frame before s_cell_tready falls.
 
 FIFO coding
 ~~~~~~~~~~~

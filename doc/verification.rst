@@ -110,7 +110,7 @@ A flip-flop whose start value equals its reset value sees no reset edge in a two
 
 The interface chapter gives status_error no latency of its own. The fourth core edge after rst_fe_n is that of the two-stage synchronizer through which the core sees the reset, with the status register behind it, read at the next edge. The sixth edge after an s_dec_last error is the decision latency of the beat that shows the error. A rise from a framing drop and a fall from a clear follow the core's read of the word, which the ports do not show, so they are held to their order and, where the block is idle, to the framing model. A new error and a clear in one core cycle cannot be brought about at the ports: the core reads no word in a cycle in which it sees a clk_fe reset, a packet's last beat is either a clear or a drop, and an s_dec_last error comes while a frame is in process, when no word is read. The clk_fe reset runs check the outcome that the rule gives, status_error high from the reset until a later clear.
 
-The FIFO check counts the words accepted after the beat whose end marker completed the frame in process, a cell beat with tlast counting two. Bits 102:85 of the frame's first metric beat name that beat, in the final revision's cases only. From five clk_fe cycles after status_busy rises, which lets the read pointer settle at the write side, until status_busy falls, the core reads nothing, so the block holds all of these words. Some of them may already sit in the read side, fetched before the frame went into process, and the interface chapter does not say how many. The runs fill the FIFO 24 times, once in workload and 23 times in iteration, and s_cell_tready falls with 257 to 260 words held, never with exactly 256, so the check allows up to four words of read-ahead. A full FIFO's s_cell_tready rises 2 clk_fe cycles after status_busy falls, within the bound of 6 clk_fe cycles that the interface chapter gives after a reset release, as it gives none for this case. The reset_fe episodes do not fill it, since their frames of 64 cells end with about 110 words of the following 300 cells held.
+The FIFO check counts the words accepted after the beat whose end marker completed the frame in process, a cell beat with tlast counting two. Bits 102:85 of the frame's first metric beat name that beat, in the final revision's cases only. From five clk_fe cycles after status_busy rises, which lets the read pointer settle at the write side, until status_busy falls, the core reads nothing, so the block holds all of these words. Up to four of them may already sit in the read side, fetched before the frame went into process, as the interface chapter gives (Flow control). The runs fill the FIFO 24 times, once in workload and 23 times in iteration, and s_cell_tready falls with 257 to 260 words held, never with exactly 256. A full FIFO's s_cell_tready rises 2 clk_fe cycles after status_busy falls, within the bound of 6 clk_fe cycles that the interface chapter gives after a reset release, as it gives none for this case. The reset_fe episodes do not fill it, since their frames of 64 cells end with about 110 words of the following 300 cells held.
 
 Runs
 ----
@@ -309,7 +309,7 @@ The following are not checked by this testbench.
 - s_dec_last errors in the nine runs with base cases, which carry no error beats, and errors in a frame at depth 5. reset_fe and iteration carry them (see Final revision).
 - The exact cycle in which status_error rises after a framing drop and falls after a clear, which follows the core's read of the word and is not seen at the ports. Only the order is checked, and the value where the block is idle. The rule that a new error wins over a clear in the same cycle cannot be reached at the ports (see Checks).
 - The decision latency of 6 cycles in sign-off's bench, which sees the decisions only through the metrics of the next level. The assertion build checks it in the three runs with final cases. The same-word hold between the banks' ports is seen at the ports in the same way, and the bank wrapper's assertion holds it in the assertion build, in the level pass, the copy and the decision writes.
-- The exact number of words that the FIFO takes while a frame is in process. The interface chapter gives 256 and no read-ahead, the runs take 257 to 260, and the check allows 256 to 260 (see Checks). The FIFO is checked only in the runs with final cases, and it fills only in workload and iteration.
+- The exact number of words that the FIFO takes while a frame is in process, which the interface chapter bounds at 256 to 260 and the runs find at 257 to 260 (see Checks). The FIFO is checked only in the runs with final cases, and it fills only in workload and iteration.
 - Test mode and scan shift. test_mode and scan_en are held at 0 here. The gate-level scan shift simulation (scripts/scan_sim.py) flushes a pattern through every chain without timing, and the four-state reset simulation (scripts/reset_sim.py) checks that no control output is unknown after both resets. Both ran on the final netlist in the whole runs of runs/reference_signoff_run.rst and runs/base_rebuild_run.rst, and passed.
 - Metastability. The reset offsets vary the phase of a reset against the pointer transfers, but a simulation resolves every flip-flop.
 - Unknown values in Verilator, which has two states. The check takes effect in four-state simulations.

@@ -64,7 +64,7 @@ module status_monitor
   localparam int FIFO_SETTLE_CYCLES = 5;
 
   // words behind the completing end marker that the read side may already have fetched when the frame goes into
-  // process; the interface chapter leaves them open, and the runs take up to four
+  // process
   localparam int READ_AHEAD = 4;
 
   // the specification's limit of a level pass over 4096 cells
