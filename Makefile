@@ -334,7 +334,7 @@ idle-power:
 	$(OPENROAD_PYTHON) scripts/idle_power.py $(POWER_DB) --work $(POWER_WORK)/idle --design $(DESIGN_JSON)
 
 # hand-off views of the final database, built into the work folder: gds, abstract lef, a timing model and
-# parasitics at each corner, the netlist with and without physical cells, and the sdc of each mode. They need only
+# parasitics at each corner, the netlist with and without fill cells, and the sdc of each mode. They need only
 # the final results, so no stage of the flow runs again.
 VIEWS = $(FLOW_WORK)/views
 VIEWS_WORK = $(VIEWS)/work
@@ -385,12 +385,12 @@ views-check:
 	python3 scripts/check_views.py $(VIEWS) $(VIEWS_CHECK_ARGS)
 
 # the check must fail on views with a planted fault: a fast model with the slow corner's delays, a pin missing
-# from the lef, an empty spef, and a gds whose routing lost its vias
+# from the lef, an empty spef, a gds whose routing lost its vias, and a logical netlist without its antenna diodes
 VIEWS_BAD = $(FLOW_WORK)/views_bad
-VIEW_FAULTS = fast_model_slow lef_pin_missing typ_spef_empty gds_vias_lost
+VIEW_FAULTS = fast_model_slow lef_pin_missing typ_spef_empty gds_vias_lost logical_diodes_lost
 
 views-check-bad: $(VIEW_FILES)
-	python3 tests/cases/views_faults.py $(VIEWS) $(VIEWS_BAD)
+	python3 tests/cases/views_faults.py $(VIEWS) $(VIEWS_BAD) $(VIEW_FAULTS)
 	for fault in $(VIEW_FAULTS); do \
 	  if python3 scripts/check_views.py $(VIEWS_BAD)/$$fault $(VIEWS_CHECK_ARGS) > $(VIEWS_BAD)/$$fault.log 2>&1; then \
 	    echo "views-check-bad: the check passed views with $$fault"; exit 1; \
@@ -400,6 +400,8 @@ views-check-bad: $(VIEW_FILES)
 	grep -F "MISS drm_demap.lef: no pin for port s_dec_ready" $(VIEWS_BAD)/lef_pin_missing.log
 	grep -F "MISS drm_demap_typ.spef: empty" $(VIEWS_BAD)/typ_spef_empty.log
 	grep -F "MISS drm_demap.gds: no routing vias of the technology on Via1, Via2, Via3, Via4" $(VIEWS_BAD)/gds_vias_lost.log
+	grep -E "MISS drm_demap.v: lacks [0-9]+ cells with a signal pin that drm_demap_physical.v has \(\{'sg13g2_antennanp'" \
+	  $(VIEWS_BAD)/logical_diodes_lost.log
 
 # flat timing of the views in OpenSTA at each corner, against sign-off's report of the same database (VIEWS_SIGNOFF),
 # and each model's clock-to-output against the block's own. ORFS runs the sessions for its Liberty lists, with sta
@@ -422,27 +424,25 @@ views-timing:
 	python3 scripts/views_timing.py report $(VIEWS) $(VIEWS_SIGNOFF) $(VIEWS_TIMING) \
 	  --logs $(VIEWS_TIMING)/logs/ihp-sg13g2/drm_demap/base && test $$failed = 0
 
-# the timing must fail on views whose fast SPEF is the slow one's, and on a physical netlist without its antenna
+# the timing must fail on views whose fast SPEF is the slow one's, and on either netlist without its antenna
 # diodes, which leaves drivers partly annotated
 VIEWS_TIMING_BAD = $(FLOW_WORK)/views_timing_bad
-VIEW_TIMING_FAULTS = fast_spef_slow physical_diodes_lost
+VIEW_TIMING_FAULTS = fast_spef_slow physical_diodes_lost logical_diodes_lost
 
-views-timing-bad:
+views-timing-bad: $(VIEW_FILES)
 	rm -rf $(VIEWS_TIMING_BAD)
+	python3 tests/cases/views_faults.py $(VIEWS) $(VIEWS_TIMING_BAD)/views $(VIEW_TIMING_FAULTS)
 	for fault in $(VIEW_TIMING_FAULTS); do \
-	  mkdir -p $(VIEWS_TIMING_BAD)/$$fault/views && ln -s $(abspath $(VIEW_FILES)) $(VIEWS_TIMING_BAD)/$$fault/views/ || exit 1; \
-	done
-	ln -sf $(abspath $(VIEWS))/drm_demap_slow.spef $(VIEWS_TIMING_BAD)/fast_spef_slow/views/drm_demap_fast.spef
-	ln -sf $(abspath $(VIEWS))/drm_demap.v $(VIEWS_TIMING_BAD)/physical_diodes_lost/views/drm_demap_physical.v
-	for fault in $(VIEW_TIMING_FAULTS); do \
-	  if $(MAKE) --no-print-directory views-timing VIEWS=$(VIEWS_TIMING_BAD)/$$fault/views \
-	      VIEWS_TIMING=$(VIEWS_TIMING_BAD)/$$fault/timing > $(VIEWS_TIMING_BAD)/$$fault.log 2>&1; then \
+	  if $(MAKE) --no-print-directory views-timing VIEWS=$(VIEWS_TIMING_BAD)/views/$$fault \
+	      VIEWS_TIMING=$(VIEWS_TIMING_BAD)/$$fault > $(VIEWS_TIMING_BAD)/$$fault.log 2>&1; then \
 	    echo "views-timing-bad: the timing passed views with $$fault"; exit 1; \
 	  fi; \
 	done
 	grep -F "MISS flat func hold at fast: " $(VIEWS_TIMING_BAD)/fast_spef_slow.log
 	grep -E "MISS drm_demap_physical.v physical_func at slow: [0-9]+ drivers partly annotated" \
 	  $(VIEWS_TIMING_BAD)/physical_diodes_lost.log
+	grep -E "MISS drm_demap.v logical_func at slow: [0-9]+ drivers partly annotated" \
+	  $(VIEWS_TIMING_BAD)/logical_diodes_lost.log
 
 # sign-off: the base revision's floorplan from BASE_REF, the flow from a clean checkout to gds, the sign-off command
 # with the frozen pins and outline judged against that floorplan, and the project's own checks on the final

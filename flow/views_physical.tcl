@@ -1,20 +1,21 @@
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# physical cells: fill, decaps, taps, end caps and antenna diodes
-set physical {}
+# cells without a signal pin: fill, decaps, taps and end caps
+# The antenna diodes stay in the logical netlist, since the SPEF has nodes on their pins and a netlist without
+# them leaves those nets' drivers partly annotated.
+set supply_only {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
-    set type [$master getType]
     set signals [lsearch -all -not -regexp [lmap pin [$master getMTerms] { $pin getSigType }] {^(POWER|GROUND)$}]
-    if {[regexp {^(CORE_SPACER|CORE_ANTENNACELL|CORE_WELLTAP|ENDCAP)} $type] || ($type eq "CORE" && $signals eq "")} {
-      lappend physical [$master getName]
+    if {[regexp {^(CORE|ENDCAP)} [$master getType]] && $signals eq ""} {
+      lappend supply_only [$master getName]
     }
   }
 }
-puts "physical cells: $physical"
+puts "cells without a signal pin: $supply_only"
 
 # netlists
-write_verilog -remove_cells $physical $::env(VIEWS_DIR)/drm_demap.v
+write_verilog -remove_cells $supply_only $::env(VIEWS_DIR)/drm_demap.v
 write_verilog -include_pwr_gnd $::env(VIEWS_DIR)/drm_demap_physical.v
 
 # abstract

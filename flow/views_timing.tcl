@@ -100,7 +100,7 @@ report_parasitic_annotation
 worst setup max
 worst hold min
 
-# functional mode from the netlist without physical cells, whose SPEF nodes on antenna diodes have no pin here
+# functional mode from the netlist without fill cells
 puts "section logical_func"
 read_verilog $views/drm_demap.v
 link_design drm_demap

@@ -26,7 +26,6 @@ GDS_LAYERS = {"Metal1": (8, 0), "Via1": (19, 0), "Metal2": (10, 0), "Via2": (29,
               "Via3": (49, 0), "Metal4": (50, 0), "Via4": (66, 0), "Metal5": (67, 0), "TopVia1": (125, 0),
               "TopMetal1": (126, 0), "TopVia2": (133, 0), "TopMetal2": (134, 0)}
 CHIP_LAYERS = ("TopVia2", "TopMetal2")
-PHYSICAL_CLASSES = ("CORE SPACER", "CORE ANTENNACELL", "CORE WELLTAP", "ENDCAP")
 
 # the load outside the block at which clock-to-output is quoted, as in the constraints
 OUTSIDE_LOAD_PF = 0.020
@@ -75,12 +74,18 @@ def read_verilog(path):
     return {"ports": ports, "header": set(header), "declared": declared, "instances": instances}
 
 
-def read_cell_classes(paths):
-    classes = {}
+def read_cells(paths):
+    # the class and signal pins of each cell and macro, by name
+    cells = {}
     for path in paths:
-        for name, cls in re.findall(r"^MACRO (\S+)\s*\n\s*CLASS ([^;]+);", Path(path).read_text(), re.M):
-            classes[name] = " ".join(cls.split())
-    return classes
+        for name, body in re.findall(r"^MACRO (\S+)\s*\n(.*?)^END \1\s*$", Path(path).read_text(), re.S | re.M):
+            uses = re.findall(r"^\s*PIN (\S+)\s*\n(?:(?!^\s*END).)*?USE (\w+)", body, re.S | re.M)
+            pins = re.findall(r"^\s*PIN (\S+)", body, re.M)
+            supplies = {pin for pin, use in uses if use in ("POWER", "GROUND")}
+            cls = re.search(r"^\s*CLASS ([^;]+);", body, re.M)
+            cells[name] = {"class": " ".join(cls.group(1).split()) if cls else None,
+                           "signals": [pin for pin in pins if pin not in supplies]}
+    return cells
 
 
 def read_lef(path):
@@ -221,7 +226,7 @@ def read_outline(path):
     return die, core
 
 
-def check_netlists(views, classes):
+def check_netlists(views, cells):
     logical = read_verilog(views / f"{TOP}.v")
     physical = read_verilog(views / f"{TOP}_physical.v")
     if logical is None or physical is None:
@@ -231,7 +236,7 @@ def check_netlists(views, classes):
         undeclared = netlist["header"] ^ netlist["declared"]
         if undeclared:
             miss(name, f"port list and declarations differ in {sorted(undeclared)[:5]}")
-        unknown = sorted({master for master in netlist["instances"].values() if master not in classes})
+        unknown = sorted({master for master in netlist["instances"].values() if master not in cells})
         if unknown:
             miss(name, f"{len(unknown)} masters in no LEF, {unknown[:5]}")
     supplies = {port: direction for port, direction in physical["ports"].items() if port in SUPPLIES}
@@ -240,20 +245,28 @@ def check_netlists(views, classes):
         miss(f"{TOP}_physical.v", f"signal ports differ from {TOP}.v: {sorted(set(signals) ^ set(logical['ports']))[:5]}")
     if set(supplies) != set(SUPPLIES) or any(direction != "inout" for direction in supplies.values()):
         miss(f"{TOP}_physical.v", f"supply ports {supplies} where VDD and VSS are inout")
-    physical_masters = {name for name, cls in classes.items() if cls.startswith(PHYSICAL_CLASSES)}
-    kept = Counter(master for master in logical["instances"].values() if master in physical_masters)
+
+    # The logical netlist leaves out only the cells without a signal pin (fill and decaps). Every other cell, the
+    # antenna diodes among them, has nodes in the SPEF, whose drivers would be partly annotated without it.
+    unwired = {name for name, cell in cells.items() if not cell["signals"]}
+    kept = Counter(master for master in logical["instances"].values() if master in unwired)
     if kept:
-        miss(f"{TOP}.v", f"physical cells in the logical netlist: {dict(kept)}")
+        miss(f"{TOP}.v", f"cells without a signal pin in the logical netlist: {dict(kept)}")
     added = {name: master for name, master in physical["instances"].items() if name not in logical["instances"]}
     lost = [name for name in logical["instances"] if name not in physical["instances"]]
-    wrong = Counter(master for master in added.values() if master not in physical_masters)
-    if lost or wrong:
-        miss(f"{TOP}_physical.v", f"{len(lost)} instances of {TOP}.v missing, {sum(wrong.values())} added cells "
-                                  f"that are not physical ({dict(wrong)})")
+    if lost:
+        miss(f"{TOP}_physical.v", f"{len(lost)} instances of {TOP}.v missing, such as {lost[:3]}")
+    wired = Counter(master for master in added.values() if master not in unwired)
+    if wired:
+        miss(f"{TOP}.v", f"lacks {sum(wired.values())} cells with a signal pin that {TOP}_physical.v has "
+                         f"({dict(wired)})")
     if not added:
-        miss(f"{TOP}_physical.v", "no physical cells")
-    report(f"{TOP}.v", f"{len(logical['ports'])} ports, {len(logical['instances'])} instances")
-    report(f"{TOP}_physical.v", f"{len(physical['instances'])} instances, of which {len(added)} physical "
+        miss(f"{TOP}_physical.v", f"no cells beyond those of {TOP}.v")
+    diodes = Counter(master for master in logical["instances"].values()
+                     if cells.get(master, {}).get("class") == "CORE ANTENNACELL")
+    report(f"{TOP}.v", f"{len(logical['ports'])} ports, {len(logical['instances'])} instances, antenna diodes "
+                       f"{dict(diodes)}")
+    report(f"{TOP}_physical.v", f"{len(physical['instances'])} instances, of which {len(added)} without a signal pin "
                                 f"({', '.join(f'{master} {count}' for master, count in Counter(added.values()).most_common())})")
     return logical, physical
 
@@ -500,10 +513,10 @@ def main():
         sys.exit(1)
 
     cell_lefs = [lef for path in arguments.cell_lef for lef in (sorted(path.glob("*.lef")) if path.is_dir() else [path])]
-    classes = read_cell_classes(cell_lefs)
+    cells = read_cells(cell_lefs)
     die, core = read_outline(arguments.outline)
 
-    logical, physical = check_netlists(views, classes)
+    logical, physical = check_netlists(views, cells)
     if logical is None:
         sys.exit(1)
     ports = logical["ports"]

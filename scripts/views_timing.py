@@ -15,8 +15,18 @@ SECTIONS = ("model", "physical_func", "physical_clock_to_output", "physical_shif
 # written SDC's reference registers move the port slacks at the fast corner.
 TOLERANCE_NS = 0.001
 
-# the flat slacks compared with sign-off's: (mode, side, corner)
-COMPARED = (("func", "setup", "slow"), ("func", "hold", "fast"), ("shift", "setup", "slow"), ("shift", "hold", "fast"))
+# the flat slacks compared with sign-off's: (netlist, section, mode, side, corner)
+COMPARED = ((f"{TOP}_physical.v", "physical_func", "func", "setup", "slow"),
+            (f"{TOP}_physical.v", "physical_func", "func", "hold", "fast"),
+            (f"{TOP}_physical.v", "physical_shift", "shift", "setup", "slow"),
+            (f"{TOP}_physical.v", "physical_shift", "shift", "hold", "fast"),
+            (f"{TOP}.v", "logical_func", "func", "setup", "slow"),
+            (f"{TOP}.v", "logical_func", "func", "hold", "fast"))
+
+# the sessions' sections by netlist
+NETLIST_SECTIONS = {f"{TOP}_physical.v": ("physical_func", "physical_clock_to_output", "physical_shift"),
+                    f"{TOP}.v": ("logical_func",)}
+ANNOTATED_SECTIONS = ("physical_func", "physical_shift", "logical_func")
 
 misses = []
 lines = []
@@ -113,21 +123,21 @@ def prepare(views, signoff, work):
 
 
 def masters(path):
-    return set(re.findall(r"^ (\w+) \S+ \(", path.read_text(), re.M))
+    return set(re.findall(r"^ (\w+) \S+\s+\(", path.read_text(), re.M))
 
 
-def diode_nets(views, corner):
-    # nets whose SPEF has nodes on cells of the physical netlist alone, the antenna diodes
-    physical = masters(views / f"{TOP}_physical.v") - masters(views / f"{TOP}.v")
+def foreign_nets(views, netlist, corner):
+    # nets whose SPEF has nodes on cells of masters that the netlist lacks, such as antenna diodes
+    present = masters(views / netlist)
     count = 0
-    on_physical = False
+    foreign = False
     with open(views / f"{TOP}_{corner}.spef") as spef:
         for text in spef:
             if text.startswith("*D_NET"):
-                on_physical = False
-            elif text.startswith("*I ") and text.split("*D ")[-1].strip() in physical:
-                on_physical = True
-            elif text.startswith("*END") and on_physical:
+                foreign = False
+            elif text.startswith("*I ") and text.split("*D ")[-1].strip() not in present:
+                foreign = True
+            elif text.startswith("*END") and foreign:
                 count += 1
     return count
 
@@ -190,19 +200,21 @@ def clock_to_output(sections, section, corner):
 
 
 def check_annotation(sections, corner):
-    for section in ("physical_func", "physical_clock_to_output", "physical_shift"):
-        found = sections.get(section)
-        if found is None:
-            continue
-        if found["warnings"]:
-            miss(f"{TOP}_physical.v {section} at {corner}",
-                 f"{len(found['warnings'])} timer warnings, the first: {found['warnings'][0]}")
-    for section in ("physical_func", "physical_shift"):
-        partial = sections.get(section, {}).get("annotation", {}).get("partially unannotated")
-        if partial is None:
-            miss(f"{TOP}_physical.v {section} at {corner}", "no parasitic annotation report")
-        elif partial:
-            miss(f"{TOP}_physical.v {section} at {corner}", f"{partial} drivers partly annotated")
+    for netlist, names in NETLIST_SECTIONS.items():
+        for section in names:
+            found = sections.get(section)
+            if found is None:
+                continue
+            if found["warnings"]:
+                miss(f"{netlist} {section} at {corner}",
+                     f"{len(found['warnings'])} timer warnings, the first: {found['warnings'][0]}")
+            if section not in ANNOTATED_SECTIONS:
+                continue
+            partial = found["annotation"].get("partially unannotated")
+            if partial is None:
+                miss(f"{netlist} {section} at {corner}", "no parasitic annotation report")
+            elif partial:
+                miss(f"{netlist} {section} at {corner}", f"{partial} drivers partly annotated")
 
 
 def report(views, signoff, logs):
@@ -216,39 +228,33 @@ def report(views, signoff, logs):
     for corner, sections in sessions.items():
         check_annotation(sections, corner)
 
-    # flat slacks of the physical netlist against sign-off's
-    for mode, side, corner in COMPARED:
-        value, where = slack(sessions[corner], f"physical_{mode}", side, corner)
+    # flat slacks of both netlists against sign-off's
+    for netlist, section, mode, side, corner in COMPARED:
+        name = f"flat {mode} {side} at {corner}" if section.startswith("physical") \
+            else f"flat {netlist} {mode} {side} at {corner}"
+        value, where = slack(sessions[corner], section, side, corner)
         folder = signoff_corner(signoff, mode, corner)
         key = f"{side}_slack_{mode}_{folder.name}_ns" if folder else None
         reference = figures.get(key)
         if reference is None:
-            miss(f"flat {mode} {side} at {corner}", f"sign-off's report has no figure {key}")
+            miss(name, f"sign-off's report has no figure {key}")
             continue
         if value is None:
             continue
         difference = value - reference
-        line(f"flat {mode} {side} at {corner}: {signed(value)} at {where}, sign-off {signed(reference)}, "
-             f"difference {difference:+.6f} ns")
+        line(f"{name}: {signed(value)} at {where}, sign-off {signed(reference)}, difference {difference:+.6f} ns")
         if abs(difference) > TOLERANCE_NS:
-            miss(f"flat {mode} {side} at {corner}", f"{signed(value)} differs from sign-off's {signed(reference)} "
-                 f"by more than {TOLERANCE_NS} ns")
+            miss(name, f"{signed(value)} differs from sign-off's {signed(reference)} by more than {TOLERANCE_NS} ns")
 
-    # the netlist without physical cells, against the physical netlist
-    for side, corner in (("setup", "slow"), ("hold", "fast")):
-        logical, where = slack(sessions[corner], "logical_func", side, corner)
-        physical, _ = slack(sessions[corner], "physical_func", side, corner)
-        if logical is not None and physical is not None:
-            line(f"{TOP}.v func {side} at {corner}: {signed(logical)} at {where}, "
-                 f"{TOP}_physical.v {signed(physical)}")
+    # annotation of each netlist, and the SPEF's nodes on cells that the netlist lacks
     for corner in CORNERS:
-        partial = sessions[corner].get("logical_func", {}).get("annotation", {}).get("partially unannotated")
-        if partial is None:
-            miss(f"{TOP}.v at {corner}", "no parasitic annotation report")
-        else:
-            line(f"{TOP}.v at {corner}: {partial} drivers partly annotated, "
-                 f"{len(sessions[corner]['logical_func']['warnings'])} SPEF warnings, "
-                 f"{diode_nets(views, corner)} nets with SPEF nodes on antenna diodes")
+        for netlist, section in ((f"{TOP}_physical.v", "physical_func"), (f"{TOP}.v", "logical_func")):
+            annotation = sessions[corner].get(section, {}).get("annotation", {})
+            if "partially unannotated" in annotation:
+                line(f"{netlist} at {corner}: {annotation['partially unannotated']} drivers partly annotated, "
+                     f"{annotation.get('unannotated')} unannotated, {len(sessions[corner][section]['warnings'])} "
+                     f"timer warnings, {foreign_nets(views, netlist, corner)} nets with SPEF nodes on cells "
+                     f"that it lacks")
 
     # each model's clock-to-output at 20 fF outside the block against the block's own
     for corner in CORNERS:

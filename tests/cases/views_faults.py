@@ -27,6 +27,25 @@ def typ_spef_empty(views, out):
     (out / "drm_demap_typ.spef").write_text("")
 
 
+def without_diodes(text):
+    text, count = re.subn(r"^ sg13g2_antennanp \S+ \(.*?\);\n", "", text, flags=re.S | re.M)
+    assert count
+    return text
+
+
+def logical_diodes_lost(views, out):
+    # the logical netlist as the views wrote it before it kept the antenna diodes
+    (out / "drm_demap.v").write_text(without_diodes((views / "drm_demap.v").read_text()))
+
+
+def physical_diodes_lost(views, out):
+    (out / "drm_demap_physical.v").write_text(without_diodes((views / "drm_demap_physical.v").read_text()))
+
+
+def fast_spef_slow(views, out):
+    os.link(views / "drm_demap_slow.spef", out / "drm_demap_fast.spef")
+
+
 def gds_vias_lost(views, out):
     # what a DEF streamed without the technology LEF gives: the routing keeps its wires and loses its vias
     layout = kdb.Layout()
@@ -40,26 +59,31 @@ def gds_vias_lost(views, out):
     layout.write(str(out / "drm_demap.gds"))
 
 
-FAULTS = {"fast_model_slow": ("drm_demap_fast.lib", fast_model_slow),
-          "lef_pin_missing": ("drm_demap.lef", lef_pin_missing),
-          "typ_spef_empty": ("drm_demap_typ.spef", typ_spef_empty),
-          "gds_vias_lost": ("drm_demap.gds", gds_vias_lost)}
+FAULTS = {"fast_model_slow": (("drm_demap_fast.lib",), fast_model_slow),
+          "lef_pin_missing": (("drm_demap.lef",), lef_pin_missing),
+          "typ_spef_empty": (("drm_demap_typ.spef",), typ_spef_empty),
+          "gds_vias_lost": (("drm_demap.gds",), gds_vias_lost),
+          "logical_diodes_lost": (("drm_demap.v",), logical_diodes_lost),
+          "physical_diodes_lost": (("drm_demap_physical.v",), physical_diodes_lost),
+          "fast_spef_slow": (("drm_demap_fast.spef",), fast_spef_slow)}
 
 
 def main():
     parser = argparse.ArgumentParser(description="Copies of the views, each with one planted fault.")
     parser.add_argument("views", type=Path)
     parser.add_argument("out", type=Path)
+    parser.add_argument("faults", nargs="+", choices=FAULTS)
     arguments = parser.parse_args()
-    for name, (faulted, plant) in FAULTS.items():
+    for name in arguments.faults:
+        faulted, plant = FAULTS[name]
         out = arguments.out / name
         shutil.rmtree(out, ignore_errors=True)
         out.mkdir(parents=True)
         for path in arguments.views.iterdir():
-            if path.is_file() and path.name != faulted:
+            if path.is_file() and path.name not in faulted:
                 os.link(path, out / path.name)
         plant(arguments.views, out)
-        print(f"{name}: {faulted} planted in {out}")
+        print(f"{name}: {', '.join(faulted)} planted in {out}")
 
 
 if __name__ == "__main__":
