@@ -334,8 +334,8 @@ idle-power:
 	$(OPENROAD_PYTHON) scripts/idle_power.py $(POWER_DB) --work $(POWER_WORK)/idle --design $(DESIGN_JSON)
 
 # hand-off views of the final database, built into the work folder: gds, abstract lef, a timing model and
-# parasitics at each corner, the netlist with and without fill cells, and the sdc of each mode. They need only
-# the final results, so no stage of the flow runs again.
+# parasitics at each corner, the netlist with and without fill cells, and the sdc of each mode at each corner. They
+# need only the final results, so no stage of the flow runs again.
 VIEWS = $(FLOW_WORK)/views
 VIEWS_WORK = $(VIEWS)/work
 VIEW_CORNERS = slow typ fast
@@ -345,7 +345,7 @@ FLOW_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/drm_demap/base
 VIEWS_RUN = $(ORFS) run VIEWS_DIR=$(VIEWS) VIEWS_WORK=$(VIEWS_WORK)
 VIEW_FILES = $(VIEWS)/drm_demap.gds $(VIEWS)/drm_demap.lef $(VIEWS)/drm_demap.v $(VIEWS)/drm_demap_physical.v \
              $(VIEW_CORNERS:%=$(VIEWS)/drm_demap_%.lib) $(VIEW_CORNERS:%=$(VIEWS)/drm_demap_%.spef) \
-             $(VIEW_MODES:%=$(VIEWS)/drm_demap_%.sdc)
+             $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/drm_demap_$(mode)_%.sdc))
 
 .PHONY: views views-check views-check-bad
 
@@ -367,16 +367,20 @@ $(VIEWS)/drm_demap.v $(VIEWS)/drm_demap_physical.v $(VIEWS)/drm_demap.lef $(VIEW
 $(VIEWS)/drm_demap.gds: $(VIEWS_WORK)/drm_demap.def $(FLOW_OBJECTS)/klayout.lyt flow/views_gds.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_gds.tcl RUN_LOG_NAME_STEM=views_gds
 
-$(VIEWS)/drm_demap_%.sdc: $(VIEWS)/drm_demap_slow.spef constraints/%.sdc constraints/interface.sdc flow/views_sdc.tcl
-	$(VIEWS_RUN) RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* VIEW_MODE=$*
+# each mode at each corner, named drm_demap_MODE_CORNER.sdc
+$(VIEWS)/drm_demap_%.sdc: $(VIEWS)/drm_demap_slow.spef $(CONSTRAINTS) flow/views_sdc.tcl
+	$(VIEWS_RUN) RUN_SCRIPT=flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	  VIEW_MODE=$(firstword $(subst _, ,$*)) VIEW_CORNER=$(lastword $(subst _, ,$*))
 
 # the models see no driving cell at any input, whose delay write_timing_model would count into every arc
-$(VIEWS_WORK)/model.sdc: $(VIEWS)/drm_demap_func.sdc
+$(VIEWS_WORK)/model_%.sdc: $(VIEWS)/drm_demap_func_%.sdc
 	grep -v '^set_driving_cell ' $< > $@
 
-$(VIEWS)/drm_demap_%.lib: $(VIEWS)/drm_demap_%.spef $(VIEWS_WORK)/model.sdc flow/views_model.tcl
+.SECONDARY: $(VIEW_CORNERS:%=$(VIEWS_WORK)/model_%.sdc)
+
+$(VIEWS)/drm_demap_%.lib: $(VIEWS)/drm_demap_%.spef $(VIEWS_WORK)/model_%.sdc flow/views_model.tcl
 	$(VIEWS_RUN) RUN_SCRIPT=flow/views_model.tcl RUN_LOG_NAME_STEM=views_model_$* VIEW_CORNER=$* \
-	  VIEW_SDC=$(VIEWS_WORK)/model.sdc
+	  VIEW_SDC=$(VIEWS_WORK)/model_$*.sdc
 
 VIEWS_CHECK_ARGS = --core $(CORE_SIZE) --outline $(FLOW_WORK)/floorplan/outline.mk \
                    --cell-lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(SRAM_DIR)/lef
@@ -424,10 +428,10 @@ views-timing:
 	python3 scripts/views_timing.py report $(VIEWS) $(VIEWS_SIGNOFF) $(VIEWS_TIMING) \
 	  --logs $(VIEWS_TIMING)/logs/ihp-sg13g2/drm_demap/base && test $$failed = 0
 
-# the timing must fail on views whose fast SPEF is the slow one's, and on either netlist without its antenna
-# diodes, which leaves drivers partly annotated
+# the timing must fail on views whose fast SPEF is the slow one's, on either netlist without its antenna diodes,
+# which leaves drivers partly annotated, and on fast-corner SDCs with the slow corner's reference registers
 VIEWS_TIMING_BAD = $(FLOW_WORK)/views_timing_bad
-VIEW_TIMING_FAULTS = fast_spef_slow physical_diodes_lost logical_diodes_lost
+VIEW_TIMING_FAULTS = fast_spef_slow physical_diodes_lost logical_diodes_lost fast_sdc_slow
 
 views-timing-bad: $(VIEW_FILES)
 	rm -rf $(VIEWS_TIMING_BAD)
@@ -443,6 +447,7 @@ views-timing-bad: $(VIEW_FILES)
 	  $(VIEWS_TIMING_BAD)/physical_diodes_lost.log
 	grep -E "MISS drm_demap.v logical_func at slow: [0-9]+ drivers partly annotated" \
 	  $(VIEWS_TIMING_BAD)/logical_diodes_lost.log
+	grep -E "MISS reference register of clk_core in func at fast: " $(VIEWS_TIMING_BAD)/fast_sdc_slow.log
 
 # sign-off: the base revision's floorplan from BASE_REF, the flow from a clean checkout to gds, the sign-off command
 # with the frozen pins and outline judged against that floorplan, and the project's own checks on the final

@@ -34,6 +34,17 @@ proc worst {name side args} {
   puts "figure $name [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]"
 }
 
+# clock arrival at the port delays' reference registers, midway between early and late
+proc reference_arrivals {mode corner} {
+  set source [open $::env(VIEWS_TIMING_WORK)/reference_pins_${mode}_$corner]
+  foreach {clock origin name} [read $source] {
+    set pin [get_pins $name]
+    set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
+    puts "figure reference $clock $origin [format %.6f $arrival] $name"
+  }
+  close $source
+}
+
 proc clock_to_output {ports} {
   foreach port $ports {
     foreach edge {rise fall} {
@@ -61,22 +72,14 @@ clock_to_output $outputs
 puts "section physical_func"
 read_verilog $views/drm_demap_physical.v
 link_physical
-read_sdc $views/drm_demap_func.sdc
+read_sdc $views/drm_demap_func_$corner.sdc
 read_spef $spef
 report_parasitic_annotation
 worst setup max
 worst hold min
 worst input_hold_clk_core min -from [all_inputs] -path_group clk_core
 worst output_setup_clk_core max -to [all_outputs] -path_group clk_core
-
-# clock arrival at the port delays' reference registers, midway between early and late
-set source [open $work/reference_pins]
-foreach {clock origin name} [read $source] {
-  set pin [get_pins $name]
-  set arrival [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
-  puts "figure reference $clock $origin [format %.6f $arrival] $name"
-}
-close $source
+reference_arrivals func $corner
 
 # The block's own clock-to-output is taken with the constraints that the models were written from, without
 # derate and with an ideal edge at the clock pins. The netlist is read and linked again, which clears the
@@ -84,7 +87,7 @@ close $source
 puts "section physical_clock_to_output"
 read_verilog $views/drm_demap_physical.v
 link_physical
-read_sdc $work/model.sdc
+read_sdc $work/model_$corner.sdc
 read_spef $spef
 unset_timing_derate
 set_input_transition 0 [get_ports {clk_core clk_fe}]
@@ -94,17 +97,18 @@ clock_to_output $outputs
 puts "section physical_shift"
 read_verilog $views/drm_demap_physical.v
 link_physical
-read_sdc $views/drm_demap_shift.sdc
+read_sdc $views/drm_demap_shift_$corner.sdc
 read_spef $spef
 report_parasitic_annotation
 worst setup max
 worst hold min
+reference_arrivals shift $corner
 
 # functional mode from the netlist without fill cells
 puts "section logical_func"
 read_verilog $views/drm_demap.v
 link_design drm_demap
-read_sdc $views/drm_demap_func.sdc
+read_sdc $views/drm_demap_func_$corner.sdc
 read_spef $spef
 report_parasitic_annotation
 worst setup max

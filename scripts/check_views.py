@@ -1,5 +1,6 @@
 import argparse
 import bisect
+import itertools
 import re
 import sys
 from collections import Counter
@@ -420,8 +421,8 @@ def check_spef(views, ports):
 
 
 def check_sdc(views, ports, instances):
-    for mode, expected in MODES.items():
-        name = f"{TOP}_{mode}.sdc"
+    for (mode, expected), corner in itertools.product(MODES.items(), CORNERS):
+        name = f"{TOP}_{mode}_{corner}.sdc"
         sdc = read_sdc(views / name)
         if sdc["clocks"] != expected["periods"]:
             miss(name, f"clocks {sdc['clocks']}, where {expected['periods']} are due")
@@ -501,7 +502,7 @@ def main():
 
     files = [f"{TOP}.gds", f"{TOP}.lef", f"{TOP}.v", f"{TOP}_physical.v"]
     files += [f"{TOP}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    files += [f"{TOP}_{mode}.sdc" for mode in MODES]
+    files += [f"{TOP}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     for name in files:
         path = views / name
         if not path.is_file():

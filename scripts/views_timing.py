@@ -12,7 +12,7 @@ SECTIONS = ("model", "physical_func", "physical_clock_to_output", "physical_shif
 
 # The flat slacks of the physical netlist agreed with sign-off's within 2 fs in the final run, since both come from
 # the same timer on the same extraction. 1 ps leaves room for rounding, and is a tenth of the 0.010 ns by which the
-# written SDC's reference registers move the port slacks at the fast corner.
+# slow corner's reference registers moved the port slacks at the fast corner.
 TOLERANCE_NS = 0.001
 
 # the flat slacks compared with sign-off's: (netlist, section, mode, side, corner)
@@ -51,7 +51,7 @@ def signed(value):
 def views_files(views):
     names = [f"{TOP}.v", f"{TOP}_physical.v"]
     names += [f"{TOP}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
-    names += [f"{TOP}_{mode}.sdc" for mode in MODES]
+    names += [f"{TOP}_{mode}_{corner}.sdc" for mode in MODES for corner in CORNERS]
     return [views / name for name in names]
 
 
@@ -83,9 +83,14 @@ def prepare(views, signoff, work):
     for path in views_files(views):
         if not path.is_file() or path.stat().st_size == 0:
             miss(path.name, "missing or empty")
-    fast = signoff_corner(signoff, "func", "fast")
-    if fast and not (fast / "sta.tsv").is_file():
-        miss("sign-off", f"no {fast / 'sta.tsv'}")
+    tables = {}
+    for mode in MODES:
+        for corner in CORNERS:
+            folder = signoff_corner(signoff, mode, corner)
+            if folder and not (folder / "sta.tsv").is_file():
+                miss("sign-off", f"no {folder / 'sta.tsv'}")
+            elif folder:
+                tables[(mode, corner)] = folder / "sta.tsv"
     if misses:
         return
 
@@ -101,25 +106,30 @@ def prepare(views, signoff, work):
     chip += [f"  {TOP} block ({connections});", "endmodule"]
     (work / "chip.v").write_text("\n".join(chip) + "\n")
 
-    # the constraints that the models were written from, without the inputs' driving cells
-    sdc = (views / f"{TOP}_func.sdc").read_text().splitlines()
-    (work / "model.sdc").write_text("".join(f"{text}\n" for text in sdc if not text.startswith("set_driving_cell ")))
+    for corner in CORNERS:
+        # the constraints that the corner's model was written from, without the inputs' driving cells
+        sdc = (views / f"{TOP}_func_{corner}.sdc").read_text().splitlines()
+        (work / f"model_{corner}.sdc").write_text("".join(f"{text}\n" for text in sdc
+                                                          if not text.startswith("set_driving_cell ")))
 
-    # the registers that the port delays count from, in the written SDC and in sign-off at the fast corner
-    references = []
-    for text in sdc:
-        found = re.search(r"-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]", text)
-        if found and (found.group(1), "views", found.group(2)) not in references:
-            references.append((found.group(1), "views", found.group(2)))
-    for fields in read_facts(fast / "sta.tsv"):
-        if fields[0] == "reference":
-            references.append((fields[1], "signoff", fields[2]))
-    for clock in ("clk_core", "clk_fe"):
-        for origin in ("views", "signoff"):
-            count = sum(1 for reference in references if reference[:2] == (clock, origin))
-            if count != 1:
-                miss(f"reference register of {clock}", f"{count} in the {origin} constraints")
-    (work / "reference_pins").write_text("".join(f"{clock} {origin} {{{pin}}}\n" for clock, origin, pin in references))
+        # the registers that the port delays count from, in the written SDC and in sign-off
+        for mode in MODES:
+            references = []
+            for text in (views / f"{TOP}_{mode}_{corner}.sdc").read_text().splitlines():
+                found = re.search(r"-clock \[get_clocks \{(\w+)\}\].*-reference_pin \[get_pins \{([^}]+)\}\]", text)
+                if found and (found.group(1), "views", found.group(2)) not in references:
+                    references.append((found.group(1), "views", found.group(2)))
+            for fields in read_facts(tables[(mode, corner)]):
+                if fields[0] == "reference":
+                    references.append((fields[1], "signoff", fields[2]))
+            for clock in ("clk_core", "clk_fe"):
+                for origin in ("views", "signoff"):
+                    count = sum(1 for reference in references if reference[:2] == (clock, origin))
+                    if count != 1:
+                        miss(f"reference register of {clock} in {mode} at {corner}",
+                             f"{count} in the {origin} constraints")
+            (work / f"reference_pins_{mode}_{corner}").write_text(
+                "".join(f"{clock} {origin} {{{pin}}}\n" for clock, origin, pin in references))
 
 
 def masters(path):
@@ -268,21 +278,30 @@ def report(views, signoff, logs):
                 line(f"clock-to-output {port} {edge} at {corner}: model {model[(port, edge)]:.6f} ns, "
                      f"block {block[(port, edge)]:.6f} ns, model earlier by {earlier:.1f} ps")
 
-    # the written SDC's reference registers against sign-off's at the fast corner, and the port slacks with each
-    arrivals = {}
-    for fields in sessions["fast"].get("physical_func", {}).get("figures", []):
-        if fields[0] == "reference" and len(fields) == 5:
-            arrivals[(fields[1], fields[2])] = (number(fields[3], f"reference {fields[1]} {fields[2]}"), fields[4])
-    for clock in ("clk_core", "clk_fe"):
-        views_register, signoff_register = arrivals.get((clock, "views")), arrivals.get((clock, "signoff"))
-        if views_register is None or signoff_register is None or None in (views_register[0], signoff_register[0]):
-            miss(f"reference register of {clock} at fast", "no clock arrival")
-            continue
-        offset = views_register[0] - signoff_register[0]
-        line(f"reference register of {clock} at fast: the views' {views_register[1]} at {views_register[0]:.6f} ns, "
-             f"sign-off's {signoff_register[1]} at {signoff_register[0]:.6f} ns, "
-             f"the views' {abs(offset):.6f} ns {'earlier' if offset < 0 else 'later'}")
+    # the written SDC's reference registers against sign-off's at each corner
+    for mode in MODES:
+        for corner in CORNERS:
+            arrivals = {}
+            for fields in sessions[corner].get(f"physical_{mode}", {}).get("figures", []):
+                if fields[0] == "reference" and len(fields) == 5:
+                    arrivals[(fields[1], fields[2])] = (number(fields[3], f"reference {fields[1]} {fields[2]}"),
+                                                        fields[4])
+            for clock in ("clk_core", "clk_fe"):
+                name = f"reference register of {clock} in {mode} at {corner}"
+                views_register, signoff_register = arrivals.get((clock, "views")), arrivals.get((clock, "signoff"))
+                if views_register is None or signoff_register is None \
+                        or None in (views_register[0], signoff_register[0]):
+                    miss(name, "no clock arrival")
+                    continue
+                offset = views_register[0] - signoff_register[0]
+                text = (f"the views' {views_register[1]} at {views_register[0]:.6f} ns, sign-off's "
+                        f"{signoff_register[1]} at {signoff_register[0]:.6f} ns, the views' {abs(offset):.6f} ns "
+                        f"{'earlier' if offset < 0 else 'later'}")
+                line(f"{name}: {text}")
+                if abs(offset) > TOLERANCE_NS:
+                    miss(name, text)
 
+    # the port slacks at the fast corner, which the reference registers move
     facts = read_facts(signoff_corner(signoff, "func", "fast") / "sta.tsv")
     inputs, outputs = port_clocks(facts, "set_input_delay"), port_clocks(facts, "set_output_delay")
     signoff_slacks = {
@@ -298,7 +317,11 @@ def report(views, signoff, logs):
         if not signoff_slacks[name]:
             miss(f"{side} at fast", "no slack in sign-off's report")
         elif value is not None:
-            line(f"{side} at fast: views {signed(value)}, sign-off's register {signed(min(signoff_slacks[name]))}")
+            reference = min(signoff_slacks[name])
+            line(f"{side} at fast: views {signed(value)}, sign-off {signed(reference)}")
+            if abs(value - reference) > TOLERANCE_NS:
+                miss(f"{side} at fast", f"{signed(value)} differs from sign-off's {signed(reference)} by more than "
+                                        f"{TOLERANCE_NS} ns")
 
 
 def main():

@@ -46,6 +46,12 @@ def fast_spef_slow(views, out):
     os.link(views / "drm_demap_slow.spef", out / "drm_demap_fast.spef")
 
 
+def fast_sdc_slow(views, out):
+    # the reference registers of the slow corner at the fast one, as a single SDC for every corner gives
+    for mode in ("func", "shift"):
+        os.link(views / f"drm_demap_{mode}_slow.sdc", out / f"drm_demap_{mode}_fast.sdc")
+
+
 def gds_vias_lost(views, out):
     # what a DEF streamed without the technology LEF gives: the routing keeps its wires and loses its vias
     layout = kdb.Layout()
@@ -65,7 +71,8 @@ FAULTS = {"fast_model_slow": (("drm_demap_fast.lib",), fast_model_slow),
           "gds_vias_lost": (("drm_demap.gds",), gds_vias_lost),
           "logical_diodes_lost": (("drm_demap.v",), logical_diodes_lost),
           "physical_diodes_lost": (("drm_demap_physical.v",), physical_diodes_lost),
-          "fast_spef_slow": (("drm_demap_fast.spef",), fast_spef_slow)}
+          "fast_spef_slow": (("drm_demap_fast.spef",), fast_spef_slow),
+          "fast_sdc_slow": (("drm_demap_func_fast.sdc", "drm_demap_shift_fast.sdc"), fast_sdc_slow)}
 
 
 def main():
