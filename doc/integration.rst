@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-drm_demap is placed once in the receiver SoC, between the OFDM demodulator and the Viterbi decoder. It is delivered as a hard block with GDS, an abstract LEF, Liberty timing models at the slow, typical and fast corners, the final netlist with and without physical cells, SPEF at each corner and the SDC of each mode. The base revision and the final revision share the outline, the pins, the ports and their budgets, and differ in the iteration field (see Final revision) and in their figures as built. The figures in these notes are those of the final revision.
+drm_demap is placed once in the receiver SoC, between the OFDM demodulator and the Viterbi decoder. It is delivered as a hard block with GDS, an abstract LEF, Liberty timing models at the slow, typical and fast corners, the final netlist with and without fill cells, SPEF at each corner and the SDC of each mode at each corner. The base revision and the final revision share the outline, the pins, the ports and their budgets, and differ in the iteration field (see Final revision) and in their figures as built. The figures in these notes are those of the final revision.
 
 Status of the figures
 ---------------------
 
-Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run. The final revision, now in rtl/, is the release, and its hand-off figures come from its run from a clean checkout and the views built there. The base revision's figures appear only where the notes compare the two revisions, and come from the mended run of the tag base-1.0. The base revision's next build, from the tag base-1.1 (base-1.0 with the main line's ECO stage), has no figures in these notes.
+Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run. The final revision, now in rtl/, is the release, and its hand-off figures come from its run from a clean checkout and the views built from that run's final database. The base revision's figures appear only where the notes compare the two revisions, and come from the mended run of the tag base-1.0. The base revision's next build, from the tag base-1.1 (base-1.0 with the main line's ECO stage), has no figures in these notes.
 
 .. list-table::
    :header-rows: 1
@@ -17,8 +17,8 @@ Neither revision is signed off, and every figure in these notes comes from a lay
    * - the final run
      - ``make signoff`` of the final revision from a clean checkout (run record "make signoff of the final revision from a clean checkout"). The clone was made at commit 1641f1a and advanced to commit 83014c1 before the finishing stage, with the same inputs to every stage. Sign-off, the project's clock report, the idle power script, the floorplan check and the scan simulation ran on its final database.
      - SIGNOFF OPEN, so the final revision is not signed off. 28 checks pass, among them setup (+0.449 ns at the slow corner), hold (+0.029 ns at the fast corner), shift mode (setup +4.615 ns at the slow corner and hold +0.050 ns at the fast corner), electrical with no pin over its slew or capacitance limit, routing, DRC, LVS, antennas, IR and the clock checks. The mutants are the only open check, with 22 of 30 caught (73%, against 85%), and the release run fails on them alone. ``make signoff`` from a clean checkout of commit 921754d (run record "make signoff of the final revision with the base revision as reference") repeated this run, with databases the same bit for bit and every figure the same but the mutants, of which the benches catch 23 of 30 with the extra bench that runs the base revision as reference, and 22 by the design's own bench. Lock, rebuilt, levels, faults and record were not applicable. The project's clock report passes, with clk_core at 2.683 ns of insertion delay and 0.473 ns of skew at the slow corner.
-   * - the final run's views
-     - ``make views`` on the final run's work folder, run by ``make signoff`` with the project's other checks. The views and the figures read from them (models, SPEF, LEF) come from this build, whose views check passed.
+   * - the reference run's views
+     - ``make views`` of the current scripts on a copy of the work folder of ``make signoff`` from a clean checkout of commit 921754d (run record "make signoff of the final revision with the base revision as reference"), whose final database is the final run's bit for bit. ``make views-timing`` and ``make views-timing-bad`` ran on these views against that run's sign-off report. The views and the figures read from them (models, SPEF, LEF, SDC and their flat timing) come from this build, whose views check passed (run record "Hand-off views with the antenna diodes and an SDC per corner").
      - The final run's layout, as above.
    * - the mended run
      - The base revision's latest whole run, made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage"). The tag base-1.0 marks its record.
@@ -74,41 +74,95 @@ Hand-off views
    * - drm_demap_slow.lib, drm_demap_typ.lib, drm_demap_fast.lib
      - timing models of the functional mode at 1.08 V and 125 C, 1.20 V and 25 C, and 1.32 V and -40 C
    * - drm_demap.v
-     - the final netlist without physical cells
+     - the final netlist without the cells that have no signal pin (fill cells), and with the 514 antenna diodes, on which the SPEF has nodes
    * - drm_demap_physical.v
-     - the final netlist with fill cells, antenna diodes and the supply ports (the block has no tap and no decap cells)
+     - the final netlist with the fill cells and the supply ports (the block has no tap and no decap cells)
    * - drm_demap_slow.spef, drm_demap_typ.spef, drm_demap_fast.spef
      - parasitics of every net at each corner
-   * - drm_demap_func.sdc, drm_demap_shift.sdc
-     - the constraints of each mode, written out from the block's SDC on the final database
+   * - drm_demap_func_slow.sdc, drm_demap_func_typ.sdc, drm_demap_func_fast.sdc, drm_demap_shift_slow.sdc, drm_demap_shift_typ.sdc, drm_demap_shift_fast.sdc
+     - the constraints of each mode at each corner, written out from the block's SDC on the final database
 
 The GDS is streamed from the final database itself rather than copied from the flow's GDS, so it holds the same cells as the netlists. In the first build of the views (run record "Hand-off views of the second ECO round") the flow's own GDS was older than its database and held 453 antenna diodes against the database's 490.
 
-The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the final run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 6.7 ps of the block's own timing, which ``make views-timing`` takes flat from drm_demap_physical.v with its SPEF at each corner, without derate and with an ideal edge at the clock pin. The model was the earlier at every output, edge and corner, by 0.5 to 0.8 ps at s_cell_tready, 1.2 to 1.7 ps at status_idle, 2.9 to 4.3 ps at m_metric_tlast and 2.7 to 6.7 ps at m_metric_tdata[63], with both arrivals read to 1 fs.
+The Liberty models are written in one openroad session for each corner with only that corner's libraries loaded, because with several corners loaded the fast model takes the slow corner's clock-to-output and hides hold misses at the chip level. They are written from the corner's functional SDC without the driving cells of the inputs, whose delay the writer would count into every arc. The writer sets the SDC's derates and port loads aside, so the arcs carry no on-chip variation derate, and the chip applies its own to the block as to its cells. Every arc refers to the clock at the block's clock pin and includes the clock tree. An output's capacitance in the model is the wire inside the block, and its clock-to-output table is indexed by the whole net's capacitance, which the chip's timer forms from that pin capacitance and its own wire and loads. Read this way at 20 fF outside the block, the reference run's models gave the clock-to-output of four outputs (m_metric_tlast, m_metric_tdata[63], status_idle and s_cell_tready) within 6.7 ps of the block's own timing, which ``make views-timing`` takes flat from drm_demap_physical.v with its SPEF at each corner, without derate and with an ideal edge at the clock pin. The model was the earlier at every output, edge and corner, by 0.5 to 0.8 ps at s_cell_tready, 1.2 to 1.7 ps at status_idle, 2.9 to 4.3 ps at m_metric_tlast and 2.7 to 6.7 ps at m_metric_tdata[63], with both arrivals read to 1 fs.
 
 The models have these limits:
 
 - Each output has one clock-to-output arc, from its latest path, and each input's setup and hold are the largest over its paths.
 - The reset pins carry a setup arc from the bound inside the block (see Resets), and the chip times the resets as asynchronous inputs.
 - VDD and VSS appear as plain input pins, as the writer gives them.
-- Shift mode is not modelled. test_mode and scan_en are held at 0, so they have no arcs. Scan at the chip level is timed flat, from drm_demap_physical.v, the SPEF and drm_demap_shift.sdc.
+- Shift mode is not modelled. test_mode and scan_en are held at 0, so they have no arcs. Scan at the chip level is timed flat, from either netlist with the SPEF and the shift SDC of the same corner.
 
-The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the final run's views the totals are 887.4, 792.3 and 697.2 pF over 53,272 nets, equal to sign-off's own extraction of the same database.
+The SPEF comes from one extraction with the kit's rules, which are nominal. As in sign-off, the slow corner takes their capacitance times 1.12 and the fast corner times 0.88. In the reference run's views the totals are 887.4, 792.3 and 697.2 pF over 53,272 nets, equal to sign-off's own extraction of the same database.
 
-The SDC of each mode is the block's own, sourced on the final database with the slow corner's parasitics and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. ``make views-timing`` times the views flat in OpenSTA, in one session for each corner, from drm_demap_physical.v, the SPEF and the SDC of each mode alone, and compares the worst setup slack at the slow corner and the worst hold slack at the fast corner with sign-off's report of the same database (VIEWS_SIGNOFF). It fails on a difference of more than 1 ps, and ``make views-timing-bad`` must fail on views with the slow SPEF in place of the fast one, and on drm_demap.v in place of drm_demap_physical.v. Timed this way, the final run's views give the worst slacks that sign-off found on the same database, setup +0.449 ns at the slow corner and hold +0.029 ns at the fast corner (at an address input of position bank 5). With drm_demap_shift.sdc they give those of shift mode, setup +4.615 ns at the slow corner (from rst_core_n to a reset pin) and hold +0.050 ns at the fast corner. The written SDC keeps the reference registers that the block's SDC chose at the slow corner, while sign-off chooses them at each corner. At the fast corner the slow corner's register for the clk_core ports is clocked 0.010 ns earlier than sign-off's, and the one for the clk_fe ports 0.009 ns later, taking each register's arrival midway between early and late. At that corner the views therefore time the hold of the clk_core inputs and the setup of the clk_core outputs 0.010 ns tighter than sign-off does, and the setup of those inputs and the hold of those outputs 0.010 ns looser. The clk_fe ports move the other way by 0.009 ns. None of the worst slacks above is at a port, so they do not show the difference. At the fast corner the views give +0.196 ns of hold at the clk_core inputs, against +0.206 ns with sign-off's register, and +3.872 ns of setup at the clk_core outputs, against sign-off's +3.883 ns.
+The SDC of each mode is the block's own, sourced on the final database and written out, so it needs none of the block's scripts. Its port delays count from the register nearest the mean clock arrival (``-reference_pin``), and both clocks are propagated. That register differs between corners, so each mode has an SDC for each corner, written in a session with only that corner's libraries and SPEF loaded, as sign-off chooses the register in its session of each mode and corner. The chip times the block one corner at a time, as the models already require, and every timer that takes constraints per analysis view can read the SDC of its corner. One SDC for every corner was the alternative, and it timed the ports at the fast corner up to 0.010 ns away from sign-off. The three SDCs of a mode differ only in their reference pins.
 
-The chip times the block flat from drm_demap_physical.v rather than drm_demap.v. The SPEF has nodes on the antenna diodes of 294 nets, which drm_demap.v lacks, so OpenSTA leaves the parasitics of 41 drivers incomplete. From drm_demap.v the final run's views read hold -0.016 ns in functional mode at the fast corner, at a data input of port B of position bank 4, where the physical netlist gives +0.029 ns, and setup +0.467 ns at the slow corner against +0.449 ns. In the capacity run (run record "Whole run with the routing capacity changes") the same comparison gave fast-corner hold of -0.005 ns against +0.048 ns. The views check does not look for partly annotated drivers. ``make views-timing`` prints their count from drm_demap.v, and fails on a partly annotated driver or a SPEF warning from drm_demap_physical.v.
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk_core reference register
+     - clk_fe reference register
+   * - slow
+     - u_cell_store.landing[2][0]$_DFF_P_/CLK, 2.446 ns
+     - u_rst_fe.released$_DFF_PN0_/CLK, 1.647 ns
+   * - typical
+     - u_level.u_pos_xbar.skid_rank[8]$_DFF_P_/CLK, 1.566 ns
+     - u_rst_fe.u_sync.stage[0]$_DFF_PN0_/CLK, 1.091 ns
+   * - fast
+     - u_level.u_pos_bank.g_bank[4].u_sram.write_address[5]$_DFF_P_/CLK, 1.069 ns
+     - u_cell_fifo.u_sram.write_data[1]$_SDFFCE_PP0P_/CLK, 0.761 ns
+
+The arrivals are taken midway between early and late, in functional and in shift mode alike. At the slow corner sign-off chose u_cell_store.buffer[0][16]$_DFFE_PP_/CLK for clk_core, whose arrival is the same to 1 fs, and every other register is sign-off's own.
+
+Either netlist can be timed flat with the SPEF. drm_demap.v keeps the antenna diodes, so OpenSTA annotates every driver of both netlists fully. 754 drivers have no net in the SPEF, since nothing loads them (the tree's dummy loads and unused SRAM outputs), and drm_demap_physical.v adds its two supply ports to them.
+
+``make views-timing`` times the views flat in OpenSTA, in one session for each corner, with the SPEF and SDC of that corner alone. It times drm_demap_physical.v in both modes and drm_demap.v in functional mode, and compares the worst setup slack at the slow corner and the worst hold slack at the fast corner with sign-off's report of the same database (VIEWS_SIGNOFF). It also compares each reference register's clock arrival with that of sign-off's register at every corner and mode, and the worst hold slack at the clk_core inputs and setup slack at the clk_core outputs at the fast corner with sign-off's. It fails on a difference of more than 1 ps, on a partly annotated driver of either netlist and on a timer warning. Timed this way, the reference run's views give the slacks that sign-off found on the same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and check
+     - drm_demap_physical.v
+     - drm_demap.v
+     - Sign-off
+   * - functional, setup at the slow corner
+     - +0.449 ns
+     - +0.449 ns
+     - +0.449 ns
+   * - functional, hold at the fast corner (an address input of position bank 5)
+     - +0.029 ns
+     - +0.029 ns
+     - +0.029 ns
+   * - shift, setup at the slow corner (rst_core_n to a reset pin)
+     - +4.615 ns
+     - not timed
+     - +4.615 ns
+   * - shift, hold at the fast corner
+     - +0.050 ns
+     - not timed
+     - +0.050 ns
+   * - functional, hold at the clk_core inputs at the fast corner
+     - +0.206 ns
+     - not timed
+     - +0.206 ns
+   * - functional, setup at the clk_core outputs at the fast corner
+     - +3.883 ns
+     - not timed
+     - +3.883 ns
+
+``make views-timing-bad`` must fail on four sets of views: the slow SPEF in place of the fast one, drm_demap_physical.v without its antenna diodes, drm_demap.v without them, and the slow corner's SDCs in place of the fast ones. Without the diodes, either netlist leaves 41 drivers partly annotated, and drm_demap.v then reads hold -0.016 ns at the fast corner.
 
 ``make views`` ends with a check of the views against each other, which fails on a missing or empty view and on any of these:
 
-- the netlists' ports unlike the LEF pins, the Liberty pins or the SPEF ports, or physical cells in drm_demap.v
+- the netlists' ports unlike the LEF pins, the Liberty pins or the SPEF ports, a cell without a signal pin in drm_demap.v, or a cell with one that drm_demap.v lacks
 - a LEF size other than the run's die, a core other than 2803.20 x 1867.32 um, or a pin off its floorplan edge or layer
 - a model's library name or conditions unlike its corner, or its clock-to-output at any output not below the next slower model's
 - SPEF totals out of the ratio of their corners
-- an SDC's clocks, case analysis or names unlike its mode and the netlist
+- an SDC's clocks, case analysis or names unlike its mode and the netlist, for each mode and corner
 - a GDS whose extent, layers, vias or cell counts differ from the die and the physical netlist, or with shapes on TopVia2 or TopMetal2
 
-``make views-check-bad`` plants four faults in copies of the views (a fast model with the slow delays, a LEF without s_dec_ready, an empty SPEF and a GDS without the technology's vias), and the check must fail on each.
+``make views-check-bad`` plants five faults in copies of the views (a fast model with the slow delays, a LEF without s_dec_ready, an empty SPEF, a GDS without the technology's vias and a drm_demap.v without its antenna diodes), and the check must fail on each.
 
 Outline and pins
 ----------------
@@ -184,7 +238,7 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
      - Earliest sink (final run)
      - Skew (final run)
      - Mean at port registers (final run)
-     - Model clock tree, least and most (final run's views)
+     - Model clock tree, least and most (reference run's views)
    * - clk_core, slow
      - 2.683 ns
      - 2.210 ns
@@ -222,7 +276,7 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
      - 0.846 ns
      - 0.502 and 0.682 ns
 
-The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the final run's models, without derate and with each corner's scaled extraction.
+The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the reference run's models, without derate and with each corner's scaled extraction.
 
 In the final run clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read data register of the level datapath and the earliest is port A's clock pin of position bank 4. Sign-off's clock checks pass, clock slew included (112.4 ps at worst). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.517 ns after the block's clk_core pin at the slow corner and 1.162 ns at the fast corner in the final run). The port registers of clk_core spread 0.117 ns from their mean at the slow corner, within the specification's 0.25 ns.
 
@@ -283,7 +337,7 @@ The block's SDC sets these delays outside each port. They are the budgets that t
      - held by case analysis in each mode
      -
 
-The block as built gives these figures at its pins, read from the final run's models. Clock-to-output is quoted at 20 fF outside the block, as the range over a group's bits of each bit's later edge. Setup and hold are the largest over a group's bits and edges. All refer to the clock at the block's pin.
+The block as built gives these figures at its pins, read from the reference run's models. Clock-to-output is quoted at 20 fF outside the block, as the range over a group's bits of each bit's later edge. Setup and hold are the largest over a group's bits and edges. All refer to the clock at the block's pin.
 
 .. list-table::
    :header-rows: 1
@@ -467,4 +521,4 @@ Requirements on the chip
 - status_error is sticky and is cleared only by a packet with the clear bit set. status_frame_done and status_busy are levels.
 - TopMetal2 is left to the chip. The chip's grid feeds every TopMetal1 strap of the block along its length and keeps its own drop within the 3% budget less the block's share.
 - In test mode the chip drives test_mode = 1 for the whole test, and scan_en during shift.
-- The chip times the block with the model of each corner in a session of its own, and applies its own on-chip variation derate to the block's arcs. Flat timing of the block uses drm_demap_physical.v with the SPEF.
+- The chip times the block with the model of each corner in a session of its own, and applies its own on-chip variation derate to the block's arcs. Flat timing of the block uses either netlist with the SPEF and the SDC of the same corner.

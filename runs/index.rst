@@ -248,5 +248,14 @@ Runs
      - 13 after 30 iterations
      - 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
      - 941,790 placed (sign-off)
+   * - :doc:`views_per_corner`
+     - views scripts of d5de993 on the final database of reference_signoff_run (921754d)
+     - hand-off views, views check and views timing with their bad cases, no flow stage
+     - +0.449 flat from either netlist (slow corner), as sign-off
+     - not read
+     - +0.029 flat from either netlist (fast corner), as sign-off
+     - not run
+     - not run on the views' GDS
+     - not read
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -44,7 +44,7 @@ Each figure names the run that made it. The base revision's figures come from it
 - Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so base-1.1 keeps base-1.0's floorplan. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
 - Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which leaves the final revision's SRAM lead at 0.162 to 0.333 ns at the slow corner against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
 - At the tags 1.0 and base-1.1, `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). After the tag 1.0 the recipe fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict, as it did in runs/reference_signoff_run.rst.
-- Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 41 drivers partly annotated in the final run's views, since 294 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and reads fast-corner hold at -0.016 ns at bank 4's B_DIN[2], where drm_demap_physical.v gives sign-off's +0.029 ns. doc/integration.rst tells the chip to time flat from drm_demap_physical.v, and the views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views' clk_core reference register is 0.010 ns earlier than sign-off's and clk_fe's 0.009 ns later (input hold at the clk_core inputs +0.196 ns against +0.206 ns). These figures come from the final run's views (runs/final_signoff_run.rst), measured again by `make views-timing`, which reports them and does not check them.
+- Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v. The views built with the current scripts from the final database of runs/reference_signoff_run.rst (commit 921754d) time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/views_per_corner.rst).
 - pos_xbar's no_metric_overflow assertion is not disabled in reset.
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
@@ -82,8 +82,8 @@ make signoff
 | `make reset-sim`, `make reset-sim-bad` | four-state simulation of the final netlist through both resets, and the same with one status register unreset, which must fail |
 | `make clock-report`, `make clock-report-bad` | insertion delay, skew and port register spread at both corners, and the same on a placement without a tree and on a delayed sink, which must fail |
 | `make idle-power` | idle against workload-window standard-cell power from gate-level activity |
-| `make views`, `make views-check-bad` | the hand-off views of a finished run (FLOW_WORK) in FLOW_WORK/views, checked against each other, and the check on four planted faults, which must fail |
-| `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with each model's clock-to-output against the block's own and the written SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one and with drm_demap.v as the physical netlist, each of which must fail |
+| `make views`, `make views-check-bad` | the hand-off views of a finished run (FLOW_WORK) in FLOW_WORK/views, with an SDC for each mode and corner, checked against each other, and the check on five planted faults, which must fail |
+| `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, from both netlists against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with every driver annotated, each model's clock-to-output against the block's own and each SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one, on either netlist without its antenna diodes and on the slow corner's SDCs as the fast ones, each of which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
 | `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
 | `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of BASE_REF |
