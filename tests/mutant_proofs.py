@@ -276,7 +276,9 @@ def main():
     parser.add_argument("names", nargs="*", help="proofs to run (default: all)")
     arguments = parser.parse_args()
 
-    lanes = re.search(r"localparam int LANES = (\d+);", (ROOT / "rtl/drm_demap_pkg.sv").read_text())
+    # the proofs run at the built lane count, the package's value when DRM_DEMAP_LANES is not defined
+    lanes = re.search(r"localparam int LANES = (?:`ifdef DRM_DEMAP_LANES `DRM_DEMAP_LANES `else )?(\d+)",
+                      (ROOT / "rtl/drm_demap_pkg.sv").read_text())
     if not lanes:
         raise ProofError("rtl/drm_demap_pkg.sv sets no LANES")
     work = Path(arguments.work).resolve()
