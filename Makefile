@@ -258,6 +258,30 @@ bench-assert-bad:
 	grep -E "^FAIL test=noisy .*u_pos_bank\.g_bank\[[0-7]\]\.u_sram\.same_word: 'assert' failed" \
 	  $(BENCH_ASSERT)/decision_hold_removed.log
 
+# the testbench at four and three lanes in the assertion build, with DRM_DEMAP_LANES set for the rtl and the bench
+# together; sign-off's mutant check elaborates its mutants at the default lanes alone, so these benches stay out of
+# signoff/drm_demap.toml
+LANES_BENCH = build/lanes_bench
+
+.PHONY: lanes-bench lanes-bench-bad
+
+lanes-bench:
+	python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes4 --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=4
+	python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes3 --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=3
+
+# the four-lane bench around a design whose top is fixed at two lanes must fail the workload's pass limit
+lanes-bench-bad:
+	mkdir -p $(LANES_BENCH)/two_lane_top
+	sed 's/parameter int LANES = drm_demap_pkg::LANES/parameter int LANES = 2/' rtl/drm_demap.sv \
+	  > $(LANES_BENCH)/two_lane_top/drm_demap.sv
+	grep -q "parameter int LANES = 2" $(LANES_BENCH)/two_lane_top/drm_demap.sv
+	if python3 tests/bench_assert.py --work $(LANES_BENCH)/two_lane_top --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=4 \
+	    --run "+test=workload" --replace rtl/drm_demap.sv=$(LANES_BENCH)/two_lane_top/drm_demap.sv \
+	    > $(LANES_BENCH)/two_lane_top.log 2>&1; then \
+	  echo "lanes-bench-bad: the four-lane bench passed a design at two lanes"; exit 1; \
+	fi
+	grep -E "^FAIL test=workload .*the level-0 pass took [0-9]+ cycles, over the limit of 1150" $(LANES_BENCH)/two_lane_top.log
+
 # proofs that surviving mutants change no output of their units, with their controls
 MUTANT_PROOFS = build/mutant_proofs
 

@@ -42,7 +42,7 @@ def kit_models():
     return models
 
 
-def build(design, work, replace, jobs, extra=()):
+def build(design, work, replace, jobs, extra=(), defines=()):
     sources = []
     for name in design["files"]:
         sources.append(Path(replace.get(name, ROOT / name)).resolve())
@@ -56,6 +56,7 @@ def build(design, work, replace, jobs, extra=()):
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
+               *(f"-D{define}" for define in defines),
                "--Mdir", str(work / "obj"), "--top-module", bench["top"], "-o", "bench", *includes,
                *map(str, kit_models()), str(GATE_MODEL), *map(str, sources)]
     log = work / "build.log"
@@ -107,6 +108,8 @@ def main():
                         help="run only these entries of the plusargs (default: every entry)")
     parser.add_argument("--extra", action="append", default=[], metavar="FILE",
                         help="build FILE after the bench's files, as an extra bench does")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a macro for the RTL and the bench together, such as DRM_DEMAP_LANES=4")
     parser.add_argument("--jobs", type=int, default=4, help="compile threads")
     arguments = parser.parse_args()
 
@@ -130,7 +133,7 @@ def main():
     missing = [name for name in arguments.extra if not (ROOT / name).exists()]
     if missing:
         raise BenchError(f"--extra: {', '.join(missing)} missing")
-    binary = build(design, work, replace, arguments.jobs, arguments.extra)
+    binary = build(design, work, replace, arguments.jobs, arguments.extra, arguments.define)
     print(f"built {binary} in {time.monotonic() - start:.0f} s")
     period_ns = design["clocks"][0]["period_ns"]
     failed = 0
