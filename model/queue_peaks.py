@@ -21,19 +21,28 @@ def decoded_beats(n, n1, rate):
     return -(-(first + second) // 2)
 
 
-def line(n, n1, multiplier, level, rate, entry, high=1, low=0, delay=0):
+# the final revision's passes of a 64-QAM frame as level, pruning set and whether the frame ends decisions by
+# count: the first sweep prunes with the levels below, an iteration with every other level
+PASSES = ((0, 0b000, 0), (1, 0b001, 0), (2, 0b011, 0), (0, 0b000, 1), (1, 0b001, 1), (2, 0b011, 1),
+          (0, 0b110, 1), (1, 0b101, 1))
+
+
+def line(n, n1, multiplier, level, rate, entry, high=1, low=0, delay=0, pruning=None, end_by_count=0):
     interleaver = compare_rtl.INTERLEAVER[multiplier]
-    return (f"{n} {n1} {interleaver} {level} {rate} {rate} {decoded_beats(n, n1, rate)} {entry} {high} {low}"
-            f" {delay}\n")
+    if pruning is None:
+        pruning = (1 << level) - 1
+    return (f"{n} {n1} {interleaver} {level} {pruning} {end_by_count} {rate} {rate} {decoded_beats(n, n1, rate)}"
+            f" {entry} {high} {low} {delay}\n")
 
 
 def pass_sweep(rng, count):
-    # whole levels, with decision reads at level 1, most of them with two protection parts
+    # whole levels of every kind of pass, iteration passes among them, most with two protection parts
     lines = []
     for _ in range(count):
         n = rng.randint(64, 4096)
         n1 = rng.randint(32, n - 32) if rng.random() < 0.85 else 0
-        lines.append(line(n, n1, rng.choice([13, 21]), rng.choice([0, 1, 1]), HALF_RATE, 0))
+        level, pruning, end_by_count = rng.choice(PASSES)
+        lines.append(line(n, n1, rng.choice([13, 21]), level, HALF_RATE, 0, pruning=pruning, end_by_count=end_by_count))
     return lines
 
 
@@ -87,8 +96,8 @@ def summary(title, results, phases):
     print(f"{title}: {len(results)} levels")
     for phase in phases:
         top = max(results, key=lambda r: r[phase])
-        print(f"  largest {phase} queue count {top[phase]} (N N1 interleaver level rate rate beats entry high low"
-              f" delay: {top['config']})")
+        print(f"  largest {phase} queue count {top[phase]} (N N1 interleaver level pruning end_by_count rate rate"
+              f" beats entry high low delay: {top['config']})")
     banks = [max(r["banks"][bank] for r in results) for bank in range(8)]
     print(f"  largest count in banks 0 to 7: {' '.join(str(b) for b in banks)}")
     print(f"  cycles with the lanes waiting for a bank group: {sum(r['dry'] for r in results)}")
@@ -97,7 +106,8 @@ def summary(title, results, phases):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Largest bank queue counts of the RTL at LANES 2 in each phase.")
+    parser = argparse.ArgumentParser(description="Largest bank queue counts of the RTL in each phase.")
+    parser.add_argument("--lanes", type=int, choices=[2, 3, 4], default=2)
     parser.add_argument("--passes", type=int, default=2000, help="random whole levels")
     parser.add_argument("--copies", type=int, default=2000, help="random copies with a small part, after every N")
     parser.add_argument("--sizes", type=int, nargs="+", default=[64, 100, 200, 256, 300, 512, 1000, 2049])
@@ -108,7 +118,8 @@ def main():
 
     started = time.time()
     arguments.work.mkdir(parents=True, exist_ok=True)
-    binary = compare_rtl.build(2, arguments.work, arguments.threads, "queue_probe")
+    binary = compare_rtl.build(arguments.lanes, arguments.work, arguments.threads, "queue_probe")
+    print(f"LANES {arguments.lanes}")
     rng = random.Random(arguments.seed)
     errors = summary("whole levels", run(binary, pass_sweep(rng, arguments.passes), arguments.threads), PHASES)
     errors += summary("copies", run(binary, copy_sweep(rng, arguments.copies), arguments.threads), ("copy",))

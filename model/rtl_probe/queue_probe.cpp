@@ -10,7 +10,8 @@ static void step(Vqueue_probe& top) {
   top.eval();
 }
 
-// reads "N N1 interleaver level rate_a rate_b beats entry high low delay" lines, where entry 0, 1 or 2 starts the
+// reads "N N1 interleaver level pruning end_by_count rate_a rate_b beats entry high low delay" lines, where
+// pruning is the pass's set of levels (decision reads when it is not empty), entry 0, 1 or 2 starts the
 // level at its pass, its stream or its copy, m_metric_tready repeats high cycles then low cycles (low 0 keeps it
 // high), and the decoder offers a beat in every cycle from delay cycles after the first metric beat; prints the
 // largest bank queue count in each phase and in each bank, the cycles in which the lanes wait for a bank group,
@@ -19,14 +20,16 @@ int main(int argc, char** argv) {
   Verilated::commandArgs(argc, argv);
   Verilated::threadContextp()->fatalOnError(false);
   Vqueue_probe top;
-  int cells, cells_a, interleaver, level, rate_a, rate_b, beats, entry, high, low, delay;
+  int cells, cells_a, interleaver, level, pruning, end_by_count, rate_a, rate_b, beats, entry, high, low, delay;
 
-  while (std::scanf("%d %d %d %d %d %d %d %d %d %d %d", &cells, &cells_a, &interleaver, &level, &rate_a, &rate_b,
-                    &beats, &entry, &high, &low, &delay) == 11) {
+  while (std::scanf("%d %d %d %d %d %d %d %d %d %d %d %d %d", &cells, &cells_a, &interleaver, &level, &pruning,
+                    &end_by_count, &rate_a, &rate_b, &beats, &entry, &high, &low, &delay) == 13) {
     top.cells = cells;
     top.cells_a = cells_a;
     top.interleaver = interleaver;
     top.level = level;
+    top.pruning = pruning;
+    top.end_by_count = end_by_count;
     top.rate_a = rate_a;
     top.rate_b = rate_b;
     top.beats = beats;
@@ -68,8 +71,9 @@ int main(int argc, char** argv) {
       if (top.phase == 0 && cycle > 2) end = cycle;
       step(top);
     }
-    std::printf("peaks %d %d %d %d %d %d %d %d %d %d %d pass %d copy %d stream %d banks", cells, cells_a, interleaver,
-                level, rate_a, rate_b, beats, entry, high, low, delay, phase_peak[1], phase_peak[2], phase_peak[3]);
+    std::printf("peaks %d %d %d %d %d %d %d %d %d %d %d %d %d pass %d copy %d stream %d banks", cells, cells_a,
+                interleaver, level, pruning, end_by_count, rate_a, rate_b, beats, entry, high, low, delay,
+                phase_peak[1], phase_peak[2], phase_peak[3]);
     for (int bank = 0; bank < 8; bank++) std::printf(" %d", bank_peak[bank]);
     std::printf(" dry %d share %d end %ld errors %d\n", dry, share, end,
                 Verilated::threadContextp()->errorCount() - errors);
