@@ -107,6 +107,8 @@ module pass_probe
     .test_mode       (1'b0),
     .frame_config    (frame_config),
     .level           (level),
+    .pruning         ((3'd1 << level) - 3'd1),
+    .end_by_count    (1'b0),
     .level_start     (level_start),
     .pass_busy       (pass_busy),
     .stream_busy     (stream_busy),
