@@ -162,7 +162,7 @@ Sign-off builds the testbench without Verilator's --assert. Verilator 5.046 eval
 Mutants
 -------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. With the extra bench below, the benches catch 23 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The design's own bench alone catches 22 of the 30, and only that count binds at a release. The numbers below are those of the draw of signoff 1.6d on this RTL. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a. Only mutant 12 changes an output, and it moves the metric stream one cycle earlier.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. With the extra bench below, the benches catch 23 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The design's own bench alone catches 22 of the 30, and only that count binds at a release. The numbers below are those of the draw of signoff 1.6d on this RTL, and sign-off's design, bench, coverage and mutant checks on commit e1adfaa gave the same counts and survivors again. The testbench at three and four lanes (see Lane benches) reaches the states that six of the survivors need, but it cannot be counted here, since the check draws and simulates its mutants in the RTL at LANES 2. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a. Only mutant 12 changes an output, and it moves the metric stream one cycle earlier.
 
 Base revision as reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,22 +187,22 @@ The extra bench catches mutant 12, whose inverted store clock raises m_metric_tv
      - Caught by the extra bench. The store's macros take their inputs on the falling edge, so every store read lands a cycle early. The metric stream then begins one cycle sooner (pass_cycles 2,074 instead of 2,075), which the interface leaves free but the field-at-zero rule does not.
    * - 17
      - pos_xbar lane_enable ignores a missing bank group
-     - Not reached at LANES 2. It needs the lanes to meet an empty position queue.
+     - Not reached at LANES 2. It needs the lanes to meet an empty position queue. In a copy of the RTL the lane benches catch the same change at three lanes.
    * - 19
      - bit_perm first_part_b without reset
      - Proved. Every read of it follows a start that reloads it.
    * - 21
      - pos_xbar metric_fill[4] of bank 2 stuck at 0
-     - Not reached at LANES 2. It needs five entries in a bank's metric queue.
+     - Not reached at LANES 2. It needs five entries in a bank's metric queue. In a copy of the RTL the lane benches catch the same change at four lanes.
    * - 26
      - reencoder plan_valid without the start branch
      - Proved, under two assumptions on the re-encoder's inputs: start comes only while the re-encoder is inactive, and stream_open stays low from a reset until the first start. frame_ctrl starts the re-encoder with each level's stream after the previous stream has ended, which waits for the re-encoder, and m_metric_tvalid rises only after that start. The assumptions rest on this reading of frame_ctrl and metric_stream, and without them the proof finds a change in frame 4.
    * - 27
      - pos_xbar metric_count[3] of bank 0 stuck at 0
-     - Not reached at LANES 2. It needs eight entries.
+     - Not reached at LANES 2. It needs eight entries. In a copy of the RTL the lane benches catch the same change at four lanes.
    * - 30
      - bit_perm total[6] bit 2 stuck at 0
-     - Not reached at LANES 2. It needs four positions of a group in one bank, and the bit permutation proof's sweeps find at most three.
+     - Not reached at LANES 2. It needs four positions of a group in one bank, and the bit permutation proof's sweeps find at most three. In a copy of the RTL the lane benches catch the same change at four lanes.
    * - 94
      - pos_xbar lane_request of bank 2 outside the group (control logic)
      - Timing only, as for mutant 0.
@@ -211,12 +211,12 @@ The extra bench catches mutant 12, whose inverted store clock raises m_metric_tv
      - Proved for every use of the entries. The entry lies beyond the count, so it can change port B's word and mask only while no write leaves, and the bank's port registers pass these to a macro that is not enabled. The proof assumes only pos_xbar's own check that the index count never exceeds its slots.
    * - 97
      - pos_xbar metric entry 4 of bank 3 always written (control logic)
-     - Not reached at LANES 2. It needs five entries.
+     - Not reached at LANES 2. It needs five entries. In a copy of the RTL the lane benches catch the same change at four lanes.
    * - 99
      - pos_xbar metric entry 6 of bank 0 written on the inverted condition (control logic)
-     - Not reached at LANES 2. It needs seven entries.
+     - Not reached at LANES 2. It needs seven entries. In a copy of the RTL the lane benches catch the same change at four lanes.
 
-A bank's metric queue fills in three phases: the level pass, the copy and the decision writes. model/queue_peaks.py builds cell_store and level_datapath at LANES 2 with Verilator and the kit's SRAM models (model/rtl_probe/queue_probe.sv), starts a level at its pass, its copy or its stream, and records the largest count of every bank's metric queue in each phase, the cycles in which the lanes wait for a bank group, and the largest share of one bank in a group that bit_perm loads. Its run with ``--passes 30000 --copies 100000 --seed 2`` took 327 s in three processes.
+A bank's metric queue fills in three phases: the level pass, the copy and the decision writes. model/queue_peaks.py builds cell_store and level_datapath at LANES 2 (or at the lane count of ``--lanes``) with Verilator and the kit's SRAM models (model/rtl_probe/queue_probe.sv), starts a level at its pass, its copy or its stream, and records the largest count of every bank's metric queue in each phase, the cycles in which the lanes wait for a bank group, and the largest share of one bank in a group that bit_perm loads. The probe gives level_datapath each pass's pruning set and end_by_count, as frame_ctrl does. Decision reads follow the pruning set in the final revision, so a probe that leaves it open runs every pass without them. The level pass sweep draws the final revision's passes of a 64-QAM frame: the first sweep of levels 0, 1 and 2 in frames with and without iterations, and the iteration passes of levels 0 and 1, which read the decisions of every other level. The copy and the decision writes are the same in both revisions. The run on the final revision with ``--passes 30000 --copies 100000 --seed 2`` took 463 s in two processes and gave the same figures as the earlier run on the base revision.
 
 .. list-table::
    :header-rows: 1
@@ -225,7 +225,7 @@ A bank's metric queue fills in three phases: the level pass, the copy and the de
      - Levels run
      - Largest count
    * - level pass
-     - 30,000 whole levels with N from 64 to 4096, 85% of them with two protection parts, both multipliers, with and without decision reads
+     - 30,000 whole levels with N from 64 to 4096, 85% of them with two protection parts, both multipliers, first-sweep and iteration passes
      - 4
    * - copy
      - every N from 64 to 4096 without part A for both multipliers, and 100,000 copies with a part of 32 to 160 cells
@@ -234,13 +234,109 @@ A bank's metric queue fills in three phases: the level pass, the copy and the de
      - eight values of N from 64 to 2049 at rate 1/4, m_metric_tready in runs of 1 to 4 cycles high and 0 to 4 low, and a decoder that offers a beat in every cycle from 0 to 11 cycles after the level's first metric beat
      - 4
 
-No pass left the lanes waiting for a bank group, in line with the model's proof, which finds no dry cycle at LANES 2, and no group put more than three positions into one bank. The group shares are a search here, not a proof.
+No pass left the lanes waiting for a bank group, in line with the model's proof, which finds no dry cycle at LANES 2, and no group put more than three positions into one bank. The group shares are a search here, not a proof. The pruning set acts in the probe: the pass that gave the level pass's peak (N = 1105, N1 = 1047, multiplier 21, level 1) reaches 4 entries with its pruning set and 3 with an empty one.
 
 In the decision writes four entries are the most that the write reserve admits. The re-encoder takes a decoded beat only if every bank queue held at most one entry in the cycle before, and the beat's decisions reach the count three cycles after it is taken, so once a count has passed one at most three more writes arrive. A count of one or more rises only in a cycle in which a write arrives and the head write is held by a port A read of the same word. The stream reads each word in two beats of a level, so a head write is held for at most two cycles in a row. Of the four cycles from the last one-entry cycle on, at most three are held, and the count stays at four or below. This is an argument from the RTL, not a proof. The copy also issues only while every queue holds at most one entry, but its writes reach the count six cycles after their issue, so the argument does not bound it, and the sweep above stands alone there.
 
 The noisy run reaches that bound: its paced m_metric_tready and prompt decoder keep four decision writes in every bank's queue, where the other runs keep at most one. It is also the only run in which the same-word hold acts in the decision writes (see Assertion build). Five entries, which survivors 21 and 97 need, and seven and eight entries (99 and 27) were therefore reached by no run and no sweep at LANES 2.
 
 The timing-only survivors change when a beat leaves, not what it carries. The interface leaves these latencies free, and the specification gives only the pass limit and the stream's rate, which the testbench checks: the workload's level-0 pass against 2,174 cycles, and the metric beats of a level without a gap. Mutant 12 shortens the pass by one cycle, which neither check can catch; the base revision as reference catches it, since the base revision's pass takes 2,075 cycles. The reads that mutants 0 and 94 add change no output in any run. The design's own bench does not pin the pass at 2,075 cycles, a figure that comes from the RTL's own cycle model and not from the specification.
+
+Lane benches
+------------
+
+The RTL takes its lane count from the macro DRM_DEMAP_LANES when it is defined, and from the package's default of 2 otherwise. ``make lanes-bench`` builds the assertion build (see Assertion build) with DRM_DEMAP_LANES at 4 and then at 3, for the RTL and the testbench together, and runs every entry of the bench's plusargs. The cases are the ones of the two-lane bench. Metric beats come in code bit order, and no case file depends on the lane count, so no case is generated for a lane count of its own. The testbench takes its lane-dependent limits from drm_demap_pkg::LANES: the pass limit of ceil(N / LANES) + 126 cycles, which is 1,150 cycles at four lanes and 1,492 at three for N = 4096, and the copy's cycles a set (W) in the bound between passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Runs passed
+     - pass_cycles (limit)
+     - Busy window of the workload's frames
+     - Bound between passes
+   * - 4
+     - 12 of 12
+     - 1,082 (1,150)
+     - 38,555 and 38,257 cycles
+     - 379 gaps, at least 83 cycles to spare
+   * - 3
+     - 10 of 12
+     - 1,393 (1,492)
+     - 39,850 and 39,552 cycles, run on past the bound
+     - not defined
+
+At four lanes every run passes with the RTL's assertions on, so the pass_limit assertion holds every pass, iteration passes included, and the deeper queues and the four-group decision FIFO take the traffic of every run without an overflow. The iteration run gives 18,199 and 27,498 cycles for its frames without and with one iteration, against 22,709 and 35,004 at two lanes. At three lanes workload and iteration stop at 909,389.412 ns, at the first later pass of a frame, with "the specification gives no bound between passes at LANES 3". The specification gives W only at two and four lanes, so the bound has no value at three. Run on past that check with +max_failures, both runs end with every other check held, and only the 12 and 367 gap checks refused. ``make lanes-bench`` therefore fails, and the miss stands in signoff/pending. The build and the runs take about 50 s on two threads.
+
+``make lanes-bench-bad`` builds the four-lane testbench around a copy of drm_demap.sv whose LANES parameter is fixed at 2, and its workload run must fail the pass limit. It fails at 858,240.876 ns with 2,075 cycles against 1,150.
+
+The lane benches are not part of signoff/drm_demap.toml. As two extra benches with defines DRM_DEMAP_LANES = 4 and 3, sign-off's bench and coverage checks passed, and coverage built each bench at its lane count, where all 22 runs passed. The mutant check stopped before its first mutant, however. It elaborates the RTL once with design.json's defines and inserts its mutants into that LANES 2 netlist, and an extra bench's defines reach only the testbench and the unmutated RTL beside the netlist. The four-lane testbench then judged a two-lane design, and its workload run failed the pass limit with no mutant on, as in lanes-bench-bad, which leaves the check without a count. Any bench whose checks follow the lane count fails there, so a lane bench cannot raise sign-off's count, and the survivors below are answered outside it.
+
+Each of the six survivors that LANES 2 does not reach was written into a copy of its unit's RTL, as the same change of the same expression, bank, entry or bit, and built with Verilator without assertions, as sign-off's mutant runs are, at each lane count. This probe was run outside the repository, and its copies are not sign-off's mutants, so they count nowhere.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - LANES 2, twelve runs
+     - LANES 3, the ten runs that pass
+     - LANES 4, twelve runs
+   * - 17
+     - survives
+     - caught by skip_lengths and noisy (watchdog)
+     - survives
+   * - 21
+     - survives
+     - caught by skip_lengths, config_change and noisy (metric beat)
+     - caught by ten runs (metric beat)
+   * - 27
+     - survives
+     - survives
+     - caught by workload, skip_lengths, iteration and noisy (watchdog)
+   * - 30
+     - survives
+     - survives
+     - caught by skip_lengths (watchdog)
+   * - 97
+     - survives
+     - caught by skip_lengths and noisy (metric beat)
+     - caught by eight runs (metric beat)
+   * - 99
+     - survives
+     - survives
+     - caught by workload, depth1_qam16, skip_lengths, iteration and noisy (metric beat)
+
+At two lanes every copy survives the design's own bench, as its mutant does in sign-off. The states that two lanes never reach are therefore reached at three and four lanes, and the testbench tests their logic there. Between them the two lane benches catch all six. model/queue_peaks.py gives the same picture at the RTL's units, from smaller searches at three and four lanes (``--passes 3000 --copies 5000 --seed 2``, 63 s and 82 s in two processes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Level pass
+     - Copy
+     - Decision writes
+     - Cycles waiting for a bank group
+     - Largest share of one bank
+   * - 2
+     - 4 of 9 entries
+     - 3
+     - 4
+     - 0
+     - 3
+   * - 3
+     - 9 of 9
+     - 3
+     - 4
+     - 473
+     - 3
+   * - 4
+     - 14 of 14
+     - 4
+     - 9
+     - 3
+     - 4
+
+At four lanes the re-encoder takes a decoded beat while every bank queue holds at most 6 entries (its depth of 12 less the reserve of 6), so the decision writes reach 9 of the 14 entries, where at two lanes the reserve leaves one.
 
 Not covered
 -----------
@@ -545,7 +641,7 @@ Decision reads (levels 1 and 2) act on the pass through the same-word hold and t
 
 A dry cycle is one in which the lanes wait for a group of banks from the position queue. At LANES 3 and 4 a lane stall of four cycles or more finds groups at lane stages 0 to 3, and all four groups' decisions then land while the lanes wait. With the RTL's first decision FIFO of three groups, 36 passes failed there (the first of them N = 4096, N1 = 3832, multiplier 13 at LANES 3, and N = 1321, N1 = 0, multiplier 13 at LANES 4, each with decision reads), the FIFO's two-bit count wrapped, and the RTL's decisions_in_time assertion failed on both in the comparison below. The FIFO now holds four groups at LANES 3 and 4, and the decision_room assertion fires on a push into a full FIFO. At LANES 2, the built configuration, the FIFO holds at most one group and keeps its three entries, so the built netlist is unchanged. The RTL's index queue at LANES 2 never uses its ninth entry, and its metric queue peaks at 4 of its 9 entries, whose depth is set by the reserve for copy and decision writes. The proof also reports the largest number of positions of one group that fall into one bank, which bit_perm loads into its per-bank totals. At LANES 2 it is 3 of the group's 4 in both sweeps (first at N = 514 with multiplier 21, and at N = 4096, N1 = 1028 with multiplier 13), so the top bit of a total is never set in them.
 
-The cycle model is written from the RTL, and model/compare_rtl.py checks it against the RTL itself. It builds cell_store and level_datapath with Verilator (with --assert) and the kit's behavioral SRAM models, runs random passes and the passes with the largest figures in a sample of the sweeps, and compares the pass length, the cycle at which pass_busy falls, the three queue peaks, the dry cycles, the same-word holds, the decision FIFO peak and the failed assertions with the model. With ``--passes 1000`` it ran 870, 856 and 844 distinct passes at LANES 2, 3 and 4, and the model agreed with the RTL on all of them (111 s). The model's pass of N = 4096, N1 = 1024 and multiplier 13 at level 0 takes 2,075 cycles, which equals the bench figure pass_cycles of the sign-off run. compare_rtl.py runs outside ``make model-check``.
+The cycle model is written from the RTL, and model/compare_rtl.py checks it against the RTL itself. It builds cell_store and level_datapath with Verilator (with --assert) and the kit's behavioral SRAM models, runs random passes and the passes with the largest figures in a sample of the sweeps, and compares the pass length, the cycle at which pass_busy falls, the three queue peaks, the dry cycles, the same-word holds, the decision FIFO peak and the failed assertions with the model. With ``--passes 1000`` it ran 870, 856 and 844 distinct passes at LANES 2, 3 and 4, and the model agreed with the RTL on all of them (111 s). On the final RTL the probes give level_datapath the first sweep's pruning set, with decision reads at levels 1 and 2 as in the base revision. Left open, as it was before, the pruning set gave no pass a decision read, and 364 of the 870 passes at LANES 2 differed from the model in their holds. With it the same run agrees on all of them at every lane count (commit b643e12, 69 s in two processes). The model's pass of N = 4096, N1 = 1024 and multiplier 13 at level 0 takes 2,075 cycles, which equals the bench figure pass_cycles of the sign-off run. compare_rtl.py runs outside ``make model-check``.
 
 Both scripts are seen to fail on a broken design. ``prove_bit_perm.py --bad short-index-queue`` gives the index queues one entry fewer than the RTL's and is rejected at LANES 3 and 4 for index queue overflow (at LANES 2 it passes, as the ninth entry is not used). ``--bad part-b-carry`` drops the carry from part B's word offset and is rejected for metrics written to the wrong code bits. The test test_proof_rejects_bad_designs runs both on about 400 passes of the sweeps in ``make model-check``. ``compare_rtl.py --bad`` compares the RTL with a model whose index queues are one entry shallower, and reports differences at LANES 4.
 

@@ -26,7 +26,7 @@ Each figure names the run that made it. The base revision's figures come from it
 | slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met |
 | final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
 | static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.081% (0.976 mV) at 68.43 mW, the workload's power, met |
-| level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench |
+| level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; 1,082 cycles against 1,150 at four lanes and 1,393 against 1,492 at three (`make lanes-bench`) |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
 | size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,872 cells (+1.35%, runs/final_trial.rst); sign-off counts 42,858 after synthesis in this run |
@@ -40,12 +40,13 @@ Each figure names the run that made it. The base revision's figures come from it
 
 ## Open items
 
-- Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/reference_signoff_run.rst), 22 of 30 by the design's own bench alone, which is the count that binds at a release. The base revision's run counts 22 of 30 (runs/base_rebuild_run.rst), and its survivors carry the same numbers. Three attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. This is the only check that the sign-off command leaves open on the final revision, so its release run fails.
+- Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/reference_signoff_run.rst), 22 of 30 by the design's own bench alone, which is the count that binds at a release. The base revision's run counts 22 of 30 (runs/base_rebuild_run.rst), and its survivors carry the same numbers. Three attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. A fourth attempt ran the testbench at four and three lanes (`make lanes-bench`, doc/verification.rst, Lane benches). It reaches the states of 17, 21, 27, 30, 97 and 99 and catches the same changes in copies of the RTL, but sign-off's mutant check inserts its mutants into the RTL at two lanes and failed with the lane benches before its first mutant, so they stay out of sign-off and the count stays 23 of 30. This is the only check that the sign-off command leaves open on the final revision, so its release run fails.
 - Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so base-1.1 keeps base-1.0's floorplan. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
 - Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which leaves the final revision's SRAM lead at 0.162 to 0.333 ns at the slow corner against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
 - At the tags 1.0 and base-1.1, `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). After the tag 1.0 the recipe fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict, as it did in runs/reference_signoff_run.rst.
 - Hand-off views: timed flat from drm_demap.v (the netlist without physical cells) with the views' SPEF, OpenSTA leaves 41 drivers partly annotated in the final run's views, since 294 nets of the SPEF have nodes on antenna diodes that this netlist lacks, and reads fast-corner hold at -0.016 ns at bank 4's B_DIN[2], where drm_demap_physical.v gives sign-off's +0.029 ns. doc/integration.rst tells the chip to time flat from drm_demap_physical.v, and the views check does not look for partly annotated drivers. The views' SDC keeps the port delays' reference registers that the block's SDC picks at the slow corner, while sign-off picks them again at each corner, so at the fast corner the views' clk_core reference register is 0.010 ns earlier than sign-off's and clk_fe's 0.009 ns later (input hold at the clk_core inputs +0.196 ns against +0.206 ns). These figures come from the final run's views (runs/final_signoff_run.rst), measured again by `make views-timing`, which reports them and does not check them.
 - pos_xbar's no_metric_overflow assertion is not disabled in reset.
+- `make lanes-bench` passes every run at four lanes and fails workload and iteration at three, which stop at the bound between passes, since the specification gives the copy's cycles a set only at two and four lanes.
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
 
@@ -67,6 +68,7 @@ make signoff
 | `bash .ci/run` | the test command: installs what it needs and runs every step below in order |
 | `make model-check` | the reference model's tests and the bit permutation proof |
 | `make bench-assert`, `make bench-assert-bad` | the testbench built with the RTL assertions on, and the same on pos_xbar without its same-word hold, and on pos_xbar without that hold in its decision writes alone (noisy run), each of which must fail |
+| `make lanes-bench`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 and at 3 for the RTL and the testbench, every run of the bench at each, which fails at three lanes on the two runs that check the bound between passes; and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit (outside CI and sign-off) |
 | `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
 | `make base-reference`, `make base-reference-bad` | the base revision's RTL renamed base_* in build/base_reference, which sign-off's extra bench (tests/base_reference.sv) runs beside the design as a cycle-exact reference on the ten runs with the iteration field at 0, and the assertion build with the reference on the workload run (two iterations), which must fail |
 | `make signoff-function` | `make base-reference`, then `signoff run` of lock, design, bench, coverage and mutants |
