@@ -68,7 +68,6 @@ make signoff
 | `bash .ci/run` | the test command: installs what it needs and runs every step below in order |
 | `make model-check` | the reference model's tests and the bit permutation proof |
 | `make bench-assert`, `make bench-assert-bad` | the testbench built with the RTL assertions on, and the same on pos_xbar without its same-word hold, and on pos_xbar without that hold in its decision writes alone (noisy run), each of which must fail |
-| `make lanes-bench`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 and at 3 for the RTL and the testbench, every run of the bench at each, which fails at three lanes on the two runs that check the bound between passes; and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit (outside CI and sign-off) |
 | `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
 | `make base-reference`, `make base-reference-bad` | the base revision's RTL renamed base_* in build/base_reference, which sign-off's extra bench (tests/base_reference.sv) runs beside the design as a cycle-exact reference on the ten runs with the iteration field at 0, and the assertion build with the reference on the workload run (two iterations), which must fail |
 | `make signoff-function` | `make base-reference`, then `signoff run` of lock, design, bench, coverage and mutants |
@@ -92,6 +91,7 @@ make signoff
 | `make base-floorplan` | the base revision's floorplan, built by make from an export of BASE_REF (default the tag base-1.0) in BASE_WORK, the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
 | `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ (outside CI) |
+| `make lanes-bench`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 and at 3 for the RTL and the testbench, every run of the bench at each, which fails at three lanes on the two runs that check the bound between passes; and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit (outside CI and sign-off) |
 
 ## Layout
 
