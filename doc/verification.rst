@@ -279,7 +279,7 @@ Each of the six survivors that LANES 2 does not reach was written into a copy of
 
    * - Mutant
      - LANES 2, twelve runs
-     - LANES 3, the ten runs that pass
+     - LANES 3, the ten runs that pass on the design
      - LANES 4, twelve runs
    * - 17
      - survives
