@@ -113,7 +113,7 @@ def main():
     parser.add_argument("--extra", action="append", default=[], metavar="FILE",
                         help="build FILE after the bench's files, as an extra bench does")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
-                        help="a define for the build, such as CASE_ROOT for a copy of the cases")
+                        help="a macro for the RTL and the bench together, such as DRM_DEMAP_LANES=4, or CASE_ROOT for a copy of the cases")
     parser.add_argument("--jobs", type=int, default=4, help="compile threads")
     arguments = parser.parse_args()
 

@@ -26,7 +26,7 @@ Each figure names the run that made it. The base revision's figures come from it
 | slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met |
 | final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
 | static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.081% (0.976 mV) at 68.43 mW, the workload's power, met |
-| level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench |
+| level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; 1,082 cycles against 1,150 at four lanes and 1,393 against 1,492 at three (`make lanes-bench`) |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
 | size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,872 cells (+1.35%, runs/final_trial.rst); sign-off counts 42,858 after synthesis in this run |
@@ -40,12 +40,13 @@ Each figure names the run that made it. The base revision's figures come from it
 
 ## Open items
 
-- Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/reference_signoff_run.rst), 22 of 30 by the design's own bench alone, which is the count that binds at a release. The base revision's run counts 22 of 30 (runs/base_rebuild_run.rst), and its survivors carry the same numbers. Three attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. This is the only check that the sign-off command leaves open on the final revision, so its release run fails.
+- Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/reference_signoff_run.rst), 22 of 30 by the design's own bench alone, which is the count that binds at a release. The base revision's run counts 22 of 30 (runs/base_rebuild_run.rst), and its survivors carry the same numbers. Three attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. A fourth attempt ran the testbench at four and three lanes (`make lanes-bench`, doc/verification.rst, Lane benches). It reaches the states of 17, 21, 27, 30, 97 and 99 and catches the same changes in copies of the RTL, but sign-off's mutant check inserts its mutants into the RTL at two lanes and failed with the lane benches before its first mutant, so they stay out of sign-off and the count stays 23 of 30. This is the only check that the sign-off command leaves open on the final revision, so its release run fails.
 - Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so base-1.1 keeps base-1.0's floorplan. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
 - Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which leaves the final revision's SRAM lead at 0.162 to 0.333 ns at the slow corner against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
 - At the tags 1.0 and base-1.1, `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). After the tag 1.0 the recipe fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict, as it did in runs/reference_signoff_run.rst.
 - Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v. The views built with the current scripts from the final database of runs/reference_signoff_run.rst (commit 921754d) time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/views_per_corner.rst).
 - pos_xbar's no_metric_overflow assertion is not disabled in reset.
+- `make lanes-bench` passes every run at four lanes and fails workload and iteration at three, which stop at the bound between passes, since the specification gives the copy's cycles a set only at two and four lanes.
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
 - The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
 
@@ -92,6 +93,7 @@ make signoff
 | `make base-floorplan` | the base revision's floorplan, built by make from an export of BASE_REF (default the tag base-1.0) in BASE_WORK, the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
 | `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ (outside CI) |
+| `make lanes-bench`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 and at 3 for the RTL and the testbench, every run of the bench at each, which fails at three lanes on the two runs that check the bound between passes; and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit (outside CI and sign-off) |
 
 ## Layout
 
