@@ -578,7 +578,7 @@ Lockstep with the base revision
 
 All eleven outputs are compared: s_cell_tready, the five m_metric\_ outputs, s_dec_ready, the four status outputs and scan_out. They are read at every falling edge of clk_core and of clk_fe, which no register or macro of either revision uses, from the first time that both resets have been asserted. The first difference ends the run with a line that gives the time, the clock and its cycle count, the port and both values, for example ``LOCKSTEP DIFF at 13023.264 ns, clk_core cycle 1172: status_busy base 0 final 1``. A run passes when the testbench ends with BENCH PASS and the comparison has counted cycles of both clocks, which it prints when the run is given +lockstep_counts.
 
-tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of their cases in which bits 19:17 of the first beat of every configuration packet are cleared. Only the iteration case sets the field (1, 7 and 3 in three of its four packets). Its expected beats hold for the copy too, since the base revision ignores the field. A thirteenth run, decoder faults, repeats reset_fe with s_dec_last errors in a copy of its decoded.hex, since no base case has one. The final revision's reset_fe case carries errors of its own, from the model (see Final revision). The faults are chosen so that the base testbench, which expects none, still passes. Each run goes twice, once from all ones and once from a random state (+verilator+rand+reset+2), in which the two revisions start from different values. The build leaves out the RTL's assertions (--no-assert), because from a random state pos_xbar's no_metric_overflow, which is not disabled in reset, fails during the first reset (17 ns with seed 1). The assertion build of the base testbench fails in the same way when it is run from a random state (workload at 6 ns with seed 4), which its own runs from all ones do not show.
+tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of their cases in which bits 19:17 of the first beat of every configuration packet are cleared. Only the iteration case sets the field (1, 7 and 3 in three of its four packets). Its expected beats hold for the copy too, since the base revision ignores the field. A thirteenth run, decoder faults, repeats reset_fe with s_dec_last errors in a copy of its decoded.hex, since no base case has one. The final revision's reset_fe case carries errors of its own, from the model (see Final revision). The faults are chosen so that the base testbench, which expects none, still passes. Each run goes twice, once from all ones and once from a random state (+verilator+rand+reset+2), in which the two revisions start from different values. The build turns the RTL's assertions on (--assert) in both copies. Before pos_xbar's no_metric_overflow and no_index_overflow were disabled in reset (commit e1adfaa), no_metric_overflow failed during the first reset from a random state (17 ns with seed 1), so the build left the assertions out. With them on, all 26 runs of ``make lockstep`` at commit adb7331 pass from both starts, and ``make lockstep-bad`` still fails as it must.
 
 .. list-table::
    :header-rows: 1

@@ -37,9 +37,7 @@ def build(design, final_files, work, jobs):
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not installed")
 
-    # the rtl's assertions are left to the assertion build, since pos_xbar's no_metric_overflow is not disabled in
-    # reset and fails during the first reset from a random start
-    command = ["verilator", "--binary", "--timing", "--no-assert", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
+    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
                "--Mdir", str(work / "obj"), "--top-module", design["bench"]["top"], "-o", "lockstep",
