@@ -345,10 +345,15 @@ bench-latency-bad:
 # signoff/drm_demap.toml
 LANES_BENCH = build/lanes_bench
 
-.PHONY: lanes-bench lanes-bench-bad
+.PHONY: lanes-bench lanes-bench-4 lanes-bench-3 lanes-bench-bad
 
-lanes-bench:
+lanes-bench: lanes-bench-4 lanes-bench-3
+
+lanes-bench-4:
 	python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes4 --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=4
+
+# workload and iteration fail here on the bound between passes, which the specification gives at two and four lanes
+lanes-bench-3:
 	python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes3 --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=3
 
 # the four-lane bench around a design whose top is fixed at two lanes must fail the workload's pass limit
@@ -373,8 +378,8 @@ mutant-proofs:
 	python3 tests/mutant_proofs.py --work $(MUTANT_PROOFS)
 
 ci: model-check bench-assert bench-assert-bad bench-decoder-bad bench-error-bad bench-fifo-bad bench-latency-bad \
-    base-reference-bad lockstep lockstep-bad signoff-function base-function ci-flow check-floorplan check-floorplan-bad \
-    signoff-early
+    lanes-bench-4 lanes-bench-bad base-reference-bad lockstep lockstep-bad signoff-function base-function ci-flow \
+    check-floorplan check-floorplan-bad signoff-early
 
 FORCE:
 
