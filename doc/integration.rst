@@ -6,7 +6,7 @@ drm_demap is placed once in the receiver SoC, between the OFDM demodulator and t
 Status of the figures
 ---------------------
 
-Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run. The final revision, now in rtl/, is the release, and its hand-off figures come from its run from a clean checkout and the views built from that run's final database. The base revision's figures appear only where the notes compare the two revisions, and come from the mended run of the tag base-1.0. The base revision's next build, from the tag base-1.1 (base-1.0 with the main line's ECO stage), has no figures in these notes.
+Neither revision is signed off, and every figure in these notes comes from a layout that does not pass sign-off. Each figure names its run. The final revision, now in rtl/, is the release, and its hand-off figures come from its runs from a clean checkout and the views built from their final database. Release 1.0.1 (commit 8184a7a) repeated the final run's databases bit for bit, so the figures that name the final run or the reference run's views hold for it. The base revision's figures appear only where the notes compare the two revisions, and come from the mended run of commit 3a41b4b. Release 1.0.1 also builds the base revision from this tree (``make signoff REVISION=base``, run record "Release 1.0.1, base revision"), and its figures are given in that record and the README, not here.
 
 .. list-table::
    :header-rows: 1
@@ -20,8 +20,11 @@ Neither revision is signed off, and every figure in these notes comes from a lay
    * - the reference run's views
      - ``make views`` of the current scripts on a copy of the work folder of ``make signoff`` from a clean checkout of commit 921754d (run record "make signoff of the final revision with the base revision as reference"), whose final database is the final run's bit for bit. ``make views-timing`` and ``make views-timing-bad`` ran on these views against that run's sign-off report. The views and the figures read from them (models, SPEF, LEF, SDC and their flat timing) come from this build, whose views check passed (run record "Hand-off views with the antenna diodes and an SDC per corner").
      - The final run's layout, as above.
+   * - the release run
+     - ``make signoff`` of the final revision from a clean clone of commit 8184a7a (run record "Release 1.0.1, final revision"), whose routed and final databases equal the final run's bit for bit. Its views, built and timed by the same ``make signoff`` with the scripts of that commit, are the views handed over.
+     - SIGNOFF OPEN, as for the final run: 28 checks pass and the mutants are open, 23 of 30 with the extra bench and 22 of 30 by the design's own bench. The release run, ``signoff run --release`` on its work folder, fails on the mutants alone.
    * - the mended run
-     - The base revision's latest whole run, made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage"). The tag base-1.0 marks its record.
+     - The base revision's whole run made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage").
      - SIGNOFF FAIL, with the mutants and electrical open.
 
 The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.

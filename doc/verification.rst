@@ -406,7 +406,7 @@ The following are not checked by this testbench.
 - The exact cycle in which status_error rises after a framing drop and falls after a clear, which follows the core's read of the word and is not seen at the ports. Only the order is checked, and the value where the block is idle. The rule that a new error wins over a clear in the same cycle cannot be reached at the ports (see Checks).
 - The decision latency of 6 cycles in sign-off's bench, which sees the decisions only through the metrics of the next level. The assertion build checks it in the three runs with final cases. The same-word hold between the banks' ports is seen at the ports in the same way, and the bank wrapper's assertion holds it in the assertion build, in the level pass, the copy and the decision writes.
 - The exact number of words that the FIFO takes while a frame is in process, which the interface chapter bounds at 256 to 260 and the runs find at 257 to 260 (see Checks). The FIFO is checked only in the runs with final cases, and it fills only in workload and iteration.
-- Test mode and scan shift. test_mode and scan_en are held at 0 here. The gate-level scan shift simulation (scripts/scan_sim.py) flushes a pattern through every chain without timing, and the four-state reset simulation (scripts/reset_sim.py) checks that no control output is unknown after both resets. Both ran on the final netlist in the whole runs of runs/reference_signoff_run.rst and runs/base_rebuild_run.rst, and passed.
+- Test mode and scan shift. test_mode and scan_en are held at 0 here. The gate-level scan shift simulation (scripts/scan_sim.py) flushes a pattern through every chain without timing, and the four-state reset simulation (scripts/reset_sim.py) checks that no control output is unknown after both resets. Both ran on the final netlist in the whole runs of both revisions (runs/release_1_0_1_final.rst and runs/release_1_0_1_base.rst), and passed.
 - Metastability. The reset offsets vary the phase of a reset against the pointer transfers, but a simulation resolves every flip-flop.
 - Unknown values in Verilator, which has two states. The check takes effect in four-state simulations.
 - The iterative decoding of the final revision, which the final revision's testbench checks (see Final revision).

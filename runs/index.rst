@@ -257,5 +257,23 @@ Runs
      - not run
      - not run on the views' GDS
      - not read
+   * - :doc:`release_1_0_1_final`
+     - final revision, release 1.0.1: clean clone of e6bf7cd through the ECO stage, advanced to 8184a7a (same stage inputs) for make signoff
+     - make signoff from a clean checkout, and signoff run --release; databases equal to reference_signoff_run's
+     - +0.449 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.029 at sign-off (fast corner)
+     - 13 after 30 iterations
+     - 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
+     - 941,790 placed (sign-off)
+   * - :doc:`release_1_0_1_base`
+     - base revision, release 1.0.1: make REVISION=base in a clean clone of e6bf7cd, advanced to 8184a7a (same stage inputs) for make signoff
+     - make signoff from a clean checkout; databases equal to base_rebuild_run's
+     - +0.411 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.024 at sign-off (fast corner)
+     - 16
+     - 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
+     - 927,296 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -1,9 +1,13 @@
 name,figure,value
+drm_demap,bench_fifo_fills,1
+drm_demap,bench_fifo_recovery_cycles,2
+drm_demap,bench_fifo_words_least,257
+drm_demap,bench_fifo_words_most,257
 drm_demap,bench_frame_cycles,49057
 drm_demap,bench_frame_cycles_no_iterations,22709
 drm_demap,bench_frame_cycles_one_iteration,35004
 drm_demap,bench_frame_cycles_second,48759
-drm_demap,bench_frames_dropped_by_reset,11
+drm_demap,bench_frames_dropped_by_reset,12
 drm_demap,bench_idle_end_ns,1.46597e+06
 drm_demap,bench_idle_start_ns,522
 drm_demap,bench_lanes,2
@@ -26,3 +30,23 @@ drm_demap,setup_slack_ns,0.448523
 drm_demap,synth_cells,42858
 drm_demap,timed_endpoints,32900
 drm_demap,wire_length_um,4.27024e+06
+drm_demap_base,bench_idle_end_ns,1.46597e+06
+drm_demap_base,bench_idle_start_ns,522
+drm_demap_base,bench_lanes,2
+drm_demap_base,bench_load_end_ns,1.08753e+06
+drm_demap_base,bench_load_start_ns,835183
+drm_demap_base,bench_pass_cycles,2075
+drm_demap_base,cell_area_um2,927296
+drm_demap_base,core_area_um2,5.23447e+06
+drm_demap_base,die_area_um2,5.33615e+06
+drm_demap_base,excepted_endpoints,3186
+drm_demap_base,exceptions,10
+drm_demap_base,hold_slack_ns,0.023678
+drm_demap_base,max_delays_ns,11.111
+drm_demap_base,pass_overhead_cycles,27
+drm_demap_base,period_ns,11.111
+drm_demap_base,power_mw,63.0652
+drm_demap_base,setup_slack_ns,0.411447
+drm_demap_base,synth_cells,42287
+drm_demap_base,timed_endpoints,32605
+drm_demap_base,wire_length_um,4.25569e+06

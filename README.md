@@ -2,17 +2,30 @@
 
 drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receiver SoC. It takes equalized cells from the OFDM demodulator on clk_fe, undoes the long cell interleaving over five frames, computes max-log bit metrics for one coding level at a time on clk_core at 90 MHz, streams them in decoder order to the Viterbi decoder beside it, and re-encodes the decoded bits into decisions that prune the constellation for the next level. It is one flat level in IHP SG13G2 with fourteen SRAM macros, built with OpenROAD-flow-scripts.
 
-![Layout of the final revision, runs/reference_signoff_run.rst](runs/images/reference_signoff_run.png)
+![Layout of the final revision, runs/release_1_0_1_final.rst](runs/images/release_1_0_1_final.png)
 
-The final revision is **not signed off**: its `make signoff` from a clean checkout (runs/reference_signoff_run.rst, commit 921754d) ends in SIGNOFF OPEN, with every check of the sign-off command passing except the mutants (23 of 30 caught against a bar of 26), and every project check passing, so the target fails. Its databases are bit for bit those of the earlier run of commit 83014c1 (runs/final_signoff_run.rst). Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases. The base revision is built from the tag base-1.1 (commit e9a2f6f), base-1.0's RTL, pins, floorplan and flow with the main line's ECO stage. Its `make signoff` from a clean checkout of that tag (runs/base_rebuild_run.rst) also ends in SIGNOFF OPEN with only the mutants open, and every project check passes. The earlier tag base-1.0 (runs/mended_run.rst) left 4 slew pins and 1 capacitance pin open as well. Global routing of both revisions ends with overflow (13 and 16 tracks), which detailed routing resolves. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.0.1 builds both from this tree at commit 8184a7a, the final revision with `make signoff` and the base revision with `make signoff REVISION=base`. Each ends in SIGNOFF OPEN, with every check of the sign-off command passing except the mutants (23 of 30 on the final revision and 22 of 30 on the base revision, against a bar of 26), and every project check passing, so the target fails. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Global routing of both revisions ends with overflow (13 and 16 tracks), which detailed routing resolves. Each miss is listed below and in signoff/pending.
+
+## Releases
+
+Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/ from the base revision's commit on main.
+
+| Release | Revision | Commit | Run record | Sign-off |
+|---|---|---|---|---|
+| 1.0.1 | final | 8184a7a | runs/release_1_0_1_final.rst | SIGNOFF OPEN, mutants open |
+| 1.0.1 | base | 8184a7a | runs/release_1_0_1_base.rst | SIGNOFF OPEN, mutants open |
+| 1.0 | final | 83014c1 | runs/final_signoff_run.rst | SIGNOFF OPEN, mutants open |
+| 1.0 | base | e9a2f6f, not on main | runs/base_rebuild_run.rst | SIGNOFF OPEN, mutants open |
+
+Release 1.0's base revision was built from a commit outside main's history, whose inputs were the RTL, testbench, pins, floorplan and flow of commit 3a41b4b with the main line's ECO stage. Release 1.0.1 builds it from eco/base/ and this tree's flow with the floorplan's pin-edge strips left out. Its synthesized netlist differs from release 1.0's only in the source paths of its attributes, and its floorplan, placement, clock tree and global route databases are the same bit for bit (runs/release_1_0_1_base.rst).
 
 ## RTL
 
-The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function) and a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged). The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
+The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function) a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged), and in release 1.0.1 pos_xbar's queue overflow assertions disabled in reset and the lane count taken from DRM_DEMAP_LANES where a bench defines it (e1adfaa, for the lockstep run from a random start and the lane benches). Neither change moves a synthesized cell: the final revision's netlist is the same as release 1.0's. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
 
 ## Targets and results
 
-Each figure names the run that made it. The base revision's figures come from its rebuild from the tag base-1.1 (runs/base_rebuild_run.rst, commit e9a2f6f) unless a row names another run. The final revision's come from its `make signoff` from a clean checkout (runs/reference_signoff_run.rst, commit 921754d), which repeated every figure of runs/final_signoff_run.rst (commit 83014c1) but the mutants, unless a row names another run.
+Each figure names the run that made it. The base revision's figures come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst) and the final revision's from its `make signoff` (runs/release_1_0_1_final.rst), both from clean clones at commit 8184a7a, unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -35,33 +48,32 @@ Each figure names the run that made it. The base revision's figures come from it
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
 | idle power | at most 15% of full-load standard-cell power | 6.1% (2.425 mW against 40.082 mW, typical corner; `make idle-power`) | 6.1% (2.628 mW against 42.904 mW, typical corner, final netlist under the final bench; `make idle-power`) |
 | testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
-| coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off), met | 99.85% of lines and 99.66% of branches (sign-off), met |
+| coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off), met | 100% of lines and 99.83% of branches (sign-off), met |
 | mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 23 of 30 (22 by the design's own bench) and 16 of 20, open |
 
 ## Open items
 
-- Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/reference_signoff_run.rst), 22 of 30 by the design's own bench alone, which is the count that binds at a release. The base revision's run counts 22 of 30 (runs/base_rebuild_run.rst), and its survivors carry the same numbers. Three attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. A fourth attempt ran the testbench at four and three lanes (`make lanes-bench`, doc/verification.rst, Lane benches). It reaches the states of 17, 21, 27, 30, 97 and 99 and catches the same changes in copies of the RTL, but sign-off's mutant check inserts its mutants into the RTL at two lanes and failed with the lane benches before its first mutant, so they stay out of sign-off and the count stays 23 of 30. This is the only check that the sign-off command leaves open on the final revision, so its release run fails.
-- Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so base-1.1 keeps base-1.0's floorplan. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
-- Clocks pass. The ECO stage delays SRAM clock pins that arrive more than 0.55 ns before the latest flip-flop, which leaves the final revision's SRAM lead at 0.162 to 0.333 ns at the slow corner against 0.3 to 0.4 ns planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
-- At the tags 1.0 and base-1.1, `make signoff` prints "every check ran and passed" when `signoff run` ends in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). After the tag 1.0 the recipe fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict, as it did in runs/reference_signoff_run.rst.
-- Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v. The views built with the current scripts from the final database of runs/reference_signoff_run.rst (commit 921754d) time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/views_per_corner.rst).
-- pos_xbar's no_metric_overflow assertion is not disabled in reset.
-- `make lanes-bench` passes every run at four lanes and fails workload and iteration at three, which stop at the bound between passes, since the specification gives the copy's cycles a set only at two and four lanes.
+- Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/release_1_0_1_final.rst). Sign-off counts its extra bench, and a release counts the design's own bench alone, which catches 22 of 30 and 16 of 20. The base revision's run counts 22 of 30 (runs/release_1_0_1_base.rst), and its survivors carry the same numbers with 12 among them. Four attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py, now on the final revision's passes, and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Fourth, the testbench at four and three lanes (`make lanes-bench`, doc/verification.rst, Lane benches) reaches the states of 17, 21, 27, 30, 97 and 99 and catches those changes in copies of the RTL, but sign-off's mutant check inserts its mutants into the RTL at two lanes and failed with the lane benches before its first mutant, so they stay out of sign-off. The testbench's new checks of s_dec_last, status_error, the FIFO and the decision latency left the count unchanged. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. This is the only check that the sign-off command leaves open on either revision, so the release run fails.
+- Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so the base revision keeps its floorplan without them. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
+- Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop, so the lead of the final revision's SRAMs on their port registers is 0.161 to 0.371 ns at the slow corner (`make sram-lead`). The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
+- In release 1.0, `make signoff` printed "every check ran and passed" when `signoff run` ended in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). The recipe now fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict.
+- Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v, and the typical corner's slacks are not compared with sign-off's. The views of the release run keep the antenna diodes in drm_demap.v and give an SDC for each mode and corner. They time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/release_1_0_1_final.rst and runs/views_per_corner.rst).
+- `make lanes-bench` passes every run at four lanes and fails workload and iteration at three, which stop at the bound between passes, since the specification gives the copy's cycles a set only at two and four lanes (signoff/pending, lanes-bench).
+- The testbench's checks of status_error take its rise within 4 core cycles of rst_fe_n and within 6 of a beat with an s_dec_last error, bounds that the interface chapter does not give. The rise after a framing drop and the fall after a clear are checked only in order, a new error in the same cycle as a clear cannot be made at the ports, and the decision latency is checked only in workload, iteration and reset_fe (doc/verification.rst, Not covered).
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
-- The locked limits give cells = 60000, while the requirements plan about 30,000 instances. The project works to its measured size.
 
 ## Use
 
 The project needs these tools on the machine: the sign-off command `signoff` (the project's sign-off, configured in signoff/), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD and OpenSTA, Yosys with read_slang, Verilator, Icarus Verilog, Python 3.11 with NumPy and, for `make views`, the klayout module, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The tree builds and signs off the final revision. The release of the final revision is tagged 1.0, and `signoff run signoff/drm_demap.toml --release` on its run fails on the mutants alone (runs/final_signoff_run.rst). The base revision is built from its tag, with its own sign-off configuration:
+The tree builds both revisions. Each has its own work folder and sign-off configuration:
 
 ```
-git checkout base-1.1
-make signoff
+make signoff                  # final revision: build/flow, signoff/drm_demap.toml
+make signoff REVISION=base    # base revision: build/flow_base, signoff/drm_demap_base.toml
 ```
 
-`make signoff` on the final revision first builds the base revision's floorplan from the tag with `make base-floorplan` and passes its folder to `signoff run` (-D base), whose frozen check compares the final layout's pins and outline with it. CI has no build of the tag. Its sign-off steps (`make signoff-function` and `make signoff-early`) leave the frozen check out, so CI does not judge the frozen pins and outline. Without the base floorplan the frozen check fails on the missing start database, so only `make signoff` with the tag present judges them. The lockstep run needs no tag, since it builds the base revision from eco/base/.
+With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_base, whose design.json names the copied RTL, testbench and cases, and builds its floorplan without the pin-edge strips. `make signoff` on the final revision first builds the base revision's floorplan in the same way (`make base-floorplan`, in build/base_floorplan) and passes its folder to `signoff run` (-D base), whose frozen check compares the final layout's pins and outline with it. CI's sign-off steps (`make signoff-function`, `make base-function` and `make signoff-early`) leave the frozen check out, so only `make signoff` judges the frozen pins and outline. `signoff run signoff/drm_demap.toml --release` on the final revision's run fails on the mutants (runs/release_1_0_1_final.rst).
 
 | Command | What it does |
 |---|---|
@@ -72,6 +84,7 @@ make signoff
 | `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
 | `make base-reference`, `make base-reference-bad` | the base revision's RTL renamed base_* in build/base_reference, which sign-off's extra bench (tests/base_reference.sv) runs beside the design as a cycle-exact reference on the ten runs with the iteration field at 0, and the assertion build with the reference on the workload run (two iterations), which must fail |
 | `make signoff-function` | `make base-reference`, then `signoff run` of lock, design, bench, coverage and mutants |
+| `make base-function` | the base revision's copy from eco/base/, then `signoff run signoff/drm_demap_base.toml` of lock, design and bench |
 | `make ci-flow` | synthesis, floorplan and global placement, with the constraints checked on the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-bad` | the same check on a floorplan that must fail |
@@ -79,7 +92,7 @@ make signoff
 | `make place` | placement through detailed placement, with setup repair |
 | `make cts` | the clock tree from flow/pre_cts.tcl and flow/post_cts.tcl, with timing repair |
 | `make global-route`, `make route`, `make eco`, `make finish` | global routing with repair, detailed routing with fill cells, the ECO stage on the routed database (hold delay cells, timing repair and antenna repair, flow/eco.tcl), and metal fill, final report and GDS |
-| `make signoff` | the base revision's floorplan (`make base-floorplan`) and reference (`make base-reference`), the whole flow to GDS, `signoff run` of every check with the frozen pins and outline judged against that floorplan, and the project's own checks on the final database, `make views-timing` and its bad cases after sign-off's report (SIGNOFF_ARGS=--record renews runs/signoff.csv) |
+| `make signoff` | the whole flow to GDS, `signoff run` of every check, and the project's own checks on the final database, then `make views-timing` and its bad cases after sign-off's report (SIGNOFF_ARGS=--record renews runs/signoff.csv); for the final revision first the base revision's floorplan (`make base-floorplan`) and reference (`make base-reference`), with the frozen pins and outline judged against that floorplan; REVISION=base builds the base revision instead |
 | `make scan-sim`, `make scan-sim-bad` | shifts a pattern through every scan chain of the final netlist, and the same on a chain that skips a flop, which must fail |
 | `make reset-sim`, `make reset-sim-bad` | four-state simulation of the final netlist through both resets, and the same with one status register unreset, which must fail |
 | `make clock-report`, `make clock-report-bad` | insertion delay, skew and port register spread at both corners, and the same on a placement without a tree and on a delayed sink, which must fail |
@@ -89,11 +102,12 @@ make signoff
 | `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, from both netlists against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with every driver annotated, each model's clock-to-output against the block's own and each SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one, on either netlist without its antenna diodes and on the slow corner's SDCs as the fast ones, each of which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
 | `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
-| `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of BASE_REF |
-| `make base-floorplan` | the base revision's floorplan, built by make from an export of BASE_REF (default the tag base-1.0) in BASE_WORK, the start database of sign-off's frozen check |
+| `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of the base revision's commit on main (BASE_REF, default 3a41b4b) |
+| `make base-floorplan` | the base revision's floorplan, built from this tree with REVISION=base in BASE_WORK (default build/base_floorplan), the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
 | `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ (outside CI) |
-| `make lanes-bench`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 and at 3 for the RTL and the testbench, every run of the bench at each, which fails at three lanes on the two runs that check the bound between passes; and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit (outside CI and sign-off) |
+| `make lanes-bench-4`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 for the RTL and the testbench, every run of the bench, and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit |
+| `make lanes-bench` | `make lanes-bench-4` and `make lanes-bench-3`, the same at three lanes, where workload and iteration fail on the bound between passes (outside CI) |
 
 ## Layout
 
@@ -107,6 +121,6 @@ make signoff
 | flow/ | ORFS configuration, Tcl hooks and the floorplan generator |
 | scripts/ | the floorplan check and the project's netlist and clock checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
-| eco/base/ | the base revision's RTL, testbench and cases as patches against the tree, applied to a copy for the lockstep run |
+| eco/base/ | the base revision's RTL, testbench and cases as patches against the tree, applied to copies for its own flow and sign-off, the lockstep run and the base reference |
 | doc/ | specification, interface, coding facts, verification, integration notes and design review |
 | runs/ | the table of runs and a record of each |
