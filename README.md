@@ -17,11 +17,11 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 | 1.0 | final | 83014c1 | runs/final_signoff_run.rst | SIGNOFF OPEN, mutants open |
 | 1.0 | base | e9a2f6f, not on main | runs/base_rebuild_run.rst | SIGNOFF OPEN, mutants open |
 
-Release 1.0's base revision was built from a commit outside main's history, whose inputs were the RTL, testbench, pins, floorplan and flow of commit 3a41b4b with the main line's ECO stage. Release 1.0.1 builds it from eco/base/ and this tree's flow with the floorplan's pin-edge strips left out. Its synthesized netlist differs from release 1.0's only in the source paths of its attributes, and its floorplan, placement, clock tree and global route databases are the same bit for bit (runs/release_1_0_1_base.rst).
+Release 1.0's base revision was built from a commit outside main's history, whose inputs were the RTL, testbench, pins, floorplan and flow of commit 3a41b4b with the main line's ECO stage. Release 1.0.1 builds it from eco/base/ and this tree's flow with the floorplan's pin-edge strips left out. Its synthesized netlist differs from release 1.0's only in the source paths of its attributes, and every database from the floorplan to the final one is the same bit for bit (runs/release_1_0_1_base.rst).
 
 ## RTL
 
-The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function) a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged), and in release 1.0.1 pos_xbar's queue overflow assertions disabled in reset and the lane count taken from DRM_DEMAP_LANES where a bench defines it (e1adfaa, for the lockstep run from a random start and the lane benches). Neither change moves a synthesized cell: the final revision's netlist is the same as release 1.0's. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
+The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function), a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged), and in release 1.0.1 pos_xbar's queue overflow assertions disabled in reset and the lane count taken from DRM_DEMAP_LANES where a bench defines it (e1adfaa, for the lockstep run from a random start and the lane benches). Neither change moves a synthesized cell: the final revision's netlist is the same as release 1.0's. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
 
 ## Targets and results
 
