@@ -196,7 +196,7 @@ The die is 2823.36 x 1890.00 um with its origin at the lower left corner, and th
      - x from 1593.04 to 2024.80 um
      - x from 1593.12 to 2024.16 um
 
-The east pins face the Viterbi decoder. Within the north window, clk_fe stands at x = 1600.80 um and clk_core at 1832.16 um. The LEF gives every pin's place. The pins of the final run span the same ranges as those of the mended run, and sign-off's frozen check passed on the final revision's pins and outline against the floorplan of base-1.0.
+The east pins face the Viterbi decoder. Within the north window, clk_fe stands at x = 1600.80 um and clk_core at 1832.16 um. The LEF gives every pin's place. The pins of the final run span the same ranges as those of the mended run, and sign-off's frozen check passed on the final revision's pins and outline against the base revision's floorplan, which release 1.0.1 builds from this tree (make base-floorplan) bit for bit as before.
 
 Supply and power grid
 ---------------------
