@@ -231,7 +231,9 @@ module cell_fifo (
 
   // landing register at the macro pins
   always_ff @(posedge clk_core) begin
-    landing <= read_data;
+    if (macro_valid) begin
+      landing <= read_data;
+    end
   end
 
   always_ff @(posedge clk_core) begin

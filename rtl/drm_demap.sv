@@ -44,7 +44,7 @@ module drm_demap
   logic rst_fe_sync_n;
 
   reset_sync u_rst_core (
-    .clk        (clk_core),
+    .clk        (clk_running),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
     .rst_sync_n (rst_core_sync_n)
@@ -58,6 +58,26 @@ module drm_demap
   );
 
   // root clock gates
+  // the running branch passes a gate that is always open, so that its delay matches the other branches
+  // without a chain of delay buffers
+
+  logic enable_control;
+  logic clk_control;
+  logic clk_running;
+
+  clock_gate u_cg_running (
+    .clk         (clk_core),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (clk_running)
+  );
+
+  clock_gate u_cg_control (
+    .clk         (clk_core),
+    .enable      (enable_control),
+    .test_enable (scan_en),
+    .gated_clk   (clk_control)
+  );
 
   logic enable_store;
   logic enable_lanes;
@@ -123,7 +143,7 @@ module drm_demap
     .s_cell_tdata  (s_cell_tdata),
     .s_cell_tuser  (s_cell_tuser),
     .s_cell_tlast  (s_cell_tlast),
-    .clk_core      (clk_core),
+    .clk_core      (clk_running),
     .rst_core_n    (rst_core_sync_n),
     .read_allowed  (read_allowed),
     .word_valid    (word_valid),
@@ -157,7 +177,7 @@ module drm_demap
   logic          decision_error;
 
   frame_ctrl u_frame_ctrl (
-    .clk               (clk_core),
+    .clk               (clk_control),
     .rst_n             (rst_core_sync_n),
     .word_valid        (word_valid),
     .word_ready        (word_ready),
@@ -185,6 +205,7 @@ module drm_demap
     .stream_busy       (stream_busy),
     .copy_busy         (copy_busy),
     .decision_error    (decision_error),
+    .enable_control    (enable_control),
     .enable_store      (enable_store),
     .enable_lanes      (enable_lanes),
     .enable_bank       (enable_bank),
@@ -205,7 +226,7 @@ module drm_demap
   cell_t       store_write_data;
 
   cell_perm u_cell_perm (
-    .clk            (clk_core),
+    .clk            (clk_control),
     .rst_n          (rst_core_sync_n),
     .frame_begin    (frame_begin),
     .cells          (cells),

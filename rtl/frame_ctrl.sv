@@ -33,6 +33,7 @@ module frame_ctrl
   input  logic          copy_busy,
   input  logic          decision_error,
 
+  output logic          enable_control,
   output logic          enable_store,
   output logic          enable_lanes,
   output logic          enable_bank,
@@ -574,6 +575,18 @@ module frame_ctrl
       status_idle <= (phase_next == DRAIN) & fifo_empty & ~perm_busy;
     end
   end
+
+  // control branch gate
+  // The gate is open in reset and in every cycle in which a register below it can change. With the FIFO
+  // empty, the front-end reset flag unchanged and the sequencer drained, every register of this unit and
+  // of the cell permutation holds, so the closed gate changes nothing at the ports.
+  logic control_quiet;
+
+  assign control_quiet = fifo_empty & (fe_in_reset == fe_in_reset_seen) & (phase == DRAIN)
+                       & cell_ready & ~perm_busy & ~perm_busy_seen
+                       & ~enable_store & ~enable_lanes & ~enable_bank & ~enable_stream & ~enable_reenc
+                       & (level_start == '0) & ~status_busy & status_idle & (status_error | ~decision_error);
+  assign enable_control = ~rst_n | ~control_quiet;
 
   // checks
   no_read_in_process : assert property (@(posedge clk) disable iff (!rst_n)
