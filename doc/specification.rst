@@ -85,7 +85,7 @@ Clocking
 
 The clocks are asynchronous. The crossings are the FIFO's Gray pointers, each side's reset flag and the resets. Pointers pass through three flip-flops and reset flags through two, so a flag always arrives no later than a pointer that changed at the same moment, and a flush holds the pointer comparison in the same cycle. The FIFO's word crosses as held data, qualified by the synchronized write pointer.
 
-clk_core enters in the north pin window. Below it stand five root clock gates, for cell_store, the lanes with bit_perm, pos_bank with pos_xbar, metric_stream and reencoder, enabled by frame_ctrl. The FIFO's read side and frame_ctrl are on the ungated branch. Synthesis inserts enable gates below the root gates. Every gate is sg13g2_slgcp_1, and scan_en drives its test enable. The tree is balanced over the root gates and the fourteen macros to at most 3.0 ns of insertion delay and 0.6 ns of skew, and the registers on port paths lie within 0.25 ns of their mean arrival. Each SRAM clock pin is clocked ahead of the registers at its port, as SRAM clock lead gives.
+clk_core enters in the north pin window. Below it stand seven root clock gates. Five, for cell_store, the lanes with bit_perm, pos_bank with pos_xbar, metric_stream and reencoder, are enabled by frame_ctrl. A sixth clocks frame_ctrl and cell_perm and closes while the block is drained. The seventh is always enabled and clocks the running branch, which holds the core reset synchronizer and the FIFO's read side with its flag and pointer synchronizers. It gives that branch the same delay as the gated ones, so that no chain of delay buffers is needed to balance it. Synthesis inserts enable gates below the root gates. Every gate is sg13g2_slgcp_1, and scan_en drives its test enable. The tree is balanced over the root gates and the fourteen macros to at most 3.0 ns of insertion delay and 0.6 ns of skew, and the registers on port paths lie within 0.25 ns of their mean arrival. Each SRAM clock pin is clocked ahead of the registers at its port, as SRAM clock lead gives.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +102,12 @@ clk_core enters in the north pin window. Below it stand five root clock gates, f
      - a metric stream
    * - u_cg_reenc
      - taking a level's decisions
+   * - u_cg_control
+     - in reset, and whenever a register of frame_ctrl or cell_perm can change
+   * - u_cg_running
+     - always
+
+u_cg_control is closed only while the FIFO is empty, the front-end reset flag is unchanged, the sequencer is drained, cell_perm holds no cell and every root enable, start pulse and status output has settled. In that state no register below it can change, so the gate changes nothing at the ports. A word written into the FIFO, a change of the front-end reset flag or the core reset opens it in time for the edge at which the first register changes. The flag and pointer synchronizers and the flush stay on the running branch, so the flag still arrives no later than the pointer.
 
 SRAM clock lead
 ~~~~~~~~~~~~~~~

@@ -116,9 +116,13 @@ set ungated {}
 foreach iterm [load_pins $core_net] {
   if {[lsearch -exact $root_gates [$iterm getInst]] < 0} { lappend ungated $iterm }
 }
-set free [clock_buffer clkroot_free $core_net $ungated $hub_x $hub_y]
-set hub_cells [list $free]
-set domains [list [[$free findITerm X] getNet]]
+set hub_cells {}
+set domains {}
+if {[llength $ungated]} {
+  set free [clock_buffer clkroot_free $core_net $ungated $hub_x $hub_y]
+  lappend hub_cells $free
+  lappend domains [[$free findITerm X] getNet]
+}
 foreach gate $root_gates {
   regsub {^u_cg_} [lindex [split [$gate getName] .] 0] {} name
   set gated [[$gate findITerm GCLK] getNet]
