@@ -8,7 +8,7 @@ Neither revision is **signed off**. Release 1.0.1 builds both from this tree at 
 
 ## Releases
 
-Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/ from the base revision's commit on main.
+Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/ from the base revision's commit on main, and `make release-patches`, which writes eco/release_1_0_1/ from release 1.0.1's commit.
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
@@ -103,6 +103,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
 | `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
 | `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of the base revision's commit on main (BASE_REF, default 3a41b4b) |
+| `make release-patches` | eco/release_1_0_1/ written from rtl/ and the base copy of `make base-rtl` to release 1.0.1's RTL of each revision (RELEASE_REF, default 8184a7a) |
 | `make base-floorplan` | the base revision's floorplan, built from this tree with REVISION=base in BASE_WORK (default build/base_floorplan), the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
 | `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ (outside CI) |
@@ -122,5 +123,6 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | scripts/ | the floorplan check and the project's netlist and clock checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | eco/base/ | the base revision's RTL, testbench and cases as patches against the tree, applied to copies for its own flow and sign-off, the lockstep run and the base reference |
+| eco/release_1_0_1/ | release 1.0.1's RTL of both revisions as patches against the tree's copies, for the lockstep against that release |
 | doc/ | specification, interface, coding facts, verification, integration notes and design review |
 | runs/ | the table of runs and a record of each |
