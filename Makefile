@@ -378,8 +378,8 @@ mutant-proofs:
 	python3 tests/mutant_proofs.py --work $(MUTANT_PROOFS)
 
 ci: model-check bench-assert bench-assert-bad bench-decoder-bad bench-error-bad bench-fifo-bad bench-latency-bad \
-    lanes-bench-4 lanes-bench-bad base-reference-bad lockstep lockstep-bad signoff-function base-function ci-flow \
-    check-floorplan check-floorplan-bad signoff-early
+    lanes-bench-4 lanes-bench-bad base-reference-bad lockstep lockstep-bad lockstep-release lockstep-release-bad \
+    signoff-function base-function ci-flow check-floorplan check-floorplan-bad signoff-early
 
 FORCE:
 
@@ -711,7 +711,8 @@ release-patches:
 # s_dec_last errors; every output is compared in every cycle of both clocks
 LOCKSTEP_WORK ?= build/lockstep
 LOCKSTEP_JOBS ?= 2
-LOCKSTEP_TOOL = python3 tests/lockstep.py --jobs $(LOCKSTEP_JOBS) --base $(LOCKSTEP_WORK)/base/design.json
+LOCKSTEP_SCRIPT = python3 tests/lockstep.py --jobs $(LOCKSTEP_JOBS)
+LOCKSTEP_TOOL = $(LOCKSTEP_SCRIPT) --base $(LOCKSTEP_WORK)/base/design.json
 LOCKSTEP = $(LOCKSTEP_TOOL) --final $(LOCKSTEP_WORK)/renamed/files.txt --work $(LOCKSTEP_WORK)/check
 
 # s_dec_last comes late in levels 0, 1 and 2 of the frames of phases 3, 4 and 5, and early in level 2 of phase 6's,
@@ -750,6 +751,75 @@ lockstep-bad: lockstep-rtl
 	fi
 	grep -E "^FAIL test=reset_fe,start=ones .*: LOCKSTEP DIFF at [0-9.]+ ns, clk_core cycle [0-9]+: s_dec_ready " \
 	  $(LOCKSTEP_WORK)/end_by_count.log
+
+# each revision in lockstep with release 1.0.1's rtl of the same revision, renamed release_*: every run of the
+# revision's own testbench on its cases as they are, and the harness's stimulus around the clock gates
+# (tests/release_harness.sv), every output compared in every cycle of both clocks. The final revision's release copy
+# is rtl/ with eco/release_1_0_1/rtl.patch, and the base revision's is the base copy of base-rtl with
+# eco/release_1_0_1/base_rtl.patch; both patches must apply exactly.
+LOCKSTEP_RELEASE = build/lockstep_release
+LOCKSTEP_RELEASE_COPY = --copy-top release_drm_demap --labels tree,release --keep-field
+RELEASE_HARNESS = python3 tests/release_harness.py --jobs $(LOCKSTEP_JOBS)
+
+.PHONY: lockstep-release lockstep-release-final lockstep-release-base lockstep-release-bad
+
+lockstep-release: lockstep-release-final lockstep-release-base
+
+# $(call release_rename,FOLDER): the release copy in FOLDER/release renamed release_* in FOLDER/renamed
+define release_rename
+	rm -rf $(1)/renamed
+	python3 tests/rename_modules.py $(1)/release/design.json --prefix release_ --out $(1)/renamed
+endef
+
+lockstep-release-final:
+	$(MAKE) --no-print-directory base-rtl BASE_COPY=$(LOCKSTEP_RELEASE)/final/release BASE_PATCH=$(RELEASE_PATCH)
+	$(call release_rename,$(LOCKSTEP_RELEASE)/final)
+	status=0; \
+	$(LOCKSTEP_SCRIPT) --design design.json --copy $(LOCKSTEP_RELEASE)/final/renamed/files.txt $(LOCKSTEP_RELEASE_COPY) \
+	  --work $(LOCKSTEP_RELEASE)/final/check || status=1; \
+	$(RELEASE_HARNESS) --design design.json --copy $(LOCKSTEP_RELEASE)/final/renamed/files.txt \
+	  --work $(LOCKSTEP_RELEASE)/final/harness || status=1; \
+	exit $$status
+
+# the base revision adds the lockstep run's decoder faults, since no base case has an s_dec_last error
+LOCKSTEP_RELEASE_BASE = $(LOCKSTEP_SCRIPT) --design $(LOCKSTEP_RELEASE)/base/tree/design.json \
+                        --copy $(LOCKSTEP_RELEASE)/base/renamed/files.txt $(LOCKSTEP_RELEASE_COPY) \
+                        --work $(LOCKSTEP_RELEASE)/base/check
+
+lockstep-release-base:
+	$(MAKE) --no-print-directory base-rtl BASE_COPY=$(LOCKSTEP_RELEASE)/base/tree
+	$(MAKE) --no-print-directory base-tb BASE_COPY=$(LOCKSTEP_RELEASE)/base/tree
+	$(MAKE) --no-print-directory base-rtl BASE_COPY=$(LOCKSTEP_RELEASE)/base/release
+	patch -d $(LOCKSTEP_RELEASE)/base/release -p1 -F0 -N --batch --no-backup-if-mismatch -r - < $(RELEASE_BASE_PATCH)
+	$(call release_rename,$(LOCKSTEP_RELEASE)/base)
+	status=0; \
+	$(LOCKSTEP_RELEASE_BASE) || status=1; \
+	$(LOCKSTEP_RELEASE_BASE) $(DECODER_FAULTS) || status=1; \
+	$(RELEASE_HARNESS) --design $(LOCKSTEP_RELEASE)/base/tree/design.json --copy $(LOCKSTEP_RELEASE)/base/renamed/files.txt \
+	  --work $(LOCKSTEP_RELEASE)/base/harness || status=1; \
+	exit $$status
+
+# the harness must fail on the final revision with a control gate that opens a core cycle late, and with the core's
+# flag of the clk_fe reset clocked behind the control gate, each at its rst_fe_n with the gate closed
+LOCKSTEP_RELEASE_BAD = $(LOCKSTEP_RELEASE)/bad
+
+# $(call gate_fault,FAULT,FAILURE LINE): the harness must fail with that line on the final rtl with FAULT
+define gate_fault
+	python3 tests/cases/gate_faults.py $(1) design.json $(LOCKSTEP_RELEASE_BAD)/$(1)
+	if $(RELEASE_HARNESS) --design $(LOCKSTEP_RELEASE_BAD)/$(1)/design.json --copy $(LOCKSTEP_RELEASE)/final/renamed/files.txt \
+	    --work $(LOCKSTEP_RELEASE_BAD)/$(1)/check --starts ones > $(LOCKSTEP_RELEASE_BAD)/$(1).log 2>&1; then \
+	  echo "$@: the harness passed the final rtl with the fault $(1)"; exit 1; \
+	fi
+	grep -E "^FAIL harness,start=ones .*: LOCKSTEP DIFF at [0-9.]+ ns, clk_core cycle [0-9]+: $(2)" \
+	  $(LOCKSTEP_RELEASE_BAD)/$(1).log
+	grep -E "^  HARNESS difference during rst_fe_n with the control gate closed" $(LOCKSTEP_RELEASE_BAD)/$(1).log
+endef
+
+lockstep-release-bad:
+	$(MAKE) --no-print-directory base-rtl BASE_COPY=$(LOCKSTEP_RELEASE)/final/release BASE_PATCH=$(RELEASE_PATCH)
+	$(call release_rename,$(LOCKSTEP_RELEASE)/final)
+	$(call gate_fault,control_late,status_error tree 0 release 1)
+	$(call gate_fault,fe_flag_gated,status_error tree 0 release 1)
 
 # base revision's floorplan, built from this tree with the same pin plan: the start database of the frozen pins and
 # outline that the final revision's sign-off judges

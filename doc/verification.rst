@@ -655,6 +655,88 @@ The lockstep run leaves out the following.
 - test_mode and scan_en, which the testbench holds at 0.
 - Any input sequence other than those of the thirteen runs and their seeds.
 
+Lockstep with release 1.0.1
+---------------------------
+
+Commit 03a24f5 puts frame_ctrl and cell_perm behind a sixth root gate, u_cg_control, which frame_ctrl's enable_control opens in reset and whenever one of their registers can change. The core's reset synchronizer and the FIFO's read side move behind u_cg_running, whose enable is tied high, and the FIFO's landing register loads only with a read. None of this may change an output in any cycle of either clock, so ``make lockstep-release`` runs each revision beside release 1.0.1's RTL of the same revision (commit 8184a7a): ``make lockstep-release-final`` and ``make lockstep-release-base``.
+
+The release's RTL is kept as two generated patches, so that only ``make release-patches`` reads the history. eco/release_1_0_1/rtl.patch takes rtl/ to the release's rtl/, and eco/release_1_0_1/base_rtl.patch takes the base copy of ``make base-rtl`` to the release's rtl/ with the release's own eco/base/rtl.patch applied. Both must apply exactly, without fuzz, and tests/rename_modules.py renames the copy release\_. Each revision then runs two simulations, each from all ones and from a random state, as the lockstep run does.
+
+- tests/lockstep.py runs every entry of the revision's own testbench on its cases as they are, with the iteration field kept: the final testbench with tests/cases, and the base testbench and cases of ``make base-tb``. The base revision adds the lockstep run's decoder fault run, since no base case has an s_dec_last error. tests/lockstep_compare.sv is bound into the design and instantiates release_drm_demap in place of final_drm_demap, and its difference lines name the two copies tree and release.
+- tests/release_harness.sv holds both copies on the same pins with tests/output_compare.sv and drives stimulus that the locked cases do not give. It reads the gated clocks of the tree's copy a quarter period after each core edge, and a gate has closed when it passed one edge and not the next. tests/release_harness.py builds it and gives it three frames at depth 1, whose packets and decoded beat counts come from the model: 64-QAM with N = 64, 16-QAM with N = 100, one iteration and the clear bit, and 64-QAM with N = 72, whose decoder ends every level halfway with s_dec_last. The decoder answers each level after its stream and tells the frames apart by the stream's length.
+
+A probe bound into the design and run once on the reset runs of both testbenches counted 20 clk_fe resets alone in reset_fe and, in the final testbench, 26 in iteration. None of them found both FIFO pointers at zero, and six of those in reset_fe came with the control gate closed. The harness adds the steps below, in this order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Stimulus
+   * - resets, pointers at zero
+     - rst_fe_n alone, rst_core_n alone and both, each 8 clk_fe cycles long, with the control gate closed and the FIFO empty, at six phases of the core cycle, after the gate has been closed for 4 to 29 core edges
+   * - resets, pointers away from zero
+     - each kind twice more, after a lone cell and after a frame, with a frame presented at the release
+   * - beats after a closing
+     - for each of the six gates, a cell and a packet with its frame, presented just after the first core edge that the gate does not pass and again one clk_fe cycle later; the control gate closes after a lone cell, and the others during a frame, from the rise of status_busy
+   * - pointer arrivals
+     - two lone cells 0 to 15 clk_fe cycles apart, so that the second write pointer reaches the core around the control gate's closing after the first
+   * - shift entry
+     - with every gate closed, test_mode and scan_en together for 48 core cycles, test_mode four cycles around scan_en, scan_en low three cycles in twelve, and test_mode alone with both resets taken from the pins, each followed by a frame
+   * - last frame
+     - the 16-QAM frame with the clear bit
+
+A harness run fails on the first difference, on a wait of 100,000 core cycles for a closing, and when the control gate never closed and reopened, when a kind of reset missed either pointer state, when no cell or no packet was taken in the first clk_fe cycle after a closing of each gate, when no shift entry found the gate closed, and when a metric stream has no frame's length. After a difference it prints the step, for example ``HARNESS difference during rst_fe_n with the control gate closed, pointers at zero, phase 0``. Its first summary line gives the cycles compared and the control gate's closings, for example ``HARNESS compared 43893 clk_core and 11987 clk_fe cycles, the control gate closed 106 times and reopened 105 times`` (final revision, from all ones). Both starts give the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Testbench runs
+     - clk_core and clk_fe cycles compared
+     - Harness runs
+     - clk_core and clk_fe cycles compared
+     - Control gate closed and reopened
+   * - final
+     - 24 of 24 pass
+     - 2,230,190 and 609,030
+     - 2 of 2 pass
+     - 87,786 and 23,974
+     - 212 and 210
+   * - base
+     - 26 of 26 pass, decoder faults included
+     - 1,330,724 and 363,394
+     - 2 of 2 pass
+     - 80,678 and 22,032
+     - 212 and 210
+
+In each harness run each kind of reset comes six times with both pointers at zero and twice with them away from zero, a cell and a packet are taken in the first clk_fe cycle after a closing of each of the six gates, and all four shift entries find the control gate closed. Of the write pointers that reach the core while the gate is closed, 2 (base revision 3) arrive at its first closed edge and 2 (base 1) at its second, and 16 arrive with the gate open. After both resets the control gate closes before the core's flag of the clk_fe reset has left reset, since the flag and its copy in frame_ctrl agree, and it opens when the flag falls. The harness's first reset falls in that window. 46 frames complete in each run, and status_error is low at the end. Both targets took 130 s on two jobs, four builds included, on a loaded machine.
+
+``make lockstep-release-bad`` builds the harness around two copies of the final RTL, written by tests/cases/gate_faults.py, and each must fail from all ones with a LOCKSTEP DIFF line at a clk_fe reset with the gate closed. It took 51 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Copy
+     - Failure
+   * - control_late
+     - u_cg_control enabled by enable_control and its value a core cycle before, so that the gate opens a cycle late
+     - LOCKSTEP DIFF at 2589.096 ns, clk_core cycle 161: status_error tree 0 release 1, during rst_fe_n at phase 1
+   * - fe_flag_gated
+     - cell_fifo's u_fe_flag clocked by clk_control
+     - LOCKSTEP DIFF at 1266.768 ns, clk_core cycle 42: status_error tree 0 release 1, during rst_fe_n at phase 0
+
+Neither fault needs the harness. Run once under the final testbench's lockstep, each fails all twelve runs from all ones at the first reset: the late gate lowers status_idle a cycle late (611.160 ns), and the gated flag, whose clock stops before it has left reset, never raises s_cell_tready (488.928 ns). A copy of frame_ctrl whose control_quiet leaves out the flag term, run once, fails reset_fe of the testbench's lockstep at 28,735.632 ns (status_error) and the harness's first rst_fe_n. No fault has yet been found that the harness alone catches.
+
+The lockstep against release 1.0.1 leaves out the following.
+
+- The gates as built. Both simulations run the RTL with the model of the gate cell (tb/clock_gate_cell.sv), two states and no delays, so the netlist's gates, the clock tree and its timing are not in them.
+- Scan shift. The RTL has no scan multiplexers, so shift mode here is the functional logic with every gate forced open and the SRAMs disabled. scripts/scan_sim.py shifts the netlist's chains.
+- Shift entry while a frame is in process, and resets during a frame in the harness, which the testbench runs give only with the control gate open.
+- Frames at depth 5, long stretches of m_metric_tready low (the harness lowers it in one cycle in eight on average), and configuration changes with frames in the store, in the harness. The testbench runs give these with the gate open.
+- A write pointer reaching the core at the control gate's first closed edge is not forced. The cell pairs find it in each run, but the run does not fail without it, and a change of the FIFO's or frame_ctrl's latencies can move it.
+- Any input sequence other than those of the runs, and any proof of equivalence.
+
 Bit permutation proof
 ---------------------
 

@@ -75,15 +75,15 @@ module base_reference (
   );
 
   output_compare u_compare (
-    .clk_core      (clk_core),
-    .clk_fe        (clk_fe),
-    .rst_core_n    (rst_core_n),
-    .rst_fe_n      (rst_fe_n),
-    .base_outputs  ({base_s_cell_tready, base_m_metric_tvalid, base_m_metric_tdata, base_m_metric_tlast,
-                     base_m_metric_tuser, base_s_dec_ready, base_status_busy, base_status_frame_done,
-                     base_status_error, base_status_idle, base_scan_out}),
-    .final_outputs ({s_cell_tready, m_metric_tvalid, m_metric_tdata, m_metric_tlast, m_metric_tuser, s_dec_ready,
-                     status_busy, status_frame_done, status_error, status_idle, scan_out})
+    .clk_core       (clk_core),
+    .clk_fe         (clk_fe),
+    .rst_core_n     (rst_core_n),
+    .rst_fe_n       (rst_fe_n),
+    .first_outputs  ({base_s_cell_tready, base_m_metric_tvalid, base_m_metric_tdata, base_m_metric_tlast,
+                      base_m_metric_tuser, base_s_dec_ready, base_status_busy, base_status_frame_done,
+                      base_status_error, base_status_idle, base_scan_out}),
+    .second_outputs ({s_cell_tready, m_metric_tvalid, m_metric_tdata, m_metric_tlast, m_metric_tuser, s_dec_ready,
+                      status_busy, status_frame_done, status_error, status_idle, scan_out})
   );
 
 endmodule

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# the base revision's copy and a renamed copy of the final rtl side by side under the base testbench, on copies of the
-# base cases with the iteration field cleared
+# a design under its own testbench with a renamed copy of another rtl beside it on the same inputs: the base revision
+# with the final rtl on copies of the base cases with the iteration field cleared, or a revision with release
+# 1.0.1's rtl of the same revision on its cases as they are
 import argparse
 import hashlib
 import json
@@ -27,20 +28,18 @@ ITERATION_SHIFT = 17
 STARTS = {"ones": ["+verilator+rand+reset+1"], "random": ["+verilator+rand+reset+2"]}
 
 
-def build(design, final_files, work, jobs):
-    sources = [(ROOT / name).resolve() for name in design["files"]]
-    sources += final_files
-    sources += [(ROOT / name).resolve() for name in design["bench"]["files"]]
+def build(sources, top, work, jobs, timescale="1ns/1ps", defines=(), compare=COMPARE):
     folders = sorted({path.parent for path in sources})
-    sources += COMPARE
+    sources = [*sources, *compare]
     models = kit_models()
     if shutil.which("verilator") is None:
         raise BenchError("verilator is not installed")
 
-    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", design["bench"].get("timescale", "1ns/1ps"),
+    command = ["verilator", "--binary", "--timing", "--assert", "--timescale", timescale,
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-TIMESCALEMOD", "-Wno-ZERODLY",
                "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique", "-j", str(jobs),
-               "--Mdir", str(work / "obj"), "--top-module", design["bench"]["top"], "-o", "lockstep",
+               *[f"-D{define}" for define in defines],
+               "--Mdir", str(work / "obj"), "--top-module", top, "-o", "lockstep",
                *[f"-I{folder}" for folder in folders], *map(str, models), str(GATE_MODEL), *map(str, sources)]
 
     # the build is kept while its command and every source are unchanged
@@ -65,8 +64,8 @@ def build(design, final_files, work, jobs):
     return binary, True
 
 
-def copy_case(cases, test, target, settings, late_levels, early_levels):
-    # every packet's iteration field is cleared, then set where settings name the packet
+def copy_case(cases, test, target, settings, late_levels, early_levels, clear=True):
+    # every packet's iteration field is cleared, unless clear is false, then set where settings name the packet
     source = cases / test
     if not (source / "input.hex").exists():
         raise BenchError(f"no case {source}")
@@ -84,9 +83,12 @@ def copy_case(cases, test, target, settings, late_levels, early_levels):
         if not (value >> 32) & 1 or (value >> 20) & 7:
             continue
         field = (value >> ITERATION_SHIFT) & 7
-        cleared += field != 0
-        value &= ~(7 << ITERATION_SHIFT)
-        value |= settings.pop(packets, 0) << ITERATION_SHIFT
+        if clear:
+            cleared += field != 0
+            value &= ~(7 << ITERATION_SHIFT)
+        if packets in settings:
+            value &= ~(7 << ITERATION_SHIFT)
+            value |= settings.pop(packets) << ITERATION_SHIFT
         lines[number] = f"{value:0{len(line)}x}"
         packets += 1
     if settings:
@@ -123,8 +125,9 @@ def copy_case(cases, test, target, settings, late_levels, early_levels):
     return packets, cleared
 
 
-def run(binary, plusargs, start_state, period_ns, folder, seconds):
-    name = ",".join([argument.lstrip("+") for argument in plusargs.split()] + [f"start={start_state}"])
+def run(binary, plusargs, start_state, period_ns, folder, seconds, label=None):
+    label = label or ",".join(argument.lstrip("+") for argument in plusargs.split())
+    name = f"{label},start={start_state}"
     log = folder / f"{name}.log"
     command = [str(binary), "+verilator+seed+1", *STARTS[start_state], *plusargs.split(), "+lockstep_counts",
                f"+period_ns={period_ns}"]
@@ -161,9 +164,15 @@ def run(binary, plusargs, start_state, period_ns, folder, seconds):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="The base and final rtl in lockstep under the base testbench.")
-    parser.add_argument("--base", required=True, help="design.json of the base revision's copy, with its testbench")
-    parser.add_argument("--final", required=True, help="files.txt of the renamed final rtl")
+    parser = argparse.ArgumentParser(description="A design and a renamed copy of another rtl in lockstep under the "
+                                                 "design's testbench.")
+    parser.add_argument("--base", "--design", dest="base", required=True,
+                        help="design.json of the design and its testbench (the base revision's copy)")
+    parser.add_argument("--final", "--copy", dest="final", required=True,
+                        help="files.txt of the renamed rtl beside it (the final rtl)")
+    parser.add_argument("--copy-top", default="final_drm_demap", help="top module of the renamed rtl")
+    parser.add_argument("--labels", default="base,final", help="names of the design and the copy in a difference line")
+    parser.add_argument("--keep-field", action="store_true", help="run the cases with their iteration fields as they are")
     parser.add_argument("--work", required=True, help="folder for the build")
     parser.add_argument("--label", default="clear", help="folder under --work for the cases and the logs")
     parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
@@ -213,6 +222,10 @@ def main():
             raise BenchError(f"--set-iterations {entry}: not TEST:PACKET=VALUE with a value from 0 to 7")
         settings.setdefault(match.group(1), {})[int(match.group(2))] = int(match.group(3))
 
+    labels = arguments.labels.split(",")
+    if len(labels) != 2 or not all(re.fullmatch(r"\w+", label) for label in labels):
+        raise BenchError(f"--labels {arguments.labels}: not two names")
+
     late = {}
     early = {}
     for option, values, table in [("--late-last", arguments.late_last, late), ("--early-last", arguments.early_last, early)]:
@@ -236,16 +249,23 @@ def main():
         chosen = settings.pop(test, {})
         levels = late.pop(test, set())
         cut = early.pop(test, set())
-        packets, cleared = copy_case(cases, test, folder / "tests/cases" / test, dict(chosen), set(levels), set(cut))
+        packets, cleared = copy_case(cases, test, folder / "tests/cases" / test, dict(chosen), set(levels), set(cut),
+                                     not arguments.keep_field)
         changed = "".join(f", then packet {packet} set to {value}" for packet, value in sorted(chosen.items()))
         changed += "".join(f", s_dec_last of level {level} late" for level in sorted(levels))
         changed += "".join(f", s_dec_last of level {level} early" for level in sorted(cut))
-        print(f"case {test}: {packets} packets, the field cleared in {cleared}{changed}")
+        field = "the field kept" if arguments.keep_field else f"the field cleared in {cleared}"
+        print(f"case {test}: {packets} packets, {field}{changed}")
     if settings or late or early:
         raise BenchError(f"--set-iterations, --late-last or --early-last names no run's case: "
                          f"{', '.join([*settings, *late, *early])}")
 
-    binary, built = build(design, final_files, work, arguments.jobs)
+    sources = [(ROOT / name).resolve() for name in design["files"]]
+    sources += final_files
+    sources += [(ROOT / name).resolve() for name in design["bench"]["files"]]
+    defines = [f"LOCKSTEP_COPY={arguments.copy_top}", f'LOCKSTEP_FIRST="{labels[0]}"', f'LOCKSTEP_SECOND="{labels[1]}"']
+    binary, built = build(sources, design["bench"]["top"], work, arguments.jobs,
+                          design["bench"].get("timescale", "1ns/1ps"), defines)
     print(f"{'built' if built else 'kept'} {binary} ({time.monotonic() - start:.0f} s)")
 
     period_ns = design["clocks"][0]["period_ns"]

@@ -1,15 +1,19 @@
-// Every output of the base revision against the final revision's, for the lockstep run and the base reference.
+// Every output of one copy of the block against another's, for the lockstep runs and the base reference, which
+// name the two copies in FIRST and SECOND (base and final unless set).
 // The outputs are read at the falling edges, which no register or macro of either revision uses, so that neither
 // copy is read part way through the rising edge that drives its outputs.
 module output_compare
   import bench_pkg::*;
-(
+#(
+  parameter string FIRST = "base",
+  parameter string SECOND = "final"
+) (
   input logic        clk_core,
   input logic        clk_fe,
   input logic        rst_core_n,
   input logic        rst_fe_n,
-  input logic [83:0] base_outputs,
-  input logic [83:0] final_outputs
+  input logic [83:0] first_outputs,
+  input logic [83:0] second_outputs
 );
 
   // the outputs in the order of the block's port list, from the top bits down
@@ -40,10 +44,10 @@ module output_compare
     for (int k = 0; k < PORTS; k++) begin
       low -= WIDTHS[k];
       mask = ~({84{1'b1}} << WIDTHS[k]);
-      if (((base_outputs >> low) & mask) !== ((final_outputs >> low) & mask)) begin
+      if (((first_outputs >> low) & mask) !== ((second_outputs >> low) & mask)) begin
         differed = 1'b1;
-        $display("LOCKSTEP DIFF at %0.3f ns, %s cycle %0d: %s base %0h final %0h", $realtime, clock, cycle, names[k],
-                 64'((base_outputs >> low) & mask), 64'((final_outputs >> low) & mask));
+        $display("LOCKSTEP DIFF at %0.3f ns, %s cycle %0d: %s %s %0h %s %0h", $realtime, clock, cycle, names[k],
+                 FIRST, 64'((first_outputs >> low) & mask), SECOND, 64'((second_outputs >> low) & mask));
         fail($sformatf("lockstep: %s differs in %s cycle %0d", names[k], clock, cycle));
         return;
       end
