@@ -8,7 +8,7 @@ Neither revision is **signed off**. Release 1.0.1 builds both from this tree at 
 
 ## Releases
 
-Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/ from the base revision's commit on main.
+Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/ from the base revision's commit on main, and `make release-patches`, which writes eco/release_1_0_1/ from release 1.0.1's commit.
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
@@ -82,6 +82,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make bench-assert`, `make bench-assert-bad` | the testbench built with the RTL assertions on and the decision latency check (tests/decision_latency.sv) bound in, and the same on pos_xbar without its same-word hold, and on pos_xbar without that hold in its decision writes alone (noisy run), each of which must fail |
 | `make bench-decoder-bad`, `make bench-error-bad`, `make bench-fifo-bad`, `make bench-latency-bad` | the assertion build on a copy of one RTL file with a fault, or on a copy of a case with a wrong expected value, each of which must fail on the bench's check of the s_dec_last rules, status_error, the cell FIFO or the decision latency |
 | `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
+| `make lockstep-release`, `make lockstep-release-bad` | each revision beside release 1.0.1's RTL of the same revision (eco/release_1_0_1/), renamed, every output compared in every cycle of both clocks on every run of the revision's own testbench and on the harness's stimulus around the clock gates (tests/release_harness.sv); `make lockstep-release-final` and `make lockstep-release-base` run one revision each; the bad target runs the harness on the final RTL with a control gate that opens a cycle late and with the clk_fe reset flag clocked behind it, each of which must fail |
 | `make base-reference`, `make base-reference-bad` | the base revision's RTL renamed base_* in build/base_reference, which sign-off's extra bench (tests/base_reference.sv) runs beside the design as a cycle-exact reference on the ten runs with the iteration field at 0, and the assertion build with the reference on the workload run (two iterations), which must fail |
 | `make signoff-function` | `make base-reference`, then `signoff run` of lock, design, bench, coverage and mutants |
 | `make base-function` | the base revision's copy from eco/base/, then `signoff run signoff/drm_demap_base.toml` of lock, design and bench |
@@ -103,6 +104,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
 | `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
 | `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of the base revision's commit on main (BASE_REF, default 3a41b4b) |
+| `make release-patches` | eco/release_1_0_1/ written from rtl/ and the base copy of `make base-rtl` to release 1.0.1's RTL of each revision (RELEASE_REF, default 8184a7a) |
 | `make base-floorplan` | the base revision's floorplan, built from this tree with REVISION=base in BASE_WORK (default build/base_floorplan), the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
 | `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ (outside CI) |
@@ -122,5 +124,6 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | scripts/ | the floorplan check and the project's netlist and clock checks |
 | signoff/ | sign-off configuration, the locked limits and the pending list |
 | eco/base/ | the base revision's RTL, testbench and cases as patches against the tree, applied to copies for its own flow and sign-off, the lockstep run and the base reference |
+| eco/release_1_0_1/ | release 1.0.1's RTL of both revisions as patches against the tree's copies, for the lockstep against that release |
 | doc/ | specification, interface, coding facts, verification, integration notes and design review |
 | runs/ | the table of runs and a record of each |
