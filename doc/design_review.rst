@@ -205,3 +205,37 @@ taken as complete. The verification chapter (Final revision) gives the tests wri
      - The plan's configuration names a mapping mode, which has no field in the packet.
      - The standard mapping of 16-QAM and 64-QAM only, in both revisions, and no mapping field. Interface chapter, Configuration packet.
      - None.
+
+Power recovery
+--------------
+
+Release 1.1 gates the control units while the block is drained and trims the clock tree. The plan for it was read against release 1.0.1's power report by clock branch (runs/power_budget_release_1_0_1.rst), and five findings came out of that reading.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 30 30
+
+   * - Id
+     - Failing case
+     - Fix
+     - Covered by
+   * - PR1
+     - A gate at the clock entry adds a gate delay to every sink. The base revision's tree has about 0.18 ns of insertion margin (runs/clock_tree_north_root.rst), and the gate would save only the trunk's three buffers, 0.11 mW of the 2.628 mW idle.
+     - No entry gate. frame_ctrl and cell_perm sit behind a sixth root gate at the hub, beside the other five, and only the reset synchronizer and the FIFO's read side keep a running clock.
+     - The power report by branch of each release 1.1 run, and the clock report's insertion delay at both corners.
+   * - PR2
+     - The skew limit and the port register spread count every sink, so a running branch without a gate needs balancing delay buffers to match the gated ones. In release 1.0.1 those buffers drew 0.605 mW of the idle power.
+     - The running branch passes a root gate that is always enabled (u_cg_running), so that all seven branches have the same structure below the hub.
+     - The clock report on every sink, and the balancing buffers of the running branch in the power report by branch.
+   * - PR3
+     - A gate that stops while the block is idle must open in time for every change below it. The locked cases never give rst_fe_n with both FIFO pointers at zero, and a flag chain behind the gate would leave the front-end reset unseen.
+     - u_cg_control is held open in reset and whenever a register below it can change (FIFO not empty, reset flag changed, sequencer not drained, a root enable, start pulse or status output not settled). The reset synchronizers, both pointer synchronizers, the reset-flag chain and the flush stay on the running branch.
+     - make lockstep-release on both revisions, whose harness gives each reset alone and together with the gate closed and both pointers at zero, a cell and a packet in the first cycle after a gate closes and shift mode entered with the gate closed, and its bad cases (a gate that opens a cycle late, the flag chain behind the gate), which must fail. make scan-sim for the new gates.
+   * - PR4
+     - An idea screened at the clock tree stage can lose its gain or its margin in routing and in the ECO stage's SRAM clock delays, which add 0.1 to 0.2 ns (runs/clock_tree_north_root.rst).
+     - Ideas are screened on release 1.0.1's placement, rebuilt to the tree stage, with about 0.2 ns of insertion and skew margin, and the targets are judged only on the final databases.
+     - The screening table in the release 1.1 run record, and the targets on both revisions' final databases.
+   * - PR5
+     - The chip balances the Viterbi decoder against the mean clock arrival at the port registers (integration notes, Clocks). A tree built from other buffers can move that mean.
+     - The mean at both corners on each revision is compared with release 1.0.1's and must stay within 0.10 ns, or the move is stated as an interface change in the integration notes and the views.
+     - The clock report of each release 1.1 run, against release 1.0.1's figures.
