@@ -59,6 +59,10 @@ proc extract {tag} {
     [sta::max_slew_violation_count] pins over their slew limit, [sta::max_capacitance_violation_count] over their\
     capacitance limit"
   report_tns
+
+  # worst setup path of each round, for the run record
+  report_checks -path_delay max -group_path_count 1 -fields {slew cap input_pins fanout} -format full_clock_expanded \
+    -digits 3
 }
 
 # pins over their slew or capacitance limit, at any corner
