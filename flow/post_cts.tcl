@@ -24,7 +24,7 @@ proc clock_sinks {net} {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || [string match sg13g2_*lgcp_* $name]} {
+    if {[string match sg13g2_buf_* $name] || [string match sg13g2_*lgcp_* $name]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[clock_sinks [$output getNet]] }
       }
@@ -35,13 +35,12 @@ proc clock_sinks {net} {
   return $found
 }
 
-# nets of a tree below a net, through buffers and delay cells only
+# nets of a tree below a net, through buffers only
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    set name [[$inst getMaster] getName]
-    if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name])} { continue }
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
     set output [[$inst findITerm X] getNet]
     if {$output ne "NULL"} { lappend nets {*}[tree_nets $output] }
   }
@@ -169,40 +168,6 @@ proc set_pads {pin count} {
   }
 }
 
-# low-power pads
-# A chain of sg13g2_buf_8 draws most of the balancing power. After the first round each pair of pads ahead of
-# the last one becomes one sg13g2_dlygate4sd1_1, which has about their delay at a sixth of their power. The
-# last one stays, so that the head keeps a strong driver and the later rounds add or take buffers there.
-set ::slow_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
-
-proc merge_pads {} {
-  set block [ord::get_db_block]
-  set merged 0
-  dict for {pin names} $::pads {
-    set upstream [lrange $names 0 end-1]
-    set kept {}
-    for {set i 0} {$i + 1 < [llength $upstream]} {incr i 2} {
-      set first [$block findInst [lindex $upstream $i]]
-      set second [$block findInst [lindex $upstream [expr {$i + 1}]]]
-      set own [[$second findITerm X] getNet]
-      set loads {}
-      foreach iterm [$own getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-      }
-      foreach other [$second getITerms] { $other disconnect }
-      foreach iterm $loads { $iterm connect [[$first findITerm X] getNet] }
-      odb::dbInst_destroy $second
-      odb::dbNet_destroy $own
-      $first swapMaster $::slow_delay_master
-      lappend kept [$first getName]
-      incr merged
-    }
-    if {[llength $upstream] % 2} { lappend kept [lindex $upstream end] }
-    dict set ::pads $pin [concat $kept [lrange $names end end]]
-  }
-  return $merged
-}
-
 proc steps {delay} {
   return [expr {int(floor($delay / $::delay_step + 0.5))}]
 }
@@ -226,7 +191,7 @@ dict for {root regions} $::domain_regions { lappend core_regions {*}$regions }
 # The first round pads every group up to the latest group of its region, every region up to the latest
 # region, and moves the part common to a whole domain in front of its root buffer. Later rounds correct
 # against the first round's target, so that overshoot cannot ratchet the target up.
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set group_means {}
   dict for {head sinks} $head_sinks { dict set group_means $head [mean_arrival $sinks] }
   set region_tops {}
@@ -310,10 +275,6 @@ for {set round 0} {$round < 8} {incr round} {
         if {$count != $have} { set_pads $head $count; incr changes }
       }
     }
-  }
-
-  if {$round == 0} {
-    puts "delay buffer pairs merged into delay cells: [merge_pads]"
   }
 
   set total 0
@@ -431,9 +392,6 @@ foreach entry $::sram_clock_pins {
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { continue }
-
-    # a delay cell is too weak to take a branch
-    if {[string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} { continue }
     set box [$driver getBBox]
     lappend taps [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
       [get_property [pin_of $driver] arrival_max_rise] [llength [$net getITerms]]]
@@ -451,7 +409,7 @@ foreach plan $plans {
 detailed_placement
 estimate_parasitics -placement
 
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
   set redo {}
   set kept {}
   foreach branch $branches {
