@@ -446,6 +446,34 @@ clock-report-bad:
 idle-power: $(REVISION_SOURCES)
 	$(OPENROAD_PYTHON) scripts/idle_power.py $(POWER_DB) --work $(POWER_WORK)/idle --design $(DESIGN_JSON)
 
+# standard-cell power by clock branch and kind, from idle-power's bench and windows simulated again; it needs a
+# routed database, so it stays out of ci and sign-off
+POWER_BAD_DB ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: power-budget power-budget-bad
+
+power-budget: $(REVISION_SOURCES)
+	$(OPENROAD_PYTHON) scripts/power_budget.py $(POWER_DB) --work $(POWER_WORK)/budget --design $(DESIGN_JSON)
+
+# the budget must fail on a placement without a tree, and on a tree with a buffer that no builder names; both stop
+# before the simulations
+power-budget-bad: $(REVISION_SOURCES)
+	mkdir -p $(POWER_WORK)
+	if $(OPENROAD_PYTHON) scripts/power_budget.py $(POWER_BAD_DB) --work $(POWER_WORK)/budget_no_tree \
+	    --design $(DESIGN_JSON) > $(POWER_WORK)/budget_no_tree.log 2>&1; then \
+	  echo "power-budget-bad: the budget passed a placement without a clock tree"; exit 1; \
+	fi
+	grep -E "^MISS [0-9]+ of [0-9]+ sinks of clk_core have no clock buffer ahead of them .*: no clock tree$$" \
+	  $(POWER_WORK)/budget_no_tree.log
+	CASE_IN=$(POWER_DB) CASE_OUT=$(POWER_WORK)/clock_stray_buffer.odb \
+	  openroad -no_splash -exit tests/cases/clock_stray_buffer.tcl
+	if $(OPENROAD_PYTHON) scripts/power_budget.py $(POWER_WORK)/clock_stray_buffer.odb \
+	    --work $(POWER_WORK)/budget_stray_buffer --design $(DESIGN_JSON) > $(POWER_WORK)/budget_stray_buffer.log 2>&1; then \
+	  echo "power-budget-bad: the budget passed a clock buffer that no builder names"; exit 1; \
+	fi
+	grep -F "MISS 1 cells unclassified, first clock_stray_buffer (sg13g2_buf_8 on the clk_core tree)" \
+	  $(POWER_WORK)/budget_stray_buffer.log
+
 # hand-off views of the final database, built into the work folder: gds, abstract lef, a timing model and
 # parasitics at each corner, the netlist with and without fill cells, and the sdc of each mode at each corner. They
 # need only the final results, so no stage of the flow runs again.

@@ -37,8 +37,8 @@ def liberty_files(settings, corner):
     return files
 
 
-def openroad_child(mode, *arguments):
-    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", "4", os.path.abspath(__file__),
+def openroad_child(mode, *arguments, script=__file__):
+    command = ["openroad", "-python", "-no_splash", "-exit", "-threads", "4", os.path.abspath(script),
                f"--{mode}", *arguments]
     process = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=RUN_TIMEOUT_S)
     lines = [line for line in process.stdout.splitlines() if line.startswith("RESULT ")]
@@ -63,7 +63,7 @@ def write_netlist(database, netlist):
     return {"removed": physical}
 
 
-def report_power(database, spef, corner, windows):
+def report_power(database, spef, corner, windows, collect=None):
     from openroad import Design, Tech
 
     os.chdir(ROOT)
@@ -110,6 +110,8 @@ def report_power(database, spef, corner, windows):
             groups = json.load(text)
         result["windows"][window] = {"groups": groups, "unannotated": unannotated[:10],
                                      "unannotated_count": len(unannotated)}
+        if collect:
+            result["windows"][window]["collected"] = collect(design, window)
     return result
 
 
@@ -195,6 +197,51 @@ def cut_saif(source, target, duration):
         raise RuntimeError(f"{source} holds no instance dut")
 
 
+def simulate(database, work, corner, design_json, start):
+    # the final netlist under the testbench, with the activity of each window in its own SAIF
+    if not os.path.isfile(database):
+        raise RuntimeError(f"no database {database}")
+    spef = os.path.splitext(database)[0] + ".spef"
+    spef = spef if os.path.isfile(spef) else None
+    work = os.path.join(ROOT, work)
+    os.makedirs(work, exist_ok=True)
+    settings = flow_settings(["PLATFORM_DIR", "SRAM_DIR", "SRAMS"])
+
+    netlist = os.path.join(work, "netlist.v")
+    openroad_child("netlist", netlist, database)
+    executable, period = build_bench(work, netlist, settings, corner, design_json)
+    print(f"netlist and bench built in {time.time() - start:.0f} s")
+
+    # windows from plain runs, then activity inside them
+    first = run_benches(executable, period, work, "plain", {})
+    bounds = {test: (figure(first[test], names[0]), figure(first[test], names[1])) for test, names in WINDOWS.items()}
+    recorded = {test: os.path.join(work, f"{test}.full.saif") for test in WINDOWS}
+    extra = {test: [f"+saif_file={recorded[test]}", f"+saif_from_ns={low}", f"+saif_to_ns={high}"]
+             for test, (low, high) in bounds.items()}
+    second = run_benches(executable, period, work, "saif", extra)
+    saifs = {}
+    for test, names in WINDOWS.items():
+        if (figure(second[test], names[0]), figure(second[test], names[1])) != bounds[test]:
+            raise RuntimeError(f"the {test} run moved its window between runs")
+        opened = re.findall(r"^SAIF window (\d+) (\d+)$", second[test], re.M)
+        if len(opened) != 1:
+            raise RuntimeError(f"the {test} run recorded no activity window")
+        saifs[test] = os.path.join(work, f"{test}.saif")
+        cut_saif(recorded[test], saifs[test], int(opened[0][1]) - int(opened[0][0]))
+    print(f"windows simulated in {time.time() - start:.0f} s")
+    return spef, bounds, saifs
+
+
+def unannotated_misses(result):
+    misses = []
+    for test in WINDOWS:
+        figures = result["windows"][test]
+        if figures["unannotated_count"]:
+            misses.append(f"{figures['unannotated_count']} pins without activity in the {test} window,"
+                          f" first {', '.join(figures['unannotated'])}")
+    return misses
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=FINAL_DB)
@@ -217,38 +264,7 @@ def main():
 
     start = time.time()
     try:
-        if not os.path.isfile(database):
-            raise RuntimeError(f"no database {arguments.database}")
-        spef = os.path.splitext(database)[0] + ".spef"
-        spef = spef if os.path.isfile(spef) else None
-        work = os.path.join(ROOT, arguments.work)
-        os.makedirs(work, exist_ok=True)
-        settings = flow_settings(["PLATFORM_DIR", "SRAM_DIR", "SRAMS"])
-
-        netlist = os.path.join(work, "netlist.v")
-        openroad_child("netlist", netlist, database)
-        executable, period = build_bench(work, netlist, settings, arguments.corner, arguments.design)
-        print(f"netlist and bench built in {time.time() - start:.0f} s")
-
-        # windows from plain runs, then activity inside them
-        first = run_benches(executable, period, work, "plain", {})
-        bounds = {test: (figure(first[test], names[0]), figure(first[test], names[1]))
-                  for test, names in WINDOWS.items()}
-        recorded = {test: os.path.join(work, f"{test}.full.saif") for test in WINDOWS}
-        extra = {test: [f"+saif_file={recorded[test]}", f"+saif_from_ns={low}", f"+saif_to_ns={high}"]
-                 for test, (low, high) in bounds.items()}
-        second = run_benches(executable, period, work, "saif", extra)
-        saifs = {}
-        for test, names in WINDOWS.items():
-            if (figure(second[test], names[0]), figure(second[test], names[1])) != bounds[test]:
-                raise RuntimeError(f"the {test} run moved its window between runs")
-            opened = re.findall(r"^SAIF window (\d+) (\d+)$", second[test], re.M)
-            if len(opened) != 1:
-                raise RuntimeError(f"the {test} run recorded no activity window")
-            saifs[test] = os.path.join(work, f"{test}.saif")
-            cut_saif(recorded[test], saifs[test], int(opened[0][1]) - int(opened[0][0]))
-        print(f"windows simulated in {time.time() - start:.0f} s")
-
+        spef, bounds, saifs = simulate(database, arguments.work, arguments.corner, arguments.design, start)
         result = openroad_child("power", json.dumps(saifs), database, "--corner", arguments.corner,
                                 *(["--spef", spef] if spef else []))
     except (RuntimeError, subprocess.CalledProcessError, subprocess.TimeoutExpired) as error:
@@ -256,16 +272,12 @@ def main():
         print("idle power: FAIL")
         return 1
 
-    misses = []
+    misses = unannotated_misses(result)
     rows = [["window", "from ns", "to ns", *[group.lower() for group in STANDARD_CELL_GROUPS], "standard cells",
              "macros", "total"]]
     standard = {}
     for test in WINDOWS:
-        figures = result["windows"][test]
-        groups = figures["groups"]
-        if figures["unannotated_count"]:
-            misses.append(f"{figures['unannotated_count']} pins without activity in the {test} window,"
-                          f" first {', '.join(figures['unannotated'])}")
+        groups = result["windows"][test]["groups"]
         standard[test] = sum(groups[group]["total"] for group in STANDARD_CELL_GROUPS)
         rows.append([test, bounds[test][0], bounds[test][1],
                      *[f"{groups[group]['total'] * 1e3:.3f}" for group in STANDARD_CELL_GROUPS],

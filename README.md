@@ -97,6 +97,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make reset-sim`, `make reset-sim-bad` | four-state simulation of the final netlist through both resets, and the same with one status register unreset, which must fail |
 | `make clock-report`, `make clock-report-bad` | insertion delay, skew and port register spread at both corners, and the same on a placement without a tree and on a delayed sink, which must fail |
 | `make idle-power` | idle against workload-window standard-cell power from gate-level activity |
+| `make power-budget`, `make power-budget-bad` | standard-cell power at full load and idle by clock branch and kind, registers by unit and branch, logic and the SRAMs apart, from the bench build and activity windows of `make idle-power`, simulated again in build/power/budget, on a routed database (POWER_DB, outside CI), and the same on a placement without a clock tree and on a tree with a buffer that no builder names, each of which must fail |
 | `make sram-lead` | each SRAM clock pin's lead on the registers at its port and the worst setup and hold slacks into and out of every SRAM port, at the slow and fast corners in func mode, on the final database with the views' SPEF (FLOW_WORK), in FLOW_WORK/sram_lead/sram_lead.rpt; a report that judges nothing and fails only when it can't read its inputs |
 | `make views`, `make views-check-bad` | the hand-off views of a finished run (FLOW_WORK) in FLOW_WORK/views, with an SDC for each mode and corner, checked against each other, and the check on five planted faults, which must fail |
 | `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, from both netlists against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with every driver annotated, each model's clock-to-output against the block's own and each SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one, on either netlist without its antenna diodes and on the slow corner's SDCs as the fast ones, each of which must fail |
