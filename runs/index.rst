@@ -275,5 +275,14 @@ Runs
      - 16
      - 0 after the ECO stage; sign-off 0 routing violations, 0 DRC, LVS clean, 0 antenna nets
      - 927,296 placed (sign-off)
+   * - :doc:`power_budget_release_1_0_1`
+     - make power-budget of b14998f on the final databases of release 1.0.1 (8184a7a), both revisions
+     - no flow stage; standard-cell power by clock branch and kind, totals equal to idle-power's (2.628 and 42.904 mW final, 2.425 and 40.082 mW base)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
