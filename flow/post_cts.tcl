@@ -24,7 +24,7 @@ proc clock_sinks {net} {
     if {![$iterm isInputSignal]} { continue }
     set inst [$iterm getInst]
     set name [[$inst getMaster] getName]
-    if {[string match sg13g2_buf_* $name] || [string match sg13g2_*lgcp_* $name]} {
+    if {[string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name] || [string match sg13g2_*lgcp_* $name]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend found {*}[clock_sinks [$output getNet]] }
       }
@@ -35,12 +35,13 @@ proc clock_sinks {net} {
   return $found
 }
 
-# nets of a tree below a net, through buffers only
+# nets of a tree below a net, through buffers and delay cells only
 proc tree_nets {net} {
   set nets [list $net]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} { continue }
+    set name [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || !([string match sg13g2_buf_* $name] || [string match sg13g2_dlygate* $name])} { continue }
     set output [[$inst findITerm X] getNet]
     if {$output ne "NULL"} { lappend nets {*}[tree_nets $output] }
   }
@@ -168,6 +169,53 @@ proc set_pads {pin count} {
   }
 }
 
+# low-power pads
+# The running branch's balancing buffers switch while the block is idle, and the control branch's whenever a
+# frame arrives. After the first round each pair of their pads ahead of the last one becomes one
+# sg13g2_dlygate4sd1_1, which has about the pair's delay at a sixth of its power. The last pad stays, so that the
+# head keeps a strong driver and the later rounds add or take buffers there. Merged on every branch, the tree
+# lost 0.07 ns of insertion margin and 0.09 ns of skew margin on this placement.
+set ::slow_delay_master [[ord::get_db] findMaster sg13g2_dlygate4sd1_1]
+
+proc merge_pads {domains} {
+  set block [ord::get_db_block]
+  set pins {}
+  dict for {root regions} $::domain_regions {
+    regsub {^clkroot_} $root {} label
+    if {[lsearch -exact $domains $label] < 0} { continue }
+    lappend pins $root/A
+    foreach region $regions {
+      lappend pins $region/A
+      if {[dict exists $::clock_groups $region]} { lappend pins {*}[dict get $::clock_groups $region] }
+    }
+  }
+  set merged 0
+  dict for {pin names} $::pads {
+    if {[lsearch -exact $pins $pin] < 0} { continue }
+    set upstream [lrange $names 0 end-1]
+    set kept {}
+    for {set i 0} {$i + 1 < [llength $upstream]} {incr i 2} {
+      set first [$block findInst [lindex $upstream $i]]
+      set second [$block findInst [lindex $upstream [expr {$i + 1}]]]
+      set own [[$second findITerm X] getNet]
+      set loads {}
+      foreach iterm [$own getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      }
+      foreach other [$second getITerms] { $other disconnect }
+      foreach iterm $loads { $iterm connect [[$first findITerm X] getNet] }
+      odb::dbInst_destroy $second
+      odb::dbNet_destroy $own
+      $first swapMaster $::slow_delay_master
+      lappend kept [$first getName]
+      incr merged
+    }
+    if {[llength $upstream] % 2} { lappend kept [lindex $upstream end] }
+    dict set ::pads $pin [concat $kept [lrange $names end end]]
+  }
+  return $merged
+}
+
 proc steps {delay} {
   return [expr {int(floor($delay / $::delay_step + 0.5))}]
 }
@@ -191,7 +239,7 @@ dict for {root regions} $::domain_regions { lappend core_regions {*}$regions }
 # The first round pads every group up to the latest group of its region, every region up to the latest
 # region, and moves the part common to a whole domain in front of its root buffer. Later rounds correct
 # against the first round's target, so that overshoot cannot ratchet the target up.
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set group_means {}
   dict for {head sinks} $head_sinks { dict set group_means $head [mean_arrival $sinks] }
   set region_tops {}
@@ -275,6 +323,10 @@ for {set round 0} {$round < 6} {incr round} {
         if {$count != $have} { set_pads $head $count; incr changes }
       }
     }
+  }
+
+  if {$round == 0} {
+    puts "delay buffer pairs merged into delay cells: [merge_pads {running control}]"
   }
 
   set total 0
@@ -392,6 +444,9 @@ foreach entry $::sram_clock_pins {
   foreach net [tree_nets $root] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} { continue }
+
+    # a delay cell is too weak to take a branch
+    if {[string match sg13g2_dlygate* [[[$driver getInst] getMaster] getName]]} { continue }
     set box [$driver getBBox]
     lappend taps [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
       [get_property [pin_of $driver] arrival_max_rise] [llength [$net getITerms]]]
@@ -409,7 +464,7 @@ foreach plan $plans {
 detailed_placement
 estimate_parasitics -placement
 
-for {set round 0} {$round < 6} {incr round} {
+for {set round 0} {$round < 8} {incr round} {
   set redo {}
   set kept {}
   foreach branch $branches {
