@@ -2,6 +2,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set ::clock_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set ::light_buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set ::light_domains {running control}
 
 proc is_gate {inst} {
   return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
@@ -29,9 +31,10 @@ proc center {iterms} {
 }
 
 # a buffer that takes the given loads off their net onto a net named after it
-proc clock_buffer {name input loads x y} {
+proc clock_buffer {name input loads x y {master ""}} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::clock_buffer_master $name]
+  if {$master eq ""} { set master $::clock_buffer_master }
+  set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   foreach iterm $loads { $iterm connect $output }
@@ -196,13 +199,17 @@ foreach domain $domains {
   set root_name [[[$domain getFirstOutput] getInst] getName]
   regsub {^clkroot_} $root_name {} label
 
+  # the running and control branches have few registers and are padded up to the latest region, so their
+  # spokes and regional buffers are sg13g2_buf_8, whose longer delay takes the place of balancing buffers
+  set master [expr {$label in $::light_domains ? $::light_buffer_master : $::clock_buffer_master}]
+
   set feeds {}
   if {[dict size $groups] <= 8} {
     foreach key [dict keys $groups] { lappend feeds $domain }
   } else {
     set fans [expr {int(ceil([dict size $groups] / 7.0))}]
     for {set f 0} {$f < $fans} {incr f} {
-      set fan [clock_buffer clkfan_${label}_$f $domain {} $hub_x [expr {$hub_y - 20 * $dbu}]]
+      set fan [clock_buffer clkfan_${label}_$f $domain {} $hub_x [expr {$hub_y - 20 * $dbu}] $master]
       lappend spokes $fan
       lappend skip_nets [[$fan findITerm X] getNet]
       for {set i 0} {$i < 7} {incr i} { lappend feeds [[$fan findITerm X] getNet] }
@@ -219,13 +226,13 @@ foreach domain $domains {
       if {[is_gate [$iterm getInst]]} { lappend gated $iterm } else { lappend plain $iterm }
     }
     lassign [center $loads] x y
-    set region [clock_buffer clkregion_$name "" $loads $x $y]
+    set region [clock_buffer clkregion_$name "" $loads $x $y $master]
     set region_net [[$region findITerm X] getNet]
     set heads {}
     foreach iterm $gated { lappend heads "[[$iterm getInst] getName]/CLK" }
     if {[llength $gated] && [llength $plain]} {
       lassign [center $plain] px py
-      set direct [clock_buffer clkdirect_$name $region_net $plain $px $py]
+      set direct [clock_buffer clkdirect_$name $region_net $plain $px $py $master]
       lappend heads "[$direct getName]/A"
       if {[llength $plain] <= 8} { lappend skip_nets [[$direct findITerm X] getNet] }
     }
@@ -248,7 +255,7 @@ foreach domain $domains {
         set sx [expr {$hub_x + ($x > $hub_x ? 1 : -1) * ($along - $vertical)}]
         set sy $y
       }
-      set link [clock_buffer clkspoke_${name}_$i $input {} $sx $sy]
+      set link [clock_buffer clkspoke_${name}_$i $input {} $sx $sy $master]
       lappend spokes $link
       set input [[$link findITerm X] getNet]
     }
