@@ -27,7 +27,7 @@ Neither revision is signed off, and every figure in these notes comes from a lay
      - The base revision's whole run made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage").
      - SIGNOFF FAIL, with the mutants and electrical open.
 
-The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.
+Release 1.1 (commit cf235f1) changes the final revision's netlist and clock tree (run record "Release 1.1, final revision"). Its layout fails sign-off on two shorts to the supply pins at an SRAM's edge (routing and lvs) and on the mutants, so it is not handed over as signed off. The power and clock sections give its figures. The port timing and model figures below are still those of release 1.0.1's views, since release 1.1's views were built by its ``make signoff`` but not read into these notes. The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.
 
 Neighbours
 ----------
@@ -208,34 +208,89 @@ The static IR drop budget is 3% on each rail, shared between the block and the c
 Power
 -----
 
-Power was measured by the project's idle power script (``make idle-power``) on the final database of the run of commit 921754d (run record "make signoff of the final revision with the base revision as reference"), which is the final run's database bit for bit and gives the same figures. The script takes the typical corner, the final netlist with the flow's extraction and the testbench's activity in each window. The standard cells are split as the timer's power report groups them. The clock tree holds the buffers and clock gates of both clocks, the registers are the flip-flops, and the logic is every other standard cell, the hold delay cells included.
+Power is measured by the project's idle power script (``make idle-power``) and split by clock branch with ``make power-budget``, both on the final database of release 1.1's final revision (run record "Release 1.1, final revision"). The scripts take the typical corner, the final netlist with the flow's extraction and the testbench's activity in two windows: full load, the processing window of the workload run (835,183 to 1,380,305 ns), and idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run). The clock tree holds the buffers, delay cells and clock gates of both clocks, the registers are the flip-flops, and the logic is every other standard cell, the hold delay cells included.
 
 .. list-table::
    :header-rows: 1
 
-   * - Window
+   * - Window and release
      - Clock tree
      - Registers
      - Logic
      - Standard cells
      - SRAMs
      - Total
-   * - full load, the processing window of the workload run (835,183 to 1,380,305 ns)
+   * - full load, release 1.0.1
      - 23.143 mW
      - 13.821 mW
      - 5.939 mW
      - 42.904 mW
      - 25.242 mW
      - 68.145 mW
-   * - idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run)
+   * - full load, release 1.1
+     - 18.420 mW
+     - 13.748 mW
+     - 5.958 mW
+     - 38.126 mW
+     - 25.242 mW
+     - 63.368 mW
+   * - idle, release 1.0.1
      - 2.137 mW
      - 0.485 mW
      - 0.005 mW
      - 2.628 mW
      - 0.051 mW
      - 2.679 mW
+   * - idle, release 1.1
+     - 0.789 mW
+     - 0.208 mW
+     - 0.006 mW
+     - 1.003 mW
+     - 0.051 mW
+     - 1.053 mW
 
-Idle standard-cell power is 6.1% of full load, within the specification's 15%. The clock tree draws 54% of the standard cells' power at full load and 81% when idle, since the root gates are then closed for nearly all of the window while the trunk and the ungated branch keep switching. OpenSTA's power report by instance on the same idle activity, which no make target runs, puts 1.322 mW of the idle clock tree in the 57 buffers of clk_core's trunk and ungated branch and 0.646 mW in the 84 balancing delay buffers ahead of the branches that keep running. Sign-off's power check gave 68.43 mW over the same workload window.
+Idle standard-cell power is 2.6% of full load, within the specification's 15%. In release 1.1 frame_ctrl and cell_perm sit behind a root gate that closes while the block is drained, so that only the trunk, the running branch (the FIFO's read side with its synchronizers and the core reset synchronizer) and clk_fe keep switching at idle. At full load the clock tree is built from sg13g2_buf_8 below the regional buffers, without the tree builder's dummy loads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch (``make power-budget``)
+     - Idle, 1.0.1
+     - Idle, 1.1
+     - Full load, 1.0.1
+     - Full load, 1.1
+   * - hub and trunk
+     - 0.075 mW
+     - 0.074 mW
+     - 0.075 mW
+     - 0.074 mW
+   * - running branch: tree, balancing cells and registers
+     - 2.390 mW
+     - 0.799 mW
+     - 2.423 mW
+     - 0.816 mW
+   * - control branch (frame_ctrl, cell_perm)
+     - on the running branch
+     - 0.003 mW
+     - on the running branch
+     - 0.951 mW
+   * - bank, lanes, store, reencoder and stream branches
+     - 0.014 mW
+     - 0.014 mW
+     - 34.317 mW
+     - 30.212 mW
+   * - clk_fe
+     - 0.143 mW
+     - 0.108 mW
+     - 0.150 mW
+     - 0.114 mW
+   * - logic outside the branches
+     - 0.006 mW
+     - 0.006 mW
+     - 5.939 mW
+     - 5.958 mW
+
+The block is busy for under 1% of each 400 ms frame. At a busy fraction b the frame's average power is (1 - b) x P_idle + b x P_full. At b = 0.01 and with the SRAMs included that is 0.99 x 1.053 + 0.01 x 63.368 = 1.676 mW in release 1.1, against 0.99 x 2.679 + 0.01 x 68.145 = 3.333 mW in release 1.0.1. Sign-off's power check over the workload window is given in the run record. The base revision of release 1.1 was not built to the end, so its power is not measured.
 
 Clocks
 ------
@@ -246,16 +301,16 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
    :header-rows: 1
 
    * - Clock and corner
-     - Latest sink (final run)
-     - Earliest sink (final run)
-     - Skew (final run)
-     - Mean at port registers (final run)
-     - Model clock tree, least and most (reference run's views)
+     - Latest sink (release 1.1)
+     - Earliest sink (release 1.1)
+     - Skew (release 1.1)
+     - Mean at port registers (release 1.1)
+     - Model clock tree, least and most (release 1.0.1's views)
    * - clk_core, slow
-     - 2.683 ns
-     - 2.210 ns
-     - 0.473 ns
-     - 2.517 ns
+     - 2.791 ns
+     - 2.299 ns
+     - 0.492 ns
+     - 2.563 ns
      - 2.096 and 2.571 ns
    * - clk_core, typical
      - not measured
@@ -264,16 +319,16 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
      - not measured
      - 1.337 and 1.667 ns
    * - clk_core, fast
-     - 1.281 ns
-     - 1.005 ns
-     - 0.276 ns
-     - 1.162 ns
+     - 1.289 ns
+     - 1.043 ns
+     - 0.246 ns
+     - 1.173 ns
      - 0.916 and 1.163 ns
    * - clk_fe, slow
-     - 1.710 ns
-     - 1.254 ns
-     - 0.456 ns
-     - 1.666 ns
+     - 1.935 ns
+     - 1.491 ns
+     - 0.444 ns
+     - 1.883 ns
      - 0.925 and 1.360 ns
    * - clk_fe, typical
      - not measured
@@ -282,15 +337,15 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
      - not measured
      - 0.667 and 0.941 ns
    * - clk_fe, fast
-     - 0.863 ns
-     - 0.671 ns
-     - 0.191 ns
-     - 0.846 ns
+     - 1.014 ns
+     - 0.832 ns
+     - 0.182 ns
+     - 0.994 ns
      - 0.502 and 0.682 ns
 
-The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of the reference run's models, without derate and with each corner's scaled extraction.
+The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of release 1.0.1's models (the reference run's views), without derate and with each corner's scaled extraction.
 
-In the final run clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read data register of the level datapath and the earliest is port A's clock pin of position bank 4. Every SRAM clock pin is clocked ahead of the registers at its port (specification, SRAM clock lead), by 0.161 to 0.371 ns at the slow corner and 0.064 to 0.166 ns at the fast corner on clk_core, as ``make sram-lead`` measured on the final database of the run of commit 921754d. Sign-off's clock checks pass, clock slew included (112.4 ps at worst). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean (2.517 ns after the block's clk_core pin at the slow corner and 1.162 ns at the fast corner in the final run). The port registers of clk_core spread 0.117 ns from their mean at the slow corner, within the specification's 0.25 ns.
+In release 1.1 clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read data register of the level datapath and the earliest is port B's clock pin of position bank 1. Every SRAM clock pin is clocked ahead of the registers at its port (specification, SRAM clock lead), by 0.142 to 0.284 ns at the slow corner and 0.040 to 0.145 ns at the fast corner on clk_core (clock report). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean: 2.563 ns after the block's clk_core pin at the slow corner and 1.173 ns at the fast corner in release 1.1, against 2.517 and 1.162 ns in release 1.0.1. The move of 0.046 and 0.011 ns is within the 0.10 ns set for release 1.1, so it is not stated as an interface change. The port registers of clk_core spread 0.109 ns from their mean at the slow corner, within the specification's 0.25 ns. The model column still gives release 1.0.1's views. Release 1.1's views were built by its ``make signoff``, and their figures have not been read into this table.
 
 Port timing
 -----------

@@ -284,5 +284,22 @@ Runs
      - not run
      - not run
      - not read
-
+   * - :doc:`release_1_1_final`
+     - final revision, release 1.1: clean clone of f1cd2f3 through placement, the clock tree stage and later at cf235f1, make signoff with --record
+     - make signoff from a clean checkout; SIGNOFF FAIL on routing and lvs, mutants open
+     - +0.324 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.050 at sign-off (fast corner)
+     - 84
+     - 79 router violations after the ECO stage; sign-off 0 DRC, 6 routing items and 2 shorts to the supplies, 0 antenna nets
+     - 909,441 placed (sign-off)
+   * - :doc:`release_1_1_base`
+     - base revision, release 1.1: make signoff REVISION=base in a clean clone, as the final revision's
+     - stopped in the ECO stage's second round
+     - +0.428 after the ECO stage's first round
+     - not read
+     - -0.034 after the ECO stage's first round
+     - 60
+     - 97 after detailed routing, 130 to 134 through the ECO stage's first round
+     - not read
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -2,16 +2,18 @@
 
 drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receiver SoC. It takes equalized cells from the OFDM demodulator on clk_fe, undoes the long cell interleaving over five frames, computes max-log bit metrics for one coding level at a time on clk_core at 90 MHz, streams them in decoder order to the Viterbi decoder beside it, and re-encodes the decoded bits into decisions that prune the constellation for the next level. It is one flat level in IHP SG13G2 with fourteen SRAM macros, built with OpenROAD-flow-scripts.
 
-![Layout of the final revision, runs/release_1_0_1_final.rst](runs/images/release_1_0_1_final.png)
+![Layout of the final revision, runs/release_1_1_final.rst](runs/images/release_1_1_final.png)
 
-Neither revision is **signed off**. Release 1.0.1 builds both from this tree at commit 8184a7a, the final revision with `make signoff` and the base revision with `make signoff REVISION=base`. Each ends in SIGNOFF OPEN, with every check of the sign-off command passing except the mutants (23 of 30 on the final revision and 22 of 30 on the base revision, against a bar of 26), and every project check passing, so the target fails. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Global routing of both revisions ends with overflow (13 and 16 tracks), which detailed routing resolves. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.1 (commit cf235f1) recovers power on the final revision: frame_ctrl and cell_perm sit behind a sixth root clock gate that closes while the block is drained, the running branch passes an always-open gate of the same kind, and the clock tree is built from smaller buffers. Its `make signoff` ends in SIGNOFF FAIL: routing and LVS fail on two nets shorted to the supply pins at an SRAM's edge, and the mutants are open (24 of 30, against a bar of 26). Full-load standard-cell power falls from 42.904 to 38.126 mW (-11.1%, target 38.6 mW) and idle power from 2.628 to 1.003 mW (target 1.0 mW, missed by 0.003 mW). The base revision's release 1.1 run did not finish (its ECO stage's routes did not converge), so the base revision's latest build is release 1.0.1's (commit 8184a7a), which ends in SIGNOFF OPEN with only the mutants open. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
 
 ## Releases
 
-Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/ from the base revision's commit on main, and `make release-patches`, which writes eco/release_1_0_1/ from release 1.0.1's commit.
+Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/tb.patch from the base revision's commit on main, and `make release-patches`, which writes eco/release_1_0_1/ from release 1.0.1's commit. An earlier release is rebuilt from a clean clone of main checked out at its commit, for example release 1.0.1 with `git checkout 8184a7a`, then `make signoff` and `make signoff REVISION=base`.
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
+| 1.1 | final | cf235f1 | runs/release_1_1_final.rst | SIGNOFF FAIL, routing, lvs and mutants |
+| 1.1 | base | cf235f1 | runs/release_1_1_base.rst | not built to the end, ECO stage stopped |
 | 1.0.1 | final | 8184a7a | runs/release_1_0_1_final.rst | SIGNOFF OPEN, mutants open |
 | 1.0.1 | base | 8184a7a | runs/release_1_0_1_base.rst | SIGNOFF OPEN, mutants open |
 | 1.0 | final | 83014c1 | runs/final_signoff_run.rst | SIGNOFF OPEN, mutants open |
@@ -21,38 +23,44 @@ Release 1.0's base revision was built from a commit outside main's history, whos
 
 ## RTL
 
-The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function), a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged), and in release 1.0.1 pos_xbar's queue overflow assertions disabled in reset and the lane count taken from DRM_DEMAP_LANES where a bench defines it (e1adfaa, for the lockstep run from a random start and the lane benches). Neither change moves a synthesized cell: the final revision's netlist is the same as release 1.0's. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
+The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function), a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged), and in release 1.0.1 pos_xbar's queue overflow assertions disabled in reset and the lane count taken from DRM_DEMAP_LANES where a bench defines it (e1adfaa, for the lockstep run from a random start and the lane benches). Neither change moves a synthesized cell: the final revision's netlist is the same as release 1.0's. Release 1.1 changes the RTL of both revisions for power (03a24f5, the power budget of release 1.0.1 in runs/power_budget_release_1_0_1.rst): two root clock gates for the control units and the running branch, and the FIFO's landing register loaded only with a read. The lockstep against release 1.0.1 (`make lockstep-release`) finds no output of either revision moved in any cycle. The final revision now synthesizes to 42,916 cells and the base revision to 42,295. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
 
 ## Targets and results
 
-Each figure names the run that made it. The base revision's figures come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst) and the final revision's from its `make signoff` (runs/release_1_0_1_final.rst), both from clean clones at commit 8184a7a, unless a row names another run.
+Each figure names the run that made it. The final revision's figures come from release 1.1's `make signoff` (runs/release_1_1_final.rst), from a clean clone at commit cf235f1. The base revision's come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst, commit 8184a7a), since release 1.1's base run did not finish, unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| clk_core period, slow corner | 11.111 ns | setup +0.411 ns at sign-off (func), shift mode +5.873 ns, met | setup +0.449 ns at sign-off (func), shift mode +4.615 ns, met |
-| hold | met at every corner | +0.024 ns at the fast corner (func), +0.050 ns (shift), met | +0.029 ns at the fast corner (func), +0.050 ns (shift), met |
-| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.820 ns and 0.538 ns at the slow corner, 1.319 ns and 0.261 ns at the fast corner; port register spread 0.102 and 0.075 ns against 0.25; met (`make clock-report`) | 2.683 ns and 0.473 ns at the slow corner, 1.281 ns and 0.276 ns at the fast corner; port register spread 0.117 and 0.061 ns; met (`make clock-report`) |
-| clock slew | 150 ps at the clock pins | 56 ps at worst, met (sign-off clocks check) | 112 ps at worst, met (sign-off clocks check) |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; sign-off: 0 violations, 0 shorts | 13 tracks of overflow after global routing (130 without the pin-edge strips, runs/pin_edge_trials.rst), missed; sign-off: 0 violations, 0 shorts |
-| antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the ECO stage (274 before it), met |
-| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean over 862 rules (density not checked by the command); LVS clean, met |
+| clk_core period, slow corner | 11.111 ns | setup +0.411 ns at sign-off (func), shift mode +5.873 ns, met | setup +0.324 ns at sign-off (func), shift mode +5.833 ns, met |
+| hold | met at every corner | +0.024 ns at the fast corner (func), +0.050 ns (shift), met | +0.050 ns at the fast corner (func), +0.052 ns (shift), met |
+| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.820 ns and 0.538 ns at the slow corner, 1.319 ns and 0.261 ns at the fast corner; port register spread 0.102 and 0.075 ns against 0.25; met (`make clock-report`) | 2.791 ns and 0.492 ns at the slow corner, 1.289 ns and 0.246 ns at the fast corner; port register spread 0.109 and 0.051 ns; mean at the port registers 2.563 and 1.173 ns, within 0.10 ns of release 1.0.1's 2.517 and 1.162 ns; met (`make clock-report`) |
+| clock slew | 150 ps at the clock pins | 56 ps at worst, met (sign-off clocks check) | 80 ps at worst, met (sign-off clocks check) |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; sign-off: 0 violations, 0 shorts | 84 tracks of overflow after global routing (13 in release 1.0.1), missed; the ECO stage leaves 79 router violations, and sign-off finds 6 Metal4 items and 2 shorts to the supplies at position bank 5's edge, missed |
+| antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the ECO stage, met |
+| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean over 862 rules (density not checked by the command), met; LVS fails on the 2 supply shorts, missed |
 | slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met |
 | final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
-| static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.081% (0.976 mV) at 68.43 mW, the workload's power, met |
+| static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.080% (0.956 mV) at 63.69 mW, the workload's power, met |
 | level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; 1,082 cycles against 1,150 at four lanes and 1,393 against 1,492 at three (`make lanes-bench`) |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
-| size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,872 cells (+1.35%, runs/final_trial.rst); sign-off counts 42,858 after synthesis in this run |
+| size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,916 cells after synthesis in release 1.1 (42,872 in release 1.0, runs/final_trial.rst); sign-off counts 42,902 |
 | utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.9% in this run (`make check-floorplan`) | 51.4% (`make check-floorplan`) |
-| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`) |
+| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`), met |
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
-| idle power | at most 15% of full-load standard-cell power | 6.1% (2.425 mW against 40.082 mW, typical corner; `make idle-power`) | 6.1% (2.628 mW against 42.904 mW, typical corner, final netlist under the final bench; `make idle-power`) |
+| idle power | at most 15% of full-load standard-cell power | 6.1% (2.425 mW against 40.082 mW, typical corner; `make idle-power`) | 2.6% (1.003 mW against 38.126 mW, typical corner; `make idle-power`), met |
+| idle standard-cell power (release 1.1) | at most 1.0 mW, typical corner | not built in release 1.1 (2.425 mW in release 1.0.1) | 1.003 mW (`make idle-power`, `make power-budget`), missed by 0.003 mW |
+| full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | not built in release 1.1 (40.082 mW in release 1.0.1) | 38.126 mW, 11.1% below 42.904 mW; sign-off's power check 63.69 mW with the SRAMs; met |
+| frame average at 1% busy (release 1.1) | given with its formula | not built in release 1.1 (0.99 x 2.476 + 0.01 x 62.859 = 3.080 mW in release 1.0.1) | 0.99 x 1.053 + 0.01 x 63.368 = 1.676 mW, against 3.333 mW in release 1.0.1 |
 | testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
 | coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off), met | 100% of lines and 99.83% of branches (sign-off), met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 23 of 30 (22 by the design's own bench) and 16 of 20, open |
+| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 24 of 30 (23 by the design's own bench) and 16 of 20, open |
 
 ## Open items
 
+- Release 1.1, final revision: routing and LVS fail on two nets that the ECO stage's routes left shorted to the supply pins at the bottom edge of position bank 5 (runs/release_1_1_final.rst, signoff/pending drm_demap:routing and drm_demap:lvs). The new RTL's placement ends global routing at 84 tracks of overflow against 13, and detailed routing at 42 violations. One mending attempt outside the flow (the nets rerouted with Metal4 blocked at the SRAMs' bottom edges) left the same shorts, and moving the cells off the macro's edge has not been tried.
+- Release 1.1, idle power: 1.003 mW against the target of 1.0 mW, after three measured changes (signoff/pending, power-idle). 0.799 mW of it is the running branch, whose FIFO read side and synchronizers spread over three early regions at the south edge, so that its spokes, regional buffers and balancing cells switch at idle. Full-load power meets its target at 38.126 mW.
+- Release 1.1, base revision: its run from a clean clone at commit cf235f1 was stopped in the ECO stage's second round, whose detailed routes did not converge (97 violations after detailed routing, 130 to 134 through round 1), so the base revision has no release 1.1 database, power or sign-off figure (runs/release_1_1_base.rst, signoff/pending release-1.1-base). The new base RTL runs beside release 1.0.1's in `make lockstep-release-base` with no output differing. Why release 1.0.1's first ECO round on the base revision worsened setup could not be read, since this run's first round improved it (-0.716 to +0.428 ns).
 - Mutants: 23 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on the final revision (runs/release_1_0_1_final.rst). Sign-off counts its extra bench, and a release counts the design's own bench alone, which catches 22 of 30 and 16 of 20. The base revision's run counts 22 of 30 (runs/release_1_0_1_base.rst), and its survivors carry the same numbers with 12 among them. Four attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py, now on the final revision's passes, and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Fourth, the testbench at four and three lanes (`make lanes-bench`, doc/verification.rst, Lane benches) reaches the states of 17, 21, 27, 30, 97 and 99 and catches those changes in copies of the RTL, but sign-off's mutant check inserts its mutants into the RTL at two lanes and failed with the lane benches before its first mutant, so they stay out of sign-off. The testbench's new checks of s_dec_last, status_error, the FIFO and the decision latency left the count unchanged. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. This is the only check that the sign-off command leaves open on either revision, so the release run fails.
 - Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so the base revision keeps its floorplan without them. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
 - Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop, so the lead of the final revision's SRAMs on their port registers is 0.161 to 0.371 ns at the slow corner (`make sram-lead`). The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
@@ -104,7 +112,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, from both netlists against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with every driver annotated, each model's clock-to-output against the block's own and each SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one, on either netlist without its antenna diodes and on the slow corner's SDCs as the fast ones, each of which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
 | `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
-| `make base-patches` | eco/base/ written by git from rtl/, tb/ and the case folders of this tree back to those of the base revision's commit on main (BASE_REF, default 3a41b4b) |
+| `make base-patches` | eco/base/rtl.patch written again from rtl/ and the base copy that the committed patch gives, so that a change made to both revisions moves only its context, and eco/base/tb.patch written by git from tb/ and the case folders back to those of the base revision's commit on main (BASE_REF, default 3a41b4b) |
 | `make release-patches` | eco/release_1_0_1/ written from rtl/ and the base copy of `make base-rtl` to release 1.0.1's RTL of each revision (RELEASE_REF, default 8184a7a) |
 | `make base-floorplan` | the base revision's floorplan, built from this tree with REVISION=base in BASE_WORK (default build/base_floorplan), the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
