@@ -270,8 +270,19 @@ west end, and net23084 from a repair buffer below its east end to loads 750 um t
 therefore not added to the flow. Moving those cells away from the macro's edge before the ECO stage's routes has not been
 tried.
 
-The release run, ``signoff run --release`` on the same work folder, was started when the sign-off run ended, and its
-verdict is not yet recorded here.
+A second attempt laid the obstruction on Metal5 as well. Its first routing pass ended at 899 violations, because
+the existing routes over the SRAMs' edges then lay in the obstruction, and it was stopped there.
+
+The release run, ``signoff run --release -j 6`` on the same work folder (its own output folder), ended in SIGNOFF
+FAIL with 27 checks passing. At a release the mutants count the design's own bench alone, 23 of 30 (76.7%) with
+16 of 20 in control logic, so they fail rather than stay open, and routing and lvs fail on the same two shorts::
+
+   FAIL  mutants      1 of 2 items passed, 1418 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (2 others proved equivalent, 1 set aside)
+   SIGNOFF FAIL drm_demap (not signed off): 27 passed; failed: mutants, routing, lvs; not applicable: lock, rebuilt, levels, faults
+
+The survivors by the design's own bench are 0, 13, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99 in control logic.
+13 (u_cg_store's clock inverted at its gate) is the one that the extra bench catches.
 
 Screening
 ---------
