@@ -31,6 +31,7 @@ CORE_SIZE ?= 2803.20 1867.32
 # settings of the eco stage, kept out of flow/config.mk so that a change reruns that stage alone
 include flow/eco.mk
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/drm_demap/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/drm_demap/base
 STAMPS = $(FLOW_WORK)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk WORK_HOME=$(FLOW_WORK) \
        DESIGN_JSON=$(DESIGN_JSON) NUM_CORES=$(NUM_CORES) $(FLOORPLAN_SETTINGS)
@@ -48,9 +49,10 @@ CTS_INPUTS = $(STAMPS)/place.sum flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl flow/global_route_stage.tcl
 ROUTE_INPUTS = $(STAMPS)/global_route.sum flow/route.mk flow/detail_route.tcl
 ECO_INPUTS = $(STAMPS)/route.sum flow/eco.mk flow/eco.tcl flow/detail_route.tcl
-FINISH_INPUTS = $(STAMPS)/eco.sum
+MEND_INPUTS = $(STAMPS)/eco.sum flow/eco.mk flow/mend.tcl flow/detail_route.tcl
+FINISH_INPUTS = $(STAMPS)/mend.sum
 
-.PHONY: synth floorplan global-place place cts global-route route finish triage ci-flow check-flow check-floorplan check-floorplan-bad signoff-early \
+.PHONY: synth floorplan global-place place cts global-route route mend finish triage ci-flow check-flow check-floorplan check-floorplan-bad signoff-early \
         eco place-report place-image signoff-function model-check ci FORCE
 
 # each stage reruns when the content of its inputs changes: a stamp holds their hashes, and is rewritten only when they differ
@@ -170,10 +172,27 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN)
 	touch $@
 
+# route mending (flow/mend.tcl): the nets that the ECO stage's last detailed route left shorted are routed again. It
+# reads a copy of the ECO stage's database and of the last detailed route's report (the ECO stage's, or the route
+# stage's where no ECO round routed), taken once for each ECO run, and writes 5_route.odb again.
+mend: $(STAMPS)/mend.done
+
+$(FLOW_RESULTS)/5_4_eco.odb: $(STAMPS)/eco.done
+	cp $(FLOW_RESULTS)/5_route.odb $@.new
+	cd $(FLOW_REPORTS) && cp $$(ls -t 5_eco_drc.rpt 5_route_drc.rpt 2>/dev/null | head -1) 5_4_eco_drc.rpt
+	mv $@.new $@
+
+$(STAMPS)/mend.sum: $(STAMPS)/eco.done FORCE
+	$(call hash_inputs,$(MEND_INPUTS))
+
+$(STAMPS)/mend.done: $(STAMPS)/mend.sum $(FLOW_RESULTS)/5_4_eco.odb
+	$(ORFS) run RUN_SCRIPT=flow/mend.tcl RUN_LOG_NAME_STEM=5_5_mend ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS)
+	touch $@
+
 # metal fill, final report with extracted parasitics, netlist and gds
 finish: $(STAMPS)/finish.done
 
-$(STAMPS)/finish.sum: $(STAMPS)/eco.done FORCE
+$(STAMPS)/finish.sum: $(STAMPS)/mend.done FORCE
 	$(call hash_inputs,$(FINISH_INPUTS))
 
 $(STAMPS)/finish.done: $(STAMPS)/finish.sum
