@@ -71,9 +71,11 @@ if {[dict size $nets] > 0} {
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_5_mend_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   detailed_route {*}$drt_args
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
-  # the rerouted nets' antennas, as in the ECO stage
+  # the rerouted nets' antennas: up to three repairs, each with its detailed route, while check_antennas finds any
+  # (repair_antennas returned true with no violation found, and the ECO stage's loop then routed again)
   for {set try 1} {$try <= 3} {incr try} {
-    if {![repair_antennas -allow_congestion]} { break }
+    if {[check_antennas] == 0} { break }
+    repair_antennas -allow_congestion
     detailed_route {*}$drt_args
   }
   filler_placement $::env(FILL_CELLS)
