@@ -66,3 +66,50 @@ the same kind of miss: its last route kept 79 violations, 72 of them two nets sh
 bottom edge of position bank 5, which sign-off's routing and lvs checks find. The floorplan's pin-edge strips, which
 took the final revision's overflow from 130 to 13 in release 1.0 (runs/pin_edge_trials.rst), are left out of the
 base revision's floorplan, as in release 1.0.1.
+
+Second run (commit 9d56c8f)
+---------------------------
+
+Commit 9d56c8f changes only the global route stage's reserves (Metal3 10%, Metal4 and Metal5 none,
+runs/global_route_reserves.rst). The run is ``make signoff REVISION=base NUM_CORES=7 SIGNOFF_ARGS="--record -j 6"``
+in a clean clone of main at that commit, whose build folder was a copy of the first run's: the stamps hold the hashes
+of each stage's inputs, which are unchanged up to the clock tree, so the run began at global routing. It was stopped
+again in the ECO stage, at 10:24 in its second round, so that the final revision's run could finish its sign-off
+within the session; no final database, power or sign-off figure exists for the base revision of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - Result
+   * - global routing
+     - 07:40
+     - no overflow (60 tracks in the first run), 5,058,576 um of wire; after the stage's repair, setup +0.07 ns and hold -0.07 ns on the global route's parasitics (flow constraints)
+   * - detailed routing
+     - 08:28
+     - 74 violations left at its twelfth pass (97 in the first run): 69 shorts and 5 Metal2 spacing items, 7 of the shorts to VDD or VSS
+   * - ECO stage, round 1
+     - 09:54
+     - setup -1.502 to -0.834 ns, hold -0.024 to -0.056 ns, slew pins 127 to 31, capacitance pins 56 to 10; its four detailed routes (after the repairs, then after each of three antenna repairs) ended at 26, 50, 68 and 87 violations
+   * - ECO stage, round 2
+     - stopped at 10:24
+     - 216 nets rerouted, the first detailed route at 157 violations after nine passes
+
+The violations that the ECO stage's routes keep are of the kind that the first run left: Metal4 wires of signal nets
+from y = 750.4 to 757.8 um over the bottom edge of banks 3 and 4, across the SRAMs' own Metal4 supply pins under the
+first pair of the SRAM grid's Metal5 straps, and Metal5 shorts between signal nets at the pin edges of banks 3 and 4
+(y = 742 to 750 um) and of store 3 (y = 596 to 635 um). Global routing had no overflow there, so the guides allow the
+climb: a gcell that straddles a pin edge counts the Metal5 tracks over the macro, which are reached only through the
+macro's own Metal4.
+
+First ECO round
+~~~~~~~~~~~~~~~
+
+This run's first round, like the first run's, improved setup (-1.502 to -0.834 ns). Its worst path after the round
+starts at the port register m_metric_tdata[33], whose output net reads 0.660 pF and 4.1 ns of slew at the slow corner
+after the round's reroute, through a repair buffer at 0.667 pF to the port. That is the mechanism that
+runs/routing_capacity.rst read in an earlier run (a resized gate's input net rerouted from 138 fF to 727 fF in a
+crowded channel), and the next round repairs such nets. Release 1.0.1's worsening (-0.887 to -2.381 ns) was not seen
+again in either run, and its own path was not kept, so its cause is not read; a rerouted net of this kind is the
+mechanism that both runs show.

@@ -13,7 +13,7 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
 | 1.1 | final | cf235f1 | runs/release_1_1_final.rst | SIGNOFF FAIL, routing, lvs and mutants |
-| 1.1 | base | cf235f1 | runs/release_1_1_base.rst | not built to the end, ECO stage stopped |
+| 1.1 | base | 9d56c8f, and cf235f1 before it | runs/release_1_1_base.rst | not built to the end, ECO stage stopped in both runs |
 | 1.0.1 | final | 8184a7a | runs/release_1_0_1_final.rst | SIGNOFF OPEN, mutants open |
 | 1.0.1 | base | 8184a7a | runs/release_1_0_1_base.rst | SIGNOFF OPEN, mutants open |
 | 1.0 | final | 83014c1 | runs/final_signoff_run.rst | SIGNOFF OPEN, mutants open |
@@ -60,7 +60,7 @@ Each figure names the run that made it. The final revision's figures come from r
 
 - Release 1.1, final revision: routing and LVS fail on two nets that the ECO stage's routes left shorted to the supply pins at the bottom edge of position bank 5 (runs/release_1_1_final.rst, signoff/pending drm_demap:routing and drm_demap:lvs). The new RTL's placement ends global routing at 84 tracks of overflow against 13, and detailed routing at 42 violations. One mending attempt outside the flow (the nets rerouted with Metal4 blocked at the SRAMs' bottom edges) left the same shorts, and moving the cells off the macro's edge has not been tried.
 - Release 1.1, idle power: 1.003 mW against the target of 1.0 mW, after three measured changes (signoff/pending, power-idle). 0.799 mW of it is the running branch, whose FIFO read side and synchronizers spread over three early regions at the south edge, so that its spokes, regional buffers and balancing cells switch at idle. Full-load power meets its target at 38.126 mW.
-- Release 1.1, base revision: its run from a clean clone at commit cf235f1 was stopped in the ECO stage's second round, whose detailed routes did not converge (97 violations after detailed routing, 130 to 134 through round 1), so the base revision has no release 1.1 database, power or sign-off figure (runs/release_1_1_base.rst, signoff/pending release-1.1-base). The new base RTL runs beside release 1.0.1's in `make lockstep-release-base` with no output differing. Why release 1.0.1's first ECO round on the base revision worsened setup could not be read, since this run's first round improved it (-0.716 to +0.428 ns).
+- Release 1.1, base revision: neither of its two runs was built to the end (runs/release_1_1_base.rst, signoff/pending release-1.1-base), so the base revision has no release 1.1 database, power or sign-off figure. The first (commit cf235f1) was stopped in the ECO stage's second round, whose detailed routes did not converge (97 violations after detailed routing, 130 to 134 through round 1). The second (commit 9d56c8f, global routing with no overflow) left 74 violations after detailed routing and 26 to 87 through the ECO stage's first round, Metal4 shorts to the supply pins and Metal5 shorts at the pin edges of banks 3 and 4 and store 3, and was stopped in round 2 so that the final revision's run could finish within the session; the route mending stage, which closed the final revision's last short, has not run on it. The new base RTL runs beside release 1.0.1's in `make lockstep-release-base` with no output differing. Why release 1.0.1's first ECO round on the base revision worsened setup could not be read, since both runs' first rounds improved it (-0.716 to +0.428 ns, -1.502 to -0.834 ns); the second run's worst path after it was a rerouted port register net at 0.660 pF, the mechanism of runs/routing_capacity.rst.
 - Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.1's final RTL, 23 of 30 by the design's own bench, with the same surviving changes as in release 1.0.1 (runs/release_1_1_final.rst). Release 1.0.1 caught 23 of 30 and 16 of 20 on the final revision (runs/release_1_0_1_final.rst). Sign-off counts its extra bench, and a release counts the design's own bench alone, which catches 22 of 30 and 16 of 20. The base revision's run counts 22 of 30 (runs/release_1_0_1_base.rst), and its survivors carry the same numbers with 12 among them. Four attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py, now on the final revision's passes, and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Fourth, the testbench at four and three lanes (`make lanes-bench`, doc/verification.rst, Lane benches) reaches the states of 17, 21, 27, 30, 97 and 99 and catches those changes in copies of the RTL, but sign-off's mutant check inserts its mutants into the RTL at two lanes and failed with the lane benches before its first mutant, so they stay out of sign-off. The testbench's new checks of s_dec_last, status_error, the FIFO and the decision latency left the count unchanged. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. This is the only check that the sign-off command leaves open on either revision, so the release run fails.
 - Global routing misses its target: 13 tracks of overflow on the final revision and 16 on the base revision, at the upper channel's east end. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so the base revision keeps its floorplan without them. Detailed routing and the ECO stage resolve the overflow: sign-off finds 0 violations and LVS is clean in both revisions.
 - Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop, so the lead of the final revision's SRAMs on their port registers is 0.161 to 0.371 ns at the slow corner (`make sram-lead`). The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. Hold at the SRAM inputs is repaired, at +0.029 ns or more.
