@@ -27,7 +27,7 @@ Neither revision is signed off, and every figure in these notes comes from a lay
      - The base revision's whole run made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage").
      - SIGNOFF FAIL, with the mutants and electrical open.
 
-Release 1.1 (commit cf235f1) changes the final revision's netlist and clock tree (run record "Release 1.1, final revision"). Its layout fails sign-off on two shorts to the supply pins at an SRAM's edge (routing and lvs) and on the mutants, so it is not handed over as signed off. The power and clock sections give its figures. The port timing and model figures below are still those of release 1.0.1's views, since release 1.1's views were built by its ``make signoff`` but not read into these notes. The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.
+Release 1.1 (commit 03b98f3) changes the final revision's netlist and clock tree (run records "Release 1.1, final revision" and "Release 1.1, final revision, second run"). Its second run's layout is clean of the first run's supply shorts, but fails sign-off on two pins over their slew limit (electrical) and on the mutants, so it is not handed over as signed off. The power and clock sections give its figures. The port timing and model figures below are still those of release 1.0.1's views, since release 1.1's views were built by its ``make signoff`` but not read into these notes. The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.
 
 Neighbours
 ----------
@@ -208,7 +208,7 @@ The static IR drop budget is 3% on each rail, shared between the block and the c
 Power
 -----
 
-Power is measured by the project's idle power script (``make idle-power``) and split by clock branch with ``make power-budget``, both on the final database of release 1.1's final revision (run record "Release 1.1, final revision"). The scripts take the typical corner, the final netlist with the flow's extraction and the testbench's activity in two windows: full load, the processing window of the workload run (835,183 to 1,380,305 ns), and idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run). The clock tree holds the buffers, delay cells and clock gates of both clocks, the registers are the flip-flops, and the logic is every other standard cell, the hold delay cells included.
+Power is measured by the project's idle power script (``make idle-power``) and split by clock branch with ``make power-budget``, both on the final database of release 1.1's final revision (run record "Release 1.1, final revision, second run"). The scripts take the typical corner, the final netlist with the flow's extraction and the testbench's activity in two windows: full load, the processing window of the workload run (835,183 to 1,380,305 ns), and idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run). The clock tree holds the buffers, delay cells and clock gates of both clocks, the registers are the flip-flops, and the logic is every other standard cell, the hold delay cells included.
 
 .. list-table::
    :header-rows: 1
@@ -228,12 +228,12 @@ Power is measured by the project's idle power script (``make idle-power``) and s
      - 25.242 mW
      - 68.145 mW
    * - full load, release 1.1
-     - 18.420 mW
-     - 13.748 mW
-     - 5.958 mW
-     - 38.126 mW
+     - 18.572 mW
+     - 13.722 mW
+     - 6.035 mW
+     - 38.329 mW
      - 25.242 mW
-     - 63.368 mW
+     - 63.571 mW
    * - idle, release 1.0.1
      - 2.137 mW
      - 0.485 mW
@@ -242,12 +242,12 @@ Power is measured by the project's idle power script (``make idle-power``) and s
      - 0.051 mW
      - 2.679 mW
    * - idle, release 1.1
-     - 0.789 mW
+     - 0.792 mW
      - 0.208 mW
      - 0.006 mW
-     - 1.003 mW
+     - 1.006 mW
      - 0.051 mW
-     - 1.053 mW
+     - 1.056 mW
 
 Idle standard-cell power is 2.6% of full load, within the specification's 15%. In release 1.1 frame_ctrl and cell_perm sit behind a root gate that closes while the block is drained, so that only the trunk, the running branch (the FIFO's read side with its synchronizers and the core reset synchronizer) and clk_fe keep switching at idle. At full load the clock tree is built from sg13g2_buf_8 below the regional buffers, without the tree builder's dummy loads.
 
@@ -261,24 +261,24 @@ Idle standard-cell power is 2.6% of full load, within the specification's 15%. I
      - Full load, 1.1
    * - hub and trunk
      - 0.075 mW
-     - 0.074 mW
      - 0.075 mW
-     - 0.074 mW
+     - 0.075 mW
+     - 0.075 mW
    * - running branch: tree, balancing cells and registers
      - 2.390 mW
-     - 0.799 mW
+     - 0.801 mW
      - 2.423 mW
-     - 0.816 mW
+     - 0.818 mW
    * - control branch (frame_ctrl, cell_perm)
      - on the running branch
      - 0.003 mW
      - on the running branch
-     - 0.951 mW
+     - 0.940 mW
    * - bank, lanes, store, reencoder and stream branches
      - 0.014 mW
      - 0.014 mW
      - 34.317 mW
-     - 30.212 mW
+     - 30.348 mW
    * - clk_fe
      - 0.143 mW
      - 0.108 mW
@@ -288,9 +288,9 @@ Idle standard-cell power is 2.6% of full load, within the specification's 15%. I
      - 0.006 mW
      - 0.006 mW
      - 5.939 mW
-     - 5.958 mW
+     - 6.035 mW
 
-The block is busy for under 1% of each 400 ms frame. At a busy fraction b the frame's average power is (1 - b) x P_idle + b x P_full. At b = 0.01 and with the SRAMs included that is 0.99 x 1.053 + 0.01 x 63.368 = 1.676 mW in release 1.1, against 0.99 x 2.679 + 0.01 x 68.145 = 3.333 mW in release 1.0.1. Sign-off's power check over the workload window is given in the run record. The base revision of release 1.1 was not built to the end, so its power is not measured.
+The block is busy for under 1% of each 400 ms frame. At a busy fraction b the frame's average power is (1 - b) x P_idle + b x P_full. At b = 0.01 and with the SRAMs included that is 0.99 x 1.056 + 0.01 x 63.571 = 1.681 mW in release 1.1 (1.676 mW in its first run), against 0.99 x 2.679 + 0.01 x 68.145 = 3.333 mW in release 1.0.1. Sign-off's power check over the workload window is given in the run record. Neither run of the base revision of release 1.1 was built to the end, so its power is not measured.
 
 Clocks
 ------
@@ -307,10 +307,10 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
      - Mean at port registers (release 1.1)
      - Model clock tree, least and most (release 1.0.1's views)
    * - clk_core, slow
-     - 2.791 ns
-     - 2.299 ns
-     - 0.492 ns
-     - 2.563 ns
+     - 2.817 ns
+     - 2.407 ns
+     - 0.410 ns
+     - 2.590 ns
      - 2.096 and 2.571 ns
    * - clk_core, typical
      - not measured
@@ -319,16 +319,16 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
      - not measured
      - 1.337 and 1.667 ns
    * - clk_core, fast
-     - 1.289 ns
-     - 1.043 ns
-     - 0.246 ns
-     - 1.173 ns
+     - 1.297 ns
+     - 1.091 ns
+     - 0.206 ns
+     - 1.190 ns
      - 0.916 and 1.163 ns
    * - clk_fe, slow
-     - 1.935 ns
-     - 1.491 ns
-     - 0.444 ns
-     - 1.883 ns
+     - 1.863 ns
+     - 1.416 ns
+     - 0.447 ns
+     - 1.803 ns
      - 0.925 and 1.360 ns
    * - clk_fe, typical
      - not measured
@@ -337,15 +337,15 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
      - not measured
      - 0.667 and 0.941 ns
    * - clk_fe, fast
-     - 1.014 ns
-     - 0.832 ns
+     - 0.982 ns
+     - 0.800 ns
      - 0.182 ns
-     - 0.994 ns
+     - 0.960 ns
      - 0.502 and 0.682 ns
 
 The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of release 1.0.1's models (the reference run's views), without derate and with each corner's scaled extraction.
 
-In release 1.1 clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read data register of the level datapath and the earliest is port B's clock pin of position bank 1. Every SRAM clock pin is clocked ahead of the registers at its port (specification, SRAM clock lead), by 0.142 to 0.284 ns at the slow corner and 0.040 to 0.145 ns at the fast corner on clk_core (clock report). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean: 2.563 ns after the block's clk_core pin at the slow corner and 1.173 ns at the fast corner in release 1.1, against 2.517 and 1.162 ns in release 1.0.1. The move of 0.046 and 0.011 ns is within the 0.10 ns set for release 1.1, so it is not stated as an interface change. The port registers of clk_core spread 0.109 ns from their mean at the slow corner, within the specification's 0.25 ns. The model column still gives release 1.0.1's views. Release 1.1's views were built by its ``make signoff``, and their figures have not been read into this table.
+The release 1.1 columns come from its second run's final database (run record "Release 1.1, final revision, second run"). clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read word register of the level datapath and the earliest a write data register of position store 3. The ECO stage's rule (specification, SRAM clock lead) holds, but in this run it delayed the SRAM clock pins twice, so that they arrive up to 0.177 ns after the mean of the registers at their ports and at most 0.033 ns before it at the slow corner (-0.081 to +0.007 ns at the fast corner; ``make sram-lead``), against a lead of 0.142 to 0.284 ns in release 1.1's first run. Every SRAM path meets setup and hold at both corners; the least margins are store 2's read data (+0.237 ns of setup at the slow corner, the block's worst setup path) and bank 7's mask inputs (+0.058 ns of hold at the slow corner). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean: 2.590 ns after the block's clk_core pin at the slow corner and 1.190 ns at the fast corner in release 1.1, against 2.517 and 1.162 ns in release 1.0.1. The move of 0.073 and 0.028 ns is within the 0.10 ns set for release 1.1, so it is not stated as an interface change. The port registers of clk_core spread 0.092 ns from their mean at the slow corner, within the specification's 0.25 ns. The model column still gives release 1.0.1's views. Release 1.1's views were built by its ``make signoff``, and their figures have not been read into this table.
 
 Port timing
 -----------

@@ -71,4 +71,4 @@ Trials
 The last reserves (Metal3 10%, Metal4 and Metal5 none) are in flow/global_route.tcl from commit 9d56c8f. The final
 revision's one remaining item is a Metal4 gcell inside store 4 at its pin edge (x 2606 um, y 626 um). The trials say
 nothing of detailed routing, which keeps the reserves' room for vias and pin escapes; the whole runs from that commit
-are recorded in runs/release_1_1_final.rst and runs/release_1_1_base.rst.
+are recorded in runs/release_1_1_mended_final.rst and runs/release_1_1_base.rst (Second run).
