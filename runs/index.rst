@@ -294,12 +294,30 @@ Runs
      - 79 router violations after the ECO stage; sign-off 0 DRC, 6 routing items and 2 shorts to the supplies, 0 antenna nets
      - 909,441 placed (sign-off)
    * - :doc:`release_1_1_base`
-     - base revision, release 1.1: make signoff REVISION=base in a clean clone, as the final revision's
-     - stopped in the ECO stage's second round
-     - +0.428 after the ECO stage's first round
+     - base revision, release 1.1: make signoff REVISION=base in a clean clone, as the final revision's (cf235f1), and again from global routing at 9d56c8f
+     - both stopped in the ECO stage's second round
+     - +0.428 and -0.834 after the ECO stage's first round
      - not read
-     - -0.034 after the ECO stage's first round
-     - 60
-     - 97 after detailed routing, 130 to 134 through the ECO stage's first round
+     - -0.034 and -0.056 after the ECO stage's first round
+     - 60, then 0
+     - 97 and 74 after detailed routing; 130 to 134 and 26 to 87 through the ECO stage's first round
      - not read
+   * - :doc:`global_route_reserves`
+     - global routes of release 1.1's clock tree databases (cf235f1), both revisions, with the route stage's reserves changed
+     - global routing only, no repair
+     - not read
+     - not read
+     - not read
+     - 84 to 1 (final), 60 to 0 (base)
+     - not run
+     - not read
+   * - :doc:`release_1_1_mended_final`
+     - final revision, release 1.1, second run: from global routing at 9d56c8f, route mending, finishing and make signoff with --record at 03b98f3
+     - make signoff: SIGNOFF FAIL on electrical (two slew pins) and on two obsolete pending rows (routing, lvs), mutants open
+     - +0.237 at sign-off (slow corner, scaled extraction)
+     - 0 at sign-off
+     - +0.049 at sign-off (fast corner)
+     - 1
+     - 0 router violations after route mending (1 after the ECO stage); sign-off 0 DRC, routing and LVS clean, 0 antenna nets
+     - 915,711 placed (sign-off)
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -47,9 +47,9 @@ Stages
    * - metal fill, final report and GDS
      - 11:51
      -
-   * - ``make signoff``
-     - SIGNOFF_END
-     -
+   * - ``make signoff``: `signoff run` beside the project's checks
+     - 12:49
+     - SIGNOFF FAIL
 
 The ECO stage gave::
 
@@ -234,3 +234,71 @@ Power by branch
 The budget's total equals idle-power's within its own check (38.330 against 38.329 mW). The idle figure moves by
 0.003 mW with the routing; the running branch's tree (0.440 mW), balancing cells (0.194 mW) and registers
 (0.163 mW) are as in the first run, and the idle target stays missed (signoff/pending, power-idle).
+
+Sign-off
+--------
+
+``signoff run`` (with ``--record -j 6``) ended in SIGNOFF FAIL, with 25 checks passing, routing, lvs and electrical
+failing and the mutants open. Lock, rebuilt, levels, faults and record were not applicable. From its report::
+
+   FAIL  electrical   17 of 19 items passed, 296 s
+           fail slew/func/slow_1p08V_125C: 2 pins over; worst wire24752/A 2.584 ns (at most 2.507), wire24751/A 2.515 ns (at most 2.507)
+           fail slew/shift/slow_1p08V_125C: 2 pins over; worst wire24752/A 2.584 ns (at most 2.507), wire24751/A 2.515 ns (at most 2.507)
+   FAIL  routing      6 of 7 items passed, 1002 s
+           fail pending/*: nothing fails under the pending row drm_demap:routing: remove the row
+   FAIL  lvs          12 of 13 items passed, 1298 s
+           fail pending/*: nothing fails under the pending row drm_demap:lvs: remove the row
+   OPEN  mutants      1 of 2 items passed, 2054 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
+           note: all: 76.7% by the design's own bench alone, which is what binds at a release
+   PASS  drc          3 of 3 items passed, 3382 s
+   SIGNOFF FAIL drm_demap (not signed off): 25 passed; failed: routing, lvs, electrical; open: mutants
+
+Routing and lvs pass every item of the design: they fail only on the two pending rows written for the first run's
+supply shorts, which the command asks to remove, and which are removed from signoff/pending after this run. The
+electrical miss is two sg13g2_buf_4 inputs in the lower channel at y = 677 um, each driven over about 250 um by an
+sg13g2_buf_16 that the ECO stage's electrical step added in its first round (signoff/pending, drm_demap:electrical).
+The mutants' survivors are those of the first run (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99 in control
+logic), and the count is unchanged, as the RTL is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - Release 1.1, first run
+     - Release 1.1, this run
+   * - setup, func, slow corner
+     - +0.324 ns
+     - +0.237 ns (store 2's read data into its landing register)
+   * - hold, fast corner, func and shift
+     - +0.050 and +0.052 ns
+     - +0.049 and +0.049 ns (scan_in[2] into a store landing register's scan input)
+   * - setup, shift mode
+     - +5.833 ns
+     - +5.701 ns
+   * - power over the workload window
+     - 63.69 mW
+     - 63.90 mW
+   * - static IR drop, worst rail
+     - 0.080%
+     - 0.078% (0.935 mV, VSS)
+   * - clock slew, typical corner
+     - 80 ps
+     - 80 ps
+   * - cell area
+     - 909,441 um2
+     - 915,711 um2
+   * - wire length
+     - 4,459,680 um
+     - 4,412,120 um
+   * - DRC
+     - clean, density not checked
+     - clean, density not checked
+   * - routing and LVS
+     - two shorts to the supplies
+     - clean
+   * - slew and capacitance
+     - no pin over its limit
+     - two slew pins over their limit at the slow corner
+
+runs/signoff.csv holds this run's figures (``--record``). The ``--release`` run was not made for this run.

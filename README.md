@@ -32,16 +32,16 @@ Each figure names the run that made it. The final revision's figures come from r
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| clk_core period, slow corner | 11.111 ns | setup +0.411 ns at sign-off (func), shift mode +5.873 ns, met | setup +0.324 ns at sign-off (func), shift mode +5.833 ns, met |
-| hold | met at every corner | +0.024 ns at the fast corner (func), +0.050 ns (shift), met | +0.050 ns at the fast corner (func), +0.052 ns (shift), met |
+| clk_core period, slow corner | 11.111 ns | setup +0.411 ns at sign-off (func), shift mode +5.873 ns, met | setup +0.237 ns at sign-off (func), shift mode +5.701 ns, met |
+| hold | met at every corner | +0.024 ns at the fast corner (func), +0.050 ns (shift), met | +0.049 ns at the fast corner (func), +0.049 ns (shift), met |
 | clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.820 ns and 0.538 ns at the slow corner, 1.319 ns and 0.261 ns at the fast corner; port register spread 0.102 and 0.075 ns against 0.25; met (`make clock-report`) | 2.817 ns and 0.410 ns at the slow corner, 1.297 ns and 0.206 ns at the fast corner; port register spread 0.092 and 0.064 ns; mean at the port registers 2.590 and 1.190 ns, within 0.10 ns of release 1.0.1's 2.517 and 1.162 ns; met (`make clock-report`) |
 | clock slew | 150 ps at the clock pins | 56 ps at worst, met (sign-off clocks check) | 80 ps at worst, met (sign-off clocks check) |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; sign-off: 0 violations, 0 shorts | 84 tracks of overflow after global routing (13 in release 1.0.1), missed; the ECO stage leaves 79 router violations, and sign-off finds 6 Metal4 items and 2 shorts to the supplies at position bank 5's edge, missed |
-| antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the ECO stage, met |
-| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean over 862 rules (density not checked by the command), met; LVS fails on the 2 supply shorts, missed |
-| slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; sign-off: 0 violations, 0 shorts | 1 track of overflow after global routing (84 in release 1.1's first run, 13 in release 1.0.1), missed; the route mending stage leaves 0 router violations, and sign-off's routing check passes every item of the design, met |
+| antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the route mending stage (check_antennas) and at sign-off, met |
+| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean (density not checked by the command), met; LVS clean, met |
+| slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | two pins over their slew limit at the slow corner, 2.584 and 2.515 ns against 2.507 ns (sign-off electrical, 17 of 19 items), missed |
 | final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
-| static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.080% (0.956 mV) at 63.69 mW, the workload's power, met |
+| static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.078% (0.935 mV) at 63.90 mW, the workload's power, met |
 | level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; 1,082 cycles against 1,150 at four lanes and 1,393 against 1,492 at three (`make lanes-bench`) |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
@@ -51,7 +51,7 @@ Each figure names the run that made it. The final revision's figures come from r
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
 | idle power | at most 15% of full-load standard-cell power | 6.1% (2.425 mW against 40.082 mW, typical corner; `make idle-power`) | 2.6% (1.006 mW against 38.329 mW, typical corner; `make idle-power`), met |
 | idle standard-cell power (release 1.1) | at most 1.0 mW, typical corner | not built in release 1.1 (2.425 mW in release 1.0.1) | 1.006 mW (`make idle-power`, `make power-budget`), missed by 0.006 mW (1.003 mW in the first run) |
-| full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | not built in release 1.1 (40.082 mW in release 1.0.1) | 38.126 mW, 11.1% below 42.904 mW; sign-off's power check 63.69 mW with the SRAMs; met |
+| full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | not built in release 1.1 (40.082 mW in release 1.0.1) | 38.329 mW, 10.7% below 42.904 mW (38.126 mW in the first run); sign-off's power check 63.90 mW with the SRAMs; met |
 | frame average at 1% busy (release 1.1) | given with its formula | not built in release 1.1 (0.99 x 2.476 + 0.01 x 62.859 = 3.080 mW in release 1.0.1) | 0.99 x 1.056 + 0.01 x 63.571 = 1.681 mW, against 3.333 mW in release 1.0.1 |
 | testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
 | coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off), met | 100% of lines and 99.83% of branches (sign-off), met |
