@@ -16,7 +16,7 @@ the first run.
 The flow ran as ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 6"`` in a clean clone of main at commit
 9d56c8f, whose build folder was a copy of the first run's: the stamps hold the hashes of each stage's inputs, which
 were unchanged up to the clock tree, so that run began at global routing. Once its ECO stage had ended, its build
-folder was copied into a clean clone at commit 03b98f3, where ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 6"``
+folder was copied into a clean clone at commit 03b98f3, and the run at 9d56c8f was stopped in its finishing stage, where ``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 6"``
 ran the mending stage, finishing and sign-off; the stamps again showed every earlier stage's inputs unchanged.
 Commit 03b98f3 is the release's commit for this revision.
 
