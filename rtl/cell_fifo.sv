@@ -11,6 +11,7 @@ module cell_fifo (
 
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        rst_core_pin_n,
   input  logic        read_allowed,
   output logic        word_valid,
   input  logic        word_ready,
@@ -28,12 +29,18 @@ module cell_fifo (
   logic core_ready_fe;
   logic fe_ready_core;
 
+  // the core's pin reset clears the clk_fe side's flag at once, so that no beat is taken while the core is in
+  // reset; the flag is released only through its two stages, after fe_ready_core has risen
+  logic core_flag_rst_n;
+
+  assign core_flag_rst_n = rst_fe_n & rst_core_pin_n;
+
   sync_bit #(
     .STAGES      (2),
     .RESET_VALUE (1'b0)
   ) u_core_flag (
     .clk   (clk_fe),
-    .rst_n (rst_fe_n),
+    .rst_n (core_flag_rst_n),
     .d     (fe_ready_core),
     .q     (core_ready_fe)
   );

@@ -145,6 +145,7 @@ module drm_demap
     .s_cell_tlast  (s_cell_tlast),
     .clk_core      (clk_running),
     .rst_core_n    (rst_core_sync_n),
+    .rst_core_pin_n(rst_core_n),
     .read_allowed  (read_allowed),
     .word_valid    (word_valid),
     .word_ready    (word_ready),
