@@ -45,8 +45,9 @@ set_output_delay {*}$fe_outside -max $scan_budget [get_ports {scan_out[0]}]
 set_output_delay {*}$fe_outside -min 0.0 [get_ports {scan_out[0]}]
 
 # resets
-# rst_core_n and rst_fe_n are asynchronous and reach only the reset synchronizers and, in test mode, their bypass,
-# so their spread is bounded to one clk_core period and they get no hold check
+# rst_core_n and rst_fe_n are asynchronous and reach only the reset synchronizers, the fifo's clk_fe flag of the core
+# and, in test mode, the synchronizers' bypass, so their spread is bounded to one clk_core period and they get no
+# hold check
 set_max_delay 11.111 -ignore_clock_latency -from [get_ports {rst_core_n rst_fe_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_fe_n}]
 

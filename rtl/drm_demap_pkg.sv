@@ -1,6 +1,6 @@
 package drm_demap_pkg;
 
-  localparam int LANES = `ifdef DRM_DEMAP_LANES `DRM_DEMAP_LANES `else 2 `endif ;  // 2 to 4; the lane benches define DRM_DEMAP_LANES
+  localparam int LANES = `ifdef DRM_DEMAP_LANES `DRM_DEMAP_LANES `else 2 `endif ;  // 2; the lane benches elaborate 3 and 4 through DRM_DEMAP_LANES
 
   typedef struct packed {
     logic [7:0]        csi;

@@ -120,8 +120,8 @@ package level_pkg;
     return (CANDIDATES_PER_LANE * lanes + BANKS - 1) / BANKS;
   endfunction
 
-  // a pass fills at most 3 entries at 2 lanes and 5 at 3, at 4 lanes 12 entries keep its stalls within the
-  // pass bound, and copy and decision writes need one entry above the reserve to run at one a cycle
+  // a pass fills at most 3 entries at 2 lanes and 5 at 3, at 4 lanes a bank's backlog outgrows any depth at some
+  // frame lengths, and copy and decision writes need one entry above the reserve to run at one a cycle
   function automatic int queue_depth(input int lanes);
     int pass_depth;
     pass_depth = lanes == 2 ? 4 : lanes == 3 ? 6 : 12;
