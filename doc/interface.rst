@@ -315,10 +315,12 @@ Each of the following drops the frame, restarts the store and raises status_erro
 
 While beats are being discarded after an error, nothing raises status_error again. A cell beat right after an early tlast is a second error with no further effect. The block judges framing on its own copy of the stream (see FIFO coding), so these rules apply in the order in which the core reads the beats. A dropped frame never produces output, and because every framing error restarts the store, no frame that was partly stored before the error is output either.
 
+After rst_core_n, beats up to the first beat with index 0 are discarded without raising status_error.
+
 Flow control
 ~~~~~~~~~~~~
 
-s_cell_tready is low while the FIFO is full, during the cycle after a beat with tlast on a cell beat (the end-of-frame marker is written then), and while either domain is in reset or flushing its side of the FIFO. At the broadcast cell rate the FIFO never fills. The FIFO holds 256 words, and the core drains it only while no frame is in process (see Ordering). The core's read side fetches up to four words ahead of the word that it takes, so while a frame is in process the block accepts between 256 and 260 words after the end marker that completed the frame before s_cell_tready falls.
+s_cell_tready is low while the FIFO is full, during the cycle after a beat with tlast on a cell beat (the end-of-frame marker is written then), and while either domain is in reset or flushing its side of the FIFO. At the broadcast cell rate the FIFO never fills. The FIFO holds 256 words, and the core drains it only while no frame is in process (see Ordering). The core's read side fetches up to four words ahead of the word that it takes, so while a frame is in process the block takes beats until it holds between 256 and 260 words after the end marker that completed the frame. The end marker of a last beat with tlast is written once the FIFO has room, and no word is lost. A full FIFO raises s_cell_tready again within 4 clk_fe cycles after status_busy falls.
 
 FIFO coding
 ~~~~~~~~~~~
@@ -418,7 +420,7 @@ Each code bit is a decision, stored at its code bit index x. For a level with a 
    * - no s_dec_last on the beat that completes M bits
      - status_error is raised, and further beats are accepted and discarded up to and including one with s_dec_last. The level does not end before that beat, so a decoder that waits for the next level's stream instead waits with the block until rst_core_n. A frame with iterations in the final revision ends the level by its count instead (see Final revision).
 
-s_dec_ready is low outside the level's decision window. The window opens in the cycle after m_metric_tvalid first rises for the level, and closes when the level's last decoded beat has been accepted: the beat that completes the M bits, an earlier beat with s_dec_last, or after a missing s_dec_last the beat with s_dec_last that ends the discard. Inside the window s_dec_ready is flow control and may be low in any cycle. The block drops it for one cycle after a beat whose code bits come within 16 of the start of part B or of the tail, and while decision writes wait for room in the banks. It does not depend on s_dec_valid. The decoder can therefore return bits while the stream is still running, and holds each beat until it is taken. A decoded bit is written as a decision at most 6 clk_core cycles after its beat is accepted, unless a read of the same word holds it (see Ordering).
+s_dec_ready is low outside the level's decision window. The window opens in the cycle after m_metric_tvalid first rises for the level, and closes when the level's last decoded beat has been accepted: the beat that completes the M bits, an earlier beat with s_dec_last, or after a missing s_dec_last the beat with s_dec_last that ends the discard. Inside the window s_dec_ready is flow control and may be low in any cycle. The block drops it for one cycle after a beat whose code bits come within 16 of the start of part B or of the tail, and while decision writes wait for room in the banks, at most 16 cycles in a row. It does not depend on s_dec_valid. The decoder can therefore return bits while the stream is still running, and holds each beat until it is taken. A decoded bit is written as a decision at most 6 clk_core cycles after its beat is accepted, unless a read of the same word holds it (see Ordering).
 
 A level ends when its last decision is in the banks, or when its copy is complete if it has a bit interleaver. The last decisions are the code bits of the tail, which the block writes after the later of the transfer of the level's last metric beat and the acceptance of its last decoded beat. Status, Resets and Ordering count a frame's processing up to the end of its last level.
 
@@ -436,20 +438,20 @@ Status
      - from the first cycle of a frame's level-0 metric pass until the end of its last level (see Decoded bits)
    * - status_frame_done
      - 0
-     - from the cycle after status_busy falls until status_busy rises again
+     - in every cycle in which status_busy is low, once a frame has completed since reset
    * - status_error
      - 0
      - from a dropped frame, a clk_fe reset or an s_dec_last error until a valid packet with the clear bit set is read; a new error in the same cycle wins
    * - status_idle
      - 1
-     - while status_busy is low and the core sees the FIFO empty
+     - while no frame is in process and the core sees the FIFO empty
 
-All four are levels from registers on clk_core.
+All four are levels from registers on clk_core. status_error rises within 4 clk_core cycles after rst_fe_n is asserted, and after the transfer of a beat with an s_dec_last error. After a framing drop it rises when the core reads the beat.
 
 Resets
 ------
 
-Each reset is asserted asynchronously in its own domain and released through a two-stage synchronizer in that domain. Each reaches the other domain only through that domain's own synchronizer, for assertion as well as release, so no register is cleared asynchronously while the other clock samples it. Each side holds a flag of the other side's reset, which resets to "in reset".
+Each reset is asserted asynchronously in its own domain and released through a two-stage synchronizer in that domain. Each side holds a flag of the other side's reset, which resets to "in reset" and is released through a two-stage synchronizer in its own domain. rst_core_n also clears the clk_fe side's flag at once, so that s_cell_tready is low while the core is in reset. A reset clears its own side's Gray pointer at once, while the other side's three-stage synchronizer may be sampling it, so that copy can take a jump of several bits. This is safe because the far side's reset flag arrives no later than the pointer copy and the flush holds the pointer comparison (see Clocking in the specification chapter).
 
 .. list-table::
    :header-rows: 1
@@ -457,11 +459,13 @@ Each reset is asserted asynchronously in its own domain and released through a t
    * - Reset
      - Outcome
    * - rst_core_n alone
-     - Everything on clk_core is reset: a frame in process is dropped, the store restarts and status returns to its reset values. The clk_fe side sees the reset through its synchronizer, drops s_cell_tready and empties its side of the FIFO. Beats accepted between the assertion and that point are lost. m_metric_tvalid and s_dec_ready are low while the core is in reset.
+     - Everything on clk_core is reset: a frame in process is dropped, the store restarts and status returns to its reset values. s_cell_tready falls within 11.111 ns of the assertion and stays low until after the release, so a beat offered meanwhile waits and is taken normally, and the clk_fe side empties its side of the FIFO. m_metric_tvalid and s_dec_ready are low while the core is in reset.
    * - rst_fe_n alone
      - The clk_fe side is reset and s_cell_tready falls at once. The core sees the reset through its synchronizer, empties its side of the FIFO, restarts the store and raises status_error. A frame still being collected is dropped. A frame already in process keeps its cells and configuration and runs to its last decision with normal m_metric\_ and s_dec\_ handshakes.
    * - both
      - Everything is reset. status_error stays low.
+
+The resets count as both while they overlap. An rst_fe_n asserted more than 4 clk_core cycles after rst_core_n rises acts alone, and one asserted earlier may act either way.
 
 A frame is in process from the cycle after the core reads the end marker that completes it, before its first level pass and before status_busy rises, until the end of its last level. The core reads no FIFO word in a cycle in which it sees the clk_fe reset, and the flush empties the FIFO, end markers included. An rst_fe_n that the core sees after that read therefore leaves the frame to run to its end, and one that it sees earlier drops the frame while it is still being collected, with no beat of it sent. At the ports, the frame is dropped when rst_fe_n is asserted before the transfer of the beat with tlast whose end marker completes it (at depth 5, the last cell of the received frame four frames later), and runs to its end when rst_fe_n is asserted after status_busy has risen for it. Between the two either outcome can occur, and only these two: every level of the frame or no beat of it. status_error is raised in both cases.
 
@@ -574,11 +578,11 @@ No status output shows the iterations. The outputs keep the meanings of Status, 
    * - status_busy
      - from the first cycle of the frame's first pass until the end of its last pass, without a low cycle between passes
    * - status_frame_done
-     - from the cycle after status_busy falls until status_busy rises again, so once a frame, after its last pass
+     - in every cycle in which status_busy is low, once a frame has completed since reset
    * - status_error
      - as in Status, including an s_dec_last error in any pass
    * - status_idle
-     - while status_busy is low and the core sees the FIFO empty
+     - while no frame is in process and the core sees the FIFO empty
 
 Resets in the final revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

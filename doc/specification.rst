@@ -83,7 +83,7 @@ Clocking
      - 40.690 ns
      - FIFO write port, write pointer, end-of-frame marker, reset flag
 
-The clocks are asynchronous. The crossings are the FIFO's Gray pointers, each side's reset flag and the resets. Pointers pass through three flip-flops and reset flags through two, so a flag always arrives no later than a pointer that changed at the same moment, and a flush holds the pointer comparison in the same cycle. The FIFO's word crosses as held data, qualified by the synchronized write pointer.
+The clocks are asynchronous. The crossings are the FIFO's Gray pointers, each side's reset flag and the resets. Pointers pass through three flip-flops and reset flags through two, so a flag always arrives no later than a pointer that changed at the same moment, and a flush holds the pointer comparison in the same cycle. The rst_core_n pin also clears the clk_fe side's flag at once, so the write side flushes from the assertion. The FIFO's word crosses as held data, qualified by the synchronized write pointer.
 
 clk_core enters in the north pin window. Below it stand seven root clock gates. Five, for cell_store, the lanes with bit_perm, pos_bank with pos_xbar, metric_stream and reencoder, are enabled by frame_ctrl. A sixth clocks frame_ctrl and cell_perm and closes while the block is drained. The seventh is always enabled and clocks the running branch, which holds the core reset synchronizer and the FIFO's read side with its flag and pointer synchronizers. It gives that branch the same delay as the gated ones, so that no chain of delay buffers is needed to balance it. Synthesis inserts enable gates below the root gates. Every gate is sg13g2_slgcp_1, and scan_en drives its test enable. The tree is balanced over the root gates and the fourteen macros to at most 3.0 ns of insertion delay and 0.6 ns of skew, and the registers on port paths lie within 0.25 ns of their mean arrival. Each SRAM clock pin is clocked ahead of the registers at its port, as SRAM clock lead gives.
 
@@ -201,7 +201,7 @@ Every flip-flop is a scan flip-flop. There are eight chains, each in one clock d
 Cell FIFO
 ---------
 
-The write side writes one word a beat and an end-of-frame marker after each cell with tlast, coded as the interface chapter gives. The read side presents one word at a time to frame_ctrl through a landing register. Each side holds a flag of the other side's reset, taken through its own two-stage synchronizer, which resets to "in reset". While the flag is set the side flushes: its pointer and its copy of the far pointer are cleared and nothing is written or read. The clk_fe side also keeps s_cell_tready low then.
+The write side writes one word a beat and an end-of-frame marker after each cell with tlast, coded as the interface chapter gives. The read side presents one word at a time to frame_ctrl through a landing register. Each side holds a flag of the other side's reset, taken through its own two-stage synchronizer, which resets to "in reset". While the flag is set the side flushes: its pointer and its copy of the far pointer are cleared and nothing is written or read. The clk_fe side also keeps s_cell_tready low then. Its flag is also cleared by the rst_core_n pin, asynchronously, so that no beat is taken while the core is in reset. It is still released only through its synchronizer, two clk_fe cycles after the core's flag of the clk_fe reset has risen.
 
 Cell store
 ----------
@@ -382,7 +382,7 @@ The final revision adds an assertion in drm_demap, pass_limit, which counts the 
 
     G = ceil(N / LANES) + 126 + 32 + C.
 
-C is 0 when the previous pass's level has no bit interleaver, and otherwise C = W K + 64 for its copy, with W and K as in Metric stream and decisions. At N = 4096 and LANES 2 after an interleaved level, G is 4,320 cycles for N1 = 1024 and 4,730 for N1 = 1026. The 32 and 64 cycles are margins over the base RTL, whose decisions ended 10 cycles after the later beat and whose copy took 10 to 34 cycles more than W K on every level that the level probe described below has run. In the base revision's testbench runs without a reset (workload, backpressure, skip_lengths, noisy, depth1_qam16, config_change, framing and iteration), a monitor of these gaps, added to a copy of the testbench for this measurement, found all 87 of them at least 121 cycles below G.
+C is 0 when the previous pass's level has no bit interleaver, and otherwise C = W K + 64 for its copy, with W and K as in Metric stream and decisions. At N = 4096 and LANES 2 after an interleaved level, G is 4,320 cycles for N1 = 1024 and 4,730 for N1 = 1026. After an s_dec_last before the M bits are complete, G grows by ceil((M - B) / 2) + 16 cycles, B being the bits taken, since the re-encoder writes the missing bits' decisions after that beat at two bits a cycle. status_busy falls at most 32 + C cycles after the later of the last pass's last m_metric\_ and s_dec\_ transfers, with C that of the last pass's level and the same added term after an early s_dec_last. The 32 and 64 cycles are margins over the base RTL, whose decisions ended 10 cycles after the later beat and whose copy took 10 to 34 cycles more than W K on every level that the level probe described below has run. In the base revision's testbench runs without a reset (workload, backpressure, skip_lengths, noisy, depth1_qam16, config_change, framing and iteration), a monitor of these gaps, added to a copy of the testbench for this measurement, found all 87 of them at least 121 cycles below G.
 
 Frame cycles
 ~~~~~~~~~~~~
