@@ -88,15 +88,15 @@ The checks below run in every run. The first failure prints BENCH FAIL with the 
    * - status_error
      - equal to the framing model wherever the run waits for the block to be idle and at the end, and high after a clk_fe reset until a packet with the clear bit has been accepted
    * - status_error rise
-     - high at the fourth core edge after rst_fe_n falls alone, and by the sixth core edge after the transfer of a decoded beat at which the case places an s_dec_last error; any other rise needs a framing drop among the beats accepted after the last drop or clear that status_error has shown
+     - high at the fourth core edge after rst_fe_n falls alone, and by the fourth core edge after the transfer of a decoded beat at which the case places an s_dec_last error; any other rise needs a framing drop among the beats accepted after the last drop or clear that status_error has shown
    * - status_error fall
      - only where a packet with the clear bit has been accepted after the last drop or clear that status_error has shown
    * - cell FIFO
-     - while a frame is in process and its case names the beat whose end marker completed it, s_cell_tready is low only with at least 256 words held after that marker (or in the cycle after a tlast), no beat is taken with 260 held, and a full FIFO's s_cell_tready rises within 6 clk_fe cycles after status_busy falls
+     - while a frame is in process and its case names the beat whose end marker completed it, s_cell_tready is low only with at least 256 words held after that marker (or in the cycle after a tlast), no beat is taken with 260 held, and a full FIFO's s_cell_tready rises within 4 clk_fe cycles after status_busy falls
    * - outputs under rst_core_n
      - m_metric_tvalid and s_dec_ready low, status at its reset values (busy 0, frame_done 0, error 0, idle 1), and m_metric_tvalid and s_dec_ready low for 2 cycles after the release
    * - s_cell_tready under reset
-     - low while rst_fe_n is asserted, and low from the third clk_fe edge after rst_core_n is asserted
+     - low at every clk_fe edge at which rst_fe_n or rst_core_n is asserted, read at the edge, so that no beat is taken in reset (Flow control in the interface chapter). A beat offered then is taken after the release
    * - end of frame
      - s_cell_tready low in the clk_fe cycle after a cell beat with tlast
    * - first beat after a reset
@@ -106,16 +106,18 @@ The checks below run in every run. The first failure prints BENCH FAIL with the 
    * - watchdog
      - the run fails when no beat moves on any interface for 60,000 core cycles, or when it exceeds a time limit set by the size of its case
 
-A flip-flop whose start value equals its reset value sees no reset edge in a two-state simulation, and takes the power-on reset only at its first clock. The status values under rst_core_n are therefore judged from the second core edge of the first reset, and from the first edge of every later reset.
+A flip-flop whose start value equals its reset value sees no reset edge in a two-state simulation, and takes the power-on reset only at its first clock. The status values under rst_core_n are therefore judged from the second core edge of the first reset, and from the first edge of every later reset, and s_cell_tready from the third clk_fe edge of the first reset and from the first edge of every later one.
+
+The check of s_cell_tready under rst_core_n once began at the third clk_fe edge after the assertion, where the clk_fe side's flag of the core had passed its two stages. No run offered a beat during a core reset, so a beat 0 taken at the second edge and flushed with the FIFO went unseen. The core then discarded the rest of the packet and the whole frame, and nothing showed the loss. The flag is now cleared from the rst_core_n pin, the check holds every edge, and the entry phases of reset_core offer beats while rst_core_n is asserted. The interface chapter lets s_cell_tready take up to 11.111 ns to fall after the assertion. The RTL has no delays, so the check reads it at every clk_fe edge from the assertion on, even one that follows the fall by 0.05 ns. The bad case core_flag_fe_only keeps the old flag (see Bad cases).
 
 The interface chapter gives status_error no latency of its own. The fourth core edge after rst_fe_n is that of the two-stage synchronizer through which the core sees the reset, with the status register behind it, read at the next edge. The sixth edge after an s_dec_last error is the decision latency of the beat that shows the error. A rise from a framing drop and a fall from a clear follow the core's read of the word, which the ports do not show, so they are held to their order and, where the block is idle, to the framing model. A new error and a clear in one core cycle cannot be brought about at the ports: the core reads no word in a cycle in which it sees a clk_fe reset, a packet's last beat is either a clear or a drop, and an s_dec_last error comes while a frame is in process, when no word is read. The clk_fe reset runs check the outcome that the rule gives, status_error high from the reset until a later clear.
 
-The FIFO check counts the words accepted after the beat whose end marker completed the frame in process, a cell beat with tlast counting two. Bits 102:85 of the frame's first metric beat name that beat, in the final revision's cases only. From five clk_fe cycles after status_busy rises, which lets the read pointer settle at the write side, until status_busy falls, the core reads nothing, so the block holds all of these words. Up to four of them may already sit in the read side, fetched before the frame went into process, as the interface chapter gives (Flow control). The runs fill the FIFO 24 times, once in workload and 23 times in iteration, and s_cell_tready falls with 257 to 260 words held, never with exactly 256. A full FIFO's s_cell_tready rises 2 clk_fe cycles after status_busy falls, within the bound of 6 clk_fe cycles that the interface chapter gives after a reset release, as it gives none for this case. The reset_fe episodes do not fill it, since their frames of 64 cells end with about 110 words of the following 300 cells held.
+The FIFO check counts the words accepted after the beat whose end marker completed the frame in process, a cell beat with tlast counting two. Bits 102:85 of the frame's first metric beat name that beat, in the final revision's cases only. From five clk_fe cycles after status_busy rises, which lets the read pointer settle at the write side, until status_busy falls, the core reads nothing, so the block holds all of these words. Up to four of them may already sit in the read side, fetched before the frame went into process, as the interface chapter gives (Flow control). The runs fill the FIFO 27 times, once in workload, 23 times in iteration and 3 times in part_lengths, and s_cell_tready falls with 257 to 260 words held, never with exactly 256. A full FIFO's s_cell_tready rises 2 clk_fe cycles after status_busy falls, within the bound of 6 clk_fe cycles that the interface chapter gives after a reset release, as it gives none for this case. The reset_fe episodes do not fill it, since their frames of 64 cells end with about 110 words of the following 300 cells held.
 
 Runs
 ----
 
-The bench's plusargs in design.json list these runs. The time is the wall time of each run in the sign-off build of commit 1a92057 with two jobs, on a loaded machine, 4.9 s for all twelve together and 18 s for the bench check with its build.
+The bench's plusargs in design.json list the first twelve runs, and part_lengths is the run of an extra bench of the same testbench (see below). The time is the wall time of each run in the sign-off build of commit 1a92057 with two jobs, on a loaded machine, 4.9 s for all twelve together and 18 s for the bench check with its build. The entry phases of reset_core and part_lengths came later. Their times are from a sign-off run on a machine more heavily loaded, in which workload took 2.42 s and the twelve runs 13.4 s together, and part_lengths's from that run's coverage check, which runs the extra benches.
 
 .. list-table::
    :header-rows: 1
@@ -148,8 +150,8 @@ The bench's plusargs in design.json list these runs. The time is the wall time o
      - Phase 1 starts with rst_fe_n once the block is idle with a frame partly collected. Phase 2 starts with rst_fe_n at the marked beat, while a frame is being decoded, and that frame must still come out complete. Phase k from 3 on starts with rst_fe_n at 0.5 ns plus (k - 3) mod 18 thirds of a clk_fe cycle after the edge that took the last beat, so that the resets cover six clk_fe cycles of the pointer transfers. The frames of phases 3 to 9 carry s_dec_last errors at I = 0 (see Final revision).
      - 0.16 s
    * - test=reset_core
-     - Phase 1 starts with rst_core_n at the marked beat, in the middle of a metric stream. Phase k from 2 on starts with rst_core_n at the stepped offsets of reset_fe, counted from k - 2.
-     - 0.13 s
+     - Phase 1 starts with rst_core_n at the marked beat, in the middle of a metric stream. Phase k from 2 to 19 starts with rst_core_n at the stepped offsets of reset_fe, counted from k - 2. The entry phases from 20 on offer the next beats while rst_core_n is asserted. Phases 20 to 37 start once the block is idle, with rst_core_n at 0.05, 0.5, 6, 13, 20, 27, 34, 40.19 and 40.64 ns after a clk_fe edge, each at 64-QAM and then at 16-QAM (N 100, depth 1), and offer a packet with the clear bit and its frame from the first clk_fe edge after the fall. Phases 38 to 53 are eight pairs. The first phase of a pair holds a packet and 40 cells of a frame that is never completed. The second starts with rst_core_n at 0.2, 13.5, 27 or 40.49 ns after the edge that took the last of them, with its first beat already offered: in the first four pairs the packet with the clear bit of the next frame, and in the last four the cut frame's other 60 cells and then that packet. The framing model discards those cells without an error, since they come before the first beat with index 0 after the reset, so status_error must not rise for them. Every frame whose packet is offered after the fall must come out whole.
+     - 1.01 s
    * - test=reset_both +seed=5
      - Every input pin is random for 20 clk_fe cycles before the first reset. Phase 1 starts with both resets at the marked beat, and each later phase with both resets at a random offset within six clk_fe cycles of the last beat. A reset of both domains must not raise status_error.
      - 0.08 s
@@ -159,6 +161,11 @@ The bench's plusargs in design.json list these runs. The time is the wall time o
    * - test=noisy
      - Strong noise and weak CSI, so that the metrics of every level spread over the whole 8-bit range, with every level bit-interleaved at N = 2049. Four more frames at N of 2000 to 2485 make decision reads hold queued metric writes long enough to fill a bank's metric queue to four entries. m_metric_tready repeats four cycles high and three low, and the decoder answers every level from its first metric beat without gaps, so that the decision writes catch up with the stream's reads of their own words. The same-word hold then keeps up to four decision writes in every bank's queue, where the other runs keep at most one.
      - 0.56 s
+   * - test=part_lengths
+     - Frames just above 3,072 cells with part A just above 2,048 cells, at depth 1, in the final revision's format: three 16-QAM frames with level 0 interleaved by multiplier 21 (N 3096 with N1 2064, N 3109 with N1 2072 and N 3120 with N1 2064), then a 64-QAM frame with two iterations (N 3115, N1 2072, interleaver fields 0, 1 and 2). The decoder answers every pass from its first metric beat, and m_metric_tready stays high. The first pass of each frame is held to the pass limit, and the later ones to the bound between passes.
+     - 1.90 s
+
+Sign-off's bench takes twelve runs at most, so part_lengths is the run of a second extra bench in signoff/drm_demap.toml, with the testbench's own files. Sign-off's bench check runs the twelve runs of design.json alone, and its coverage and mutant checks run the extra benches too. tests/bench_assert.py adds the runs of every extra bench with the testbench's top and files, so ``make bench-assert`` and the lane benches run part_lengths as well. At LANES 2 its first passes reach m_metric_tvalid 1,576, 1,582 and 1,588 cycles after status_busy rises, against limits of 1,674, 1,681 and 1,686, and the third pass of the 64-QAM frame, level 2, 1,585 cycles after its pass_start against 1,684, as a probe of pass_start run once outside the repository gave.
 
 The cases of the stepped and random offsets end each phase with a packet for N = 4096 and 300 cells, more than the FIFO holds. The frame before them takes less time than these beats, so it has been processed when the last of them is accepted (in reset_fe it ends with about 110 of them held), and the reset then cuts only an unfinished frame, whatever its offset.
 
@@ -167,14 +174,14 @@ Assertion build
 
 Sign-off builds the testbench without Verilator's --assert. Verilator 5.046 evaluates concurrent assertions even so, as a one-line test showed, so the RTL's concurrent assertions (the bank wrapper's same-word rule, the queue, flag and clock checks) also act in sign-off's bench runs on the RTL. They do not act in its mutant runs, whose netlist is read without assertions. A second build of the same testbench makes sure of them. ``make bench-assert`` (tests/bench_assert.py) builds it from design.json with --assert, the kit's SRAM models and a model of the clock gate cell (tb/clock_gate_cell.sv), and runs every entry of the bench's plusargs with the sign-off command's clock period, from an initial state of all ones (+verilator+rand+reset+1). A run passes when its last line is BENCH PASS and no assertion has failed. The testbench turns the assertions on when it asserts the first reset, since the state before that is arbitrary. Without this the random inputs of reset_both fired same_word at 6 ns.
 
-The assertion build also binds tests/decision_latency.sv into the testbench, since the decisions are seen at the ports only through the next level's metrics. It counts the decision writes at the banks' port B, those with the decision bit in their mask, and requires the code bits that a decoded beat's information bits make (bits 11:8 of decoded.hex) to be written within 6 core cycles of the beat's transfer, the interface chapter's decision latency. A beat whose decisions meet a port A read of one of their words within that time is counted apart and not held to the bound, as the interface chapter allows. Only the final revision's cases give the code bits, so workload, iteration and reset_fe are checked: 29,444, 59,654 and 2,519 decoded beats, the longest at 4, 6 and 4 cycles, and none beside a read.
+The assertion build also binds tests/decision_latency.sv into the testbench, since the decisions are seen at the ports only through the next level's metrics. It counts the decision writes at the banks' port B, those with the decision bit in their mask, and requires the code bits that a decoded beat's information bits make (bits 11:8 of decoded.hex) to be written within 6 core cycles of the beat's transfer, the interface chapter's decision latency. A beat whose decisions meet a port A read of one of their words within that time is counted apart and not held to the bound, as the interface chapter allows. Only the final revision's cases give the code bits, so workload, iteration, reset_fe and part_lengths are checked: 29,444, 59,654, 2,519 and 21,012 decoded beats, the longest at 4, 6, 4 and 4 cycles, and none beside a read.
 
 ``make bench-assert-bad`` builds pos_xbar without its same-word hold (tests/cases/hold_removed.py) and must fail on the same_word assertion of a bank in the workload run. It then builds pos_xbar with the hold in the level pass and the copy only, and the noisy run must fail on same_word in the decision writes. CI runs both targets. At LANES 2 all twelve runs pass on the design, and on the design without the hold 11 of the 12 fail on same_word (the workload run at 892.055 us). Only idle passes, since it processes no frame. Without the hold in the decision writes, noisy fails at 110.259 us, and the other eleven runs pass. The testbench before the paced noisy run passed all twelve runs on that design.
 
 Bad cases
 ~~~~~~~~~
 
-Each check that the status_error, FIFO, s_dec_last and decision latency rules added is seen to fail on a bad input in the assertion build. A bad input is a copy of one RTL file with a fault (tests/cases/rtl_faults.py) or a copy of one case with a wrong expected value (tests/cases/case_faults.py, built with CASE_ROOT pointing at the copy). Each target below must see its run fail with the line given, and CI runs all four.
+Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_tready under rst_core_n rules added is seen to fail on a bad input in the assertion build. A bad input is a copy of one RTL file with a fault (tests/cases/rtl_faults.py) or a copy of one case with a wrong expected value (tests/cases/case_faults.py, built with CASE_ROOT pointing at the copy). Each target below must see its run fail with the line given, and CI runs all four.
 
 .. list-table::
    :header-rows: 1
@@ -203,6 +210,10 @@ Each check that the status_error, FIFO, s_dec_last and decision latency rules ad
      - the case's error beats placed eight beats early in their passes
      - reset_fe
      - BENCH FAIL at 71544.612 ns: status_error low 6 cycles after a decoded beat with an s_dec_last error
+   * - bench-error-bad
+     - frame_ctrl's parser resets to WAIT instead of DISCARD, so that the cells before the first packet after rst_core_n are a framing error (reset_wait)
+     - reset_core
+     - BENCH FAIL at 632289.468 ns: status_error rose with no dropped frame, s_dec_last error or clk_fe reset before it
    * - bench-fifo-bad
      - the case's completing beats placed eight beats early
      - workload
@@ -211,17 +222,25 @@ Each check that the status_error, FIFO, s_dec_last and decision latency rules ad
      - the write side's copy of the read pointer through twelve stages
      - workload
      - BENCH FAIL at 1380605.055 ns: s_cell_tready still low 6 clk_fe cycles after the frame that filled the FIFO ended
+   * - bench-fifo-bad
+     - cell_fifo's u_core_flag, the clk_fe side's flag of the core, reset by rst_fe_n alone (core_flag_fe_only)
+     - reset_core
+     - BENCH FAIL at 20338.355 ns: s_cell_tready is not low while rst_core_n is asserted
    * - bench-latency-bad
      - a decision write held while its bank reads any word, not only its own
      - workload
      - decision_in_time: decisions of the decoded beat taken at core cycle 78218 not in the banks 6 cycles later
 
-A FIFO whose s_cell_tready ignores the full flag is caught first by the RTL's own no_write_while_full assertion (workload at 845,532 ns), so it does not show the bench's check and is not among the targets. The four targets take 146 s together with two jobs, eight builds included.
+reset_wait fails at the first pair of reset_core whose cells are offered at the fall, and every other run passes on it. The framing model discards the beats after rst_core_n up to the first one with index 0 without a drop, as the interface chapter gives (Framing errors), so no drop allows the rise.
+
+core_flag_fe_only first fails at the marked reset of phase 1, at the second clk_fe edge after the fall. Run on past its first failure (+max_failures), reset_core fails 56 times on s_cell_tready high with no beat offered, at both edges after each of the 19 earlier falls and at the first edge after each of the 18 falls once idle, and 34 times on a beat taken while rst_core_n is asserted, all of them in the entry phases: at the second edge after each of the 18 falls once idle, and at both edges after each of the 8 falls with a beat offered. From 504,534.804 ns on, 250 metric beats differ from the case, since the frame of phase 20, whose beat 0 was taken in reset, never comes out, and the run ends on its watchdog with 1,267 of 2,642 metric beats received.
+
+A FIFO whose s_cell_tready ignores the full flag is caught first by the RTL's own no_write_while_full assertion (workload at 845,532 ns), so it does not show the bench's check and is not among the targets. The four targets took 146 s together with two jobs and eight builds before core_flag_fe_only was added. bench-fifo-bad alone, with its three builds, now takes 44 s with six jobs.
 
 Mutants
 -------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. With the extra bench below, the benches catch 23 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The design's own bench alone catches 22 of the 30, and only that count binds at a release. The numbers below are those of the draw of signoff 1.6d on this RTL, and sign-off's design, bench, coverage and mutant checks on commit e1adfaa gave the same counts and survivors again. The mutant check with the status_error, FIFO and s_dec_last checks of commit 2e5a42b gives the same counts and the same survivors (594 s with two jobs), and the design's own bench alone still catches 22 of the 30 and 16 of the 20. The testbench at three and four lanes (see Lane benches) reaches the states that six of the survivors need, but it cannot be counted here, since the check draws and simulates its mutants in the RTL at LANES 2. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a. Only mutant 12 changes an output, and it moves the metric stream one cycle earlier.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. With the extra bench below, the benches catch 23 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The design's own bench alone catches 22 of the 30, and only that count binds at a release. The numbers below are those of the draw of signoff 1.6d on this RTL, and sign-off's design, bench, coverage and mutant checks on commit e1adfaa gave the same counts and survivors again. The mutant check with the status_error, FIFO and s_dec_last checks of commit 2e5a42b gives the same counts and the same survivors (594 s with two jobs), and the design's own bench alone still catches 22 of the 30 and 16 of the 20. The testbench at three and four lanes (see Lane benches) reaches the states that six of the survivors need, but it cannot be counted here, since the check draws and simulates its mutants in the RTL at LANES 2. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a. Only mutant 12 changes an output, and it moves the metric stream one cycle earlier. The mutant check has not been run since the entry phases of reset_core and the extra bench of part_lengths were added.
 
 Base revision as reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -304,7 +323,7 @@ The timing-only survivors change when a beat leaves, not what it carries. The in
 Lane benches
 ------------
 
-The RTL takes its lane count from the macro DRM_DEMAP_LANES when it is defined, and from the package's default of 2 otherwise. ``make lanes-bench-4`` and ``make lanes-bench-3`` (both run by ``make lanes-bench``) build the assertion build (see Assertion build) with DRM_DEMAP_LANES at 4 and at 3, for the RTL and the testbench together, and run every entry of the bench's plusargs. CI runs the four-lane bench and its bad case, and leaves out the three-lane bench, which fails as described below. The cases are the ones of the two-lane bench. Metric beats come in code bit order, and no case file depends on the lane count, so no case is generated for a lane count of its own. The testbench takes its lane-dependent limits from drm_demap_pkg::LANES: the pass limit of ceil(N / LANES) + 126 cycles, which is 1,150 cycles at four lanes and 1,492 at three for N = 4096, and the copy's cycles a set (W) in the bound between passes.
+The RTL takes its lane count from the macro DRM_DEMAP_LANES when it is defined, and from the package's default of 2 otherwise. ``make lanes-bench-4`` and ``make lanes-bench-3`` (both run by ``make lanes-bench``) build the assertion build (see Assertion build) with DRM_DEMAP_LANES at 4 and at 3, for the RTL and the testbench together, and run every run of the bench (see Runs), except part_lengths at four lanes. CI runs the four-lane bench and its bad case, and leaves out the three-lane bench, which fails as described below. The cases are the ones of the two-lane bench. Metric beats come in code bit order, and no case file depends on the lane count, so no case is generated for a lane count of its own. The testbench takes its lane-dependent limits from drm_demap_pkg::LANES: the pass limit of ceil(N / LANES) + 126 cycles, which is 1,150 cycles at four lanes and 1,492 at three for N = 4096, and the copy's cycles a set (W) in the bound between passes.
 
 .. list-table::
    :header-rows: 1
@@ -315,19 +334,19 @@ The RTL takes its lane count from the macro DRM_DEMAP_LANES when it is defined, 
      - Busy window of the workload's frames
      - Bound between passes
    * - 4
-     - 12 of 12
+     - 12 of 12, part_lengths left out
      - 1,082 (1,150)
      - 38,555 and 38,257 cycles
      - 379 gaps, at least 83 cycles to spare
    * - 3
-     - 10 of 12
+     - 9 of 13
      - 1,393 (1,492)
      - 39,850 and 39,552 cycles, run on past the bound
      - not defined
 
-At four lanes every run passes with the RTL's assertions on, so the pass_limit assertion holds every pass, iteration passes included, and the deeper queues and the four-group decision FIFO take the traffic of every run without an overflow. The iteration run gives 18,199 and 27,498 cycles for its frames without and with one iteration, against 22,709 and 35,004 at two lanes. At three lanes workload and iteration stop at 909,389.412 ns, at the first later pass of a frame, with "the specification gives no bound between passes at LANES 3". The specification gives W only at two and four lanes, so the bound has no value at three. Run on past that check with +max_failures, both runs end with every other check held, and only the 12 and 367 gap checks refused. ``make lanes-bench`` therefore fails, and the miss stands in signoff/pending. The build and the runs take about 50 s on two threads.
+At four lanes every run of design.json passes with the RTL's assertions on, so the pass_limit assertion holds every pass of them, iteration passes included, and the deeper queues and the four-group decision FIFO take the traffic of every run without an overflow. The iteration run gives 18,199 and 27,498 cycles for its frames without and with one iteration, against 22,709 and 35,004 at two lanes. At three lanes workload and iteration stop at 909,389.412 ns, at the first later pass of a frame, with "the specification gives no bound between passes at LANES 3", and reset_fe and part_lengths, whose final cases carry the bound's fields too, stop in the same way at 18,918.180 ns and 207,744.396 ns. The specification gives W only at two and four lanes, so the bound has no value at three. Run on past that check with +max_failures, the runs end with every other check held, and only the 12, 367, 44 and 9 gap checks refused. part_lengths meets the pass limit at three lanes. ``make lanes-bench`` therefore fails, and the miss stands in signoff/pending. The build and the runs take about 50 s on two threads.
 
-``make lanes-bench-bad`` builds the four-lane testbench around a copy of drm_demap.sv whose LANES parameter is fixed at 2, and its workload run must fail the pass limit. It fails at 858,240.876 ns with 2,075 cycles against 1,150.
+``make lanes-bench-bad`` builds the four-lane testbench around a copy of drm_demap.sv whose LANES parameter is fixed at 2, and its workload run must fail the pass limit. It fails at 858,240.876 ns with 2,075 cycles against 1,150. It then runs part_lengths on the design at four lanes, which must fail the RTL's pass_limit assertion, and fails at 157,818 ns in the first pass of its first frame. Run on past its failures (+verilator+error+limit and +max_failures), the first passes of the three 16-QAM frames reach m_metric_tvalid 903, 909 and 908 cycles after status_busy rises, against limits of 900, 904 and 906, and the third pass of the 64-QAM frame, level 2, takes 909 cycles against 905, while its iteration passes take 806 and 882. lanes-bench-4 leaves part_lengths out, because the design misses the pass limit there.
 
 The lane benches are not part of signoff/drm_demap.toml. As two extra benches with defines DRM_DEMAP_LANES = 4 and 3, sign-off's bench and coverage checks passed, and coverage built each bench at its lane count, where all 22 runs passed. The mutant check stopped before its first mutant, however. It elaborates the RTL once with design.json's defines and inserts its mutants into that LANES 2 netlist, and an extra bench's defines reach only the testbench and the unmutated RTL beside the netlist. The four-lane testbench then judged a two-lane design, and its workload run failed the pass limit with no mutant on, as in lanes-bench-bad, which leaves the check without a count. Any bench whose checks follow the lane count fails there, so a lane bench cannot raise sign-off's count, and the survivors below are answered outside it.
 
@@ -414,7 +433,7 @@ The following are not checked by this testbench.
 Final revision
 --------------
 
-The final revision's testbench is the one in tb/, and its cases are those in tests/cases/, which ``tests/cases/generate.py`` writes by default. The base revision's testbench and cases are kept as eco/base/tb.patch. ``make base-tb`` applies it to copies of tb/ and tests/cases/ beside the base RTL of ``make base-rtl`` and checks that the patched cases equal what ``tests/cases/generate.py --revision base`` writes. Sign-off's design and bench checks run the final testbench through signoff/drm_demap.toml (``make signoff-function``). The bench keeps its twelve runs. The final revision has three cases of its own in place of the base revision's: workload, which the specification's Frame cycles section makes the sustained workload frame with two iterations in every packet, iteration, since the base case expects the field to be ignored, and reset_fe, which adds s_dec_last errors at I = 0 to the base case's frames. The other nine runs read the base revision's cases unchanged. The checks of the status_error rise and fall and of the cell FIFO, and the decoder model's count of error beats, are in the final revision's testbench only, and the patch takes them out of the base testbench with the rest.
+The final revision's testbench is the one in tb/, and its cases are those in tests/cases/, which ``tests/cases/generate.py`` writes by default. The base revision's testbench and cases are kept as eco/base/tb.patch. ``make base-tb`` applies it to copies of tb/ and tests/cases/ beside the base RTL of ``make base-rtl`` and checks that the patched cases equal what ``tests/cases/generate.py --revision base`` writes. Sign-off's design and bench checks run the final testbench through signoff/drm_demap.toml (``make signoff-function``). The bench keeps its twelve runs. The final revision has three cases of its own in place of the base revision's: workload, which the specification's Frame cycles section makes the sustained workload frame with two iterations in every packet, iteration, since the base case expects the field to be ignored, and reset_fe, which adds s_dec_last errors at I = 0 to the base case's frames. The other nine runs read the base revision's cases unchanged. part_lengths, the run of the extra bench, has a case of the final revision alone, which holds a frame with two iterations. The base revision's bench runs the twelve runs of design.json, so it runs the entry phases of reset_core, a case that both revisions share, and not part_lengths, whose folder stays unused in the copy of ``make base-tb``. The patch still applies without fuzz, since the entry phases' steps and the check of s_cell_tready under rst_core_n lie outside its hunks, and the base testbench carries both. ``make base-patches`` would write the patch again from the base revision's commit. The same diff, applied once to copies outside the repository, left out both together with the entry phases of the reset_core case, and the generator's base reset_core then differed from the copy, so ``make base-tb`` would fail. The checks of the status_error rise and fall and of the cell FIFO, and the decoder model's count of error beats, are in the final revision's testbench only, and the patch takes them out of the base testbench with the rest.
 
 The patch changes these checks, in every run.
 
@@ -438,7 +457,7 @@ The patch changes these checks, in every run.
    * - figures
      - frame_cycles and frame_cycles_second (workload), frame_cycles_no_iterations and frame_cycles_one_iteration (iteration) give the busy windows of the sustained frames, frames_dropped_by_reset the frames dropped at the reset offsets, pass_gaps and pass_gap_margin the gaps checked and the least margin, and fifo_fills, fifo_words_least, fifo_words_most and fifo_recovery_cycles (workload and iteration) the FIFO's fills while a frame is in process, the words held when s_cell_tready fell and the clk_fe cycles to its rise after the frame
 
-The bound between passes needs N, N1 and the previous level's interleaver, which only the final revision's cases carry, so it is checked in workload, iteration and reset_fe alone. Their metrics.hex lines have 26 hex digits and their decoded.hex lines three, with these fields above the base format.
+The bound between passes needs N, N1 and the previous level's interleaver, which only the final revision's cases carry, so it is checked in workload, iteration, reset_fe and part_lengths alone. Their metrics.hex lines have 26 hex digits and their decoded.hex lines three, with these fields above the base format.
 
 .. list-table::
    :header-rows: 1
@@ -570,6 +589,7 @@ The final revision's testbench leaves out the following.
 - The limit of a later pass itself, since its start is not seen at the ports. The bound between passes stands in, and the RTL's pass_limit assertion holds it in the assertion build.
 - Whether a reset meant for a demap or copy pass fell in it, which rests on the printed timing.
 - The cycle-for-cycle equality of the field at zero with the base revision, which the lockstep run below checks.
+- part_lengths in the base revision's bench, the base revision as reference and the lockstep runs, since its case holds a frame with two iterations and has no base form.
 
 Lockstep with the base revision
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -610,9 +630,9 @@ tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of t
    * - reset_fe
      - 35,409
      - 9,669
-   * - reset_core
-     - 32,859
-     - 8,973
+   * - reset_core, with its entry phases
+     - 63,069
+     - 17,223
    * - reset_both, seed 5
      - 14,483
      - 3,955
@@ -626,10 +646,10 @@ tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of t
      - 35,368
      - 9,658
    * - thirteen runs, each start
-     - 665,362
-     - 181,697
+     - 695,572
+     - 189,947
 
-On the final RTL at LANES 2 all 26 runs of `make lockstep` at commit 66880e0 pass, with the counts above from each start, 1,330,724 clk_core and 363,394 clk_fe cycles in all. The noisy run is paced, so its counts are lower than those of the unpaced run that the table held before. The build and the runs take 30 s on two threads. The runs cover frames that vary the constellation, depth, N, N1, code rates and interleavers from packet to packet, configuration changes with frames in the store, framing errors, each reset alone and both together in mid-traffic and at the offsets of the reset runs, random m_metric_tready and decoder gaps (backpressure), and the idle run.
+On the final RTL at LANES 2 all 26 runs of `make lockstep` at commit 66880e0 pass, with 1,330,724 clk_core and 363,394 clk_fe cycles in all. With the entry phases of reset_core all 26 pass again, with the counts above from each start, 1,391,144 clk_core and 379,894 clk_fe cycles in all. The noisy run is paced, so its counts are lower than those of the unpaced run that the table held before. The build and the runs take 30 s on two threads. The runs cover frames that vary the constellation, depth, N, N1, code rates and interleavers from packet to packet, configuration changes with frames in the store, framing errors, each reset alone and both together in mid-traffic and at the offsets of the reset runs, random m_metric_tready and decoder gaps (backpressure), and the idle run.
 
 .. list-table::
    :header-rows: 1
@@ -698,18 +718,18 @@ A harness run fails on the first difference, on a wait of 100,000 core cycles fo
      - Control gate closed and reopened
    * - final
      - 24 of 24 pass
-     - 2,230,190 and 609,030
+     - 2,290,610 and 625,530
      - 2 of 2 pass
      - 87,786 and 23,974
      - 212 and 210
    * - base
      - 26 of 26 pass, decoder faults included
-     - 1,330,724 and 363,394
+     - 1,391,144 and 379,894
      - 2 of 2 pass
      - 80,678 and 22,032
      - 212 and 210
 
-In each harness run each kind of reset comes six times with both pointers at zero and twice with them away from zero, a cell and a packet are taken in the first clk_fe cycle after a closing of each of the six gates, and all four shift entries find the control gate closed. Of the write pointers that reach the core while the gate is closed, 2 (base revision 3) arrive at its first closed edge and 2 (base 1) at its second, and 16 arrive with the gate open. After both resets the control gate closes before the core's flag of the clk_fe reset has left reset, since the flag and its copy in frame_ctrl agree, and it opens when the flag falls. The harness's first reset falls in that window. 46 frames complete in each run, and status_error is low at the end. Both targets took 130 s on two jobs, four builds included, on a loaded machine.
+The testbench runs include the entry phases of reset_core. In each harness run each kind of reset comes six times with both pointers at zero and twice with them away from zero, a cell and a packet are taken in the first clk_fe cycle after a closing of each of the six gates, and all four shift entries find the control gate closed. Of the write pointers that reach the core while the gate is closed, 2 (base revision 3) arrive at its first closed edge and 2 (base 1) at its second, and 16 arrive with the gate open. After both resets the control gate closes before the core's flag of the clk_fe reset has left reset, since the flag and its copy in frame_ctrl agree, and it opens when the flag falls. The harness's first reset falls in that window. 46 frames complete in each run, and status_error is low at the end. Both targets took 130 s on two jobs, four builds included, on a loaded machine.
 
 ``make lockstep-release-bad`` builds the harness around two copies of the final RTL, written by tests/cases/gate_faults.py, and each must fail from all ones with a LOCKSTEP DIFF line at a clk_fe reset with the gate closed. It took 51 s.
 

@@ -28,3 +28,12 @@ plusargs = ["+test=idle", "+test=depth1_qam16", "+test=skip_lengths", "+test=bac
             "+test=config_change", "+test=framing", "+test=reset_fe", "+test=reset_core", "+test=reset_both +seed=5",
             "+test=noisy"]
 timescale = "1ns/1ps"
+
+# part_lengths on the same testbench, since the design's bench takes twelve runs at most. make bench-assert and the
+# lane benches run it from here too.
+[[extra_bench]]
+top = "drm_demap_tb"
+files = ["tb/bench_pkg.sv", "tb/handshake_rules.sv", "tb/cell_source.sv", "tb/metric_sink.sv", "tb/decoder_model.sv",
+         "tb/framing_model.sv", "tb/status_monitor.sv", "tb/drm_demap_tb.sv"]
+plusargs = ["+test=part_lengths"]
+timescale = "1ns/1ps"

@@ -366,6 +366,47 @@ module drm_demap_tb
     end_reset(stop);
   endtask
 
+  // rst_core_n at a point of a clk_fe cycle while the next beat is offered: from the first clk_fe edge after the
+  // fall once idle, or already at the fall, from the edge that took the last beat
+  task automatic reset_with_beat_offered(realtime offset_ns, int stop, bit offered);
+    realtime fall;
+    if (offered) begin
+      release_stop = stop;
+      fall = last_accept_ns + offset_ns;
+      if ($realtime < fall) #(fall - $realtime);
+    end else begin
+      @(posedge clk_fe);
+      #(offset_ns);
+      fall = $realtime;
+    end
+    apply_reset(1'b1, 1'b0);
+    if (!offered) begin
+      @(posedge clk_fe);
+      #0.1;
+      release_stop = stop;
+    end
+    #(fall + RESET_NS - $realtime);
+    rst_core_n = 1'b1;
+  endtask
+
+  // points of reset_core's entry phases, which follow its stepped phases, as its case lists them
+  localparam int ENTRY_FIRST_PHASE = 20;
+  localparam int ENTRY_IDLE_POINTS = 9;
+  localparam real ENTRY_IDLE_NS [ENTRY_IDLE_POINTS] = '{0.05, 0.5, 6.0, 13.0, 20.0, 27.0, 34.0, 40.19, 40.64};
+  localparam real ENTRY_FLIGHT_NS [4] = '{0.2, 13.5, 27.0, 40.49};
+
+  task automatic reset_at_entry(int step, int stop);
+    if (step < 2 * ENTRY_IDLE_POINTS) begin
+      wait_quiet();
+      reset_with_beat_offered(ENTRY_IDLE_NS[step / 2], stop, 1'b0);
+    end else if ((step - 2 * ENTRY_IDLE_POINTS) % 2 == 0) begin
+      wait_quiet();
+      release_stop = stop;
+    end else begin
+      reset_with_beat_offered(ENTRY_FLIGHT_NS[((step - 2 * ENTRY_IDLE_POINTS) / 2) % 4], stop, 1'b1);
+    end
+  endtask
+
   task automatic report_idle_window();
     if (frames_started != 0 || status_busy) fail("a frame was in process during the idle window");
     $display("FIGURE idle_start_ns %0d", longint'(first_accept_ns));
@@ -399,7 +440,9 @@ module drm_demap_tb
       end
       "reset_core": begin
         if (stop_phase == 1) reset_at_mark(1, stop, 1'b1, 1'b0);
-        else reset_after_beat(((stop_phase - 2) % 18) * FE_PERIOD_NS / 3.0, stop, 1'b1, 1'b0);
+        else if (stop_phase < ENTRY_FIRST_PHASE)
+          reset_after_beat(((stop_phase - 2) % 18) * FE_PERIOD_NS / 3.0, stop, 1'b1, 1'b0);
+        else reset_at_entry(stop_phase - ENTRY_FIRST_PHASE, stop);
       end
       "reset_both": begin
         if (stop_phase == 1) reset_at_mark(1, stop, 1'b1, 1'b1);

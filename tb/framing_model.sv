@@ -24,6 +24,7 @@ module framing_model
   } state_t;
 
   state_t state;
+  logic discarding;
   int next_index;
   int cells;
   int cell_count;
@@ -57,6 +58,7 @@ module framing_model
 
   initial begin
     state = EXPECT_PACKET;
+    discarding = 1'b0;
     next_index = 0;
     cells = 0;
     cell_count = 0;
@@ -69,6 +71,9 @@ module framing_model
   end
 
   always @(posedge clk) begin
+    // after rst_core_n, beats up to the first one with index 0 are discarded without an error
+    if (!rst_core_n) discarding = 1'b1;
+
     if (!armed || !rst_core_n) begin
       state = EXPECT_PACKET;
       expected_error <= 1'b0;
@@ -81,9 +86,12 @@ module framing_model
         index = int'(s_cell_tdata[22:20]);
         if (index == 0) begin
           if (state != EXPECT_PACKET) drop();
+          discarding = 1'b0;
           payload[0] = s_cell_tdata[19:0];
           next_index = 1;
           state = IN_PACKET;
+        end else if (discarding) begin
+          state = EXPECT_PACKET;
         end else if (state == IN_PACKET && index == next_index) begin
           payload[index] = s_cell_tdata[19:0];
           next_index = next_index + 1;
@@ -107,7 +115,9 @@ module framing_model
           state = EXPECT_PACKET;
         end
       end else begin
-        if (state != IN_FRAME) begin
+        if (discarding) begin
+          state = EXPECT_PACKET;
+        end else if (state != IN_FRAME) begin
           drop();
           state = EXPECT_PACKET;
         end else if (cell_count + 1 < cells) begin

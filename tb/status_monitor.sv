@@ -55,12 +55,12 @@ module status_monitor
   localparam int FE_ERROR_EDGE = 4;
 
   // status_error after a decoded beat with an s_dec_last error, read at the edge that ends the beat's decision latency
-  localparam int DECODER_ERROR_EDGE = 6;
+  localparam int DECODER_ERROR_EDGE = 4;
 
   // a full FIFO's s_cell_tready rises after the frame in process ends within the bound that the interface gives
   // after a reset release, as it gives none here, and the read pointer's last move reaches the write side through
   // three stages early in the frame
-  localparam int FIFO_RECOVERY_CYCLES = 6;
+  localparam int FIFO_RECOVERY_CYCLES = 4;
   localparam int FIFO_SETTLE_CYCLES = 5;
 
   // words behind the completing end marker that the read side may already have fetched when the frame goes into
@@ -89,7 +89,6 @@ module status_monitor
   longint cycle;
   logic pass_measured;
   logic load_reported;
-  int fe_core_low_edges;
   int fe_since_release;
   logic fe_accepted_since_release;
   logic fe_released;
@@ -172,7 +171,6 @@ module status_monitor
     frames_started = 0;
     frames_finished = 0;
     cycle = 0;
-    fe_core_low_edges = 0;
     fe_since_release = 0;
     fe_accepted_since_release = 1'b0;
     fe_released = 1'b0;
@@ -243,10 +241,9 @@ module status_monitor
       frame_end_taken <= s_cell_tvalid && s_cell_tready && s_cell_tlast && !s_cell_tuser;
       if (frame_end_taken && s_cell_tready === 1'b1) fail("s_cell_tready high in the cycle after a cell with tlast");
 
-      fe_core_low_edges <= rst_core_n ? 0 : fe_core_low_edges + 1;
       if (fe_armed_cycles > 1 && !rst_fe_n && s_cell_tready !== 1'b0) fail("s_cell_tready is not low while rst_fe_n is asserted");
-      if (fe_core_low_edges >= 2 && !rst_core_n && s_cell_tready !== 1'b0)
-        fail("s_cell_tready is not low while rst_core_n is asserted");
+      if (fe_armed_cycles > 1 && !rst_core_n && s_cell_tready !== 1'b0)
+        fail(s_cell_tvalid ? "a beat was taken while rst_core_n is asserted" : "s_cell_tready is not low while rst_core_n is asserted");
 
       if (!rst_fe_n || !rst_core_n) begin
         fe_since_release <= 0;

@@ -9,9 +9,11 @@ import shutil
 import subprocess
 import sys
 import time
+import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+SIGNOFF = ROOT / "signoff/drm_demap.toml"
 
 SRAM_MODELS = [
     "ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v",
@@ -74,6 +76,17 @@ def build(design, work, replace, jobs, extra=(), defines=()):
     return work / "obj/bench"
 
 
+def bench_runs(design):
+    # the bench's own runs and those of sign-off's extra benches that are the same testbench, since the bench holds
+    # twelve runs at most
+    bench = design["bench"]
+    entries = list(bench["plusargs"])
+    for extra in tomllib.loads(SIGNOFF.read_text()).get("extra_bench", []):
+        if extra["top"] == bench["top"] and extra["files"] == bench["files"]:
+            entries += [entry for entry in extra["plusargs"] if entry not in entries]
+    return entries
+
+
 def run(binary, plusargs, period_ns, work, seconds):
     name = ",".join(argument.lstrip("+") for argument in plusargs.split())
     log = work / f"{name}.log"
@@ -110,6 +123,8 @@ def main():
                         help="build COPY in place of the RTL file FILE of design.json")
     parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS",
                         help="run only these entries of the plusargs (default: every entry)")
+    parser.add_argument("--skip", action="append", default=[], metavar="PLUSARGS",
+                        help="leave out these runs")
     parser.add_argument("--extra", action="append", default=[], metavar="FILE",
                         help="build FILE after the bench's files, as an extra bench does")
     parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
@@ -127,12 +142,16 @@ def main():
         if name not in design["files"] or not Path(copy).exists():
             raise BenchError(f"--replace {entry}: {name} is not an RTL file of design.json or {copy} is missing")
         replace[name] = copy
-    entries = design["bench"]["plusargs"]
+    entries = bench_runs(design)
     for entry in arguments.run:
         if entry not in entries:
-            raise BenchError(f"--run {entry}: not an entry of the bench's plusargs")
+            raise BenchError(f"--run {entry}: not a run of the bench")
     if arguments.run:
         entries = arguments.run
+    for entry in arguments.skip:
+        if entry not in entries:
+            raise BenchError(f"--skip {entry}: not a run of the bench")
+    entries = [entry for entry in entries if entry not in arguments.skip]
 
     missing = [name for name in arguments.extra if not (ROOT / name).exists()]
     if missing:

@@ -245,7 +245,7 @@ class Case:
 
         for k, (tdata, tuser, tlast) in enumerate(beats):
             if split and k == split[0]:
-                self.phase(split[1])
+                self.phase(*split[1:])
             self.beat(tdata, tuser, tlast, tag if tuser else None)
 
     def junk(self, cells, n=4096):
@@ -696,6 +696,24 @@ def reset_core():
     case.cut_last_frame(1, 5)
 
     episodes(case, "core", qam64(64, 0, 1, PL0_64, PL1_64), 18, "rst_core_n", "rst_core_n at the mark")
+
+    idle_end = 19 + 2 * len(ENTRY_IDLE_OFFSETS)
+    case.description += textwrap.wrap(
+        f"Phases 20 to {idle_end + 4 * len(ENTRY_FLIGHT_OFFSETS)} instead offer the next beats while rst_core_n "
+        f"is asserted, after phase 19's frame. Each of phases 20 to {idle_end} starts once the block is idle with "
+        f"rst_core_n at a set point of a clk_fe cycle, {', '.join(f'{offset:g}' for offset in ENTRY_IDLE_OFFSETS)} "
+        "ns after an edge, each at "
+        "64-QAM and then at 16-QAM (N 100, depth 1), and offers its packet with the clear bit and its frame "
+        "from the first clk_fe edge after the fall, so that beat 0 waits through the reset. Phases "
+        f"{idle_end + 1} to {idle_end + 4 * len(ENTRY_FLIGHT_OFFSETS)} come in pairs, alternately at 64-QAM "
+        "and 16-QAM. The first phase of a pair starts once the block is idle and holds a packet and 40 cells "
+        "of a frame that is never completed. The second starts with rst_core_n at "
+        f"{', '.join(f'{offset:g}' for offset in ENTRY_FLIGHT_OFFSETS)} ns after the edge that took the last "
+        "of them, while its first beat is already offered: in the first four pairs the packet with the clear "
+        "bit of the next frame, in the last four the other 60 cells of the cut frame and then that packet. "
+        "Those cells come before any beat with index 0 after the reset, so they are discarded without "
+        "raising status_error. Every frame whose packet is offered after the fall comes out whole.", 100)
+    entry_episodes(case)
     return case
 
 
@@ -919,13 +937,66 @@ DEEP_EDGE_DELAYS = (0, 2, 4, 6, 8, 10)
 
 RESET_LABEL = {"core": "rst_core_n", "fe": "rst_fe_n", "both": "both"}
 
+
+# points of rst_core_n in the 40.69 ns clk_fe cycle, in ns after an edge: once idle, and with a beat already offered;
+# the testbench holds the same two lists
+ENTRY_IDLE_OFFSETS = (0.05, 0.5, 6.0, 13.0, 20.0, 27.0, 34.0, 40.19, 40.64)
+ENTRY_FLIGHT_OFFSETS = (0.2, 13.5, 27.0, 40.49)
+
+
+def entry_episodes(case):
+    # rst_core_n with the next beats offered while it is asserted, after the stepped episodes
+    wide = qam64(100, 0, 1, PL0_64, PL1_64)
+    narrow = qam16(100, 0, 1, PL0_16, PL1_16)
+    for offset in ENTRY_IDLE_OFFSETS:
+        for config in (wide, narrow):
+            case.phase("packet with the clear bit and its frame", reset=f"rst_core_n {offset:g} ns", apply="core")
+            case.frame(replace(config, clear=True))
+
+    for cells_in_flight in (False, True):
+        for number, offset in enumerate(ENTRY_FLIGHT_OFFSETS):
+            config = (wide, narrow)[number % 2]
+            reset = f"rst_core_n {offset:g} ns"
+            case.phase("once idle, a packet and 40 cells of a frame")
+            if cells_in_flight:
+                case.frame(config, split=(5 + 40, "the other 60 cells, then a packet with the clear bit and its frame",
+                                          reset, "core"))
+            else:
+                case.frame(config, cells=40, tlast_at=-1)
+                case.phase("packet with the clear bit and its frame", reset=reset, apply="core")
+            case.frame(replace(config, clear=True))
+    case.finish()
+
+
+def part_lengths():
+    case = Case("part_lengths", 115, revision=receiver.FINAL)
+    case.description = textwrap.wrap(
+        "Final revision, frame lengths just above 3,072 cells with part A just above 2,048 cells, where "
+        "some level passes at four lanes miss the pass limit. Three "
+        "16-QAM frames at depth 1 with level 0 interleaved with multiplier 21 and level 1 with 13: N 3096 "
+        "with N1 2064, N 3109 with N1 2072 and N 3120 with N1 2064. Then a 64-QAM frame at depth 1 with "
+        "two iterations, N 3115, N1 2072, level 0 without an interleaver and levels 1 and 2 with "
+        "multipliers 13 and 21, so seven passes. The decoder answers every pass from its first metric "
+        "beat, and m_metric_tready stays high.", 100)
+    case.phase("three 16-QAM frames and a 64-QAM frame with two iterations")
+    for n, n1 in ((3096, 2064), (3109, 2072), (3120, 2064)):
+        case.frame(qam16(n, n1, 1, PL1_16, PL0_16, (21, 13)))
+    case.frame(qam64(3115, 2072, 1, PL0_64, PL1_64, (None, 13, 21), iterations=2))
+    for frame in case.phases[-1].frames:
+        frame.eager |= set(range(len(frame.decoded)))
+    case.finish()
+    return case
+
+
 BASE_CASES = (workload, idle, depth1_qam16, skip_lengths, backpressure, config_change, framing,
               reset_fe, reset_core, reset_both, iteration, noisy)
 
-# the final revision's own workload and iteration cases take the place of the base cases of those names, and the
-# other ten are the same in both revisions
+# the final revision's own workload, iteration and reset_fe cases take the place of the base cases of those names,
+# and the other nine are the same in both revisions. part_lengths, the run of the extra bench of the same testbench,
+# is the final revision's alone, since the base revision's bench and cases are those of eco/base/tb.patch
 FINAL_CASES = tuple({workload: workload_final, iteration: iteration_final,
                      reset_fe: lambda: reset_fe(receiver.FINAL)}.get(build, build) for build in BASE_CASES)
+FINAL_CASES += (part_lengths,)
 
 REVISIONS = {receiver.BASE: BASE_CASES, receiver.FINAL: FINAL_CASES}
 

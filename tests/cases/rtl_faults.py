@@ -20,10 +20,21 @@ FAULTS = {
                      "assign error_clear = accept_packet & packet_clear;",
                      "assign error_clear = accept_packet;"),
 
+    # the parser comes out of rst_core_n waiting for a packet, so that a cell before the first beat with index 0 is
+    # a framing error
+    "reset_wait": ("frame_ctrl.sv",
+                   "      parse_state <= DISCARD;",
+                   "      parse_state <= WAIT;"),
+
     # every store restart raises status_error, a change of N or depth included
     "restart_error": ("frame_ctrl.sv",
                       "assign error_set = framing_error | fe_reset_seen | decision_error;",
                       "assign error_set = restart | decision_error;"),
+
+    # the clk_fe side's flag of the core reset by rst_fe_n alone, so that it falls two clk_fe edges after rst_core_n
+    "core_flag_fe_only": ("cell_fifo.sv",
+                          "    .rst_n (core_flag_rst_n),",
+                          "    .rst_n (rst_fe_n),"),
 
     # s_cell_tready ignores a full FIFO
     "full_ignored": ("cell_fifo.sv",
