@@ -54,12 +54,11 @@ module status_monitor
   // status_error after a clk_fe reset: two synchronizer stages and the status register, read at the next edge
   localparam int FE_ERROR_EDGE = 4;
 
-  // status_error after a decoded beat with an s_dec_last error, read at the edge that ends the beat's decision latency
+  // status_error after a decoded beat with an s_dec_last error, as the interface bounds it
   localparam int DECODER_ERROR_EDGE = 4;
 
-  // a full FIFO's s_cell_tready rises after the frame in process ends within the bound that the interface gives
-  // after a reset release, as it gives none here, and the read pointer's last move reaches the write side through
-  // three stages early in the frame
+  // a full FIFO's s_cell_tready rises within the interface's bound after the frame in process ends; the read
+  // pointer's last move reaches the write side through three stages early in the frame
   localparam int FIFO_RECOVERY_CYCLES = 4;
   localparam int FIFO_SETTLE_CYCLES = 5;
 
