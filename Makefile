@@ -18,8 +18,7 @@ else ifeq ($(REVISION),base)
 DESIGN_JSON ?= $(REVISION_COPY)/design.json
 FLOW_WORK ?= build/flow_base
 SIGNOFF_NAME = drm_demap_base
-# the base revision's floorplan has no pin-edge strips
-FLOORPLAN_SETTINGS = PIN_EDGE_DENSITY=none
+FLOORPLAN_SETTINGS =
 REVISION_SOURCES = $(REVISION_COPY)/design.json
 else
 $(error REVISION must be final or base, not $(REVISION))
@@ -620,6 +619,21 @@ sram-lead:
 	mkdir -p $(SRAM_LEAD)
 	python3 scripts/sram_lead.py $(FINAL_DB) --views $(VIEWS) --work $(SRAM_LEAD) > $(SRAM_LEAD)/sram_lead.rpt; \
 	  status=$$?; cat $(SRAM_LEAD)/sram_lead.rpt; exit $$status
+
+# the delay from rst_core_n to s_cell_tready through the clear of the fifo's clk_fe flag of the core, at the slow
+# corner in the functional mode, on the final database with the views' parasitics; a report only, which fails when
+# it finds no such path
+RESET_READY = $(FLOW_WORK)/reset_ready
+
+.PHONY: reset-ready
+
+reset-ready: $(VIEWS)/drm_demap_slow.spef
+	mkdir -p $(RESET_READY)
+	libraries=$$($(ORFS) print-SLOW_LIB_FILES | sed -n 's/^SLOW_LIB_FILES: //p'); \
+	RESET_READY_LIBS="$$libraries" RESET_READY_DB=$(FINAL_DB) RESET_READY_SPEF=$(VIEWS)/drm_demap_slow.spef \
+	  openroad -no_splash -no_init -threads 2 -exit scripts/reset_ready.tcl > $(RESET_READY)/reset_ready.rpt 2>&1; \
+	  status=$$?; cat $(RESET_READY)/reset_ready.rpt; \
+	  grep -q "^reset_ready	" $(RESET_READY)/reset_ready.rpt || status=1; exit $$status
 
 # sign-off: the flow from a clean checkout to gds, the sign-off command, and the project's own checks on the final
 # database; every check runs, and the target fails if any of them failed. The final revision's frozen pins and
