@@ -277,9 +277,56 @@ base-reference-bad: base-reference
 	grep -E "^FAIL test=workload .*BENCH FAIL at [0-9.]+ ns: lockstep: [a-z_]+ differs in clk_(core|fe) cycle [0-9]+" \
 	  $(BENCH_ASSERT)/base_reference.log
 
-model-check:
+# the bit permutation proof's compiled engine, a port of its cycle model
+BIT_PERM_PROOF = build/bit_perm_proof
+BIT_PERM_ENGINE = $(BIT_PERM_PROOF)/bit_perm_sweep
+
+$(BIT_PERM_ENGINE): model/bit_perm_sweep.cpp
+	mkdir -p $(BIT_PERM_PROOF)
+	g++ -std=c++17 -O2 -Wall -Wextra -o $@ $<
+
+# the model's tests, the NumPy proof with its cross-check against the engine, and the engine's bad cases: index
+# queues one entry short (rejected at LANES 3 and 4), part B without its carry, and an engine that adds a cycle,
+# which the cross-check must reject
+model-check: $(BIT_PERM_ENGINE)
 	python3 model/test_model.py
 	python3 model/prove_bit_perm.py
+	if python3 model/prove_bit_perm.py --every-n1 --bad short-index-queue --lanes 3 4 \
+	    > $(BIT_PERM_PROOF)/bad_short_index_queue.log 2>&1; then \
+	  echo "model-check: the engine passed index queues one entry short"; exit 1; \
+	fi
+	grep -E "^FAIL LANES 3, every N and N1: [0-9]+ passes index queue overflow" $(BIT_PERM_PROOF)/bad_short_index_queue.log
+	grep -E "^FAIL LANES 4, every N and N1: [0-9]+ passes index queue overflow" $(BIT_PERM_PROOF)/bad_short_index_queue.log
+	if python3 model/prove_bit_perm.py --every-n1 --bad part-b-carry --lanes 2 \
+	    > $(BIT_PERM_PROOF)/bad_part_b_carry.log 2>&1; then \
+	  echo "model-check: the engine passed part B without its carry"; exit 1; \
+	fi
+	grep -E "^FAIL LANES 2, every N and N1: [0-9]+ passes with a metric at the wrong code bit" \
+	  $(BIT_PERM_PROOF)/bad_part_b_carry.log
+	if python3 model/prove_bit_perm.py --cross-check-only --cross-check 100 --perturb-engine \
+	    > $(BIT_PERM_PROOF)/bad_perturbed_engine.log 2>&1; then \
+	  echo "model-check: the cross-check passed an engine that adds a cycle to every pass"; exit 1; \
+	fi
+	grep -E "^FAIL LANES 2, cross-check: [0-9]+ passes with cycles unequal" $(BIT_PERM_PROOF)/bad_perturbed_engine.log
+
+# every pass at every N from 64 to 4096, every N1 from 32 to N - 32, each multiplier, with and without decision
+# reads, through the engine. It fails on any failing pass at LANES 2, which the specification allows alone. LANES 3
+# and 4 stay elaborable for benches, so their failing passes are listed as misses and figures, and do not fail it.
+# Each lane count writes its log and its list of failing passes to build/bit_perm_proof/. Outside ci.
+BIT_PERM_FULL_LANES ?= 2 4 3
+
+.PHONY: bit-perm-proof-full
+
+bit-perm-proof-full: $(BIT_PERM_ENGINE)
+	mkdir -p $(BIT_PERM_PROOF)
+	failed=0; \
+	for lanes in $(BIT_PERM_FULL_LANES); do \
+	  python3 model/prove_bit_perm.py --every-n1 --lanes $$lanes --figures-only 3 4 --jobs $(NUM_CORES) \
+	    --failing $(BIT_PERM_PROOF)/failing_lanes$$lanes.tsv > $(BIT_PERM_PROOF)/full_lanes$$lanes.log 2>&1 \
+	    || failed=1; \
+	  cat $(BIT_PERM_PROOF)/full_lanes$$lanes.log; \
+	done; \
+	exit $$failed
 
 # the testbench with the RTL assertions on, which sign-off's bench build leaves out
 BENCH_ASSERT = build/bench_assert
@@ -341,19 +388,23 @@ BENCH_FAIL = BENCH FAIL at [0-9.]+ ns:
 bench-decoder-bad:
 	$(call rtl_fault,end_by_count,level_datapath.sv,reset_fe,$(BENCH_FAIL) a pass's metric stream began before the decoded beats of the pass before it)
 
-# status_error: a clk_fe reset seen one edge late, a clear from every packet, an error from every store restart, and
-# error beats that the case places eight beats early
+# status_error: a clk_fe reset seen one edge late, a clear from every packet, an error from every store restart,
+# error beats that the case places eight beats early, and a parser that comes out of rst_core_n waiting for a packet,
+# so that the cells before the first packet after the reset raise an error
 bench-error-bad:
 	$(call rtl_fault,fe_flag_late,cell_fifo.sv,reset_fe,$(BENCH_FAIL) status_error low at the core edge 4 after rst_fe_n fell)
 	$(call rtl_fault,clear_always,frame_ctrl.sv,framing,$(BENCH_FAIL) status_error fell with no packet with the clear bit taken)
 	$(call rtl_fault,restart_error,frame_ctrl.sv,config_change,$(BENCH_FAIL) status_error rose with no dropped frame)
 	$(call case_fault,error_beat,reset_fe,$(BENCH_FAIL) status_error low 6 cycles after a decoded beat with an s_dec_last error)
+	$(call rtl_fault,reset_wait,frame_ctrl.sv,reset_core,$(BENCH_FAIL) status_error rose with no dropped frame)
 
 # the FIFO: completing beats that the case places eight beats early, so that 260 words seem held while s_cell_tready
-# is still high, and a read pointer that reaches the write side through twelve stages
+# is still high, a read pointer that reaches the write side through twelve stages, and the clk_fe side's flag of the
+# core reset by rst_fe_n alone, which leaves s_cell_tready high for two clk_fe edges after rst_core_n falls
 bench-fifo-bad:
 	$(call case_fault,completing_beat,workload,$(BENCH_FAIL) s_cell_tready high with 260 words held after the end marker)
 	$(call rtl_fault,read_sync_slow,cell_fifo.sv,workload,$(BENCH_FAIL) s_cell_tready still low 6 clk_fe cycles after the frame that filled the FIFO ended)
+	$(call rtl_fault,core_flag_fe_only,cell_fifo.sv,reset_core,$(BENCH_FAIL) s_cell_tready is not low while rst_core_n is asserted)
 
 # the decision latency: decision writes that wait while their bank reads any word
 bench-latency-bad:
@@ -368,14 +419,19 @@ LANES_BENCH = build/lanes_bench
 
 lanes-bench: lanes-bench-4 lanes-bench-3
 
+# part_lengths is left out, because its passes miss the pass limit at four lanes. lanes-bench-bad runs it there and
+# must see it fail.
 lanes-bench-4:
-	python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes4 --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=4
+	python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes4 --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=4 \
+	  --skip "+test=part_lengths"
 
-# workload and iteration fail here on the bound between passes, which the specification gives at two and four lanes
+# workload, iteration, reset_fe and part_lengths fail here on the bound between passes, which the specification gives
+# at two and four lanes
 lanes-bench-3:
 	python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes3 --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=3
 
-# the four-lane bench around a design whose top is fixed at two lanes must fail the workload's pass limit
+# the four-lane bench around a design whose top is fixed at two lanes must fail the workload's pass limit, and the
+# design at four lanes must fail the RTL's pass limit in part_lengths
 lanes-bench-bad:
 	mkdir -p $(LANES_BENCH)/two_lane_top
 	sed 's/parameter int LANES = drm_demap_pkg::LANES/parameter int LANES = 2/' rtl/drm_demap.sv \
@@ -387,6 +443,12 @@ lanes-bench-bad:
 	  echo "lanes-bench-bad: the four-lane bench passed a design at two lanes"; exit 1; \
 	fi
 	grep -E "^FAIL test=workload .*the level-0 pass took [0-9]+ cycles, over the limit of 1150" $(LANES_BENCH)/two_lane_top.log
+	if python3 tests/bench_assert.py --work $(LANES_BENCH)/lanes4_part_lengths --jobs $(BENCH_JOBS) --define DRM_DEMAP_LANES=4 \
+	    --run "+test=part_lengths" > $(LANES_BENCH)/lanes4_part_lengths.log 2>&1; then \
+	  echo "lanes-bench-bad: part_lengths passed at four lanes"; exit 1; \
+	fi
+	grep -E "^FAIL test=part_lengths .*Assertion failed in drm_demap_tb\.dut\.pass_limit: 'assert' failed" \
+	  $(LANES_BENCH)/lanes4_part_lengths.log
 
 # proofs that surviving mutants change no output of their units, with their controls
 MUTANT_PROOFS = build/mutant_proofs

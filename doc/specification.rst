@@ -65,7 +65,7 @@ Every SRAM, clock gate, synchronizer and reset synchronizer sits behind a wrappe
 
 Wrappers: sram_1p_2048x64, sram_2p_512x32 and sram_2p_256x32 around the kit's macros (instance u_macro inside instance u_sram), clock_gate around sg13g2_slgcp_1, sync_bit (two flip-flops) and reset_sync.
 
-LANES is the sizing parameter, 2 to 4. It is set to 2 from the cell counts of the first synthesis: 36,931 logic cells at LANES 2, 45,773 at 3 and 50,700 at 4, without buffers and ties. LANES 2 is nearest the planned 30,000, and the planned size is corrected to about 37,000. pos_xbar holds 16 to 20 thousand of them at any LANES, in its per-bank queues and their multiplexers.
+LANES is the sizing parameter, and the specification allows LANES 2 alone. It is set to 2 from the cell counts of the first synthesis: 36,931 logic cells at LANES 2, 45,773 at 3 and 50,700 at 4, without buffers and ties. LANES 2 is nearest the planned 30,000, and the planned size is corrected to about 37,000. pos_xbar holds 16 to 20 thousand of them at any LANES, in its per-bank queues and their multiplexers. Three and four lanes still elaborate for the lane benches, which reach queue states that two lanes do not. Neither is allowed. At three lanes the copy's cycles a set (W) are not given, so the bound between passes has no value, and at four lanes some passes miss the pass limit at any queue depth (see Level pass).
 
 Clocking
 --------
@@ -223,7 +223,7 @@ Each lane takes one cell and the decisions of the levels below the current one a
 Bit permutation
 ---------------
 
-bit_perm gives the bank of 2 LANES consecutive positions a cycle and the code bit index of each of them. Without a bit interleaver it passes the positions through. With one, its loop register advances by 5 LANES candidates a cycle with one constant multiply-add: candidate j + m is a_m x_j + b_m mod s, with a_m = t0^m and b_m = q (t0^(m-1) + ... + 1) mod s. Candidates of 2 N1 (or 2 N2) or more are skipped. The banks of the remaining candidates are compacted into a position queue of eight rows of one group, and their code bit indices go straight into an index queue for each bank, which pairs them with the metrics as they arrive. A set of candidates is loaded only when the whole set fits, so the queues are deeper than the candidates. Fewer candidates (4 LANES) let the supply fall behind whenever a part is just longer than s/2, since about half of the candidates are then skipped. Parts A and B each restart the loop. The reference model's proof (model/prove_bit_perm.py) runs a cycle model of the RTL's position queue, per-bank metric and index queues and decision FIFO for every N from 64 to 4096, every N1 at N = 4096 and each multiplier. No queue overflows and every pass stays within its bound. The position queue runs dry for at most 0, 5 and 1 cycles in a pass at LANES 2, 3 and 4.
+bit_perm gives the bank of 2 LANES consecutive positions a cycle and the code bit index of each of them. Without a bit interleaver it passes the positions through. With one, its loop register advances by 5 LANES candidates a cycle with one constant multiply-add: candidate j + m is a_m x_j + b_m mod s, with a_m = t0^m and b_m = q (t0^(m-1) + ... + 1) mod s. Candidates of 2 N1 (or 2 N2) or more are skipped. The banks of the remaining candidates are compacted into a position queue of eight rows of one group, and their code bit indices go straight into an index queue for each bank, which pairs them with the metrics as they arrive. A set of candidates is loaded only when the whole set fits, so the queues are deeper than the candidates. Fewer candidates (4 LANES) let the supply fall behind whenever a part is just longer than s/2, since about half of the candidates are then skipped. Parts A and B each restart the loop. The reference model's proof (model/prove_bit_perm.py) runs a cycle model of the RTL's position queue, per-bank metric and index queues and decision FIFO. At LANES 2 it runs every N from 64 to 4096 with N1 = 0 and with every N1 from 32 to N - 32, for each multiplier, with and without decision reads, 32,558,409 passes in all. No queue overflows, the position queue never runs dry, and every pass stays within its bound, with at least 95 cycles to spare (N = 2074, N1 = 1025, multiplier 21).
 
 Because every multiplier is 1 mod 4 and q is odd, eight consecutive unskipped candidates fall in eight different residues mod 8. Skipped candidates break this, so that up to four positions of one group can fall in one bank.
 
@@ -288,7 +288,7 @@ The lanes demap the frame's cells in natural order. For levels above 0 they read
      - 16
      - 19
 
-A metric queue keeps 6 entries free for copy and decision writes, which reach its count six cycles after they are issued, and needs one more entry to take a write in every cycle, so 7 is its least depth. The pass alone peaks at 4 entries at two lanes in the model. The index queue is one entry deeper than the metric queue at three lanes and four deeper at four lanes, so that it runs ahead of the metrics by the position queue. Each bank takes one write a cycle on port B. The pass stalls while any queue's count is over its depth, and a copy or decision write waits while any metric queue holds more than one entry. Each bank registers that decision from its next count, so that the die-wide stall is an AND of flip-flops and reaches bit_perm and the lanes without the queue arithmetic in front of it. The reference model gives the largest occupancy and proves that a pass over a 4096-cell frame takes at most 4096 / LANES + 126 cycles for every N1 and multiplier. At four lanes every group puts eight metrics into eight banks that take one write each a cycle, so a bank's backlog wanders like a random walk and the queue depth sets the stall count. At two lanes the queues stay nearly empty. Port A reads are registered in pos_xbar one stage ahead of each bank's port registers, so that the read and the write of one cycle reach the macro together and the same-word compare runs from flip-flops. Every value derived from the frame configuration and the level is registered when a phase starts, and a pass or copy begins two cycles after its start. While a pass stalls, port A does not keep reading the stalled group's word, so that a queued write to that word is never held for good.
+A metric queue keeps 6 entries free for copy and decision writes, which reach its count six cycles after they are issued, and needs one more entry to take a write in every cycle, so 7 is its least depth. The pass alone peaks at 4 entries at two lanes in the model. The index queue is one entry deeper than the metric queue at three lanes and four deeper at four lanes, so that it runs ahead of the metrics by the position queue. Each bank takes one write a cycle on port B. The pass stalls while any queue's count is over its depth, and a copy or decision write waits while any metric queue holds more than one entry. Each bank registers that decision from its next count, so that the die-wide stall is an AND of flip-flops and reaches bit_perm and the lanes without the queue arithmetic in front of it. The reference model gives the largest occupancy and proves that every pass at LANES 2 takes at most ceil(N / LANES) + 126 cycles (see Bit permutation). At two lanes the queues stay nearly empty. At four lanes every group puts eight metrics into eight banks that take one write each a cycle, so a bank's backlog wanders like a random walk. Where a part lies just over a power of two the backlog comes late in the pass, and 1,514 of the 32,558,409 passes miss the limit with the RTL's four-lane queues, by up to 14 cycles (N = 4043, N1 = 2049, multiplier 21, with decision reads). Deeper queues do not mend it: with 256-entry queues, three passes at N = 4065 still miss, by up to 5 cycles (N1 = 2796, multiplier 21, with decision reads). Four lanes are therefore not allowed. Port A reads are registered in pos_xbar one stage ahead of each bank's port registers, so that the read and the write of one cycle reach the macro together and the same-word compare runs from flip-flops. Every value derived from the frame configuration and the level is registered when a phase starts, and a pass or copy begins two cycles after its start. While a pass stalls, port A does not keep reading the stalled group's word, so that a queued write to that word is never held for good.
 
 Metric stream and decisions
 ---------------------------
@@ -376,7 +376,7 @@ Two checks cover the rule. The reference model's test gives the final revision's
 Pass limit
 ~~~~~~~~~~
 
-Every pass of the final revision, iteration passes included, reaches its first m_metric_tvalid at most ceil(N / LANES) + 126 cycles after its pass_start, which is 2,174 cycles at LANES 2 and 1,150 at LANES 4 for N = 4096. An iteration pass is a level pass with decision reads, at the level's own multiplier or without an interleaver. The bit permutation proof runs every N from 64 to 4,096 and every N1 at N = 4096 with decision reads for each multiplier and without an interleaver, so it covers these passes with the queue depths and the decision FIFO of the base revision. The proof models each bank's head write held against the pass's own decision reads, word for word from the code bit index and the position. A read takes bits 9 to 11 of a word together, so the holds do not depend on which levels a pass prunes with, and an iteration pass has the holds of a pass with decision reads at the same N, N1 and multiplier, which the proof runs whatever the level. Every pass starts with empty bank queues, because each phase ends only when they are empty, so no write of the previous pass's decisions or copy is held into it. The proof covers no hold outside the level pass: decision writes against the stream's reads and the copy's writes against its own reads come after the first m_metric_tvalid.
+Every pass of the final revision, iteration passes included, reaches its first m_metric_tvalid at most ceil(N / LANES) + 126 cycles after its pass_start, which is 2,174 cycles at LANES 2 and 1,150 at LANES 4 for N = 4096. An iteration pass is a level pass with decision reads, at the level's own multiplier or without an interleaver. The bit permutation proof runs every N from 64 to 4,096 with every N1, with decision reads for each multiplier and without an interleaver, at LANES 2, so it covers these passes with the queue depths and the decision FIFO of the base revision. The proof models each bank's head write held against the pass's own decision reads, word for word from the code bit index and the position. A read takes bits 9 to 11 of a word together, so the holds do not depend on which levels a pass prunes with, and an iteration pass has the holds of a pass with decision reads at the same N, N1 and multiplier, which the proof runs whatever the level. Every pass starts with empty bank queues, because each phase ends only when they are empty, so no write of the previous pass's decisions or copy is held into it. The proof covers no hold outside the level pass: decision writes against the stream's reads and the copy's writes against its own reads come after the first m_metric_tvalid.
 
 The final revision adds an assertion in drm_demap, pass_limit, which counts the cycles from every pass_start and fails when m_metric_tvalid has not risen ceil(N / LANES) + 126 cycles after it, so every pass of every run of the assertion build is held to the limit, iteration passes included. Only the first pass of a frame starts at a visible event (the rise of status_busy), so the testbench figure pass_cycles measures that pass only. For every later pass of a frame the ports give a bound instead. Its first m_metric_tvalid comes at most G cycles after the later of the transfers of the previous pass's last m_metric\_ beat and last s_dec\_ beat, with
 

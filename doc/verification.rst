@@ -834,6 +834,48 @@ Decision reads (levels 1 and 2) act on the pass through the same-word hold and t
      - 1
      - pass
 
+``make bit-perm-proof-full`` (outside CI) runs every pass at every N from 64 to 4096 with every N1 from 32 to N - 32 as well, for multipliers 13 and 21 with and without decision reads, through model/bit_perm_sweep.cpp, a C++ port of the same cycle model, at about 70 ns a pass-cycle. It fails on any failing pass at LANES 2, the one lane count that the specification allows, and lists the failing passes at LANES 3 and 4 as misses, with each lane count's log and list of failing passes in build/bit_perm_proof/. Its run (runs/bit_perm_full_proof.rst) gave the following over 32,558,409 passes at each lane count, on four processes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - LANES
+     - Longest pass (limit)
+     - Least margin
+     - Metric queue peak (entries)
+     - Index queue peak (entries)
+     - Most dry cycles
+     - Failing passes
+     - Run time
+   * - 2
+     - 2,077 (2,174), N = 4095, N1 = 1035, multiplier 13
+     - 95, N = 2074, N1 = 1025, multiplier 21
+     - 4 (9)
+     - 8 (9)
+     - 0
+     - none
+     - 1,789 s
+   * - 3
+     - 1,406 (1,491), N = 4095, N1 = 2030, multiplier 21
+     - 76, N = 2598, N1 = 2080, multiplier 21
+     - 9 (9)
+     - 10 (10)
+     - 9
+     - none
+     - 1,229 s
+   * - 4
+     - 1,157 (1,143), N = 4067, N1 = 2072, multiplier 21
+     - -14, N = 4043, N1 = 2049, multiplier 21
+     - 14 (14)
+     - 19 (19)
+     - 2
+     - 1,514 over the pass limit, at 258 values of N from 3,076 to 4,093, 1,512 of them at multiplier 21
+     - 1,050 s
+
+At four lanes the misses are all of the pass limit, and no queue overflows. ``prove_bit_perm.py --every-n1 --lanes 4 --queue-depth 256 --frame-lengths 4065`` runs the same passes with 256-entry queues as a trial, whose results are figures only: three passes still miss, by up to 5 cycles (N1 = 2796, multiplier 21, with decision reads), so the queue depth does not mend them.
+
+The engine is held to the NumPy model by a cross-check in ``make model-check``: 4,236 passes at each lane count, spread over the whole sweep and including N = 3096 with N1 = 2064 and eight passes at N = 4065, run through both, and every one of the 23 figures of each pass must be equal. It is seen to fail with ``--perturb-engine``, which adds one cycle to every pass in the engine alone (141 passes with cycles unequal). ``make model-check`` also runs the engine on the two bad designs below, on 400 passes of the full sweep, and both are rejected.
+
 A dry cycle is one in which the lanes wait for a group of banks from the position queue. At LANES 3 and 4 a lane stall of four cycles or more finds groups at lane stages 0 to 3, and all four groups' decisions then land while the lanes wait. With the RTL's first decision FIFO of three groups, 36 passes failed there (the first of them N = 4096, N1 = 3832, multiplier 13 at LANES 3, and N = 1321, N1 = 0, multiplier 13 at LANES 4, each with decision reads), the FIFO's two-bit count wrapped, and the RTL's decisions_in_time assertion failed on both in the comparison below. The FIFO now holds four groups at LANES 3 and 4, and the decision_room assertion fires on a push into a full FIFO. At LANES 2, the built configuration, the FIFO holds at most one group and keeps its three entries, so the built netlist is unchanged. The RTL's index queue at LANES 2 never uses its ninth entry, and its metric queue peaks at 4 of its 9 entries, whose depth is set by the reserve for copy and decision writes. The proof also reports the largest number of positions of one group that fall into one bank, which bit_perm loads into its per-bank totals. At LANES 2 it is 3 of the group's 4 in both sweeps (first at N = 514 with multiplier 21, and at N = 4096, N1 = 1028 with multiplier 13), so the top bit of a total is never set in them.
 
 The cycle model is written from the RTL, and model/compare_rtl.py checks it against the RTL itself. It builds cell_store and level_datapath with Verilator (with --assert) and the kit's behavioral SRAM models, runs random passes and the passes with the largest figures in a sample of the sweeps, and compares the pass length, the cycle at which pass_busy falls, the three queue peaks, the dry cycles, the same-word holds, the decision FIFO peak and the failed assertions with the model. With ``--passes 1000`` it ran 870, 856 and 844 distinct passes at LANES 2, 3 and 4, and the model agreed with the RTL on all of them (111 s). On the final RTL the probes give level_datapath the first sweep's pruning set, with decision reads at levels 1 and 2 as in the base revision. Left open, as it was before, the pruning set gave no pass a decision read, and 364 of the 870 passes at LANES 2 differed from the model in their holds. With it the same run agrees on all of them at every lane count (commit b643e12, 69 s in two processes). The model's pass of N = 4096, N1 = 1024 and multiplier 13 at level 0 takes 2,075 cycles, which equals the bench figure pass_cycles of the sign-off run. compare_rtl.py runs outside ``make model-check``.
@@ -842,7 +884,7 @@ Both scripts are seen to fail on a broken design. ``prove_bit_perm.py --bad shor
 
 The proof does not cover the following.
 
-- N1 other than 0 at N below 4096, except at the values of N that ``--full-n1`` samples. The random passes of compare_rtl.py and the testbench frames with such N1 (in depth1_qam16, skip_lengths, backpressure, config_change and noisy) stand in for the rest.
+- In CI, N1 other than 0 at N below 4096. The full sweep outside CI runs them, and the engine that runs it is held to the NumPy model only on the cross-check's sample, and to the RTL only through that model.
 - The copy pass, the decision writes and the metric stream after its first beat, including the metric queue's reserve of six entries for copy and decision writes and the copy pass length. Every testbench run with an interleaved level exercises them. model/queue_peaks.py measures the queue levels of the copy and the decision writes on the RTL (see Mutants).
 - The data paths. The model carries banks, counts and code bit indices, takes the compaction and rotation networks and the ranks as order-preserving, and carries no metric or decision value. The testbench's comparison of every metric beat with the model stands in.
 - A reset during a pass. Every pass of the model starts with empty queues, as a pass does after a phase that has ended or after a reset.

@@ -4,9 +4,11 @@ import contextlib
 import io
 import multiprocessing
 import os
+import subprocess
 import sys
 import time
 from dataclasses import dataclass, replace
+from pathlib import Path
 
 import numpy as np
 
@@ -33,6 +35,19 @@ BAD_CASES = {
     "short-index-queue": "index queues of one entry fewer than the RTL's",
     "part-b-carry": "part B's word offset without the carry for the banks below its residue",
 }
+
+PROBLEMS = (None, "a set whose first eight candidates share a bank",
+            "the kept candidates are not a permutation of the code bits",
+            "a metric written to another code bit than its position's")
+
+# the compiled engine, built by make from model/bit_perm_sweep.cpp, and the int32 fields of its records
+ROOT = Path(__file__).resolve().parent.parent
+ENGINE_SOURCE = ROOT / "model" / "bit_perm_sweep.cpp"
+ENGINE = ROOT / "build" / "bit_perm_proof" / "bit_perm_sweep"
+ENGINE_FIELDS = ("n", "n1", "t0", "reads", "cycles", "position_peak", "position_overflow", "dry", "metric_stalls",
+                 "index_stalls", "store_gaps", "decision_peak", "decisions_late", "metric_peak", "index_peak",
+                 "metric_overflow", "index_overflow", "holds", "metric_arrivals", "index_arrivals", "writes",
+                 "address_problem", "bank_share")
 
 
 def index_writes(lanes):
@@ -76,8 +91,12 @@ class Sizes:
         return 2 * self.lanes
 
 
+# metric queue depths in place of the RTL's, by LANES, for a trial whose results are figures only (--queue-depth)
+QUEUE_TRIAL = {}
+
+
 def rtl_sizes(lanes):
-    return Sizes(
+    sizes = Sizes(
         lanes=lanes,
         metric_depth=queue_depth(lanes),
         metric_slots=queue_depth(lanes) + BANK_WRITES,
@@ -88,6 +107,12 @@ def rtl_sizes(lanes):
         store_buffer=store_buffer(lanes),
         decision_fifo=decision_fifo(lanes),
     )
+    depth = QUEUE_TRIAL.get(lanes)
+    if depth:
+        lead = index_depth(lanes) - queue_depth(lanes)
+        sizes = replace(sizes, metric_depth=depth, metric_slots=depth + BANK_WRITES, index_depth=depth + lead,
+                        index_slots=depth + lead + index_writes(lanes))
+    return sizes
 
 
 class Orbits:
@@ -468,7 +493,8 @@ def run(orbits, configs, sizes, bad=None):
         for row, (n, n1, t0, reads) in enumerate(chunk):
             result = {key: value[row].item() for key, value in stats.items()}
             result.update(n=n, n1=n1, t0=t0, reads=reads, limit=-(-n // sizes.lanes) + OVERHEAD_LIMIT,
-                          address_problem=batch.problems[row], bank_share=int(batch.totals[row].max()))
+                          address_problem=batch.problems[row], bank_share=int(batch.totals[row].max()),
+                          cycle_limit=cycle_limit)
             results.append(result)
     return results
 
@@ -491,52 +517,122 @@ def label(result):
     return f"{name(result['n'], result['n1'], result['t0'])} {reads}"
 
 
-def worst(results, key):
-    return max(results, key=lambda r: r[key])
+CHECKS = (
+    ("position queue overflow", lambda r, sizes: r["position_overflow"] != 0),
+    ("metric queue overflow", lambda r, sizes: r["metric_overflow"] != 0),
+    ("index queue overflow", lambda r, sizes: r["index_overflow"] != 0),
+    ("did not finish", lambda r, sizes: r["cycles"] < 0),
+    ("over the pass limit", lambda r, sizes: r["cycles"] > r["limit"]),
+    ("not every metric paired and written once",
+     lambda r, sizes: (r["metric_arrivals"] != 2 * r["n"]) | (r["index_arrivals"] != 2 * r["n"])
+     | (r["writes"] != 2 * r["n"])),
+    ("with a metric at the wrong code bit", lambda r, sizes: r["address_problem"] != 0),
+    ("decision fifo overflow", lambda r, sizes: r["decision_peak"] > sizes.decision_fifo),
+    ("with decisions late", lambda r, sizes: r["decisions_late"] != 0),
+)
+PEAKS = ("position_peak", "dry", "metric_peak", "metric_stalls", "index_peak", "index_stalls", "holds", "store_gaps",
+         "decision_peak", "bank_share")
+
+
+def columns(results):
+    table = {key: np.array([r[key] for r in results], dtype=np.int64)
+             for key in ENGINE_FIELDS if key not in ("t0", "address_problem")}
+    table["t0"] = np.array([r["t0"] or 0 for r in results], dtype=np.int64)
+    table["address_problem"] = np.array([PROBLEMS.index(r["address_problem"]) for r in results], dtype=np.int64)
+    table["limit"] = np.array([r["limit"] for r in results], dtype=np.int64)
+    return table
+
+
+def row_label(table, row):
+    return label({"n": int(table["n"][row]), "n1": int(table["n1"][row]), "t0": int(table["t0"][row]) or None,
+                  "reads": bool(table["reads"][row])})
+
+
+class Tally:
+    # the figures of a sweep taken in order, chunk by chunk, where a later chunk replaces a figure only when it
+    # exceeds it, so that each names the first pass that reaches it
+    def __init__(self, keep_failures=False):
+        self.passes = 0
+        self.worst = {}
+        self.longest = None
+        self.margin = None
+        self.failures = {}
+        self.keep_failures = keep_failures
+        self.failing = []
+
+    def add(self, table, sizes):
+        count = len(table["n"])
+        if not count:
+            return
+        self.passes += count
+        for key in PEAKS:
+            row = int(np.argmax(table[key]))
+            if key not in self.worst or table[key][row] > self.worst[key][0]:
+                self.worst[key] = (int(table[key][row]), row_label(table, row))
+        finished = np.flatnonzero(table["cycles"] >= 0)
+        if len(finished):
+            row = finished[np.argmax(table["cycles"][finished])]
+            if self.longest is None or table["cycles"][row] > self.longest[0]:
+                self.longest = (int(table["cycles"][row]), row_label(table, row), int(table["limit"][row]))
+            margins = table["limit"][finished] - table["cycles"][finished]
+            row = finished[np.argmin(margins)]
+            if self.margin is None or margins.min() < self.margin[0]:
+                self.margin = (int(margins.min()), row_label(table, row))
+        failed = np.zeros(count, dtype=np.int64)
+        for bit, (kind, test) in enumerate(CHECKS):
+            hits = np.asarray(test(table, sizes), dtype=bool)
+            if hits.any():
+                entry = self.failures.setdefault(kind, [0, row_label(table, int(np.argmax(hits)))])
+                entry[0] += int(hits.sum())
+                failed |= hits.astype(np.int64) << bit
+        if self.keep_failures:
+            self.failing += [(int(table["n"][row]), int(table["n1"][row]), int(table["t0"][row]),
+                              int(table["reads"][row]), int(table["cycles"][row]), int(table["limit"][row]),
+                              int(failed[row])) for row in np.flatnonzero(failed)]
+
+    def merge(self, other):
+        self.passes += other.passes
+        for key, value in other.worst.items():
+            if key not in self.worst or value[0] > self.worst[key][0]:
+                self.worst[key] = value
+        if other.longest and (self.longest is None or other.longest[0] > self.longest[0]):
+            self.longest = other.longest
+        if other.margin and (self.margin is None or other.margin[0] < self.margin[0]):
+            self.margin = other.margin
+        for kind, (count, first) in other.failures.items():
+            self.failures.setdefault(kind, [0, first])[0] += count
+        self.failing += other.failing
+
+    def report(self, title, sizes):
+        worst = self.worst
+        print(f"  {title}: {self.passes} passes")
+        if not self.passes:
+            return [f"{title}: no passes"]
+        print(f"    position queue peak {worst['position_peak'][0]} of {sizes.position_queue},"
+              f" most dry cycles {worst['dry'][0]} ({worst['dry'][1]})")
+        print(f"    metric queue peak {worst['metric_peak'][0]}"
+              f" (depth {sizes.metric_depth}, {sizes.metric_slots} entries),"
+              f" most stall cycles {worst['metric_stalls'][0]} ({worst['metric_stalls'][1]})")
+        print(f"    index queue peak {worst['index_peak'][0]}"
+              f" (depth {sizes.index_depth}, {sizes.index_slots} entries),"
+              f" most stall cycles {worst['index_stalls'][0]} ({worst['index_stalls'][1]})")
+        print(f"    most same-word holds {worst['holds'][0]} ({worst['holds'][1]}),"
+              f" most store gaps {worst['store_gaps'][0]}")
+        print(f"    decision fifo peak {worst['decision_peak'][0]} of {sizes.decision_fifo}"
+              f" ({worst['decision_peak'][1]})")
+        print(f"    largest share of one bank in a group {worst['bank_share'][0]} of {sizes.group}"
+              f" ({worst['bank_share'][1]})")
+        if self.longest:
+            print(f"    longest pass {self.longest[0]} cycles ({self.longest[1]}, limit {self.longest[2]}),"
+                  f" least margin {self.margin[0]} ({self.margin[1]})")
+        return [f"{title}: {self.failures[kind][0]} passes {kind}, first {self.failures[kind][1]}"
+                for kind, _ in CHECKS if kind in self.failures]
 
 
 def summarize(title, results, sizes):
-    finished = [r for r in results if r["cycles"] >= 0]
-    checks = (
-        ("position queue overflow", lambda r: r["position_overflow"]),
-        ("metric queue overflow", lambda r: r["metric_overflow"]),
-        ("index queue overflow", lambda r: r["index_overflow"]),
-        ("did not finish", lambda r: r["cycles"] < 0),
-        ("over the pass limit", lambda r: r["cycles"] > r["limit"]),
-        ("not every metric paired and written once",
-         lambda r: not 2 * r["n"] == r["metric_arrivals"] == r["index_arrivals"] == r["writes"]),
-        ("with a metric at the wrong code bit", lambda r: r["address_problem"]),
-        ("decision fifo overflow", lambda r: r["decision_peak"] > sizes.decision_fifo),
-        ("with decisions late", lambda r: r["decisions_late"]),
-    )
-    print(f"  {title}: {len(results)} passes")
-    print(f"    position queue peak {worst(results, 'position_peak')['position_peak']} of {sizes.position_queue},"
-          f" most dry cycles {worst(results, 'dry')['dry']} ({label(worst(results, 'dry'))})")
-    print(f"    metric queue peak {worst(results, 'metric_peak')['metric_peak']}"
-          f" (depth {sizes.metric_depth}, {sizes.metric_slots} entries),"
-          f" most stall cycles {worst(results, 'metric_stalls')['metric_stalls']}"
-          f" ({label(worst(results, 'metric_stalls'))})")
-    print(f"    index queue peak {worst(results, 'index_peak')['index_peak']}"
-          f" (depth {sizes.index_depth}, {sizes.index_slots} entries),"
-          f" most stall cycles {worst(results, 'index_stalls')['index_stalls']}"
-          f" ({label(worst(results, 'index_stalls'))})")
-    print(f"    most same-word holds {worst(results, 'holds')['holds']} ({label(worst(results, 'holds'))}),"
-          f" most store gaps {worst(results, 'store_gaps')['store_gaps']}")
-    print(f"    decision fifo peak {worst(results, 'decision_peak')['decision_peak']} of {sizes.decision_fifo}"
-          f" ({label(worst(results, 'decision_peak'))})")
-    print(f"    largest share of one bank in a group {worst(results, 'bank_share')['bank_share']} of {sizes.group}"
-          f" ({label(worst(results, 'bank_share'))})")
-    if finished:
-        longest = worst(finished, "cycles")
-        margin = min(finished, key=lambda r: r["limit"] - r["cycles"])
-        print(f"    longest pass {longest['cycles']} cycles ({label(longest)}, limit {longest['limit']}),"
-              f" least margin {margin['limit'] - margin['cycles']} ({label(margin)})")
-    failures = []
-    for kind, test in checks:
-        hits = [r for r in results if test(r)]
-        if hits:
-            failures.append(f"{title}: {len(hits)} passes {kind}, first {label(hits[0])}")
-    return failures
+    tally = Tally()
+    tally.add(columns(results), sizes)
+    return tally.report(title, sizes)
 
 
 def prove_lanes(lanes, full_n1=0, bad=None, limit=None, orbits=None):
@@ -563,17 +659,182 @@ def captured(arguments):
     return text.getvalue(), failures
 
 
-def prove(orbits, lanes_list, full_n1, bad=None, limit=None, jobs=1):
+def call(task):
+    function, arguments = task
+    return function(arguments)
+
+
+def prove(orbits, lanes_list, full_n1, bad=None, limit=None):
     failures = []
-    if jobs > 1:
-        with multiprocessing.Pool(jobs) as pool:
-            for text, lane_failures in pool.map(captured, [(lanes, full_n1, bad, limit) for lanes in lanes_list]):
-                print(text, end="")
-                failures += lane_failures
-        return failures
     for lanes in lanes_list:
         failures += prove_lanes(lanes, full_n1, bad, limit, orbits)
     return failures
+
+
+def engine_sizes(sizes):
+    return ",".join(str(value) for value in (sizes.lanes, sizes.metric_depth, sizes.metric_slots, sizes.index_depth,
+                                             sizes.index_slots, sizes.position_queue, sizes.candidates,
+                                             sizes.store_buffer, sizes.decision_fifo))
+
+
+def engine_ready():
+    if not ENGINE.exists():
+        return f"no engine at {ENGINE}, which make builds from {ENGINE_SOURCE.name}"
+    if ENGINE.stat().st_mtime < ENGINE_SOURCE.stat().st_mtime:
+        return f"the engine at {ENGINE} is older than {ENGINE_SOURCE.name}, which make rebuilds"
+    return None
+
+
+def run_engine(runs, lanes, bad=None, add_cycle=False):
+    # each run is N, the first and last N1, the multiplier (0 for none), a mask of the reads (1 without, 2 with)
+    # and the cycle limit, and gives its passes in the order N1, then reads
+    command = [str(ENGINE), "--sizes", engine_sizes(rtl_sizes(lanes))]
+    if bad:
+        command += ["--bad", bad]
+    if add_cycle:
+        command.append("--add-cycle")
+    text = "".join(" ".join(str(value) for value in run) + "\n" for run in runs)
+    finished = subprocess.run(command, input=text.encode(), capture_output=True)
+
+    expected = {key: [] for key in ("n", "n1", "t0", "reads")}
+    for n, first, last, t0, mask, _ in runs:
+        reads = [r for r in (0, 1) if mask >> r & 1]
+        n1 = np.repeat(np.arange(first, last + 1), len(reads))
+        expected["n"].append(np.full(len(n1), n))
+        expected["n1"].append(n1)
+        expected["t0"].append(np.full(len(n1), t0))
+        expected["reads"].append(np.tile(reads, last - first + 1))
+    expected = {key: np.concatenate(value) if value else np.zeros(0, dtype=np.int64) for key, value in expected.items()}
+    record = 4 * len(ENGINE_FIELDS)
+    if finished.returncode or len(finished.stdout) != record * len(expected["n"]):
+        raise RuntimeError(f"engine exit {finished.returncode} with {len(finished.stdout) // record} of"
+                           f" {len(expected['n'])} passes: {finished.stderr.decode().strip()}")
+    records = np.frombuffer(finished.stdout, dtype=np.int32).reshape(-1, len(ENGINE_FIELDS))
+    table = {key: records[:, column].astype(np.int64) for column, key in enumerate(ENGINE_FIELDS)}
+    if not all(np.array_equal(table[key], value) for key, value in expected.items()):
+        raise RuntimeError("engine records out of order")
+    table["limit"] = -(-table["n"] // lanes) + OVERHEAD_LIMIT
+    return table
+
+
+def engine_cycle_limit(n, lanes):
+    return -(-n // lanes) + OVERHEAD_LIMIT + 64 - STREAM_LATENCY
+
+
+ENGINE_SWEEPS = ("every N, N1 = 0", "every N and N1")
+SWEEP_N = np.arange(64, 4097)
+
+
+def sweep_counts(title):
+    # passes at each N, in the order of run(): N, multiplier, N1, reads
+    if title == ENGINE_SWEEPS[0]:
+        return np.full(len(SWEEP_N), 5)
+    return 4 * (SWEEP_N - 63)
+
+
+def sweep_pass(title, n, place):
+    if title == ENGINE_SWEEPS[0]:
+        t0, reads = ((None, True), (13, False), (13, True), (21, False), (21, True))[place]
+        return n, 0, t0, reads
+    span = 2 * (n - 63)
+    return n, 32 + place % span // 2, (13, 21)[place // span], place % 2 == 1
+
+
+def sample_passes(title, count):
+    counts = sweep_counts(title)
+    ends = np.cumsum(counts)
+    chosen = np.unique(np.linspace(0, ends[-1] - 1, min(count, ends[-1])).astype(np.int64))
+    rows = np.searchsorted(ends, chosen, side="right")
+    return [sweep_pass(title, int(SWEEP_N[row]), int(index - ends[row] + counts[row]))
+            for row, index in zip(rows, chosen)]
+
+
+def pass_run(config, lanes):
+    n, n1, t0, reads = config
+    return n, n1, n1, t0 or 0, 2 if reads else 1, engine_cycle_limit(n, lanes)
+
+
+def sweep_units(title, lanes, sample):
+    if sample:
+        passes = sample_passes(title, sample)
+        return [[pass_run(c, lanes) for c in passes[start:start + 100]] for start in range(0, len(passes), 100)]
+    if title == ENGINE_SWEEPS[0]:
+        return [[(n, 0, 0, t0 or 0, 3 if t0 else 2, engine_cycle_limit(n, lanes)) for n in SWEEP_N[start:start + 64]
+                 for t0 in MULTIPLIERS] for start in range(0, len(SWEEP_N), 64)]
+    return [[(n, 32, n - 32, t0, 3, engine_cycle_limit(n, lanes)) for t0 in MULTIPLIERS if t0] for n in SWEEP_N]
+
+
+def engine_unit(arguments):
+    runs, lanes, bad, keep_failures = arguments
+    sizes = rtl_sizes(lanes)
+    if bad == "short-index-queue":
+        sizes = replace(sizes, index_slots=sizes.index_slots - 1)
+    tally = Tally(keep_failures)
+    tally.add(run_engine([tuple(int(v) for v in run) for run in runs], lanes, bad), sizes)
+    return tally
+
+
+def sweep_lanes(lanes, pool, bad=None, sample=0):
+    sizes = rtl_sizes(lanes)
+    if bad == "short-index-queue":
+        sizes = replace(sizes, index_slots=sizes.index_slots - 1)
+    started = time.time()
+    print(f"LANES {lanes} through the engine: {sizes.candidates} candidates a cycle, position queue"
+          f" {sizes.position_queue}, metric queues {sizes.metric_depth} + {BANK_WRITES}, index queues"
+          f" {sizes.index_depth} + {index_writes(lanes)}")
+    failures = []
+    failing = []
+    for title in ENGINE_SWEEPS:
+        units = sweep_units(title, lanes, sample)
+
+        # the longest units go first, and the tallies merge in sweep order
+        order = sorted(range(len(units)), key=lambda u: -sum(r[0] * (r[2] - r[1] + 1) for r in units[u]))
+        tallies = [None] * len(units)
+        work = [(units[u], lanes, bad, True) for u in order]
+        for u, tally in zip(order, pool.imap(engine_unit, work)):
+            tallies[u] = tally
+        total = Tally()
+        for tally in tallies:
+            total.merge(tally)
+        failures += [f"LANES {lanes}, {f}" for f in total.report(title, sizes)]
+        failing += [(lanes, title) + row for row in total.failing]
+    print(f"  {len(failing)} failing passes, run time {time.time() - started:.0f} s")
+    return failures, failing
+
+
+def write_failing(path, failing):
+    with open(path, "w") as stream:
+        stream.write("lanes\tsweep\tn\tn1\tmultiplier\treads\tcycles\tlimit\tchecks\n")
+        for lanes, title, n, n1, t0, reads, cycles, limit, checks in failing:
+            kinds = ", ".join(kind for bit, (kind, _) in enumerate(CHECKS) if checks >> bit & 1)
+            stream.write(f"{lanes}\t{title}\t{n}\t{n1}\t{t0 or 'none'}\t{reads}\t{cycles}\t{limit}\t{kinds}\n")
+
+
+# passes that lie just over a power of two at four lanes, and at N = 4065 those that miss the limit there with
+# queues of 256 entries
+CROSS_CHECK_PASSES = [(3096, 2064, t0, reads) for t0 in (13, 21) for reads in (False, True)] + [
+    (4065, n1, t0, reads) for n1 in (0, 32, 1000, 2032, 2744, 2756, 2796, 4033) for t0 in (13, 21)
+    for reads in (False, True)]
+
+
+def cross_check_lanes(arguments):
+    lanes, count, add_cycle = arguments
+    sizes = rtl_sizes(lanes)
+    passes = set(CROSS_CHECK_PASSES + sample_passes(ENGINE_SWEEPS[1], count) +
+                 sample_passes(ENGINE_SWEEPS[0], max(count // 20, 1)))
+    results = run(Orbits(), sorted(passes, key=lambda c: (c[0], c[2] or 0, c[1], c[3])), sizes)
+    table = run_engine([(r["n"], r["n1"], r["n1"], r["t0"] or 0, 2 if r["reads"] else 1, r["cycle_limit"])
+                        for r in results], lanes, add_cycle=add_cycle)
+    reference = columns(results)
+    failures = []
+    for key in ENGINE_FIELDS:
+        rows = np.flatnonzero(reference[key] != table[key])
+        if len(rows):
+            failures.append(f"LANES {lanes}, cross-check: {len(rows)} passes with {key} unequal, first"
+                            f" {row_label(reference, rows[0])} (NumPy {reference[key][rows[0]]},"
+                            f" engine {table[key][rows[0]]})")
+    outcome = f"{len(failures)} of {len(ENGINE_FIELDS)} figures unequal" if failures else "every figure equal"
+    return f"LANES {lanes} cross-check: {len(results)} passes through both engines, {outcome}\n", failures
 
 
 def main():
@@ -584,20 +845,84 @@ def main():
     parser.add_argument("--bad", choices=sorted(BAD_CASES),
                         help="run a broken design on a sample of the passes, which the proof must reject")
     parser.add_argument("--sample", type=int, default=0, help="passes of each sweep, spread evenly")
-    parser.add_argument("--jobs", type=int, default=min(3, int(os.environ.get("NUM_CORES", "1"))),
-                        help="processes, one for each LANES (default NUM_CORES, at most 3)")
+    parser.add_argument("--jobs", type=int, help="processes (default NUM_CORES)")
+    parser.add_argument("--every-n1", action="store_true",
+                        help="run every pass at every N and N1 through the compiled engine instead")
+    parser.add_argument("--figures-only", type=int, nargs="*", default=[],
+                        help="lanes whose failing passes are listed as misses and do not fail the run")
+    parser.add_argument("--failing", help="with --every-n1, file that lists every failing pass")
+    parser.add_argument("--cross-check", type=int, default=4000,
+                        help="passes of the new sweep at each LANES run through both engines")
+    parser.add_argument("--cross-check-only", action="store_true", help="run the cross-check alone")
+    parser.add_argument("--perturb-engine", action="store_true",
+                        help="add one cycle to every pass in the engine alone, which the cross-check must reject")
+    parser.add_argument("--queue-depth", type=int,
+                        help="with --every-n1, a trial of metric queues this deep (index queues as much deeper as"
+                             " the RTL's), whose results are figures only")
+    parser.add_argument("--frame-lengths", type=int, nargs="+",
+                        help="with --every-n1, a trial over these N alone, whose results are figures only")
     arguments = parser.parse_args()
+    global SWEEP_N
+    if arguments.queue_depth or arguments.frame_lengths:
+        if not arguments.every_n1:
+            parser.error("--queue-depth and --frame-lengths need --every-n1")
+        arguments.figures_only = list(arguments.lanes)
+        if arguments.queue_depth:
+            QUEUE_TRIAL.update({lanes: arguments.queue_depth for lanes in arguments.lanes})
+        if arguments.frame_lengths:
+            SWEEP_N = np.array(sorted(set(arguments.frame_lengths)))
+        print(f"trial, figures only: metric queue depth {arguments.queue_depth or 'of the RTL'},"
+              f" N {'every' if not arguments.frame_lengths else ' '.join(map(str, SWEEP_N))}")
+    cores = int(os.environ.get("NUM_CORES", "1"))
 
     started = time.time()
+    failures = []
+    misses = []
+    miss_lanes = []
+    if arguments.every_n1 or arguments.cross_check_only or (arguments.cross_check and not arguments.bad):
+        problem = engine_ready()
+        if problem:
+            print(f"FAIL {problem}")
+            return 1
     sample = arguments.sample or (400 if arguments.bad else 0)
     if arguments.bad:
         print(f"bad case: {BAD_CASES[arguments.bad]}")
-    failures = prove(Orbits(), arguments.lanes, arguments.full_n1, arguments.bad, sample, arguments.jobs)
+    if arguments.every_n1:
+        failing = []
+        with multiprocessing.Pool(arguments.jobs or cores) as pool:
+            for lanes in arguments.lanes:
+                found, passes = sweep_lanes(lanes, pool, arguments.bad, sample)
+                failing += passes
+                if lanes in arguments.figures_only:
+                    misses += found
+                    miss_lanes += [str(lanes)] if found else []
+                else:
+                    failures += found
+        if arguments.failing:
+            write_failing(arguments.failing, failing)
+            print(f"{len(failing)} failing passes listed in {arguments.failing}")
+    else:
+        # the proof of each LANES and the cross-checks share one pool, the longest first
+        tasks = []
+        if not arguments.cross_check_only:
+            tasks += [(captured, (lanes, arguments.full_n1, arguments.bad, sample)) for lanes in arguments.lanes]
+        if arguments.cross_check_only or (arguments.cross_check and not arguments.bad):
+            tasks += [(cross_check_lanes, (lanes, arguments.cross_check, arguments.perturb_engine))
+                      for lanes in arguments.lanes]
+        with multiprocessing.Pool(min(arguments.jobs or cores, len(tasks))) as pool:
+            for text, found in pool.map(call, tasks, chunksize=1):
+                print(text, end="")
+                failures += found
     print(f"run time {time.time() - started:.0f} s")
+    for miss in misses:
+        print(f"MISS {miss}")
     for failure in failures:
         print(f"FAIL {failure}")
     if failures:
         return 1
+    if misses:
+        print(f"PASS, with the misses at LANES {' and '.join(miss_lanes)} listed as figures")
+        return 0
     print("PASS")
     return 0
 

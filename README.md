@@ -25,7 +25,7 @@ Release 1.0's base revision was built from a commit outside main's history, whos
 
 ## RTL
 
-The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function), a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged), and in release 1.0.1 pos_xbar's queue overflow assertions disabled in reset and the lane count taken from DRM_DEMAP_LANES where a bench defines it (e1adfaa, for the lockstep run from a random start and the lane benches). Neither change moves a synthesized cell: the final revision's netlist is the same as release 1.0's. Release 1.1 changes the RTL of both revisions for power (03a24f5, the power budget of release 1.0.1 in runs/power_budget_release_1_0_1.rst): two root clock gates for the control units and the running branch, and the FIFO's landing register loaded only with a read. The lockstep against release 1.0.1 (`make lockstep-release`) finds no output of either revision moved in any cycle. The final revision now synthesizes to 42,916 cells and the base revision to 42,295. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
+The base revision's RTL was frozen at commit 5eacaed. Every later change names its reason: the removed multiplier in demap_lane (d0b5805, the requirement that every cell serve the function), a deeper decision FIFO in pos_xbar at three and four lanes (ae6cf19, a failing bit permutation proof; the built configuration at two lanes is unchanged), and in release 1.0.1 pos_xbar's queue overflow assertions disabled in reset and the lane count taken from DRM_DEMAP_LANES where a bench defines it (e1adfaa, for the lockstep run from a random start and the lane benches). Neither change moves a synthesized cell: the final revision's netlist is the same as release 1.0's. Release 1.1 changes the RTL of both revisions for power (03a24f5, the power budget of release 1.0.1 in runs/power_budget_release_1_0_1.rst): two root clock gates for the control units and the running branch, and the FIFO's landing register loaded only with a read. Release 1.2 mends cell_fifo in both revisions (18575b2): the rst_core_n pin clears the clk_fe side's flag of the core at once, so s_cell_tready is low while the core is in reset and no beat is taken and then flushed. The lockstep against release 1.0.1 (`make lockstep-release`), whose copies take the same mend (eco/release_1_0_1/mend.patch), finds no output of either revision moved in any cycle by the power changes. The specification allows LANES 2 alone: at four lanes 1,514 of the bit permutation proof's 32,558,409 passes miss the pass limit, by up to 14 cycles, and no queue depth mends it, and at three lanes the bound between passes is not given. Three and four lanes still elaborate for the lane benches. The final revision now synthesizes to 42,916 cells and the base revision to 42,295. The outline is fixed at a core of 2803.20 x 1867.32 um (die 2823.36 x 1890.00 um), 51.1% utilization of the base netlist when it was set. The final revision's RTL measures 42,872 cells against the base's 42,301 (+1.35%) and 737,649 um2 of cell area against 730,100 um2 (+1.03%), well under the planned 8%, and adds no logic to reach a size.
 
 ## Targets and results
 
@@ -83,7 +83,7 @@ make signoff                  # final revision: build/flow, signoff/drm_demap.to
 make signoff REVISION=base    # base revision: build/flow_base, signoff/drm_demap_base.toml
 ```
 
-With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_base, whose design.json names the copied RTL, testbench and cases, and builds its floorplan without the pin-edge strips. `make signoff` on the final revision first builds the base revision's floorplan in the same way (`make base-floorplan`, in build/base_floorplan) and passes its folder to `signoff run` (-D base), whose frozen check compares the final layout's pins and outline with it. CI's sign-off steps (`make signoff-function`, `make base-function` and `make signoff-early`) leave the frozen check out, so only `make signoff` judges the frozen pins and outline. `signoff run signoff/drm_demap.toml --release` on the final revision's run fails on the mutants (runs/release_1_0_1_final.rst).
+With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_base, whose design.json names the copied RTL, testbench and cases, and builds its floorplan with the same pin-edge strips. `make signoff` on the final revision first builds the base revision's floorplan in the same way (`make base-floorplan`, in build/base_floorplan) and passes its folder to `signoff run` (-D base), whose frozen check compares the final layout's pins and outline with it. CI's sign-off steps (`make signoff-function`, `make base-function` and `make signoff-early`) leave the frozen check out, so only `make signoff` judges the frozen pins and outline. `signoff run signoff/drm_demap.toml --release` on the final revision's run fails on the mutants (runs/release_1_0_1_final.rst).
 
 | Command | What it does |
 |---|---|
