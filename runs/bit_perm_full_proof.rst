@@ -6,7 +6,7 @@ At four lanes the RTL missed the pass limit on passes whose parts lie just over 
 Run
 ---
 
-``make bit-perm-proof-full NUM_CORES=4`` with the engine and driver of commit 4d0b3b2, beside two layout runs (load 10 to 20). Each lane count ran every N from 64 to 4096 at N1 = 0 (20,165 passes) and every N with every N1 from 32 to N - 32 (32,538,244 passes), for multipliers 13 and 21 with and without decision reads::
+``make bit-perm-proof-full NUM_CORES=4`` with the engine of commit 52f04ba, unchanged since the run, and its driver before the trial options and message texts of that commit, beside two layout runs (load 10 to 20). Each lane count ran every N from 64 to 4096 at N1 = 0 (20,165 passes) and every N with every N1 from 32 to N - 32 (32,538,244 passes), for multipliers 13 and 21 with and without decision reads::
 
    LANES 2 through the engine: 10 candidates a cycle, position queue 32, metric queues 7 + 2, index queues 7 + 2
      every N and N1: 32538244 passes
