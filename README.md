@@ -8,7 +8,7 @@ Neither revision is **signed off**. Release 1.1 (commit 717c038) recovers power 
 
 ## Releases
 
-Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make base-patches`, which writes eco/base/tb.patch from the base revision's commit on main, and `make release-patches`, which writes eco/release_1_0_1/ from release 1.0.1's commit. An earlier release is rebuilt from a clean clone of main checked out at its commit, for example release 1.0.1 with `git checkout 8184a7a`, then `make signoff` and `make signoff REVISION=base`.
+Only main is delivered, so a release is named by the commit on main whose inputs built it. No target reads a tag or another git reference, apart from `make release-patches`, which writes eco/release_1_0_1/ from release 1.0.1's commit. An earlier release is rebuilt from a clean clone of main checked out at its commit, for example release 1.0.1 with `git checkout 8184a7a`, then `make signoff` and `make signoff REVISION=base`.
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
@@ -114,7 +114,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, from both netlists against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with every driver annotated, each model's clock-to-output against the block's own and each SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one, on either netlist without its antenna diodes and on the slow corner's SDCs as the fast ones, each of which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
 | `make base-rtl`, `make base-tb` | the base revision's RTL (eco/base/rtl.patch) and its testbench and cases (eco/base/tb.patch) applied to copies in BASE_COPY (default build/base), whose cases must equal those of `tests/cases/generate.py --revision base` |
-| `make base-patches` | eco/base/rtl.patch written again from rtl/ and the base copy that the committed patch gives, so that a change made to both revisions moves only its context, and eco/base/tb.patch written by git from tb/ and the case folders back to those of the base revision's commit on main (BASE_REF, default 3a41b4b) |
+| `make base-patches` | eco/base/rtl.patch and eco/base/tb.patch written again from rtl/, tb/ and the case folders and the base copy that the committed patches give, so that a change made to both revisions moves only its context |
 | `make release-patches` | eco/release_1_0_1/ written from rtl/ and the base copy of `make base-rtl` to release 1.0.1's RTL of each revision (RELEASE_REF, default 8184a7a) |
 | `make base-floorplan` | the base revision's floorplan, built from this tree with REVISION=base in BASE_WORK (default build/base_floorplan), the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
