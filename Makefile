@@ -395,7 +395,7 @@ bench-error-bad:
 	$(call rtl_fault,fe_flag_late,cell_fifo.sv,reset_fe,$(BENCH_FAIL) status_error low at the core edge 4 after rst_fe_n fell)
 	$(call rtl_fault,clear_always,frame_ctrl.sv,framing,$(BENCH_FAIL) status_error fell with no packet with the clear bit taken)
 	$(call rtl_fault,restart_error,frame_ctrl.sv,config_change,$(BENCH_FAIL) status_error rose with no dropped frame)
-	$(call case_fault,error_beat,reset_fe,$(BENCH_FAIL) status_error low 6 cycles after a decoded beat with an s_dec_last error)
+	$(call case_fault,error_beat,reset_fe,$(BENCH_FAIL) status_error low 4 cycles after a decoded beat with an s_dec_last error)
 	$(call rtl_fault,reset_wait,frame_ctrl.sv,reset_core,$(BENCH_FAIL) status_error rose with no dropped frame)
 
 # the FIFO: completing beats that the case places eight beats early, so that 260 words seem held while s_cell_tready
@@ -403,7 +403,7 @@ bench-error-bad:
 # core reset by rst_fe_n alone, which leaves s_cell_tready high for two clk_fe edges after rst_core_n falls
 bench-fifo-bad:
 	$(call case_fault,completing_beat,workload,$(BENCH_FAIL) s_cell_tready high with 260 words held after the end marker)
-	$(call rtl_fault,read_sync_slow,cell_fifo.sv,workload,$(BENCH_FAIL) s_cell_tready still low 6 clk_fe cycles after the frame that filled the FIFO ended)
+	$(call rtl_fault,read_sync_slow,cell_fifo.sv,workload,$(BENCH_FAIL) s_cell_tready still low 4 clk_fe cycles after the frame that filled the FIFO ended)
 	$(call rtl_fault,core_flag_fe_only,cell_fifo.sv,reset_core,$(BENCH_FAIL) s_cell_tready is not low while rst_core_n is asserted)
 
 # the decision latency: decision writes that wait while their bank reads any word

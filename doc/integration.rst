@@ -524,7 +524,7 @@ Resets
      - asserted asynchronously, released through a two-stage synchronizer on clk_fe
      - 8 clk_fe cycles (326 ns), both clocks running
 
-Each reset reaches the other domain only through that domain's synchronizer, and the outcome of each reset alone and of both is given in the interface chapter, section Resets. After rst_core_n rises, m_metric_tvalid and s_dec_ready stay low for at least 2 clk_core cycles. s_cell_tready rises within 6 clk_fe cycles after the later of the two releases. The Viterbi decoder must share rst_core_n, because a core reset in the middle of a metric stream leaves the decoder's packet open.
+Each side holds a flag of the other side's reset, and the rst_core_n pin also clears the clk_fe side's flag at once, so s_cell_tready is low while the core is in reset. The outcome of each reset alone and of both is given in the interface chapter, section Resets. After rst_core_n rises, m_metric_tvalid and s_dec_ready stay low for at least 2 clk_core cycles. s_cell_tready rises within 6 clk_fe cycles after the later of the two releases. The Viterbi decoder must share rst_core_n, because a core reset in the middle of a metric stream leaves the decoder's packet open.
 
 Inside the block each reset pin's paths are bounded to 11.111 ns and have no hold check, so the chip drives the resets as asynchronous signals and needs no timing relation to either clock. In test mode (test_mode = 1) both resets bypass the synchronizers and act straight from the pins.
 

@@ -209,7 +209,7 @@ Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_
    * - bench-error-bad
      - the case's error beats placed eight beats early in their passes
      - reset_fe
-     - BENCH FAIL at 71544.612 ns: status_error low 6 cycles after a decoded beat with an s_dec_last error
+     - BENCH FAIL at 71522.388 ns: status_error low 4 cycles after a decoded beat with an s_dec_last error
    * - bench-error-bad
      - frame_ctrl's parser resets to WAIT instead of DISCARD, so that the cells before the first packet after rst_core_n are a framing error (reset_wait)
      - reset_core
@@ -221,7 +221,7 @@ Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_
    * - bench-fifo-bad
      - the write side's copy of the read pointer through twelve stages
      - workload
-     - BENCH FAIL at 1380605.055 ns: s_cell_tready still low 6 clk_fe cycles after the frame that filled the FIFO ended
+     - BENCH FAIL at 1380523.675 ns: s_cell_tready still low 4 clk_fe cycles after the frame that filled the FIFO ended
    * - bench-fifo-bad
      - cell_fifo's u_core_flag, the clk_fe side's flag of the core, reset by rst_fe_n alone (core_flag_fe_only)
      - reset_core
@@ -451,7 +451,7 @@ The patch changes these checks, in every run.
    * - decisions
      - s_dec_ready is high only from the cycle after the pass's m_metric_tvalid first rises until the pass's last decoded beat has been taken
    * - s_dec_last errors
-     - status_error may rise once the case's error beat of a pass has been taken, and must be high by the sixth core edge after it, by the next pass's first m_metric_tvalid, and one cycle after status_busy falls when it was the frame's last pass
+     - status_error may rise once the case's error beat of a pass has been taken, and must be high by the fourth core edge after it, by the next pass's first m_metric_tvalid, and one cycle after status_busy falls when it was the frame's last pass
    * - frames around a clk_fe reset
      - a frame marked as one that a reset may drop comes out whole, or not at all if status_busy had not risen for it when rst_fe_n was asserted
    * - figures

@@ -69,7 +69,7 @@ Each figure names the run that made it. The final revision's figures come from r
 - In release 1.0, `make signoff` printed "every check ran and passed" when `signoff run` ended in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). The recipe now fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict.
 - Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v, and the typical corner's slacks are not compared with sign-off's. The views of the release run keep the antenna diodes in drm_demap.v and give an SDC for each mode and corner. They time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/release_1_0_1_final.rst and runs/views_per_corner.rst).
 - `make lanes-bench` passes every run at four lanes and fails workload and iteration at three, which stop at the bound between passes, since the specification gives the copy's cycles a set only at two and four lanes (signoff/pending, lanes-bench).
-- The testbench's checks of status_error take its rise within 4 core cycles of rst_fe_n and within 6 of a beat with an s_dec_last error, bounds that the interface chapter does not give. The rise after a framing drop and the fall after a clear are checked only in order, a new error in the same cycle as a clear cannot be made at the ports, and the decision latency is checked only in workload, iteration and reset_fe (doc/verification.rst, Not covered).
+- The testbench holds status_error's rise to 4 core cycles after rst_fe_n and after a beat with an s_dec_last error, as the interface chapter gives. The rise after a framing drop and the fall after a clear are checked only in order, a new error in the same cycle as a clear cannot be made at the ports, and the decision latency is checked only in workload, iteration and reset_fe (doc/verification.rst, Not covered).
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
 
 ## Use
