@@ -426,7 +426,7 @@ The following are not checked by this testbench.
 - The decision latency of 6 cycles in sign-off's bench, which sees the decisions only through the metrics of the next level. The assertion build checks it in the three runs with final cases. The same-word hold between the banks' ports is seen at the ports in the same way, and the bank wrapper's assertion holds it in the assertion build, in the level pass, the copy and the decision writes.
 - The exact number of words that the FIFO takes while a frame is in process, which the interface chapter bounds at 256 to 260 and the runs find at 257 to 260 (see Checks). The FIFO is checked only in the runs with final cases, and it fills only in workload and iteration.
 - Test mode and scan shift. test_mode and scan_en are held at 0 here. The gate-level scan shift simulation (scripts/scan_sim.py) flushes a pattern through every chain without timing, and the four-state reset simulation (scripts/reset_sim.py) checks that no control output is unknown after both resets. Both ran on the final netlist in the whole runs of both revisions (runs/release_1_0_1_final.rst and runs/release_1_0_1_base.rst), and passed.
-- The interface chapter's bound of 16 cycles in a row with s_dec_ready low while decision writes wait, the fall of status_busy within 32 + C cycles of the last pass's last transfers, and the added term of G after an s_dec_last before the M bits are complete. The bound between passes is checked without that term, and no case ends a pass early with a gap near it.
+- The interface chapter's bound of 16 cycles in a row with s_dec_ready low while decision writes wait, the fall of status_busy within 32 + C cycles of the last pass's last transfers, and the added term of G after an s_dec_last before the M bits are complete. The bound between passes is checked without that term.
 - The 11.111 ns within which s_cell_tready falls after rst_core_n is asserted, which only the layout has. The testbench reads s_cell_tready at the clk_fe edges with zero delays, and ``make reset-ready`` reports the delay on the final database.
 - Metastability. The reset offsets vary the phase of a reset against the pointer transfers, but a simulation resolves every flip-flop.
 - Unknown values in Verilator, which has two states. The check takes effect in four-state simulations.
