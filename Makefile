@@ -710,7 +710,7 @@ SIGNOFF_INPUTS = $(REVISION_SOURCES)
 SIGNOFF_VARS = -D flow=$(FLOW_WORK)
 endif
 SIGNOFF_CHECKS = check-floorplan scan-sim scan-sim-bad reset-sim reset-sim-bad clock-report clock-report-bad idle-power \
-                 views views-check-bad sram-lead
+                 views views-check-bad sram-lead reset-ready
 
 .PHONY: signoff
 # signoff run (its DRC alone takes about 40 minutes) goes on beside the project's checks, which read only the finished

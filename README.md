@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Layout of the final revision, runs/release_1_1_final_detours.rst](runs/images/release_1_1_final_detours.png)
 
-Neither revision is **signed off**. Release 1.1 (commit 717c038) recovers power on the final revision: frame_ctrl and cell_perm sit behind a sixth root clock gate that closes while the block is drained, the running branch passes an always-open gate of the same kind, and the clock tree is built from smaller buffers. Its third run (runs/release_1_1_final_detours.rst) keeps the second run's layout up to the ECO stage and routes again, in the route mending stage, six nets that the ECO stage had routed far around their pins, two of which had left their loads over the slew limit. Its `make signoff` ends in SIGNOFF OPEN with only the mutants open, and its release run in SIGNOFF FAIL on the mutants alone: every other check passes, and the mutants are 24 of 30 against a bar of 26 (23 of 30 by the design's own bench, which a release counts). Full-load standard-cell power falls from 42.904 to 38.318 mW (-10.7%, target 38.6 mW) and idle power from 2.628 to 1.005 mW (target 1.0 mW, missed by 0.005 mW). The base revision of release 1.1 was not built to the end: its ECO stage was stopped in all three runs, twice because its routes did not converge and once because it could not end within the session (runs/release_1_1_base.rst). On its routed database before the ECO stage the new base revision draws 0.919 mW at idle and 35.859 mW at full load, which are not final figures. Its latest build is release 1.0.1's (commit 8184a7a), which ends in SIGNOFF OPEN with only the mutants open. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every check of CI, with the mutants at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. Neither layout reached `make signoff`: each was stopped in its ECO stage (runs/release_1_2_final.rst, runs/release_1_2_base.rst). The latest sign-offs are therefore those of release 1.1's final revision (commit 717c038, SIGNOFF OPEN with only the mutants open) and release 1.0.1's base revision (commit 8184a7a, the same), whose RTL does not have the reset mend, and every layout figure below comes from them. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
 
 ## Releases
 
@@ -12,6 +12,8 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
+| 1.2 | final | f40606a (layout), this tree (RTL, testbench and proof) | runs/release_1_2_final.rst | not built to the end: the layout run was stopped in its ECO stage |
+| 1.2 | base | f40606a with the pin-edge strips | runs/release_1_2_base.rst | not built to the end: the layout run was stopped in its ECO stage |
 | 1.1 | final | 717c038 | runs/release_1_1_final_detours.rst | SIGNOFF OPEN, mutants open; release run SIGNOFF FAIL on the mutants alone |
 | 1.1, second run | final | 03b98f3 | runs/release_1_1_mended_final.rst | SIGNOFF FAIL, electrical (two slew pins) and mutants |
 | 1.1, first run | final | cf235f1 | runs/release_1_1_final.rst | SIGNOFF FAIL, routing, lvs and mutants |
@@ -29,7 +31,7 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The final revision's figures come from release 1.1's third `make signoff` (runs/release_1_1_final_detours.rst), at commit 717c038. The base revision's come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst, commit 8184a7a), since none of release 1.1's base runs finished, unless a row names another run; the release 1.1 power rows of the base revision are read on its routed database before the ECO stage (runs/release_1_1_base.rst).
+Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps on this tree. Every layout figure of the final revision comes from release 1.1's third `make signoff` (runs/release_1_1_final_detours.rst), at commit 717c038, whose RTL lacks the reset mend, since release 1.2's layout did not reach sign-off. The base revision's come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst, commit 8184a7a), since none of release 1.1's base runs finished, unless a row names another run; the release 1.1 power rows of the base revision are read on its routed database before the ECO stage (runs/release_1_1_base.rst).
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -37,16 +39,16 @@ Each figure names the run that made it. The final revision's figures come from r
 | hold | met at every corner | +0.024 ns at the fast corner (func), +0.050 ns (shift), met | +0.047 ns at the fast corner (func), +0.049 ns (shift), met |
 | clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.820 ns and 0.538 ns at the slow corner, 1.319 ns and 0.261 ns at the fast corner; port register spread 0.102 and 0.075 ns against 0.25; met (`make clock-report`) | 2.815 ns and 0.409 ns at the slow corner, 1.296 ns and 0.205 ns at the fast corner; port register spread 0.091 and 0.064 ns; mean at the port registers 2.590 and 1.189 ns, within 0.10 ns of release 1.0.1's 2.517 and 1.162 ns; met (`make clock-report`) |
 | clock slew | 150 ps at the clock pins | 56 ps at worst, met (sign-off clocks check) | 80 ps at worst, met (sign-off clocks check) |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst), missed; sign-off: 0 violations, 0 shorts | 1 track of overflow after global routing (84 in release 1.1's first run, 13 in release 1.0.1), missed; the route mending stage leaves 0 router violations and no net over three times its pins' half perimeter plus 300 um, and sign-off's routing check passes, met |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst); 0 in release 1.2's layout with the pin-edge strips, against 108 without them (runs/release_1_2_base.rst), met at global route; sign-off: 0 violations, 0 shorts in release 1.0.1 | 0 tracks of overflow after global routing in release 1.2's layout (runs/release_1_2_final.rst), met at global route; 1 track in release 1.1 (84 in its first run, 13 in release 1.0.1); the route mending stage leaves 0 router violations and no net over three times its pins' half perimeter plus 300 um, and sign-off's routing check passes, met |
 | antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the route mending stage (check_antennas) and at sign-off, met |
 | DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean (density not checked by the command), met; LVS clean, met |
 | slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met; the second run's two slew pins (2.584 and 2.515 ns against 2.507 ns) were the loads of two detoured nets, which the route mending stage now routes again |
 | final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
 | static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.078% (0.935 mV) at 63.87 mW, the workload's power, met |
-| level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; 1,082 cycles against 1,150 at four lanes and 1,393 against 1,492 at three (`make lanes-bench`) |
+| level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; at every N and N1 at least 95 cycles within ceil(N / 2) + 126 (`make bit-perm-proof-full`, runs/bit_perm_full_proof.rst); at four lanes, which the specification does not allow, 1,082 cycles against the requirements' 1,150 at N = 4096 (`make lanes-bench-4`), and 1,514 passes of other N over the limit |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
-| lanes | 2 to 4 | 2 (runs/synthesis_lanes.rst) | 2 |
-| size | about 30,000 instances | 42,301 cells after synthesis, macros and buffers included | 42,916 cells after synthesis in release 1.1 (42,872 in release 1.0, runs/final_trial.rst); sign-off counts 42,902 against the locked limit of 60,000, which is twice the planned size (signoff/pending, size-limit) |
+| lanes | 2 to 4 accepted by the requirements; the specification allows 2 | 2 (runs/synthesis_lanes.rst) | 2 |
+| size | about 30,000 instances | 42,466 cells after synthesis in release 1.2, macros and buffers included (42,301 in release 1.0.1) | 42,930 cells after synthesis in release 1.2 (42,916 in release 1.1, 42,872 in release 1.0, runs/final_trial.rst); in release 1.1 sign-off counts 42,902 against the locked limit of 60,000, which is twice the planned size (signoff/pending, size-limit) |
 | utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.9% in this run (`make check-floorplan`) | 51.4% (`make check-floorplan`) |
 | scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`), met |
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
@@ -54,21 +56,20 @@ Each figure names the run that made it. The final revision's figures come from r
 | idle standard-cell power (release 1.1) | at most 1.0 mW, typical corner | 0.919 mW on the routed database before the ECO stage, not a final figure (2.425 mW in release 1.0.1) | 1.005 mW (`make idle-power`, `make power-budget`), missed by 0.005 mW (1.006 mW in the second run, 1.003 mW in the first) |
 | full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | 35.859 mW on the routed database before the ECO stage, 10.5% below 40.082 mW, not a final figure | 38.318 mW, 10.7% below 42.904 mW (38.329 mW in the second run, 38.126 mW in the first); sign-off's power check 63.87 mW with the SRAMs; met |
 | frame average at 1% busy (release 1.1) | given with its formula | 0.99 x 0.970 + 0.01 x 58.635 = 1.547 mW on the routed database before the ECO stage, not a final figure (0.99 x 2.476 + 0.01 x 62.859 = 3.080 mW in release 1.0.1) | 0.99 x 1.056 + 0.01 x 63.559 = 1.681 mW, against 3.333 mW in release 1.0.1 |
-| testbench | every run passes | 12 of 12 runs, and the assertion build | 12 of 12 runs of the final bench on the final RTL |
-| coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off), met | 100% of lines and 99.83% of branches (sign-off), met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20, open | 24 of 30 (23 by the design's own bench) and 16 of 20, open |
+| testbench | every run passes | 12 of 12 runs, and the assertion build (`make base-function`) | 13 of 13 runs of the final bench on the final RTL, its twelve and part_lengths (`make bench-assert`, `make signoff-function`) |
+| coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off of release 1.0.1), met | 100% of lines and 99.8% of branches (`make signoff-function`), met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20 (release 1.0.1), open | 24 of 30 (23 by the design's own bench) and 16 of 20 (`make signoff-function`), open |
 
 ## Open items
 
-- Release 1.1, final revision: the first run's routing and LVS failed on two nets shorted to the supply pins at bank 5's pin edge (runs/release_1_1_final.rst). Its global route had 84 tracks of overflow in the lower channel east of the spine, and nets climbed over the macros' pin edges under the first Metal5 straps. The second run (runs/release_1_1_mended_final.rst) keeps no reserve on Metal4 and Metal5 at global route and 10% on Metal3 (1 track of overflow, runs/global_route_reserves.rst), and its new route mending stage routes again, with new guides, the one short that every detailed route of the ECO stage had kept. It failed the electrical check on two pins over their slew limit at the slow corner (2.584 and 2.515 ns against 2.507 ns): their nets, from SRAM output buffers that the ECO stage's first round had added, ran 5.3 and 5.4 mm around the core for about 250 um between their pins. The third run (runs/release_1_1_final_detours.rst) routes such detours again in the mending stage, with guides over the pins' own box, and passes the electrical check. Two weaknesses of the ECO stage remain, unchanged since they would need a new ECO run: it delayed every SRAM clock pin twice, so that they arrive after their port registers' mean (lead -0.177 to +0.033 ns at the slow corner, within the specification's rule, with store 2's read data the worst setup path at +0.237 ns), and its antenna loop routes again after a repair that found nothing. Its incremental global route with congestion allowed is what made the detours.
-- Release 1.1, idle power: 1.005 mW against the target of 1.0 mW, after three measured changes (signoff/pending, power-idle). 0.801 mW of it is the running branch, whose FIFO read side and synchronizers spread over three early regions at the south edge, so that its spokes, regional buffers and balancing cells switch at idle. Full-load power meets its target at 38.318 mW.
-- Release 1.1, base revision: none of its three runs was built to the end (runs/release_1_1_base.rst, signoff/pending release-1.1-base), so the base revision has no release 1.1 final database or sign-off. The first (commit cf235f1) was stopped in the ECO stage's second round, whose detailed routes did not converge (97 violations after detailed routing, 130 to 134 through round 1). The second (commit 9d56c8f, global routing with no overflow) left 74 violations after detailed routing and 26 to 87 through the ECO stage's first round, Metal4 shorts to the supply pins and Metal5 shorts at the pin edges of banks 3 and 4 and store 3, and was stopped in round 2. The third (commit 458f263) started the ECO stage again from that routed database and was stopped in round 1, since at about 80 minutes a round its end fell after the session's time for sign-off. On that routed database before the ECO stage, 0.919 mW idle and 35.859 mW at full load (targets 1.0 and 36.0 mW) and a mean port-register arrival of 2.539 and 1.161 ns against release 1.0.1's 2.621 and 1.208 ns were measured; they are not final figures. The route mending stage, tried on that database, did not converge on its 74 violations and stopped with a router error. The new base RTL runs beside release 1.0.1's in `make lockstep-release-base` with no output differing. Release 1.0.1's first-round worsening on the base revision (-0.887 to -2.381 ns) did not recur; its kept extractions show 21 nets gaining over 0.15 pF in that round, up to ten times their capacitance, which its second round buffered.
-- Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.1's final RTL, 23 of 30 by the design's own bench, with the same surviving changes as in release 1.0.1 (runs/release_1_1_final.rst). Release 1.0.1 caught 23 of 30 and 16 of 20 on the final revision (runs/release_1_0_1_final.rst). Sign-off counts its extra bench, and a release counts the design's own bench alone, which catches 22 of 30 and 16 of 20. The base revision's run counts 22 of 30 (runs/release_1_0_1_base.rst), and its survivors carry the same numbers with 12 among them. Four attempts are recorded, with the evidence for each survivor in signoff/pending and doc/verification.rst (Mutants). First, the paced noisy run and the stream gap and pass length checks caught none. Second, every output was compared in every cycle for each survivor, three survivors were proved on their units to change no output that is used (`make mutant-proofs`), and the queue searches (model/queue_peaks.py, now on the final revision's passes, and the bit permutation proof's sweeps) found none of the states that six others need at two lanes. Third, the base revision's RTL runs beside the design as a cycle-exact reference in an extra bench, on the ten runs with the iteration field at 0 (`make base-reference`), and catches mutant 12. Fourth, the testbench at four and three lanes (`make lanes-bench`, doc/verification.rst, Lane benches) reaches the states of 17, 21, 27, 30, 97 and 99 and catches those changes in copies of the RTL, but sign-off's mutant check inserts its mutants into the RTL at two lanes and failed with the lane benches before its first mutant, so they stay out of sign-off. The testbench's new checks of s_dec_last, status_error, the FIFO and the decision latency left the count unchanged. Of the seven survivors of the 30, 19 and 26 change no output of their units (26 under two assumptions on its inputs), 17, 21, 27 and 30 need states that two lanes do not reach, and 0 adds reads whose write holds moved no output in any run, so even a test that caught 0 would reach 24. This is the only check that the sign-off command leaves open on either revision, so the release run fails.
-- Global routing misses its target on the final revision by 1 track of overflow in release 1.1's second run, a Metal4 gcell inside store 4 at its pin edge, and the base revision's second run had none (signoff/pending, routing). Release 1.0.1 had 13 and 16 tracks at the upper channel's east end, and release 1.1's first runs 84 and 60. Placement density 0.78, Metal5 straps over the SRAMs every 80 um and a Metal3 reserve of 15% took it from 120 to 2 tracks (runs/routing_capacity.rst), a partial placement blockage over the pocket above the fifo removed the detours of the capacity run's crowded pocket, at 16 tracks (runs/pocket_run.rst), and 20 um pin-edge strips at 40% density took the final revision from 130 to 13 (runs/pin_edge_trials.rst). On the base revision the same strips gave 24 tracks and a -3.35 ns setup path through a gate placed 460 um from its loads, which the ECO stage's first round left at -3.34 ns (runs/base_rebuild_run.rst), so the base revision keeps its floorplan without them. In release 1.0.1 detailed routing and the ECO stage resolved the overflow, with 0 violations at sign-off and LVS clean in both revisions.
+- Release 1.2's layouts: neither reached `make signoff` (signoff/pending, release-1.2-layout). Both were built from synthesis at commit f40606a side by side on seven threads each, and both were stopped in their ECO stage: the final revision in its third round, the base revision in its second (runs/release_1_2_final.rst, runs/release_1_2_base.rst). Each ECO round routes the design two to three times, once more after each antenna repair, at 15 to 25 minutes a route, so the ECO stage took most of each run. A build of both revisions to sign-off needs about five hours of layout and one hour of sign-off after it.
+- ECO stage: its first round's incremental global route, which ends with congestion, takes some repaired nets around the core (1.515 pF on one buffer's net in release 1.2's final revision, 0.975 pF in the base), and setup falls to -5.351 and -5.393 ns until the second round buffers them. The route mending stage then routes any net still over three times its pins' half perimeter plus 300 um. The skew step delays SRAM clock pins each round without taking buffers back.
+- Idle power of the final revision: 1.005 mW in release 1.1 against the target of 1.0 mW (signoff/pending, power-idle), with 0.801 mW of it in the running branch. Release 1.2 has not measured it.
+- Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's count is release 1.0.1's, 22 of 30 and 16 of 20.
+- The reset mend: s_cell_tready falls 6.825 ns after rst_core_n at the slow corner on release 1.2's routed final database before the ECO stage (scripts/reset_ready.tcl, which `make reset-ready` runs on the final database, on that database and its extraction), against the interface's 11.111 ns. Sign-off does not time that path, which runs through a flip-flop's clear.
 - Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop. In release 1.1 the lead of the final revision's SRAMs on their port registers is -0.177 to +0.033 ns at the slow corner (`make sram-lead`), since the ECO stage delayed each pin in two rounds, against 0.161 to 0.371 ns in release 1.0.1. The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. Hold at the SRAM inputs is repaired, at +0.047 ns or more in release 1.1.
-- In release 1.0, `make signoff` printed "every check ran and passed" when `signoff run` ended in SIGNOFF OPEN, since the command exits 0 on open items and the recipe read only its exit status (runs/final_signoff_run.rst, runs/base_rebuild_run.rst). The recipe now fails unless the command's last verdict is SIGNOFF PASS, and prints that verdict.
 - Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v, and the typical corner's slacks are not compared with sign-off's. The views of the release run keep the antenna diodes in drm_demap.v and give an SDC for each mode and corner. They time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/release_1_0_1_final.rst and runs/views_per_corner.rst).
-- `make lanes-bench` passes every run at four lanes and fails workload and iteration at three, which stop at the bound between passes, since the specification gives the copy's cycles a set only at two and four lanes (signoff/pending, lanes-bench).
+- `make lanes-bench` fails at three lanes, which the specification does not allow: workload, iteration, reset_fe and part_lengths stop on the bound between passes, which has no value there (signoff/pending, lanes-bench).
 - The testbench holds status_error's rise to 4 core cycles after rst_fe_n and after a beat with an s_dec_last error, as the interface chapter gives. The rise after a framing drop and the fall after a clear are checked only in order, a new error in the same cycle as a clear cannot be made at the ports, and the decision latency is checked only in workload, iteration and reset_fe (doc/verification.rst, Not covered).
 - The final revision's design review (doc/design_review.rst, FR1 to FR13) is settled in the specification. Its tests are in the final bench for FR1 to FR3, FR5, FR6, FR8, FR10 and FR11. The lockstep run of both RTLs (FR4, `make lockstep`) passes every base run with the iteration field cleared, and a reset_fe run with s_dec_last errors.
 
@@ -88,7 +89,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs every step below in order |
-| `make model-check` | the reference model's tests and the bit permutation proof |
+| `make model-check` | the reference model's tests, the bit permutation proof, its engine's cross-check against the NumPy model and the engine's bad cases |
 | `make bench-assert`, `make bench-assert-bad` | the testbench built with the RTL assertions on and the decision latency check (tests/decision_latency.sv) bound in, and the same on pos_xbar without its same-word hold, and on pos_xbar without that hold in its decision writes alone (noisy run), each of which must fail |
 | `make bench-decoder-bad`, `make bench-error-bad`, `make bench-fifo-bad`, `make bench-latency-bad` | the assertion build on a copy of one RTL file with a fault, or on a copy of a case with a wrong expected value, each of which must fail on the bench's check of the s_dec_last rules, status_error, the cell FIFO or the decision latency |
 | `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
@@ -110,6 +111,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make idle-power` | idle against workload-window standard-cell power from gate-level activity |
 | `make power-budget`, `make power-budget-bad` | standard-cell power at full load and idle by clock branch and kind, registers by unit and branch, logic and the SRAMs apart, from the bench build and activity windows of `make idle-power`, simulated again in build/power/budget, on a routed database (POWER_DB, outside CI), and the same on a placement without a clock tree and on a tree with a buffer that no builder names, each of which must fail |
 | `make sram-lead` | each SRAM clock pin's lead on the registers at its port and the worst setup and hold slacks into and out of every SRAM port, at the slow and fast corners in func mode, on the final database with the views' SPEF (FLOW_WORK), in FLOW_WORK/sram_lead/sram_lead.rpt; a report that judges nothing and fails only when it can't read its inputs |
+| `make reset-ready` | the delay from rst_core_n to s_cell_tready through the clear of the FIFO's clk_fe flag of the core, at the slow corner in func mode, on the final database with the views' SPEF, in FLOW_WORK/reset_ready/reset_ready.rpt; a report that judges nothing and fails when it finds no such path |
 | `make views`, `make views-check-bad` | the hand-off views of a finished run (FLOW_WORK) in FLOW_WORK/views, with an SDC for each mode and corner, checked against each other, and the check on five planted faults, which must fail |
 | `make views-timing`, `make views-timing-bad` | flat timing of the views in OpenSTA, one session a corner, from both netlists against sign-off's report of the same run (VIEWS_SIGNOFF, default build/signoff/drm_demap), with every driver annotated, each model's clock-to-output against the block's own and each SDC's reference registers against sign-off's, in FLOW_WORK/views_timing/views_timing.rpt, and the same on views with the slow SPEF as the fast one, on either netlist without its antenna diodes and on the slow corner's SDCs as the fast ones, each of which must fail |
 | `make triage` | the channels' east-west demand against their free tracks on a placed database, by unit and macro, and the worst setup paths with their ends' places (TRIAGE_DB) |
@@ -118,9 +120,10 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make release-patches` | eco/release_1_0_1/ written from rtl/ and the base copy of `make base-rtl` to release 1.0.1's RTL of each revision (RELEASE_REF, default 8184a7a) |
 | `make base-floorplan` | the base revision's floorplan, built from this tree with REVISION=base in BASE_WORK (default build/base_floorplan), the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
+| `make bit-perm-proof-full` | the bit permutation proof over every N and N1 at LANES 2, 4 and 3 through the compiled engine (model/bit_perm_sweep.cpp), failing on any failing pass at LANES 2 and listing those of 3 and 4 as misses, in build/bit_perm_proof/ (outside CI, about 30 minutes on four cores) |
 | `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ (outside CI) |
-| `make lanes-bench-4`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 for the RTL and the testbench, every run of the bench, and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit |
-| `make lanes-bench` | `make lanes-bench-4` and `make lanes-bench-3`, the same at three lanes, where workload and iteration fail on the bound between passes (outside CI) |
+| `make lanes-bench-4`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 for the RTL and the testbench, every run of the bench but part_lengths, and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit, and part_lengths at four lanes, which must fail the RTL's pass limit |
+| `make lanes-bench` | `make lanes-bench-4` and `make lanes-bench-3`, the same at three lanes, where workload, iteration, reset_fe and part_lengths fail on the bound between passes (outside CI) |
 
 ## Layout
 
