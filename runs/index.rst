@@ -329,4 +329,32 @@ Runs
      - 1 (second run's global route)
      - 0 router violations and 0 detoured nets after route mending; sign-off 0 DRC, routing and LVS clean, 0 antenna nets
      - 915,711 placed (sign-off)
+   * - :doc:`bit_perm_full_proof`
+     - the bit permutation proof over every N1 at every N, through the compiled engine of 52f04ba
+     - LANES 2 and 3: no failing pass; LANES 4: 1,514 passes over the pass limit
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`release_1_2_final`
+     - final revision, release 1.2: make finish from synthesis in a clean clone at f40606a
+     - stopped in the ECO stage's third round
+     - +0.512 after the ECO stage's second round (-1.116 before it)
+     - not read
+     - -0.023 after the ECO stage's second round
+     - 0
+     - 23 after detailed routing
+     - not read
+   * - :doc:`release_1_2_base`
+     - base revision, release 1.2: make finish from synthesis at f40606a, without and then with the pin-edge strips
+     - the first stopped in detailed routing, the second in the ECO stage
+     - +0.38 after global routing with the strips; -2.097 before the ECO stage
+     - not read
+     - +0.05 after global routing with the strips
+     - 108 without the strips, 0 with them
+     - 38 after detailed routing with the strips
+     - not read
+
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
