@@ -323,7 +323,7 @@ The timing-only survivors change when a beat leaves, not what it carries. The in
 Lane benches
 ------------
 
-The RTL takes its lane count from the macro DRM_DEMAP_LANES when it is defined, and from the package's default of 2 otherwise. ``make lanes-bench-4`` and ``make lanes-bench-3`` (both run by ``make lanes-bench``) build the assertion build (see Assertion build) with DRM_DEMAP_LANES at 4 and at 3, for the RTL and the testbench together, and run every run of the bench (see Runs), except part_lengths at four lanes. CI runs the four-lane bench and its bad case, and leaves out the three-lane bench, which fails as described below. The cases are the ones of the two-lane bench. Metric beats come in code bit order, and no case file depends on the lane count, so no case is generated for a lane count of its own. The testbench takes its lane-dependent limits from drm_demap_pkg::LANES: the pass limit of ceil(N / LANES) + 126 cycles, which is 1,150 cycles at four lanes and 1,492 at three for N = 4096, and the copy's cycles a set (W) in the bound between passes.
+The specification allows LANES 2 alone. Three and four lanes still elaborate, for these benches, which reach queue states that two lanes do not (see Mutants). The RTL takes its lane count from the macro DRM_DEMAP_LANES when it is defined, and from the package's default of 2 otherwise. ``make lanes-bench-4`` and ``make lanes-bench-3`` (both run by ``make lanes-bench``) build the assertion build (see Assertion build) with DRM_DEMAP_LANES at 4 and at 3, for the RTL and the testbench together, and run every run of the bench (see Runs), except part_lengths at four lanes. CI runs the four-lane bench and its bad case, and leaves out the three-lane bench, which fails as described below. The cases are the ones of the two-lane bench. Metric beats come in code bit order, and no case file depends on the lane count, so no case is generated for a lane count of its own. The testbench takes its lane-dependent limits from drm_demap_pkg::LANES: the pass limit of ceil(N / LANES) + 126 cycles, which is 1,150 cycles at four lanes and 1,492 at three for N = 4096, and the copy's cycles a set (W) in the bound between passes.
 
 .. list-table::
    :header-rows: 1
