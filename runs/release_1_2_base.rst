@@ -57,9 +57,12 @@ setup was +0.133 ns after the clock tree's repair.
      - from setup -2.097 ns, hold -0.039 ns, 90 slew and 72 capacitance pins, 356 antenna nets; after it setup -5.393 ns, hold -0.168 ns, 41 slew and 12 capacitance pins
    * - ECO stage, round 2
      - stopped
-     - started at about 02:50 with 555 nets rerouted; stopped in its detailed routes
+     - started at about 02:50 with 555 nets rerouted; its first detailed route ended its 24 passes at 21 violations, and the routes after its antenna repairs at 23 and 25, and the run was stopped in the third of them
 
-As in the final revision, the first round's reroute made its worst path: u_level.u_pos_bank.write_word[28] to
+The ECO stage's detailed routes of the base revision settle at 21 to 25 violations and do not go lower, as in release
+1.1's base runs (runs/release_1_1_base.rst), while the final revision's reach 5. The route mending stage, which routes
+the nets of such violations again with new guides, runs only after the ECO stage and so was not reached. As in the
+final revision, the first round's reroute made its worst path: u_level.u_pos_bank.write_word[28] to
 write_value[30] through _63307_, an sg13g2_a21oi_2 that drove 0.975 pF at a slew of 6.26 ns.
 
 The run did not reach the end of the ECO stage within the session's time, so no final database, sign-off report or
