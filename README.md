@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Layout of the final revision, runs/release_1_1_final_detours.rst](runs/images/release_1_1_final_detours.png)
 
-Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every check of CI, with the mutants at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. Neither layout reached `make signoff`: each was stopped in its ECO stage (runs/release_1_2_final.rst, runs/release_1_2_base.rst). The latest sign-offs are therefore those of release 1.1's final revision (commit 717c038, SIGNOFF OPEN with only the mutants open) and release 1.0.1's base revision (commit 8184a7a, the same), whose RTL does not have the reset mend, and every layout figure below comes from them. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI (20 of 20 at commit 07212ca), with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. Neither layout reached `make signoff`: each was stopped in its ECO stage (runs/release_1_2_final.rst, runs/release_1_2_base.rst). The latest sign-offs are therefore those of release 1.1's final revision (commit 717c038, SIGNOFF OPEN with only the mutants open) and release 1.0.1's base revision (commit 8184a7a, the same), whose RTL does not have the reset mend, and every layout figure below comes from them. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
 
 ## Releases
 
@@ -12,7 +12,7 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
-| 1.2 | final | f40606a (layout), this tree (RTL, testbench and proof) | runs/release_1_2_final.rst | not built to the end: the layout run was stopped in its ECO stage |
+| 1.2 | final | f40606a (layout inputs), 07212ca (RTL, testbench and proof, as CI ran them) | runs/release_1_2_final.rst | not built to the end: the layout run was stopped in its ECO stage |
 | 1.2 | base | f40606a with the pin-edge strips | runs/release_1_2_base.rst | not built to the end: the layout run was stopped in its ECO stage |
 | 1.1 | final | 717c038 | runs/release_1_1_final_detours.rst | SIGNOFF OPEN, mutants open; release run SIGNOFF FAIL on the mutants alone |
 | 1.1, second run | final | 03b98f3 | runs/release_1_1_mended_final.rst | SIGNOFF FAIL, electrical (two slew pins) and mutants |
@@ -31,7 +31,7 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps on this tree. Every layout figure of the final revision comes from release 1.1's third `make signoff` (runs/release_1_1_final_detours.rst), at commit 717c038, whose RTL lacks the reset mend, since release 1.2's layout did not reach sign-off. The base revision's come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst, commit 8184a7a), since none of release 1.1's base runs finished, unless a row names another run; the release 1.1 power rows of the base revision are read on its routed database before the ECO stage (runs/release_1_1_base.rst).
+Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst. Every layout figure of the final revision comes from release 1.1's third `make signoff` (runs/release_1_1_final_detours.rst), at commit 717c038, whose RTL lacks the reset mend, since release 1.2's layout did not reach sign-off. The base revision's come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst, commit 8184a7a), since none of release 1.1's base runs finished, unless a row names another run; the release 1.1 power rows of the base revision are read on its routed database before the ECO stage (runs/release_1_1_base.rst).
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
