@@ -349,10 +349,10 @@ Runs
      - not read
    * - :doc:`release_1_2_base`
      - base revision, release 1.2: make finish from synthesis at f40606a, without and then with the pin-edge strips
-     - the first stopped in detailed routing, the second in the ECO stage
-     - +0.38 after global routing with the strips; -2.097 before the ECO stage
+     - the first stopped in detailed routing, the second in the ECO stage's third round
+     - +0.435 after the ECO stage's second round (-2.097 before it)
      - not read
-     - +0.05 after global routing with the strips
+     - -0.004 after the ECO stage's second round
      - 108 without the strips, 0 with them
      - 38 after detailed routing with the strips
      - not read

@@ -56,8 +56,11 @@ setup was +0.133 ns after the clock tree's repair.
      - about 02:50
      - from setup -2.097 ns, hold -0.039 ns, 90 slew and 72 capacitance pins, 356 antenna nets; after it setup -5.393 ns, hold -0.168 ns, 41 slew and 12 capacitance pins
    * - ECO stage, round 2
+     - about 04:15
+     - setup +0.435 ns, hold -0.004 ns, 5 slew pins and 1 capacitance pin; its first detailed route ended its 24 passes at 21 violations, and the routes after its two antenna repairs at 23 and 25
+   * - ECO stage, round 3
      - stopped
-     - started at about 02:50 with 555 nets rerouted; its first detailed route ended its 24 passes at 21 violations, and the routes after its antenna repairs at 23 and 25, and the run was stopped in the third of them
+     - started with 87 nets rerouted; stopped in its first detailed route at about 04:35
 
 The ECO stage's detailed routes of the base revision settle at 21 to 25 violations and do not go lower, as in release
 1.1's base runs (runs/release_1_1_base.rst), while the final revision's reach 5. The route mending stage, which routes

@@ -62,7 +62,7 @@ Stages
      - setup +0.512 ns, hold -0.023 ns, 3 slew pins, 0 capacitance pins
    * - ECO stage, round 3
      - stopped
-     - started at about 03:10 with 792 nets rerouted; its first detailed route went from 20,680 violations to 236 in six passes, at up to 13 minutes a pass, and the run was stopped there
+     - started at about 03:10 with 792 nets rerouted; its first detailed route went from 20,680 violations to 5 in its 24 passes, at up to 13 minutes a pass, and the route after its antenna repair was at 134 violations when the run was stopped at about 04:35
 
 The first round's worsening comes from its reroute. Its worst path ran from u_level.u_metric_stream.tag_half[0] to
 queue_data[130] through place22375, an sg13g2_buf_2 that drove 1.515 pF with a slew of 7.86 ns after the incremental

@@ -62,7 +62,7 @@ Each figure names the run that made it. The rows of the RTL, testbench and proof
 
 ## Open items
 
-- Release 1.2's layouts: neither reached `make signoff` (signoff/pending, release-1.2-layout). Both were built from synthesis at commit f40606a side by side on seven threads each, and both were stopped in their ECO stage: the final revision in its third round, the base revision in its second (runs/release_1_2_final.rst, runs/release_1_2_base.rst). Each ECO round routes the design two to three times, once more after each antenna repair, at 15 to 25 minutes a route, so the ECO stage took most of each run. A build of both revisions to sign-off needs about five hours of layout and one hour of sign-off after it.
+- Release 1.2's layouts: neither reached `make signoff` (signoff/pending, release-1.2-layout). Both were built from synthesis at commit f40606a side by side on seven threads each, and both were stopped in their ECO stage: both in their third round, the final revision at setup +0.512 ns and hold -0.023 ns after its second round and the base revision at +0.435 and -0.004 ns (runs/release_1_2_final.rst, runs/release_1_2_base.rst). Each ECO round routes the design two to three times, once more after each antenna repair, at 15 to 25 minutes a route, so the ECO stage took most of each run. A build of both revisions to sign-off needs about five hours of layout and one hour of sign-off after it.
 - ECO stage: its first round's incremental global route, which ends with congestion, takes some repaired nets around the core (1.515 pF on one buffer's net in release 1.2's final revision, 0.975 pF in the base), and setup falls to -5.351 and -5.393 ns until the second round buffers them. The route mending stage then routes any net still over three times its pins' half perimeter plus 300 um. The skew step delays SRAM clock pins each round without taking buffers back.
 - Idle power of the final revision: 1.005 mW in release 1.1 against the target of 1.0 mW (signoff/pending, power-idle), with 0.801 mW of it in the running branch. Release 1.2 has not measured it.
 - Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's count is release 1.0.1's, 22 of 30 and 16 of 20.
