@@ -47,8 +47,8 @@ PLACE_INPUTS = $(STAMPS)/global_place.sum flow/place_repair.tcl
 CTS_INPUTS = $(STAMPS)/place.sum flow/cts.mk flow/pre_cts.tcl flow/post_cts.tcl
 GLOBAL_ROUTE_INPUTS = $(STAMPS)/cts.sum flow/route.mk flow/global_route.tcl flow/global_route_stage.tcl
 ROUTE_INPUTS = $(STAMPS)/global_route.sum flow/route.mk flow/detail_route.tcl
-ECO_INPUTS = $(STAMPS)/route.sum flow/eco.mk flow/eco.tcl flow/detail_route.tcl
-MEND_INPUTS = $(STAMPS)/eco.sum flow/eco.mk flow/mend.tcl flow/detail_route.tcl
+ECO_INPUTS = $(STAMPS)/route.sum flow/eco.mk flow/eco.tcl flow/detail_route.tcl flow/detour.tcl
+MEND_INPUTS = $(STAMPS)/eco.sum flow/eco.mk flow/mend.tcl flow/detail_route.tcl flow/detour.tcl
 FINISH_INPUTS = $(STAMPS)/mend.sum
 
 .PHONY: synth floorplan global-place place cts global-route route mend finish triage ci-flow check-flow check-floorplan check-floorplan-bad signoff-early \
@@ -167,6 +167,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS) \
+	  ECO_RESUME_KEY=$$( (cat $(STAMPS)/eco.sum; echo $(NUM_CORES)) | sha256sum | cut -c1-64) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN)
 	touch $@

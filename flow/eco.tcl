@@ -23,8 +23,24 @@ if {[info exists ::env(ECO_EXTRACT_DB)]} {
   exit
 }
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+
+# A run that was stopped resumes after its last whole round, from the database and parasitics that the round saved,
+# when the stage's inputs and thread count are those of the stopped run (ECO_RESUME_KEY).
+set resume_state $::env(RESULTS_DIR)/eco_resume.txt
+set resume {}
+if {[file exists $resume_state]} {
+  set file [open $resume_state]
+  set saved [read -nonewline $file]
+  close $file
+  if {[lindex $saved 0] eq $::env(ECO_RESUME_KEY)} { set resume $saved }
+}
+if {$resume ne {}} {
+  load_design eco_resume.odb 5_1_grt.sdc
+} else {
+  load_design 5_3_fillcell.odb 5_1_grt.sdc
+}
 source flow/detail_route.tcl
+source flow/detour.tcl
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -425,10 +441,20 @@ proc route_in_detail {args} {
 # (EST-0027). The estimator is never switched on: estimate_parasitics would replace the extracted parasitics of
 # every net, and it would then queue each net that a later antenna diode or supply connection changes, so that the
 # next round's first repair stopped with EST-0104.
-extract before
-set rounds 0
-set antennas [check_antennas]
-puts "eco before: $antennas antenna violations"
+if {$resume ne {}} {
+  lassign $resume key rounds antennas ::mend_count
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco_round$rounds.spef.$corner
+  }
+  puts "eco: resumed after round $rounds, setup [format %.3f [sta::worst_slack -max]] ns, hold\
+    [format %.3f [sta::worst_slack -min]] ns, $antennas antenna violations"
+} else {
+  file delete $::env(RESULTS_DIR)/eco_resume.odb
+  extract before
+  set rounds 0
+  set antennas [check_antennas]
+  puts "eco before: $antennas antenna violations"
+}
 while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas > 0 || [electrical_misses] > 0
         || [dict size [slow_clock_pins]] > 0 || [mend_clock_skew 0] > 0) && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
@@ -521,6 +547,23 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   puts "eco round $rounds: [dict size $touched] nets rerouted"
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
+  # A rerouted net whose guides run far around its pins is guided over its pins' box instead. In release 1.2's first
+  # final run the first round put a buffer on one clock gate's pin of a stream leaf net, and the congested global
+  # route sent the leaf net around: 0.80 pF of wire, so that its sinks' clocks came 1.7 ns late. The skew mending
+  # then delayed every SRAM clock pin in each later round after a flip-flop whose clock only the route had delayed.
+  set step [gcell_step $block]
+  set dbu [$block getDbUnitsPerMicron]
+  set guided 0
+  foreach net [dict values $touched] {
+    set length [guide_length $net]
+    if {![is_detour $net $length]} { continue }
+    box_guides $net $step
+    puts "eco round $rounds: [$net getName] guided over its pins' box, [format %.1f [expr {$length / double($dbu)}]] um of\
+      guides for [format %.1f [expr {[half_perimeter [pin_box $net]] / double($dbu)}]] um of half perimeter"
+    incr guided
+  }
+  puts "eco round $rounds: $guided rerouted nets guided over their pins' box"
+
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   route_in_detail {*}$drt_args
   # with -allow_congestion, as in the global route before it: otherwise the guides of a congested reroute are
@@ -535,6 +578,19 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   global_connect
   check_placement
   extract round$rounds
+
+  # the round's database and state, for a resume
+  write_db $::env(RESULTS_DIR)/eco_resume.odb
+  set file [open $resume_state w]
+  puts $file [list $::env(ECO_RESUME_KEY) $rounds $antennas $::mend_count]
+  close $file
+  set detoured [detours $block]
+  puts "eco round $rounds: [dict size $detoured] detoured nets after the route"
+  dict for {name entry} $detoured {
+    lassign $entry net length half
+    puts "eco round $rounds: detour $name, [format %.1f [expr {$length / double($dbu)}]] um of wire for\
+      [format %.1f [expr {$half / double($dbu)}]] um of half perimeter"
+  }
 }
 
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
@@ -543,3 +599,4 @@ if {![design_is_routed]} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+file delete $resume_state $::env(RESULTS_DIR)/eco_resume.odb
