@@ -408,6 +408,15 @@ proc skew_nets {block} {
   return $found
 }
 
+# a clock net by its type, or by a clock pin among its pins
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} { return 1 }
+  }
+  return 0
+}
+
 # Detailed routing on the routed database. The nets that its reader would misread lose their wires first (none,
 # where the wires were never reordered). Should the reader still stop with DRT-1010, the nets it names lose their
 # wires and the route starts again, at most 40 times.
@@ -547,14 +556,17 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   puts "eco round $rounds: [dict size $touched] nets rerouted"
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # A rerouted net whose guides run far around its pins is guided over its pins' box instead. In release 1.2's first
-  # final run the first round put a buffer on one clock gate's pin of a stream leaf net, and the congested global
-  # route sent the leaf net around: 0.80 pF of wire, so that its sinks' clocks came 1.7 ns late. The skew mending
-  # then delayed every SRAM clock pin in each later round after a flip-flop whose clock only the route had delayed.
+  # A rerouted clock net whose guides run far around its pins is guided over its pins' box instead. In release 1.2's
+  # first final run the first round put a buffer on one clock gate's pin of a stream leaf net, and the congested
+  # global route sent the leaf net around: 0.80 pF of wire, so that its sinks' clocks came 1.7 ns late. The skew
+  # mending then delayed every SRAM clock pin in each later round after a flip-flop whose clock only the route had
+  # delayed. Signal nets keep their guides: with all 35 detoured nets of that round guided over their boxes, the
+  # detailed route stayed at about 200 violations from its fifteenth pass on, against 4 with the detours.
   set step [gcell_step $block]
   set dbu [$block getDbUnitsPerMicron]
   set guided 0
   foreach net [dict values $touched] {
+    if {![is_clock_net $net]} { continue }
     set length [guide_length $net]
     if {![is_detour $net $length]} { continue }
     box_guides $net $step
@@ -562,7 +574,7 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
       guides for [format %.1f [expr {[half_perimeter [pin_box $net]] / double($dbu)}]] um of half perimeter"
     incr guided
   }
-  puts "eco round $rounds: $guided rerouted nets guided over their pins' box"
+  puts "eco round $rounds: $guided rerouted clock nets guided over their pins' box"
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   route_in_detail {*}$drt_args
