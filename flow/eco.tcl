@@ -581,8 +581,11 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   # with -allow_congestion, as in the global route before it: otherwise the guides of a congested reroute are
   # marked congested, and detailed routing refuses them (DRT-0352)
   # up to three repairs, each with its detailed route: in the pocket run one repair left 4 of 31 nets
+  # repair_antennas also returns true when it finds no violation, and in release 1.2's base run that cost two more
+  # detailed routes of 16 passes each in round 3, so the check comes first, as in the mending stage.
   for {set try 1} {$try <= 3} {incr try} {
-    if {![repair_antennas -allow_congestion]} { break }
+    if {[check_antennas] == 0} { break }
+    repair_antennas -allow_congestion
     route_in_detail {*}$drt_args
   }
   set antennas [check_antennas]
