@@ -339,22 +339,25 @@ Runs
      -
      -
    * - :doc:`release_1_2_final`
-     - final revision, release 1.2: make finish from synthesis in a clean clone at f40606a
-     - stopped in the ECO stage's third round
-     - +0.512 after the ECO stage's second round (-1.116 before it)
-     - not read
-     - -0.023 after the ECO stage's second round
+     - final revision, release 1.2: make finish from synthesis in a clean clone at f40606a; the ECO stage again at
+       3bc878d, at 125c340 and at c003872
+     - at 3bc878d stopped in the ECO stage's fourth round; at 125c340 stopped in round 1's first detailed route
+     - +0.331 after the ECO stage's third round at 3bc878d (-1.116 before it)
+     - 0 after the third round
+     - +0.015 after the third round; clock skew missed (a flip-flop clock pin 1.7 ns late)
      - 0
-     - 23 after detailed routing
+     - 23 after detailed routing; 4 after round 1's first route at 3bc878d, about 200 at 125c340
      - not read
    * - :doc:`release_1_2_base`
-     - base revision, release 1.2: make finish from synthesis at f40606a, without and then with the pin-edge strips
-     - the first stopped in detailed routing, the second in the ECO stage's third round
-     - +0.435 after the ECO stage's second round (-2.097 before it)
+     - base revision, release 1.2: make finish from synthesis at f40606a, without and then with the pin-edge strips;
+       the ECO stage again at 3bc878d
+     - the first stopped in detailed routing, the second in the ECO stage's third round; at 3bc878d in round 4 at
+       the stop
+     - +0.326 after the ECO stage's third round (-2.097 before it)
      - not read
-     - -0.004 after the ECO stage's second round
+     - +0.023 after the ECO stage's third round
      - 108 without the strips, 0 with them
-     - 38 after detailed routing with the strips
+     - 38 after detailed routing with the strips, 25 after each of round 3's routes
      - not read
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -68,6 +68,36 @@ the nets of such violations again with new guides, runs only after the ECO stage
 final revision, the first round's reroute made its worst path: u_level.u_pos_bank.write_word[28] to
 write_value[30] through _63307_, an sg13g2_a21oi_2 that drove 0.975 pF at a slew of 6.26 ns.
 
+ECO stage again
+---------------
+
+A clean clone at commit 3bc878d, whose stage inputs equal those of f40606a with the strips, ran ``make signoff
+REVISION=base NUM_CORES=7 SIGNOFF_ARGS="--record -j 6"`` on the second run's build folder, so it began at the ECO
+stage. Rounds 1 and 2 repeated the second run's figures, and round 3 ended::
+
+   eco round3: setup 0.326 ns, hold 0.023 ns, 4 pins over their slew limit, 0 over their capacitance limit
+
+Round 3 rerouted 87 nets. Its detailed routes, by violations after each pass::
+
+   first route:          11511 1099 708 146 128 90 87 70 70 30 26 26 25 25 25 25 25 25 25 25 25 25 25 25
+   after antenna repair:  1322  162 142  56  52 52 25 25 25 25 25 25 25 25 25 25 25 25 25 25
+   second repair:           25 (16 passes), with 0 antenna violations found
+   third repair:            25 (16 passes), with 0 antenna violations found
+
+repair_antennas returns true also when it finds no violation, so the loop repaired and routed again twice with
+nothing to repair. The log has no time stamps, so the cost of those two routes was not measured. Commit c003872 puts the antenna check before each repair. The
+round left 4 slew pins, so round 4, the last, began at about 10:05 with 30 nets rerouted. The latest flip-flop clock
+pin stayed at 2.869 to 3.028 ns through the rounds, so the base revision did not meet the final revision's detoured
+clock leaf net (runs/release_1_2_final.rst).
+
+Round 4's routes, by violations after each pass::
+
+   first route:          11486 879 660 120 75 25 25 25 25 25 25 25 25 25 25 25 25 25 25 (11 antenna violations)
+   after antenna repair:   939  79  68  29 25 25 25 25 25 25 25 25 25 25 25 25 25 25 (2 antenna violations)
+
+The round was in its second antenna repair's route when this record was written (11:15). Since round 4 is the last,
+the stage then writes its database whatever is left, and the route mending stage takes the remaining violations.
+
 The run did not reach the end of the ECO stage within the session's time, so no final database, sign-off report or
 power figure exists for release 1.2's base revision. Its latest layout and sign-off are release 1.0.1's (commit
 8184a7a, runs/release_1_0_1_base.rst).

@@ -29,9 +29,10 @@ Run
 ---
 
 ``make finish NUM_CORES=7`` in a clean clone of main at commit f40606a, beside the base revision's run on seven more
-threads. It did not reach the end of the ECO stage within the session's time, so no final database, sign-off report or
-power figure exists for release 1.2's final revision, and the latest final revision built is release 1.1's (commit
-717c038, runs/release_1_1_final_detours.rst), without the reset mend.
+threads, built the stages from synthesis to detailed routing and was stopped in the ECO stage's third round. A clean
+clone at commit 3bc878d, whose stage inputs equal those of f40606a, then ran ``make signoff NUM_CORES=7
+SIGNOFF_ARGS="--record -j 6"`` on that build folder, so it began at the ECO stage. Its rounds repeated the first run's
+figures to the last digit and went one round further.
 
 Stages
 ------
@@ -54,15 +55,18 @@ Stages
    * - detailed routing and fill cells
      - 00:55
      - 23 violations left at its last pass (29,904 after the first)
-   * - ECO stage, round 1
-     - 02:05
+   * - ECO stage, round 1 (second day, clone at 3bc878d)
+     - about 06:00
      - from setup -1.116 ns, hold -0.044 ns, 109 slew and 70 capacitance pins, 345 antenna nets; after it setup -5.351 ns and hold -1.451 ns
    * - ECO stage, round 2
-     - 03:10
+     - about 07:15
      - setup +0.512 ns, hold -0.023 ns, 3 slew pins, 0 capacitance pins
    * - ECO stage, round 3
-     - stopped
-     - started at about 03:10 with 792 nets rerouted; its first detailed route went from 20,680 violations to 5 in its 24 passes, at up to 13 minutes a pass, and the route after its antenna repair was at 134 violations when the run was stopped at about 04:35
+     - 09:00
+     - 792 nets rerouted, 5 violations after its first detailed route, no antenna violation; setup +0.331 ns, hold +0.015 ns, 0 slew and 0 capacitance pins
+   * - ECO stage, round 4
+     - stopped at 09:03
+     - begun on the clock skew alone, with three more delay buffers on each of the 22 SRAM clock pins; stopped, since it could not mend its cause
 
 The first round's worsening comes from its reroute. Its worst path ran from u_level.u_metric_stream.tag_half[0] to
 queue_data[130] through place22375, an sg13g2_buf_2 that drove 1.515 pF with a slew of 7.86 ns after the incremental
@@ -70,6 +74,86 @@ global route had taken its net around the congestion, and the second round buffe
 
    eco round1: setup -5.351 ns, hold -1.451 ns, 71 pins over their slew limit, 13 over their capacitance limit
    eco round2: setup 0.512 ns, hold -0.023 ns, 3 pins over their slew limit, 0 over their capacitance limit
+   eco round3: setup 0.331 ns, hold 0.015 ns, 0 pins over their slew limit, 0 over their capacitance limit
+
+Clock skew after the first round
+--------------------------------
+
+The first round's clock slew mending put an sg13g2_buf_8 (clkeco1_0) on the one clock pin over 150 ps, a clock gate's
+CLK on the stream leaf net clknet_1_0__leaf_clkregion_stream_4_1_net. That changed the leaf net's pins, so it lost
+its wire and was routed again by the congested incremental global route. Its guides ran 6,008 um for 570 um of half
+perimeter, and the round's extraction gave the net 0.805 pF. The sinks behind it came late, and so did the
+first round's hold miss (-1.451 ns at u_level.u_metric_stream.issued[0]/SCD)::
+
+   eco skew: latest flip-flop clock pin u_level.u_pos_xbar.reserve[4]$_DFF_PN1_/CLK at 2.826 ns (before round 1)
+   eco skew: latest flip-flop clock pin u_level.u_metric_stream.issued[0]$_DFFE_PN0P_/CLK at 4.572 ns (round 2)
+   eco skew: latest flip-flop clock pin u_level.u_metric_stream.issued[0]$_DFFE_PN0P_/CLK at 4.389 ns (round 3)
+   eco skew: latest flip-flop clock pin u_level.u_metric_stream.issued[0]$_DFFE_PN0P_/CLK at 4.393 ns (round 4)
+
+The skew mending holds every SRAM clock pin within 0.55 ns of the latest flip-flop clock pin, at most three buffers a
+pin and round. It followed the detoured leaf net, so that the 22 SRAM clock pins carried six or seven delay buffers each
+after round 3 (store 0's A_CLK went from 2.239 ns to 2.991 ns), and round 4 began with the skew as its only miss and put three more on each of the 22 pins. Nothing in
+the stage routes an untouched net again, so no round could mend the cause. The clock report (0.6 ns of skew) and the
+SRAM lead check would both have failed on the result, and the run was stopped.
+
+Change
+~~~~~~
+
+Commit 125c340: after each round's incremental global route, a rerouted net whose guides are longer than three times
+its pins' half perimeter plus 300 um gets guides over its pins' box, widened by two gcells, on every signal layer.
+That is the route mending stage's repair of a detour, which had brought release 1.1's six detoured nets to within 10%
+of their half perimeters, now applied before the detailed route. The detour procedures moved to flow/detour.tcl,
+which both stages source. Each round also writes its database and state, so that a stopped ECO stage resumes after
+its last whole round when its inputs and thread count are unchanged, and it writes the detours left after its route
+to the log.
+
+Second ECO run: every detoured net guided over its box
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=7 SIGNOFF_ARGS="--record -j 6"`` in the clone at commit 125c340, on the same route stage
+database. The first round found 35 of its 711 rerouted nets with detoured guides, among them the stream leaf net and
+17 of the round's own buffer nets::
+
+   eco round 1: clknet_1_0__leaf_clkregion_stream_4_1_net guided over its pins' box, 6007.7 um of guides for 569.8 um of half perimeter
+   eco round 1: u_cell_store.g_macro\[1\].u_sram.write_data\[19\] guided over its pins' box, 10274.4 um of guides for 119.7 um of half perimeter
+   eco round 1: eco1_mend_3526000 guided over its pins' box, 10864.8 um of guides for 260.1 um of half perimeter
+   eco round 1: 35 rerouted nets guided over their pins' box
+
+The round's first detailed route did not converge. Its violations after each pass, against the first run's same
+route::
+
+   box guides:  8214 1377 1260 454 387 379 372 353 349 322 286 246 233 232 203 198 197 270 221
+   detours:     7207  996  916  44  24  24  14  13  13   9   9   8   8   6   6   6   4   5   5   5   5   4   4   4   4
+
+The passes took three to five minutes each, and the route would have gone on through its 24 passes and then through
+each antenna repair's route with the same violations, so the run was stopped at 10:16 in its nineteenth pass. The
+detoured signal nets run around channels that are full on the global router's view. Guided over their boxes, 35 of
+them at once crowd those channels, where release 1.1's mending stage had six. The violations were not read by place,
+since the router writes its report only at the end of a route.
+
+Commit ad4a5f4: only clock nets are guided over their boxes, a net of CLOCK type or with a clock pin. Signal net
+detours stay as before, for the later rounds' repairs and the mending stage.
+
+Third ECO run: clock nets guided over their boxes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The same command in a clone at commit c003872, started at 10:22. That commit adds one more change to ad4a5f4: the
+antenna check now comes before each antenna repair and its detailed route, since repair_antennas also returns true
+when it finds no violation, and the base revision's third round routed twice more for that reason
+(runs/release_1_2_base.rst).
+
+Only the stream leaf net was guided over its box in round 1::
+
+   eco round 1: clknet_1_0__leaf_clkregion_stream_4_1_net guided over its pins' box, 6007.7 um of guides for 569.8 um of half perimeter
+   eco round 1: 1 rerouted clock nets guided over their pins' box
+
+The round's first detailed route converged as in the first run, and its antenna repair's route began::
+
+   first route:          7231 1002 922 55 22 22 14 13 13 10 10 10 10 8 11 3 3 3 2 2 2 2
+   after antenna repair: 18268 2090 1706 129 17 (351 antenna violations repaired; still routing at 11:15)
+
+The round had not ended when this record was written, so its slacks and the leaf net's extracted load are not known.
+The round saves its database at its end, from which the stage resumes.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
@@ -89,6 +173,9 @@ Layout of the routed database before the ECO stage (5_3_fillcell.odb):
 Not done
 --------
 
-- The ECO stage's last rounds, route mending, the final report, the GDS and ``make signoff``, so release 1.2 has no
-  figure of timing, power, clocks, DRC or LVS for the final revision.
+- The ECO stage's rounds after the third run's first, route mending, the final report, the GDS and ``make signoff``,
+  so release 1.2 has no figure of timing, power, clocks, DRC or LVS for the final revision.
+- The box guides of commit ad4a5f4 were judged on the third run's first round alone. Whether the stage's later rounds
+  and the route mending stage leave any detoured signal net was not seen.
+- The resume after a stopped ECO stage has not been run: no stopped run of this flow has resumed yet.
 - The power and clock measurements of release 1.1 (idle 1.005 mW) were not repeated.
