@@ -152,8 +152,13 @@ The round's first detailed route converged as in the first run, and its antenna 
    first route:          7231 1002 922 55 22 22 14 13 13 10 10 10 10 8 11 3 3 3 2 2 2 2
    after antenna repair: 18268 2090 1706 129 17 (351 antenna violations repaired; still routing at 11:15)
 
-The round had not ended when this record was written, so its slacks and the leaf net's extracted load are not known.
-The round saves its database at its end, from which the stage resumes.
+The round then ended, and its database was saved for a resume::
+
+   eco round1: setup -5.612 ns, hold 0.035 ns, 67 pins over their slew limit, 17 over their capacitance limit
+
+Hold went from -1.451 ns in the first run to +0.035 ns, because the leaf net no longer delays its sinks' clocks. Setup
+still falls as in the first run (-5.351 ns there), from the signal nets that the round detoured, which round 2 buffers.
+Round 2 was running at the stop.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
