@@ -156,9 +156,13 @@ The round then ended, and its database was saved for a resume::
 
    eco round1: setup -5.612 ns, hold 0.035 ns, 67 pins over their slew limit, 17 over their capacitance limit
 
-Hold went from -1.451 ns in the first run to +0.035 ns, because the leaf net no longer delays its sinks' clocks. Setup
-still falls as in the first run (-5.351 ns there), from the signal nets that the round detoured, which round 2 buffers.
-Round 2 was running at the stop.
+The guides did not mend the late clock. Round 2 began with the same flip-flop's clock later still::
+
+   eco skew: latest flip-flop clock pin u_level.u_metric_stream.issued[0]$_DFFE_PN0P_/CLK at 4.705 ns, SRAM clock pins held at or after 4.155 ns
+
+So the delay does not come from the leaf net's global route alone, and its cause on the routed wire has not been
+read. Hold at +0.035 ns, against -1.451 ns in the first run, was not traced either. Setup fell as in the first run
+(-5.351 ns there), from the signal nets that the round detoured. Round 2 was running at the stop.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
