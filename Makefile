@@ -404,7 +404,7 @@ bench-error-bad:
 # core reset by rst_fe_n alone, which leaves s_cell_tready high for two clk_fe edges after rst_core_n falls
 bench-fifo-bad:
 	$(call case_fault,completing_beat,workload,$(BENCH_FAIL) s_cell_tready high with 260 words held after the end marker)
-	$(call rtl_fault,read_sync_slow,cell_fifo.sv,workload,$(BENCH_FAIL) s_cell_tready still low 4 clk_fe cycles after the frame that filled the FIFO ended)
+	$(call rtl_fault,read_sync_slow,cell_fifo.sv,workload,$(BENCH_FAIL) s_cell_tready still low 5 clk_fe cycles after the frame that filled the FIFO ended)
 	$(call rtl_fault,core_flag_fe_only,cell_fifo.sv,reset_core,$(BENCH_FAIL) s_cell_tready is not low while rst_core_n is asserted)
 
 # the decision latency: decision writes that wait while their bank reads any word

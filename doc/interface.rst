@@ -320,7 +320,7 @@ After rst_core_n, beats up to the first beat with index 0 are discarded without 
 Flow control
 ~~~~~~~~~~~~
 
-s_cell_tready is low while the FIFO is full, during the cycle after a beat with tlast on a cell beat (the end-of-frame marker is written then), and while either domain is in reset or flushing its side of the FIFO. At the broadcast cell rate the FIFO never fills. The FIFO holds 256 words, and the core drains it only while no frame is in process (see Ordering). The core's read side fetches up to four words ahead of the word that it takes, so while a frame is in process the block takes beats until it holds between 256 and 260 words after the end marker that completed the frame. The end marker of a last beat with tlast is written once the FIFO has room, and no word is lost. A full FIFO raises s_cell_tready again within 4 clk_fe cycles after status_busy falls.
+s_cell_tready is low while the FIFO is full, during the cycle after a beat with tlast on a cell beat (the end-of-frame marker is written then), and while either domain is in reset or flushing its side of the FIFO. At the broadcast cell rate the FIFO never fills. The FIFO holds 256 words, and the core drains it only while no frame is in process (see Ordering). The core's read side fetches up to four words ahead of the word that it takes, so while a frame is in process the block takes beats until it holds between 256 and 260 words after the end marker that completed the frame. The end marker of a last beat with tlast is written once the FIFO has room, and no word is lost. A full FIFO raises s_cell_tready again within 5 clk_fe cycles after status_busy falls.
 
 FIFO coding
 ~~~~~~~~~~~

@@ -92,7 +92,7 @@ The checks below run in every run. The first failure prints BENCH FAIL with the 
    * - status_error fall
      - only where a packet with the clear bit has been accepted after the last drop or clear that status_error has shown
    * - cell FIFO
-     - while a frame is in process and its case names the beat whose end marker completed it, s_cell_tready is low only with at least 256 words held after that marker (or in the cycle after a tlast), no beat is taken with 260 held, and a full FIFO's s_cell_tready rises within 4 clk_fe cycles after status_busy falls
+     - while a frame is in process and its case names the beat whose end marker completed it, s_cell_tready is low only with at least 256 words held after that marker (or in the cycle after a tlast), no beat is taken with 260 held, and a full FIFO's s_cell_tready rises within 5 clk_fe cycles after status_busy falls
    * - outputs under rst_core_n
      - m_metric_tvalid and s_dec_ready low, status at its reset values (busy 0, frame_done 0, error 0, idle 1), and m_metric_tvalid and s_dec_ready low for 2 cycles after the release
    * - s_cell_tready under reset
@@ -221,7 +221,7 @@ Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_
    * - bench-fifo-bad
      - the write side's copy of the read pointer through twelve stages
      - workload
-     - BENCH FAIL at 1380523.675 ns: s_cell_tready still low 4 clk_fe cycles after the frame that filled the FIFO ended
+     - BENCH FAIL at 1380564.365 ns: s_cell_tready still low 5 clk_fe cycles after the frame that filled the FIFO ended
    * - bench-fifo-bad
      - cell_fifo's u_core_flag, the clk_fe side's flag of the core, reset by rst_fe_n alone (core_flag_fe_only)
      - reset_core

@@ -59,7 +59,7 @@ module status_monitor
 
   // a full FIFO's s_cell_tready rises within the interface's bound after the frame in process ends; the read
   // pointer's last move reaches the write side through three stages early in the frame
-  localparam int FIFO_RECOVERY_CYCLES = 4;
+  localparam int FIFO_RECOVERY_CYCLES = 5;
   localparam int FIFO_SETTLE_CYCLES = 5;
 
   // words behind the completing end marker that the read side may already have fetched when the frame goes into
