@@ -417,6 +417,35 @@ proc is_clock_net {net} {
   return 0
 }
 
+# Clock nets whose routed wire is a detour, as name -> {net length half_perimeter}
+proc clock_detours {block} {
+  set found [dict create]
+  dict for {name entry} [detours $block] {
+    if {[is_clock_net [lindex $entry 0]]} { dict set found $name $entry }
+  }
+  return $found
+}
+
+# Every clock net, rerouted or not, whose guides run far around its pins is guided over its pins' box. The global
+# router rewrites the guides of more nets than those whose wires were removed (an antenna repair's nets, and nets
+# that its incremental view marks as changed), and the detailed router follows a net's guides wherever it rips the
+# net up.
+proc guide_clock_detours {block label} {
+  set step [gcell_step $block]
+  set dbu [$block getDbUnitsPerMicron]
+  set guided 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || ![is_clock_net $net]} { continue }
+    set length [guide_length $net]
+    if {![is_detour $net $length]} { continue }
+    box_guides $net $step
+    puts "$label: [$net getName] guided over its pins' box, [format %.1f [expr {$length / double($dbu)}]] um of\
+      guides for [format %.1f [expr {[half_perimeter [pin_box $net]] / double($dbu)}]] um of half perimeter"
+    incr guided
+  }
+  puts "$label: $guided clock nets guided over their pins' box"
+}
+
 # Detailed routing on the routed database. The nets that its reader would misread lose their wires first (none,
 # where the wires were never reordered). Should the reader still stop with DRT-1010, the nets it names lose their
 # wires and the route starts again, at most 40 times.
@@ -446,6 +475,21 @@ proc route_in_detail {args} {
   error "eco: detailed routing still stops after 40 tries"
 }
 
+# up to three antenna repairs, each with its detailed route: in the pocket run one repair left 4 of 31 nets
+# repair_antennas also returns true when it finds no violation, and in release 1.2's base run that cost two more
+# detailed routes of 16 passes each in round 3, so the check comes first, as in the mending stage. The repair routes
+# its diodes' nets globally again, so the clock nets' guides are read before each detailed route. It runs with
+# -allow_congestion, as the global route before it: otherwise the guides of a congested reroute are marked
+# congested, and detailed routing refuses them (DRT-0352).
+proc route_antennas {block label drt_args} {
+  for {set try 1} {$try <= 3} {incr try} {
+    if {[check_antennas] == 0} { break }
+    repair_antennas -allow_congestion
+    guide_clock_detours $block $label
+    route_in_detail {*}$drt_args
+  }
+}
+
 # Repairs read the extracted parasitics, and new nets get the Liberty's wire-load model until the next extraction
 # (EST-0027). The estimator is never switched on: estimate_parasitics would replace the extracted parasitics of
 # every net, and it would then queue each net that a later antenna diode or supply connection changes, so that the
@@ -465,7 +509,8 @@ if {$resume ne {}} {
   puts "eco before: $antennas antenna violations"
 }
 while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas > 0 || [electrical_misses] > 0
-        || [dict size [slow_clock_pins]] > 0 || [mend_clock_skew 0] > 0) && $rounds < $::env(ECO_ROUNDS)} {
+        || [dict size [slow_clock_pins]] > 0 || [mend_clock_skew 0] > 0
+        || [dict size [clock_detours [ord::get_db_block]]] > 0) && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
   remove_fillers
 
@@ -476,6 +521,13 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
   set pins_before [net_pins $block]
+
+  # A clock net left far around its pins (from a stopped run's database) is routed again in this round, and the
+  # skew step waits for the next round, since arrivals behind such a net are the detour's and not the tree's.
+  set clock_late [clock_detours $block]
+  dict for {name entry} $clock_late {
+    puts "eco round $rounds: clock net $name is a detour, routed again in this round"
+  }
 
   # antenna diodes off their nets during the repairs
   # The timer counts a diode as a load, so that a net of eight gates and a diode from an earlier round breaks the
@@ -510,7 +562,11 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_buffering \
     -skip_buffer_removal -repair_tns 100 -match_cell_footprint -verbose
   mend_clock_slew $rounds
-  mend_clock_skew $rounds
+  if {[dict size $clock_late] == 0} {
+    mend_clock_skew $rounds
+  } else {
+    puts "eco round $rounds: skew step left to the next round, [dict size $clock_late] clock nets are detours"
+  }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -match_cell_footprint -verbose
   mend_hold $rounds
   mend_electrical $rounds
@@ -549,6 +605,9 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
       if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
   }
+  dict for {name entry} $clock_late {
+    dict set touched $name [lindex $entry 0]
+  }
   foreach net [dict values $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -556,37 +615,38 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
   puts "eco round $rounds: [dict size $touched] nets rerouted"
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-  # A rerouted clock net whose guides run far around its pins is guided over its pins' box instead. In release 1.2's
-  # first final run the first round put a buffer on one clock gate's pin of a stream leaf net, and the congested
-  # global route sent the leaf net around: 0.80 pF of wire, so that its sinks' clocks came 1.7 ns late. The skew
-  # mending then delayed every SRAM clock pin in each later round after a flip-flop whose clock only the route had
-  # delayed. Signal nets keep their guides: with all 35 detoured nets of that round guided over their boxes, the
-  # detailed route stayed at about 200 violations from its fifteenth pass on, against 4 with the detours.
+  # A clock net whose guides run far around its pins is guided over its pins' box instead. In release 1.2's first
+  # final run the first round put a buffer on one clock gate's pin of a stream leaf net, and the congested global
+  # route sent the leaf net around: 0.80 pF of wire, so that its sinks' clocks came 1.7 ns late. The skew mending
+  # then delayed every SRAM clock pin in each later round after a flip-flop whose clock only the route had delayed.
+  # Signal nets keep their guides: with all 35 detoured nets of that round guided over their boxes, the detailed
+  # route stayed at about 200 violations from its fifteenth pass on, against 4 with the detours.
   set step [gcell_step $block]
   set dbu [$block getDbUnitsPerMicron]
-  set guided 0
-  foreach net [dict values $touched] {
-    if {![is_clock_net $net]} { continue }
-    set length [guide_length $net]
-    if {![is_detour $net $length]} { continue }
-    box_guides $net $step
-    puts "eco round $rounds: [$net getName] guided over its pins' box, [format %.1f [expr {$length / double($dbu)}]] um of\
-      guides for [format %.1f [expr {[half_perimeter [pin_box $net]] / double($dbu)}]] um of half perimeter"
-    incr guided
-  }
-  puts "eco round $rounds: $guided rerouted clock nets guided over their pins' box"
+  guide_clock_detours $block "eco round $rounds"
 
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
   route_in_detail {*}$drt_args
-  # with -allow_congestion, as in the global route before it: otherwise the guides of a congested reroute are
-  # marked congested, and detailed routing refuses them (DRT-0352)
-  # up to three repairs, each with its detailed route: in the pocket run one repair left 4 of 31 nets
-  # repair_antennas also returns true when it finds no violation, and in release 1.2's base run that cost two more
-  # detailed routes of 16 passes each in round 3, so the check comes first, as in the mending stage.
-  for {set try 1} {$try <= 3} {incr try} {
-    if {[check_antennas] == 0} { break }
-    repair_antennas -allow_congestion
+  route_antennas $block "eco round $rounds" $drt_args
+
+  # A clock net that the route still leaves far around its pins loses its wire and is routed again over its pins'
+  # box, within the round, so that no round's timing repair reads a clock that only the route made late. In the
+  # third final run of release 1.2 the leaf net that the first round had guided so came back from the second
+  # round's route at 4,949 um for 570 um of half perimeter (the guides were checked only on the nets that the round
+  # had rerouted, and this one was not among them), and issued[0]'s clock read 4.709 ns against 2.838 ns after the
+  # first round.
+  for {set try 1} {$try <= 2} {incr try} {
+    set late [clock_detours $block]
+    if {[dict size $late] == 0} { break }
+    dict for {name entry} $late {
+      lassign $entry net length half
+      odb::dbWire_destroy [$net getWire]
+      box_guides $net $step
+      puts "eco round $rounds: clock net $name routed again over its pins' box, [format %.1f [expr {$length / double($dbu)}]]\
+        um of wire for [format %.1f [expr {$half / double($dbu)}]] um of half perimeter"
+    }
     route_in_detail {*}$drt_args
+    route_antennas $block "eco round $rounds" $drt_args
   }
   set antennas [check_antennas]
   filler_placement $::env(FILL_CELLS)
