@@ -95,12 +95,100 @@ Round 4's routes, by violations after each pass::
    first route:          11486 879 660 120 75 25 25 25 25 25 25 25 25 25 25 25 25 25 25 (11 antenna violations)
    after antenna repair:   939  79  68  29 25 25 25 25 25 25 25 25 25 25 25 25 25 25 (2 antenna violations)
 
-The round was in its second antenna repair's route when this record was written (11:15). Since round 4 is the last,
-the stage then writes its database whatever is left, and the route mending stage takes the remaining violations.
+Round 4 routed a third time after its second repair, with 0 antenna violations found (25 violations after 16
+passes), since the loop at that commit repaired before it checked. Round 4 ended::
 
-The run did not reach the end of the ECO stage within the session's time, so no final database, sign-off report or
-power figure exists for release 1.2's base revision. Its latest layout and sign-off are release 1.0.1's (commit
-8184a7a, runs/release_1_0_1_base.rst).
+   eco round4: setup 0.316 ns, hold 0.002 ns, 2 pins over their slew limit, 0 over their capacitance limit
+
+Round 4 is the last (ECO_ROUNDS = 4), so the stage wrote its database with those 2 slew pins on the ECO stage's
+own extraction. The route mending stage then found the 25 violations on 7 nets and 4 detoured nets, the longest
+eco1_mend_6825732 at 4,963 um of wire for 244 um of half perimeter::
+
+   mend: 25 violations left by the ECO stage, 7 nets: net23286 net22539 net23042 net22572 net22573 net22535 net21964
+   mend: 4 detoured nets
+   mend: 0 violations left
+   mend: 0 detoured nets left
+
+The finishing stage wrote 6_final.odb and the GDS at about 12:10, and the run's sign-off ended at 13:12::
+
+   SIGNOFF OPEN drm_demap_base (not signed off): 27 passed; open: mutants; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+That clone lay outside the project's parent folder, so sign-off's lock check found no lock and was not applicable.
+
+Sign-off again, with the lock
+-----------------------------
+
+A clean clone at commit 3bc878d beside the project's own checkout ran ``make signoff REVISION=base NUM_CORES=6
+SIGNOFF_ARGS="--record -j 6"`` on the same build folder. Every stage was up to date, so it ran only the project's
+checks and sign-off (77 minutes)::
+
+   PASS  lock         1 of 1 items passed, 0 s
+   ...
+   OPEN  mutants      1 of 2 items passed, 1662 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (3 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 3472 s
+   SIGNOFF OPEN drm_demap_base (not signed off): 28 passed; open: mutants; not applicable: frozen, rebuilt, levels, faults, record
+
+Every check but the mutants passed. The mutant draw of this run left 0, 13, 17, 21, 27, 30 and 33 alive, and 94, 96,
+97 and 99 in control logic (16 of 20). Survivor 13 inverts the clock at the store's clock gate, as 12 of the pending row's
+list (release 1.0.1's draw) does. Survivor 33, bit_perm's copy_mode without a reset, is not in that list and has not
+been studied; 12, 19 and 26 of that list were not drawn or were caught in this draw. The run wrote its 20 figures to runs/signoff.csv.
+
+Sign-off's figures (build/signoff/drm_demap_base/report.json):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - setup, func
+     - +0.272 ns
+     - +2.870 ns
+     - +3.973 ns
+   * - hold, func
+     - +0.018 ns
+     - +0.009 ns
+     - +0.002 ns
+   * - setup, shift
+     - +5.813 ns
+     - +7.937 ns
+     - +9.119 ns
+   * - hold, shift
+     - +0.117 ns
+     - +0.079 ns
+     - +0.052 ns
+
+Also from that report: 42,452 cells after synthesis, 53,246 placed, 0 router violations, 0 DRC violations, 4,177,645
+um of wire, clock skew 0.431 ns, port skew 0.210 ns, clock slew 74.7 ps, static IR drop 0.195% (2.335 mV), and
+59.378 mW of power with the SRAMs (22.804 mW of it in the macros).
+
+The project's checks in the same run, all passing:
+
+- check-floorplan: utilization 50.8%, 8 scan chains of 91 to 971 flip-flops.
+- scan-sim: 8 chains shift 6,862 flip-flops in 2,142 shift cycles; scan-sim-bad fails on a chain that skips a flop.
+- reset-sim: no control output unknown after reset; reset-sim-bad fails.
+- clock-report: slow corner, clk_core insertion delay 2.788 ns and skew 0.401 ns, port register spread 0.196 ns;
+  clk_fe 1.831 ns and 0.443 ns; fast corner, clk_core 1.292 ns and 0.213 ns, spread 0.113 ns. clock-report-bad
+  fails.
+- idle-power (typical corner): idle standard-cell power 0.945 mW against 36.339 mW in the workload window (2.6%,
+  limit 15%); with the SRAMs 0.996 and 59.115 mW.
+- sram-lead: SRAM clock leads of 0.006 to 0.192 ns on clk_core at the slow corner, worst hold into an SRAM +0.018 ns
+  (store 2's A_DIN[24]).
+- reset-ready: s_cell_tready 4.524 ns after rst_core_n at the slow corner.
+- views-timing: 50 figures, flat slacks from either netlist within 0.001 ns of sign-off's; views-timing-bad fails on
+  its faults.
+
+Release 1.1's power targets against this layout: idle standard-cell power 0.945 mW meets 1.0 mW. Full-load
+standard-cell power 36.339 mW misses the target of at least 10% below release 1.0.1's 40.082 mW (36.074 mW) by
+0.265 mW, 9.3% below it; the routed database before the ECO stage read 35.859 mW, so the ECO stage's repairs and hold
+buffers added 0.48 mW. The frame average at 1% busy is 0.99 x 0.996 + 0.01 x 59.115 = 1.577 mW.
+
+Layout of the final database (6_final.odb, flow/save_image.tcl):
+
+.. image:: images/release_1_2_base.png
+   :width: 600
 
 Layout of the routed database before the ECO stage, with the strips (5_3_fillcell.odb):
 
@@ -109,5 +197,7 @@ Layout of the routed database before the ECO stage, with the strips (5_3_fillcel
 Not done
 --------
 
-- The ECO stage's later rounds, route mending, the final report, the GDS and ``make signoff REVISION=base``.
-- No power or clock figure was read on this run's databases.
+- The layout was built by the flow at commits f40606a and 3bc878d. Later commits change the ECO stage
+  (flow/eco.tcl), which this layout did not run again.
+- Mutant survivor 33 of this draw was not studied.
+- Full-load standard-cell power misses release 1.1's target by 0.265 mW (signoff/pending, power-base-load).

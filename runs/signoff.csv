@@ -36,17 +36,17 @@ drm_demap_base,bench_lanes,2
 drm_demap_base,bench_load_end_ns,1.08753e+06
 drm_demap_base,bench_load_start_ns,835183
 drm_demap_base,bench_pass_cycles,2075
-drm_demap_base,cell_area_um2,927296
+drm_demap_base,cell_area_um2,900924
 drm_demap_base,core_area_um2,5.23447e+06
 drm_demap_base,die_area_um2,5.33615e+06
-drm_demap_base,excepted_endpoints,3186
+drm_demap_base,excepted_endpoints,3190
 drm_demap_base,exceptions,10
-drm_demap_base,hold_slack_ns,0.023678
+drm_demap_base,hold_slack_ns,0.002074
 drm_demap_base,max_delays_ns,11.111
 drm_demap_base,pass_overhead_cycles,27
 drm_demap_base,period_ns,11.111
-drm_demap_base,power_mw,63.0652
-drm_demap_base,setup_slack_ns,0.411447
-drm_demap_base,synth_cells,42287
-drm_demap_base,timed_endpoints,32605
-drm_demap_base,wire_length_um,4.25569e+06
+drm_demap_base,power_mw,59.3783
+drm_demap_base,setup_slack_ns,0.271556
+drm_demap_base,synth_cells,42452
+drm_demap_base,timed_endpoints,32579
+drm_demap_base,wire_length_um,4.17765e+06

@@ -13,7 +13,7 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
 | 1.2 | final | f40606a (synthesis to detailed routing), c003872 (ECO stage on), 07212ca (RTL, testbench and proof, as CI ran them) | runs/release_1_2_final.rst | not built to the end: the ECO stage at 3bc878d was stopped on a detoured clock leaf net, and the run at c003872 was in its ECO stage |
-| 1.2 | base | f40606a with the pin-edge strips (synthesis to detailed routing), 3bc878d (ECO stage) | runs/release_1_2_base.rst | not built to the end: the ECO stage was in its fourth round |
+| 1.2 | base | 3bc878d (f40606a with the pin-edge strips from synthesis to detailed routing, whose inputs 3bc878d keeps) | runs/release_1_2_base.rst | SIGNOFF OPEN, mutants open; every project check of `make signoff REVISION=base` passed |
 | 1.1 | final | 717c038 | runs/release_1_1_final_detours.rst | SIGNOFF OPEN, mutants open; release run SIGNOFF FAIL on the mutants alone |
 | 1.1, second run | final | 03b98f3 | runs/release_1_1_mended_final.rst | SIGNOFF FAIL, electrical (two slew pins) and mutants |
 | 1.1, first run | final | cf235f1 | runs/release_1_1_final.rst | SIGNOFF FAIL, routing, lvs and mutants |
@@ -31,34 +31,34 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst. Every layout figure of the final revision comes from release 1.1's third `make signoff` (runs/release_1_1_final_detours.rst), at commit 717c038, whose RTL lacks the reset mend, since release 1.2's layout did not reach sign-off. The base revision's come from release 1.0.1's `make signoff REVISION=base` (runs/release_1_0_1_base.rst, commit 8184a7a), since none of release 1.1's base runs finished, unless a row names another run; the release 1.1 power rows of the base revision are read on its routed database before the ECO stage (runs/release_1_1_base.rst).
+Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst. Every layout figure of the final revision comes from release 1.1's third `make signoff` (runs/release_1_1_final_detours.rst), at commit 717c038, whose RTL lacks the reset mend, since release 1.2's layout did not reach sign-off. Every layout figure of the base revision comes from release 1.2's `make signoff REVISION=base` at commit 3bc878d (runs/release_1_2_base.rst), unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| clk_core period, slow corner | 11.111 ns | setup +0.411 ns at sign-off (func), shift mode +5.873 ns, met | setup +0.237 ns at sign-off (func), shift mode +5.706 ns, met |
-| hold | met at every corner | +0.024 ns at the fast corner (func), +0.050 ns (shift), met | +0.047 ns at the fast corner (func), +0.049 ns (shift), met |
-| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.820 ns and 0.538 ns at the slow corner, 1.319 ns and 0.261 ns at the fast corner; port register spread 0.102 and 0.075 ns against 0.25; met (`make clock-report`) | 2.815 ns and 0.409 ns at the slow corner, 1.296 ns and 0.205 ns at the fast corner; port register spread 0.091 and 0.064 ns; mean at the port registers 2.590 and 1.189 ns, within 0.10 ns of release 1.0.1's 2.517 and 1.162 ns; met (`make clock-report`) |
-| clock slew | 150 ps at the clock pins | 56 ps at worst, met (sign-off clocks check) | 80 ps at worst, met (sign-off clocks check) |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst); 0 in release 1.2's layout with the pin-edge strips, against 108 without them (runs/release_1_2_base.rst), met at global route; sign-off: 0 violations, 0 shorts in release 1.0.1 | 0 tracks of overflow after global routing in release 1.2's layout (runs/release_1_2_final.rst), met at global route; 1 track in release 1.1 (84 in its first run, 13 in release 1.0.1); the route mending stage leaves 0 router violations and no net over three times its pins' half perimeter plus 300 um, and sign-off's routing check passes, met |
-| antennas | none | 0 nets after the ECO stage (289 before it), met | 0 nets after the route mending stage (check_antennas) and at sign-off, met |
-| DRC and LVS | clean | DRC clean over 862 rules (density not checked by the command); LVS clean, met | DRC clean (density not checked by the command), met; LVS clean, met |
+| clk_core period, slow corner | 11.111 ns | setup +0.272 ns at sign-off (func), shift mode +5.813 ns, met | setup +0.237 ns at sign-off (func), shift mode +5.706 ns, met |
+| hold | met at every corner | +0.002 ns at the fast corner (func), +0.052 ns (shift), met | +0.047 ns at the fast corner (func), +0.049 ns (shift), met |
+| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.788 ns and 0.401 ns at the slow corner, 1.292 ns and 0.213 ns at the fast corner; port register spread 0.196 and 0.113 ns against 0.25; met (`make clock-report`) | 2.815 ns and 0.409 ns at the slow corner, 1.296 ns and 0.205 ns at the fast corner; port register spread 0.091 and 0.064 ns; mean at the port registers 2.590 and 1.189 ns, within 0.10 ns of release 1.0.1's 2.517 and 1.162 ns; met (`make clock-report`) |
+| clock slew | 150 ps at the clock pins | 75 ps at worst, met (sign-off clocks check) | 80 ps at worst, met (sign-off clocks check) |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst); 0 in release 1.2's layout with the pin-edge strips, against 108 without them (runs/release_1_2_base.rst), met at global route; the route mending stage left 0 router violations and 0 detoured nets, and sign-off's routing check passes, met | 0 tracks of overflow after global routing in release 1.2's layout (runs/release_1_2_final.rst), met at global route; 1 track in release 1.1 (84 in its first run, 13 in release 1.0.1); the route mending stage leaves 0 router violations and no net over three times its pins' half perimeter plus 300 um, and sign-off's routing check passes, met |
+| antennas | none | 0 nets at sign-off, met | 0 nets after the route mending stage (check_antennas) and at sign-off, met |
+| DRC and LVS | clean | DRC clean (density not checked by the command); LVS clean, met | DRC clean (density not checked by the command), met; LVS clean, met |
 | slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met; the second run's two slew pins (2.584 and 2.515 ns against 2.507 ns) were the loads of two detoured nets, which the route mending stage now routes again |
 | final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
-| static IR drop | 3% per rail | 0.187% (2.242 mV) at 63.07 mW, the workload's power, met | 0.078% (0.935 mV) at 63.87 mW, the workload's power, met |
+| static IR drop | 3% per rail | 0.195% (2.335 mV) at 59.38 mW, the workload's power, met | 0.078% (0.935 mV) at 63.87 mW, the workload's power, met |
 | level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; at every N and N1 at least 95 cycles within ceil(N / 2) + 126 (`make bit-perm-proof-full`, runs/bit_perm_full_proof.rst); at four lanes, which the specification does not allow, 1,082 cycles against the requirements' 1,150 at N = 4096 (`make lanes-bench-4`), and 1,514 passes of other N over the limit |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 accepted by the requirements; the specification allows 2 | 2 (runs/synthesis_lanes.rst) | 2 |
-| size | about 30,000 instances | 42,466 cells after synthesis in release 1.2, macros and buffers included (42,301 in release 1.0.1) | 42,930 cells after synthesis in release 1.2 (42,916 in release 1.1, 42,872 in release 1.0, runs/final_trial.rst); in release 1.1 sign-off counts 42,902 against the locked limit of 60,000, which is twice the planned size (signoff/pending, size-limit) |
-| utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.9% in this run (`make check-floorplan`) | 51.4% (`make check-floorplan`) |
-| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,861 flip-flops in 2,136 cycles on the final netlist (`make scan-sim`) | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`), met |
+| size | about 30,000 instances | 42,466 cells after synthesis in release 1.2, macros and buffers included (42,452 by sign-off's count; 42,301 in release 1.0.1) | 42,930 cells after synthesis in release 1.2 (42,916 in release 1.1, 42,872 in release 1.0, runs/final_trial.rst); in release 1.1 sign-off counts 42,902 against the locked limit of 60,000, which is twice the planned size (signoff/pending, size-limit) |
+| utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.8% in release 1.2 (`make check-floorplan`) | 51.4% (`make check-floorplan`) |
+| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,862 flip-flops in 2,142 cycles on the final netlist (`make scan-sim`), met | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`), met |
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
-| idle power | at most 15% of full-load standard-cell power | 6.1% (2.425 mW against 40.082 mW, typical corner; `make idle-power`) | 2.6% (1.005 mW against 38.318 mW, typical corner; `make idle-power`), met |
-| idle standard-cell power (release 1.1) | at most 1.0 mW, typical corner | 0.919 mW on the routed database before the ECO stage, not a final figure (2.425 mW in release 1.0.1) | 1.005 mW (`make idle-power`, `make power-budget`), missed by 0.005 mW (1.006 mW in the second run, 1.003 mW in the first) |
-| full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | 35.859 mW on the routed database before the ECO stage, 10.5% below 40.082 mW, not a final figure | 38.318 mW, 10.7% below 42.904 mW (38.329 mW in the second run, 38.126 mW in the first); sign-off's power check 63.87 mW with the SRAMs; met |
-| frame average at 1% busy (release 1.1) | given with its formula | 0.99 x 0.970 + 0.01 x 58.635 = 1.547 mW on the routed database before the ECO stage, not a final figure (0.99 x 2.476 + 0.01 x 62.859 = 3.080 mW in release 1.0.1) | 0.99 x 1.056 + 0.01 x 63.559 = 1.681 mW, against 3.333 mW in release 1.0.1 |
+| idle power | at most 15% of full-load standard-cell power | 2.6% (0.945 mW against 36.339 mW, typical corner; `make idle-power`), met | 2.6% (1.005 mW against 38.318 mW, typical corner; `make idle-power`), met |
+| idle standard-cell power (release 1.1) | at most 1.0 mW, typical corner | 0.945 mW (`make idle-power`), met (2.425 mW in release 1.0.1) | 1.005 mW (`make idle-power`, `make power-budget`), missed by 0.005 mW (1.006 mW in the second run, 1.003 mW in the first) |
+| full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | 36.339 mW, 9.3% below 40.082 mW, missed by 0.265 mW (signoff/pending, power-base-load); 35.859 mW on the routed database before the ECO stage | 38.318 mW, 10.7% below 42.904 mW (38.329 mW in the second run, 38.126 mW in the first); sign-off's power check 63.87 mW with the SRAMs; met |
+| frame average at 1% busy (release 1.1) | given with its formula | 0.99 x 0.996 + 0.01 x 59.115 = 1.577 mW (0.99 x 2.476 + 0.01 x 62.859 = 3.080 mW in release 1.0.1) | 0.99 x 1.056 + 0.01 x 63.559 = 1.681 mW, against 3.333 mW in release 1.0.1 |
 | testbench | every run passes | 12 of 12 runs, and the assertion build (`make base-function`) | 13 of 13 runs of the final bench on the final RTL, its twelve and part_lengths (`make bench-assert`, `make signoff-function`) |
-| coverage | 90% of lines and branches | 99.00% of lines and 98.60% of branches (sign-off of release 1.0.1), met | 100% of lines and 99.8% of branches (`make signoff-function`), met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 22 of 30 and 16 of 20 (release 1.0.1), open | 24 of 30 (23 by the design's own bench) and 16 of 20 (`make signoff-function`), open |
+| coverage | 90% of lines and branches | 99.00% of lines and 98.61% of branches (sign-off), met | 100% of lines and 99.8% of branches (`make signoff-function`), met |
+| mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 and 16 of 20 (sign-off), open | 24 of 30 (23 by the design's own bench) and 16 of 20 (`make signoff-function`), open |
 
 ## Open items
 
