@@ -156,13 +156,40 @@ The round then ended, and its database was saved for a resume::
 
    eco round1: setup -5.612 ns, hold 0.035 ns, 67 pins over their slew limit, 17 over their capacitance limit
 
-The guides did not mend the late clock. Round 2 began with the same flip-flop's clock later still::
+The guides held through round 1: 22 nets were detoured after its route, all of them signal nets, and round 2 began
+with the latest flip-flop clock where it was before the stage::
 
-   eco skew: latest flip-flop clock pin u_level.u_metric_stream.issued[0]$_DFFE_PN0P_/CLK at 4.705 ns, SRAM clock pins held at or after 4.155 ns
+   eco skew: latest flip-flop clock pin u_level.u_pos_xbar.lane_tag_valid[3]$_DFF_PN0_/CLK at 2.838 ns, SRAM clock pins held at or after 2.288 ns
 
-So the delay does not come from the leaf net's global route alone, and its cause on the routed wire has not been
-read. Hold at +0.035 ns, against -1.451 ns in the first run, was not traced either. Setup fell as in the first run
-(-5.351 ns there), from the signal nets that the round detoured. Round 2 was running at the stop.
+So hold at +0.035 ns, against -1.451 ns in the first run, came with the clock on time. Setup fell as in the first
+run (-5.351 ns there), from the signal nets that the round detoured.
+
+Round 2 rerouted 163 nets, none of them a clock net with detoured guides by the stage's reading, and ended::
+
+   eco round2: setup 0.567 ns, hold -1.585 ns, 3 pins over their slew limit, 0 over their capacitance limit
+   eco round 2: detour clknet_1_0__leaf_clkregion_stream_4_1_net, 4949.0 um of wire for 569.8 um of half perimeter
+
+The leaf net was detoured again, and round 3 began on the late clock::
+
+   eco skew: latest flip-flop clock pin u_level.u_metric_stream.issued[0]$_DFFE_PN0P_/CLK at 4.709 ns, SRAM clock pins held at or after 4.159 ns
+
+Round 3 ended at setup +0.299 ns, hold +0.002 ns and 3 slew pins, with the leaf net still at 4,949 um, and round 4
+began at 4.705 ns on the same flip-flop. Rounds 2 to 4 put 57 delay buffers on the SRAM clock pins, three at a time
+on most of the 22 pins in rounds 3 and 4 (u_cell_fifo's B_CLK from 2.331 to 2.661 ns, then from 2.685 to 2.972
+ns). Round 4 was routing at the stop (14:23).
+
+The database that round 3 saved was read afterwards. The leaf net's guides there were the global router's from round
+1, 6,007.7 um for 569.8 um of half perimeter, not the box, and it drives clkeco1_0 at (1822.1, 563.2) um, about 300
+um west of its other sinks, four clock buffers and its driver at x = 2124 to 2241 um. The stage read guides only on
+the nets whose wires it had removed. The leaf net was not among them in round 2, so the detoured guides stood, and the
+detailed router, which follows a net's guides wherever it rips the net up, routed it along them again. Whether the
+router or an antenna repair ripped it up was not read.
+
+Commit e735dfa: after the round's global route and after each antenna repair the guides of every clock net are read,
+and those that detour are guided over the pins' box; after the route, a clock net whose wire is a detour loses it and
+is routed again over the box, at most twice, within the round; a clock net found detoured at a round's start is
+routed again in it and the skew step waits for the next round; and a detoured clock net starts a round by itself. On
+round 3's saved database the wire check found the leaf net alone, in 6.7 s, and the guide check took 1.8 s.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
