@@ -191,6 +191,23 @@ is routed again over the box, at most twice, within the round; a clock net found
 routed again in it and the skew step waits for the next round; and a detoured clock net starts a round by itself. On
 round 3's saved database the wire check found the leaf net alone, in 6.7 s, and the guide check took 1.8 s.
 
+Fourth ECO run: every clock net's guides read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 6"`` in a clean clone at commit e735dfa beside the project's
+checkout, on the same build folder, started at 15:38 from the routed database. Round 1 repeated the third run's
+figures exactly, at eight threads against seven (setup -5.612 ns, hold +0.035 ns, 67 slew and 17 capacitance pins,
+22 detoured signal nets), and ended at about 17:58. The leaf net's box guides of round 1 read 2,268 um by the
+guides' measure, over three times the half perimeter plus 300 um, so each later guide check guided it over the box
+again, which changes nothing. Round 2 began with the clock on time, and after its global route the leaf net had
+the global router's round-1 guides again, which the stage now reads::
+
+   eco skew: latest flip-flop clock pin u_level.u_pos_xbar.lane_tag_valid[3]$_DFF_PN0_/CLK at 2.838 ns, SRAM clock pins held at or after 2.288 ns
+   eco round 2: 163 nets rerouted
+   eco round 2: clknet_1_0__leaf_clkregion_stream_4_1_net guided over its pins' box, 6007.7 um of guides for 569.8 um of half perimeter
+
+Round 2 was in its antenna repairs' routes when this record was written (18:50).
+
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
 (scripts/reset_ready.tcl, which ``make reset-ready`` runs on the final database), against the interface chapter's
@@ -209,8 +226,8 @@ Layout of the routed database before the ECO stage (5_3_fillcell.odb):
 Not done
 --------
 
-- The ECO stage's rounds after the third run's first, route mending, the final report, the GDS and ``make signoff``,
-  so release 1.2 has no figure of timing, power, clocks, DRC or LVS for the final revision.
+- The fourth run's rounds after its first, route mending, the final report, the GDS and ``make signoff``, so release
+  1.2 has no figure of timing, power, clocks, DRC or LVS for the final revision.
 - The box guides of commit ad4a5f4 were judged on the third run's first round alone. Whether the stage's later rounds
   and the route mending stage leave any detoured signal net was not seen.
 - The resume after a stopped ECO stage has not been run: no stopped run of this flow has resumed yet.
