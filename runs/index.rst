@@ -340,8 +340,9 @@ Runs
      -
    * - :doc:`release_1_2_final`
      - final revision, release 1.2: make finish from synthesis in a clean clone at f40606a; the ECO stage again at
-       3bc878d, at 125c340 and at c003872
-     - at 3bc878d stopped in the ECO stage's fourth round; at 125c340 stopped in round 1's first detailed route
+       3bc878d, at 125c340, at c003872 and at e735dfa
+     - at 3bc878d stopped in the ECO stage's fourth round; at 125c340 stopped in round 1's first detailed route; at
+       c003872 stopped in round 4; at e735dfa in progress
      - +0.331 after the ECO stage's third round at 3bc878d (-1.116 before it)
      - 0 after the third round
      - +0.015 after the third round; clock skew missed (a flip-flop clock pin 1.7 ns late)
@@ -350,14 +351,15 @@ Runs
      - not read
    * - :doc:`release_1_2_base`
      - base revision, release 1.2: make finish from synthesis at f40606a, without and then with the pin-edge strips;
-       the ECO stage again at 3bc878d
-     - the first stopped in detailed routing, the second in the ECO stage's third round; at 3bc878d in round 4 at
-       the stop
-     - +0.326 after the ECO stage's third round (-2.097 before it)
-     - not read
-     - +0.023 after the ECO stage's third round
+       the ECO stage, route mending, finishing and make signoff REVISION=base at 3bc878d, and make signoff again
+       beside the checkout for the lock
+     - make signoff: SIGNOFF OPEN, mutants open, every project check passed
+     - +0.272 at sign-off (slow corner, scaled extraction; -2.097 before the ECO stage)
+     - 0 at sign-off
+     - +0.002 at sign-off (fast corner)
      - 108 without the strips, 0 with them
-     - 38 after detailed routing with the strips, 25 after each of round 3's routes
-     - not read
+     - 0 router violations and 0 detoured nets after route mending (25 after the ECO stage); sign-off 0 DRC, routing
+       and LVS clean, 0 antenna nets
+     - 900,924 placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
