@@ -206,7 +206,31 @@ the global router's round-1 guides again, which the stage now reads::
    eco round 2: 163 nets rerouted
    eco round 2: clknet_1_0__leaf_clkregion_stream_4_1_net guided over its pins' box, 6007.7 um of guides for 569.8 um of half perimeter
 
-Round 2 was in its antenna repairs' routes when this record was written (18:50).
+Round 2 ended at about 19:10 with the leaf net routed within its box, and the clock on time::
+
+   eco round2: setup 0.547 ns, hold 0.040 ns, 2 pins over their slew limit, 0 over their capacitance limit
+   eco round 2: 5 detoured nets after the route
+   eco skew: latest flip-flop clock pin u_level.u_pos_xbar.lane_tag_valid[3]$_DFF_PN0_/CLK at 2.842 ns, SRAM clock pins held at or after 2.292 ns
+
+The 5 detoured nets are signal nets (the longest eco1_mend_225967, 8,872 um for 1,510 um of half perimeter), left
+to the route mending stage. The skew step delayed 12 SRAM clock pins by one buffer each in round 1, 1 in round 2
+and none in round 3, against 57 buffers over rounds 2 to 4 of the third run. The 2 slew pins, on one net that no
+step of the stage could mend further, started round 3, which rerouted 26 nets. The detailed routes of the run so
+far, by violations after each pass::
+
+   round 1, first route:           5440 994 922 55 22 22 14 13 13 10 10 10 10 8 11 3 3 3 2 2 2 2 (351 antenna violations)
+   round 1, after antenna repair: 15075 2090 1706 129 17 7 7 5 5 5 5 4 4 3 3 3 3 3 3 2 2 2 2 2 (25)
+   round 1, second repair:         2253 249 146 16 7 7 2 2 2 2 2 2 2 2 2 2 2 2 2 2 (4)
+   round 1, third repair:           152 12 6 2 2 2 2 2 2 2 2 2 2 2 2 2 2
+   round 2, first route:          11176 1415 1083 63 2 2 2 2 2 2 2 2 2 2 2 2 2 2 (19)
+   round 2, after antenna repair:  1310 118 68 11 11 3 3 2 2 2 2 2 2 2 2 2 2 2 2 2 2 (2)
+   round 2, second repair:          165 15 8 2 2 2 2 2 2 2 2 2 2 2 2 2 2
+   round 3, first route:           9028 827 549 64 4 4 2 2 2 2 2 2 2 2 2 2 2 2 2 2 (18)
+   round 3, after antenna repair:  1364 143 108 8 5 5 2 2 2 2 2 2 2 2 2 2 2 2 2 2 (3)
+
+Round 3's route after its first antenna repair took 49 minutes, about 45 of them in its fourth pass (from 8 to 5
+violations), by the times at which the log grew. Its second repair's route was running at 20:15, when this record was written, and the
+stage had not ended. ECO_ROUNDS is 4, so a round 4 follows only if round 3 leaves a miss.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
