@@ -229,7 +229,7 @@ far, by violations after each pass::
    round 3, after antenna repair:  1364 143 108 8 5 5 2 2 2 2 2 2 2 2 2 2 2 2 2 2 (3)
 
 Round 3's route after its first antenna repair took 49 minutes, about 45 of them in its fourth pass (from 8 to 5
-violations), by the times at which the log grew. Its second repair's route was running at 20:15, when this record was written, and the
+violations), by the times at which the log grew. Its second repair's route was running at 20:10, when this record was written, and the
 stage had not ended. ECO_ROUNDS is 4, so a round 4 follows only if round 3 leaves a miss.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
