@@ -229,8 +229,17 @@ far, by violations after each pass::
    round 3, after antenna repair:  1364 143 108 8 5 5 2 2 2 2 2 2 2 2 2 2 2 2 2 2 (3)
 
 Round 3's route after its first antenna repair took 49 minutes, about 45 of them in its fourth pass (from 8 to 5
-violations), by the times at which the log grew. Its second repair's route was running at 20:10, when this record was written, and the
-stage had not ended. ECO_ROUNDS is 4, so a round 4 follows only if round 3 leaves a miss.
+violations), by the times at which the log grew. Its second repair's route followed, and round 3 ended at about 20:22::
+
+   eco round3: setup 0.361 ns, hold 0.043 ns, 2 pins over their slew limit, 0 over their capacitance limit
+   eco round 3: 5 detoured nets after the route
+
+The 2 slew pins are _45117_/B1 and place20404/A at 2.750 ns against 2.507 ns (the stage's report of round 3), both
+loads of eco1_mend_225967, the longest of the 5 detoured signal nets, whose driver the stage can make no stronger.
+The route mending stage routes such a net again over its pins' box, as it did in release 1.1's third run. Round 4,
+the last (ECO_ROUNDS = 4), began with 10 nets rerouted, the leaf net again guided over its box, and was in its first
+detailed route at 20:32, when this record was written. Route mending, finishing and ``make signoff`` were still to
+come, about 2.5 hours by the base revision's run, beyond the session in which this run started.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
@@ -250,8 +259,9 @@ Layout of the routed database before the ECO stage (5_3_fillcell.odb):
 Not done
 --------
 
-- The fourth run's rounds after its first, route mending, the final report, the GDS and ``make signoff``, so release
-  1.2 has no figure of timing, power, clocks, DRC or LVS for the final revision.
+- The fourth run's round 4, route mending, the final report, the GDS and ``make signoff``, so release 1.2 has no
+  sign-off figure of timing, power, clocks, DRC or LVS for the final revision. The slacks above are the ECO stage's
+  own, on its extraction.
 - The box guides of commit ad4a5f4 were judged on the third run's first round alone. Whether the stage's later rounds
   and the route mending stage leave any detoured signal net was not seen.
 - The resume after a stopped ECO stage has not been run: no stopped run of this flow has resumed yet.

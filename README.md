@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Layout of the final revision, runs/release_1_1_final_detours.rst](runs/images/release_1_1_final_detours.png)
 
-Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout has not reached `make signoff`: in its earlier ECO runs a clock leaf net that the first round had rerouted came back detoured, one flip-flop's clock came 1.9 ns late, and the skew step delayed every SRAM clock pin after it. Commit e735dfa reads every clock net's guides after each global route and routes a detoured clock wire again within its round. In its run the global router gave the leaf net its detoured guides again in every later round, the stage guided it over its box each time, and round 2 ended at setup +0.547 ns and hold +0.040 ns with the latest flip-flop clock at 2.842 ns and one SRAM clock delay buffer added; the run was still in its ECO stage's third round at this commit (runs/release_1_2_final.rst). The final revision's latest sign-off is therefore release 1.1's (commit 717c038, SIGNOFF OPEN with only the mutants open), whose RTL does not have the reset mend, and every layout figure of the final revision below comes from it. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout has not reached `make signoff`: in its earlier ECO runs a clock leaf net that the first round had rerouted came back detoured, one flip-flop's clock came 1.9 ns late, and the skew step delayed every SRAM clock pin after it. Commit e735dfa reads every clock net's guides after each global route and routes a detoured clock wire again within its round. In its run the global router gave the leaf net its detoured guides again in every later round, the stage guided it over its box each time, and rounds 2 and 3 ended at setup +0.547 and +0.361 ns and hold +0.040 and +0.043 ns on the stage's own extraction, with the latest flip-flop clock at 2.842 ns and one SRAM clock delay buffer added after round 1; two slew pins on one detoured signal net are left to the route mending stage. The run was in the ECO stage's last round at this commit, with route mending, finishing and sign-off still to come (runs/release_1_2_final.rst). The final revision's latest sign-off is therefore release 1.1's (commit 717c038, SIGNOFF OPEN with only the mutants open), whose RTL does not have the reset mend, and every layout figure of the final revision below comes from it. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
 
 ## Releases
 
