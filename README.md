@@ -12,7 +12,7 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
-| 1.2 | final | f40606a (synthesis to detailed routing), c003872 (ECO stage on), 07212ca (RTL, testbench and proof, as CI ran them) | runs/release_1_2_final.rst | not built to the end: the ECO stage at 3bc878d was stopped on a detoured clock leaf net, and the run at c003872 was in its ECO stage |
+| 1.2 | final | f40606a (synthesis to detailed routing), e735dfa (ECO stage on) | runs/release_1_2_final.rst | not built to the end: the ECO stages at 3bc878d and c003872 were stopped on a detoured clock leaf net; the run at e735dfa kept the clock on time and was in the ECO stage's last round at the latest record |
 | 1.2 | base | 3bc878d (f40606a with the pin-edge strips from synthesis to detailed routing, whose inputs 3bc878d keeps) | runs/release_1_2_base.rst | SIGNOFF OPEN, mutants open; every project check of `make signoff REVISION=base` passed |
 | 1.1 | final | 717c038 | runs/release_1_1_final_detours.rst | SIGNOFF OPEN, mutants open; release run SIGNOFF FAIL on the mutants alone |
 | 1.1, second run | final | 03b98f3 | runs/release_1_1_mended_final.rst | SIGNOFF FAIL, electrical (two slew pins) and mutants |
