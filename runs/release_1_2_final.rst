@@ -237,9 +237,19 @@ violations), by the times at which the log grew. Its second repair's route follo
 The 2 slew pins are _45117_/B1 and place20404/A at 2.750 ns against 2.507 ns (the stage's report of round 3), both
 loads of eco1_mend_225967, the longest of the 5 detoured signal nets, whose driver the stage can make no stronger.
 The route mending stage routes such a net again over its pins' box, as it did in release 1.1's third run. Round 4,
-the last (ECO_ROUNDS = 4), began with 10 nets rerouted, the leaf net again guided over its box, and was in its first
-detailed route at 20:32, when this record was written. Route mending, finishing and ``make signoff`` were still to
-come, about 2.5 hours by the base revision's run, beyond the session in which this run started.
+the last (ECO_ROUNDS = 4), began with 10 nets rerouted and the leaf net again guided over its box. Its first
+detailed route stopped in its fifth pass, at about 20:44 by the log's last write, with an exception from the
+detailed router, and the ECO stage failed with it::
+
+   round 4, first route: 8756 867 523 116 70, then in the fifth pass:
+   Error: eco.tcl, 669 eco: detailed routing stopped: vector<bool>::_M_fill_insert
+   make: *** [Makefile:169: build/flow/stamps/eco.done] Error 2
+
+route_in_detail retries only the router's DRT-1010 stop, so this exception ended the stage, and 5_route.odb was
+not written. The cause inside the router was not read. Round 3's saved database and state stay in the build folder,
+and a ``make signoff NUM_CORES=8`` at e735dfa on it resumes after round 3. At a fixed thread count the router repeats
+its passes exactly, so the same route may stop again, and no such resume has run. No time was left in the session
+for it: route mending, finishing and ``make signoff`` take about 2.5 hours after the ECO stage.
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
@@ -259,7 +269,8 @@ Layout of the routed database before the ECO stage (5_3_fillcell.odb):
 Not done
 --------
 
-- The fourth run's round 4, route mending, the final report, the GDS and ``make signoff``, so release 1.2 has no
+- The fourth run's round 4, which stopped on the detailed router's exception, route mending, the final report, the
+  GDS and ``make signoff``, so release 1.2 has no
   sign-off figure of timing, power, clocks, DRC or LVS for the final revision. The slacks above are the ECO stage's
   own, on its extraction.
 - The box guides of commit ad4a5f4 were judged on the third run's first round alone. Whether the stage's later rounds

@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Layout of the final revision, runs/release_1_1_final_detours.rst](runs/images/release_1_1_final_detours.png)
 
-Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout has not reached `make signoff`: in its earlier ECO runs a clock leaf net that the first round had rerouted came back detoured, one flip-flop's clock came 1.9 ns late, and the skew step delayed every SRAM clock pin after it. Commit e735dfa reads every clock net's guides after each global route and routes a detoured clock wire again within its round. In its run the global router gave the leaf net its detoured guides again in every later round, the stage guided it over its box each time, and rounds 2 and 3 ended at setup +0.547 and +0.361 ns and hold +0.040 and +0.043 ns on the stage's own extraction, with the latest flip-flop clock at 2.842 ns and one SRAM clock delay buffer added after round 1; two slew pins on one detoured signal net are left to the route mending stage. The run was in the ECO stage's last round at this commit, with route mending, finishing and sign-off still to come (runs/release_1_2_final.rst). The final revision's latest sign-off is therefore release 1.1's (commit 717c038, SIGNOFF OPEN with only the mutants open), whose RTL does not have the reset mend, and every layout figure of the final revision below comes from it. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout has not reached `make signoff`: in its earlier ECO runs a clock leaf net that the first round had rerouted came back detoured, one flip-flop's clock came 1.9 ns late, and the skew step delayed every SRAM clock pin after it. Commit e735dfa reads every clock net's guides after each global route and routes a detoured clock wire again within its round. In its run the global router gave the leaf net its detoured guides again in every later round, the stage guided it over its box each time, and rounds 2 and 3 ended at setup +0.547 and +0.361 ns and hold +0.040 and +0.043 ns on the stage's own extraction, with the latest flip-flop clock at 2.842 ns and one SRAM clock delay buffer added after round 1; two slew pins on one detoured signal net are left to the route mending stage. The ECO stage's last round then stopped in its first detailed route on an exception from the detailed router (vector<bool>::_M_fill_insert), so route mending, finishing and sign-off did not run (runs/release_1_2_final.rst). The final revision's latest sign-off is therefore release 1.1's (commit 717c038, SIGNOFF OPEN with only the mutants open), whose RTL does not have the reset mend, and every layout figure of the final revision below comes from it. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
 
 ## Releases
 
@@ -12,7 +12,7 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
-| 1.2 | final | f40606a (synthesis to detailed routing), e735dfa (ECO stage on) | runs/release_1_2_final.rst | not built to the end: the ECO stages at 3bc878d and c003872 were stopped on a detoured clock leaf net; the run at e735dfa kept the clock on time and was in the ECO stage's last round at the latest record |
+| 1.2 | final | f40606a (synthesis to detailed routing), e735dfa (ECO stage on) | runs/release_1_2_final.rst | not built to the end: the ECO stages at 3bc878d and c003872 were stopped on a detoured clock leaf net; the run at e735dfa kept the clock on time, and its ECO stage's last round stopped on an exception from the detailed router |
 | 1.2 | base | 3bc878d (f40606a with the pin-edge strips from synthesis to detailed routing, whose inputs 3bc878d keeps) | runs/release_1_2_base.rst | SIGNOFF OPEN, mutants open; every project check of `make signoff REVISION=base` passed |
 | 1.1 | final | 717c038 | runs/release_1_1_final_detours.rst | SIGNOFF OPEN, mutants open; release run SIGNOFF FAIL on the mutants alone |
 | 1.1, second run | final | 03b98f3 | runs/release_1_1_mended_final.rst | SIGNOFF FAIL, electrical (two slew pins) and mutants |
@@ -63,7 +63,7 @@ Each figure names the run that made it. The rows of the RTL, testbench and proof
 ## Open items
 
 - Release 1.2's final layout has not reached `make signoff` (signoff/pending, release-1.2-layout and make-signoff). Synthesis to detailed routing ran at commit f40606a; the ECO stage runs again from that routed database at commit e735dfa (runs/release_1_2_final.rst). Each ECO round routes the design one to three times, and a route takes 15 to 100 minutes, so the ECO stage takes most of each run. The base revision's layout was built by the flow at commit 3bc878d and not again with the later ECO stage changes, which address the final revision's clock detour.
-- ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core. In release 1.2's final revision that made 1.515 pF on one buffer's net, with setup at -5.351 ns until the second round buffered it, and 0.80 pF on a clock leaf net, whose sinks' clocks came 1.7 ns late. The skew step then delayed every SRAM clock pin in each round after that flip-flop without taking buffers back. Rerouted clock nets were then guided over their pins' box (commit ad4a5f4): after round 1 of the next run the latest flip-flop clock read 2.838 ns, but round 2's route detoured the same net again, since only the nets that a round rerouted had their guides read, and that flip-flop's clock read 4.709 ns. Now every clock net's guides are read after each global route and antenna repair, and a clock net whose wire is still a detour after the route is routed again over its pins' box within the round (commit e735dfa); in that run the clock stayed on time through round 2 (2.842 ns), and no clock wire had to be routed again. Guiding all 35 detoured nets of a round so (commit 125c340) kept the detailed route at about 200 violations, so signal nets keep their detours for the later rounds and the route mending stage, which routes any net still over three times its pins' half perimeter plus 300 um. A stopped ECO stage resumes after its last whole round, which no run has done yet.
+- ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core. In release 1.2's final revision that made 1.515 pF on one buffer's net, with setup at -5.351 ns until the second round buffered it, and 0.80 pF on a clock leaf net, whose sinks' clocks came 1.7 ns late. The skew step then delayed every SRAM clock pin in each round after that flip-flop without taking buffers back. Rerouted clock nets were then guided over their pins' box (commit ad4a5f4): after round 1 of the next run the latest flip-flop clock read 2.838 ns, but round 2's route detoured the same net again, since only the nets that a round rerouted had their guides read, and that flip-flop's clock read 4.709 ns. Now every clock net's guides are read after each global route and antenna repair, and a clock net whose wire is still a detour after the route is routed again over its pins' box within the round (commit e735dfa); in that run the clock stayed on time through round 2 (2.842 ns), and no clock wire had to be routed again. Guiding all 35 detoured nets of a round so (commit 125c340) kept the detailed route at about 200 violations, so signal nets keep their detours for the later rounds and the route mending stage, which routes any net still over three times its pins' half perimeter plus 300 um. A stopped ECO stage resumes after its last whole round, which no run has done yet. The detailed router can stop with an exception (vector<bool>::_M_fill_insert in round 4 of the final revision's run at e735dfa), which the stage does not retry.
 - Idle power of the final revision: 1.005 mW in release 1.1 against the target of 1.0 mW (signoff/pending, power-idle), with 0.801 mW of it in the running branch. Release 1.2 has not measured it.
 - Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's count is release 1.0.1's, 22 of 30 and 16 of 20.
 - The reset mend: s_cell_tready falls 6.825 ns after rst_core_n at the slow corner on release 1.2's routed final database before the ECO stage (scripts/reset_ready.tcl, which `make reset-ready` runs on the final database, on that database and its extraction), against the interface's 11.111 ns. Sign-off does not time that path, which runs through a flip-flop's clear.
