@@ -342,7 +342,7 @@ Runs
      - final revision, release 1.2: make finish from synthesis in a clean clone at f40606a; the ECO stage again at
        3bc878d, at 125c340, at c003872 and at e735dfa
      - at 3bc878d stopped in the ECO stage's fourth round; at 125c340 stopped in round 1's first detailed route; at
-       c003872 stopped in round 4; at e735dfa in progress
+       c003872 stopped in round 4; at e735dfa the ECO stage failed in round 4 on an exception from the detailed router
      - +0.331 after the ECO stage's third round at 3bc878d (-1.116 before it)
      - 0 after the third round
      - +0.015 after the third round; clock skew missed (a flip-flop clock pin 1.7 ns late)
