@@ -343,9 +343,10 @@ Runs
        3bc878d, at 125c340, at c003872 and at e735dfa
      - at 3bc878d stopped in the ECO stage's fourth round; at 125c340 stopped in round 1's first detailed route; at
        c003872 stopped in round 4; at e735dfa the ECO stage failed in round 4 on an exception from the detailed router
-     - +0.331 after the ECO stage's third round at 3bc878d (-1.116 before it)
+     - +0.331 after the ECO stage's third round at 3bc878d (-1.116 before it); +0.361 after round 3 at e735dfa
      - 0 after the third round
-     - +0.015 after the third round; clock skew missed (a flip-flop clock pin 1.7 ns late)
+     - +0.015 after the third round at 3bc878d, clock skew missed (a flip-flop clock pin 1.7 ns late); +0.043 after
+       round 3 at e735dfa, the clock on time
      - 0
      - 23 after detailed routing; 4 after round 1's first route at 3bc878d, about 200 at 125c340
      - not read
