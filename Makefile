@@ -160,6 +160,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.sum
 	touch $@
 
 # timing ECO on the routed database, with parasitics from extraction; writes 5_route.odb
+# A stopped run resumes after its last whole round when eco.sum and NUM_CORES are those of the stopped run.
+# ECO_RESUME_FROM=<key> takes the checkpoint of a run with other inputs (the key is the first word of
+# eco_resume.txt); the run record then says why the change leaves the rounds already run as they were.
 eco: $(STAMPS)/eco.done
 
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
@@ -167,7 +170,7 @@ $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_RESUME_KEY=$$( (cat $(STAMPS)/eco.sum; echo $(NUM_CORES)) | sha256sum | cut -c1-64) \
+	  ECO_RESUME_KEY=$$( (cat $(STAMPS)/eco.sum; echo $(NUM_CORES)) | sha256sum | cut -c1-64) ECO_RESUME_FROM=$(ECO_RESUME_FROM) \
 	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
 	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN)
 	touch $@

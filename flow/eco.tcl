@@ -33,6 +33,12 @@ if {[file exists $resume_state]} {
   set saved [read -nonewline $file]
   close $file
   if {[lindex $saved 0] eq $::env(ECO_RESUME_KEY)} { set resume $saved }
+  # A checkpoint of a run with other stage inputs is taken only where ECO_RESUME_FROM names its key: that run's
+  # record must show that the change between the two runs leaves the rounds already run as they were.
+  if {[env_var_exists_and_non_empty ECO_RESUME_FROM] && [lindex $saved 0] eq $::env(ECO_RESUME_FROM)} {
+    set resume $saved
+    puts "eco: checkpoint of the run with key $::env(ECO_RESUME_FROM) taken (ECO_RESUME_FROM)"
+  }
 }
 if {$resume ne {}} {
   load_design eco_resume.odb 5_1_grt.sdc
@@ -449,14 +455,26 @@ proc guide_clock_detours {block label} {
 # Detailed routing on the routed database. The nets that its reader would misread lose their wires first (none,
 # where the wires were never reordered). Should the reader still stop with DRT-1010, the nets it names lose their
 # wires and the route starts again, at most 40 times.
+#
+# Any other stop is an exception from inside the router. In the final revision's release 1.2 run at NUM_CORES=8 the
+# fourth round's first route stopped in its fifth pass with "vector<bool>::_M_fill_insert", after 70 violations in
+# the fourth; the router repeats exactly at a fixed thread count, so the same call would stop again. The route is
+# then run again with one thread fewer, which changes the order in which the passes' workers commit, at most twice,
+# and the thread count is restored after it. The route again starts from what the database holds after the stop;
+# whether the router had written any wires by then, and the cause inside the router, have not been read.
 proc route_in_detail {args} {
   set block [ord::get_db_block]
   set skewed [skew_nets $block]
   foreach net $skewed { odb::dbWire_destroy [$net getWire] }
   puts "eco: [llength $skewed] nets whose wires the router's reader would misread lose them"
+  set threads [ord::thread_count]
+  set stops 0
   for {set try 1} {$try <= 40} {incr try} {
     set out ""
-    if {![catch {tee -variable out [list detailed_route {*}$args]} message]} { return }
+    if {![catch {tee -variable out [list detailed_route {*}$args]} message]} {
+      if {$stops} { set_thread_count $threads }
+      return
+    }
     set nets {}
     foreach line [split $out "\n"] {
       if {[regexp {^\[ERROR DRT-1010\] Unsupported non-orthogonal wire .* on net (\S+)$} $line -> name]} {
@@ -464,7 +482,16 @@ proc route_in_detail {args} {
       }
     }
     set nets [lsort -unique $nets]
-    if {[llength $nets] == 0} { error "eco: detailed routing stopped: $message" }
+    if {[llength $nets] == 0} {
+      incr stops
+      if {$stops > 2 || $threads - $stops < 1} {
+        set_thread_count $threads
+        error "eco: detailed routing stopped: $message"
+      }
+      puts "eco: detailed routing stopped ($message), routing again with [expr {$threads - $stops}] threads"
+      set_thread_count [expr {$threads - $stops}]
+      continue
+    }
     foreach name $nets {
       set net [$block findNet $name]
       if {$net eq "NULL"} { error "eco: no net $name" }
