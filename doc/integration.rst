@@ -203,12 +203,12 @@ Supply and power grid
 
 The supply pins are the TopMetal1 straps of the block's grid, 37 for VDD and 37 for VSS. They are 4.0 um wide, 75.6 um apart for each net with the two nets alternating, and run the full height of the die from the south edge to the north edge. The first VSS strap is at x = 28.08 um and the first VDD strap at 65.88 um. TopMetal1 also carries the grid across the SRAMs, which joins their Metal4 supply pins through Metal5 straps. The block uses no TopVia2 or TopMetal2, so TopMetal2 is left free for the chip, and the views check holds the LEF and the GDS to that.
 
-The static IR drop budget is 3% on each rail, shared between the block and the chip, since their drops add. Sign-off measured the block's own drop in the final run as 0.081% (0.976 mV) on VSS and 0.066% (0.790 mV) on VDD at the workload's power of 68.43 mW, with every TopMetal1 strap held at the supply along its whole length. The chip's grid must therefore feed every strap along its length, for example by TopMetal2 straps across them with vias at each crossing, and keep its own drop to the straps within the rest of the 3%.
+The static IR drop budget is 3% on each rail, shared between the block and the chip, since their drops add. Sign-off measured the block's own drop in release 1.2's final layout (run record "Release 1.2, final revision") as 0.056% (0.669 mV) on VSS and 0.057% (0.684 mV) on VDD at the workload's power of 63.33 mW (0.081% and 0.066% at 68.43 mW in the first final run), with every TopMetal1 strap held at the supply along its whole length. The chip's grid must therefore feed every strap along its length, for example by TopMetal2 straps across them with vias at each crossing, and keep its own drop to the straps within the rest of the 3%.
 
 Power
 -----
 
-Power is measured by the project's idle power script (``make idle-power``) and split by clock branch with ``make power-budget``, both on the final database of release 1.1's final revision (run record "Release 1.1, final revision, third run: detours routed again"). The scripts take the typical corner, the final netlist with the flow's extraction and the testbench's activity in two windows: full load, the processing window of the workload run (835,183 to 1,380,305 ns), and idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run). The clock tree holds the buffers, delay cells and clock gates of both clocks, the registers are the flip-flops, and the logic is every other standard cell, the hold delay cells included.
+Power is measured by the project's idle power script (``make idle-power``) and split by clock branch with ``make power-budget``, both on the final database of release 1.1's final revision (run record "Release 1.1, final revision, third run: detours routed again"). Release 1.2's rows come from ``make idle-power`` in ``make signoff`` on its final database (run record "Release 1.2, final revision"); ``make power-budget`` was not run on it, so the branch table below stays release 1.1's. The scripts take the typical corner, the final netlist with the flow's extraction and the testbench's activity in two windows: full load, the processing window of the workload run (835,183 to 1,380,305 ns), and idle, both clocks running and no frame in process (522 to 1,465,973 ns of the idle run). The clock tree holds the buffers, delay cells and clock gates of both clocks, the registers are the flip-flops, and the logic is every other standard cell, the hold delay cells included.
 
 .. list-table::
    :header-rows: 1
@@ -234,6 +234,13 @@ Power is measured by the project's idle power script (``make idle-power``) and s
      - 38.318 mW
      - 25.242 mW
      - 63.559 mW
+   * - full load, release 1.2
+     - 18.324 mW
+     - 13.699 mW
+     - 5.773 mW
+     - 37.796 mW
+     - 25.242 mW
+     - 63.038 mW
    * - idle, release 1.0.1
      - 2.137 mW
      - 0.485 mW
@@ -248,8 +255,15 @@ Power is measured by the project's idle power script (``make idle-power``) and s
      - 1.005 mW
      - 0.051 mW
      - 1.056 mW
+   * - idle, release 1.2
+     - 0.708 mW
+     - 0.208 mW
+     - 0.005 mW
+     - 0.922 mW
+     - 0.051 mW
+     - 0.973 mW
 
-Idle standard-cell power is 2.6% of full load, within the specification's 15%. In release 1.1 frame_ctrl and cell_perm sit behind a root gate that closes while the block is drained, so that only the trunk, the running branch (the FIFO's read side with its synchronizers and the core reset synchronizer) and clk_fe keep switching at idle. At full load the clock tree is built from sg13g2_buf_8 below the regional buffers, without the tree builder's dummy loads.
+Idle standard-cell power is 2.4% of full load in release 1.2 (2.6% in release 1.1), within the specification's 15%, and 0.922 mW meets release 1.1's target of 1.0 mW, which release 1.1 missed at 1.005 mW. In release 1.1 frame_ctrl and cell_perm sit behind a root gate that closes while the block is drained, so that only the trunk, the running branch (the FIFO's read side with its synchronizers and the core reset synchronizer) and clk_fe keep switching at idle. At full load the clock tree is built from sg13g2_buf_8 below the regional buffers, without the tree builder's dummy loads.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +359,7 @@ clk_core runs at 11.111 ns (90 MHz) and clk_fe at 40.690 ns (24.576 MHz). They a
 
 The first four columns come from the project's clock report, which reads late rising arrivals from the clock pin to every sink, SRAM clock pins included, with the functional SDC's 5% derate and the flow's nominal extraction. The model column gives the min_clock_tree_path and max_clock_tree_path arcs of release 1.0.1's models (the reference run's views), without derate and with each corner's scaled extraction.
 
-The release 1.1 columns come from its third run's final database (run record "Release 1.1, final revision, third run: detours routed again"), whose clock tree and ECO stage are the second run's. clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read word register of the level datapath and the earliest a write data register of position store 3. The ECO stage's rule (specification, SRAM clock lead) holds, but in the second run, whose ECO stage this run keeps, it delayed the SRAM clock pins twice, so that they arrive up to 0.177 ns after the mean of the registers at their ports and at most 0.033 ns before it at the slow corner (-0.081 to +0.007 ns at the fast corner; ``make sram-lead``), against a lead of 0.142 to 0.284 ns in release 1.1's first run. Every SRAM path meets setup and hold at both corners; the least margins are store 2's read data (+0.237 ns of setup at the slow corner, the block's worst setup path) and bank 7's mask inputs (+0.058 ns of hold at the slow corner). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean: 2.590 ns after the block's clk_core pin at the slow corner and 1.189 ns at the fast corner in release 1.1, against 2.517 and 1.162 ns in release 1.0.1. The move of 0.073 and 0.027 ns is within the 0.10 ns set for release 1.1, so it is not stated as an interface change. The port registers of clk_core spread 0.091 ns from their mean at the slow corner, within the specification's 0.25 ns. The model column still gives release 1.0.1's views. Release 1.1's views were built by its ``make signoff``, and their figures have not been read into this table.
+The release 1.1 columns come from its third run's final database (run record "Release 1.1, final revision, third run: detours routed again"), whose clock tree and ECO stage are the second run's. clk_core meets its insertion and skew limits at both corners. At the slow corner the latest sink is a read word register of the level datapath and the earliest a write data register of position store 3. The ECO stage's rule (specification, SRAM clock lead) holds, but in the second run, whose ECO stage this run keeps, it delayed the SRAM clock pins twice, so that they arrive up to 0.177 ns after the mean of the registers at their ports and at most 0.033 ns before it at the slow corner (-0.081 to +0.007 ns at the fast corner; ``make sram-lead``), against a lead of 0.142 to 0.284 ns in release 1.1's first run. Every SRAM path meets setup and hold at both corners; the least margins are store 2's read data (+0.237 ns of setup at the slow corner, the block's worst setup path) and bank 7's mask inputs (+0.058 ns of hold at the slow corner). The port budgets count from the mean arrival at the block's port registers, so the Viterbi decoder's registers on the m_metric\_ and s_dec\_ ports should be clocked near that mean: 2.590 ns after the block's clk_core pin at the slow corner and 1.189 ns at the fast corner in release 1.1, against 2.517 and 1.162 ns in release 1.0.1. The move of 0.073 and 0.027 ns is within the 0.10 ns set for release 1.1, so it is not stated as an interface change. The port registers of clk_core spread 0.091 ns from their mean at the slow corner, within the specification's 0.25 ns. The model column still gives release 1.0.1's views. Release 1.1's views were built by its ``make signoff``, and their figures have not been read into this table. In release 1.2's final layout (run record "Release 1.2, final revision", ``make clock-report`` and ``make sram-lead`` in its ``make signoff``) clk_core's insertion delay is 2.761 ns and its skew 0.522 ns at the slow corner (1.271 and 0.255 ns at the fast corner), the mean at the port registers 2.596 and 1.191 ns, within 0.10 ns of release 1.0.1's, with a spread of 0.150 ns at the slow corner, and the SRAM clock pins lead the registers at their ports by 0.271 to 0.379 ns at the slow corner and 0.106 to 0.155 ns at the fast corner; the least hold margin into an SRAM is +0.050 ns at the fast corner and the least read setup margin +0.970 ns (store 2's read data, slow corner). The table's columns have not been rewritten with these figures.
 
 Port timing
 -----------

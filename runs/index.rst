@@ -340,16 +340,19 @@ Runs
      -
    * - :doc:`release_1_2_final`
      - final revision, release 1.2: make finish from synthesis in a clean clone at f40606a; the ECO stage again at
-       3bc878d, at 125c340, at c003872 and at e735dfa
+       3bc878d, at 125c340, at c003872 and at e735dfa; round 4, route mending, finishing and make signoff at c75a939
+       from round 3's checkpoint of the run at e735dfa
      - at 3bc878d stopped in the ECO stage's fourth round; at 125c340 stopped in round 1's first detailed route; at
-       c003872 stopped in round 4; at e735dfa the ECO stage failed in round 4 on an exception from the detailed router
-     - +0.331 after the ECO stage's third round at 3bc878d (-1.116 before it); +0.361 after round 3 at e735dfa
-     - 0 after the third round
-     - +0.015 after the third round at 3bc878d, clock skew missed (a flip-flop clock pin 1.7 ns late); +0.043 after
-       round 3 at e735dfa, the clock on time
+       c003872 stopped in round 4; at e735dfa the ECO stage failed in round 4 on an exception from the detailed
+       router; at c75a939 make signoff: SIGNOFF OPEN, mutants open, every project check passed
+     - +0.466 at sign-off (slow corner, scaled extraction; -1.116 before the ECO stage)
+     - 0 at sign-off
+     - +0.050 at sign-off (fast corner); +0.015 after the third round at 3bc878d with a flip-flop clock pin 1.7 ns
+       late
      - 0
-     - 23 after detailed routing; 4 after round 1's first route at 3bc878d, about 200 at 125c340
-     - not read
+     - 23 after detailed routing; 0 router violations and 0 detoured nets after route mending; sign-off 0 DRC,
+       routing and LVS clean, 0 antenna nets
+     - 907,374 placed (sign-off)
    * - :doc:`release_1_2_base`
      - base revision, release 1.2: make finish from synthesis at f40606a, without and then with the pin-edge strips;
        the ECO stage, route mending, finishing and make signoff REVISION=base at 3bc878d, and make signoff again

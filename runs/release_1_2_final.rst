@@ -245,11 +245,134 @@ detailed router, and the ECO stage failed with it::
    Error: eco.tcl, 669 eco: detailed routing stopped: vector<bool>::_M_fill_insert
    make: *** [Makefile:169: build/flow/stamps/eco.done] Error 2
 
-route_in_detail retries only the router's DRT-1010 stop, so this exception ended the stage, and 5_route.odb was
-not written. The cause inside the router was not read. Round 3's saved database and state stay in the build folder,
-and a ``make signoff NUM_CORES=8`` at e735dfa on it resumes after round 3. At a fixed thread count the router repeats
-its passes exactly, so the same route may stop again, and no such resume has run. No time was left in the session
-for it: route mending, finishing and ``make signoff`` take about 2.5 hours after the ECO stage.
+route_in_detail at e735dfa retried only the router's DRT-1010 stop, so this exception ended the stage, and
+5_route.odb was not written. The cause inside the router was not read. Round 3's saved database and state
+(eco_resume.odb, eco_resume.txt and round 3's extractions) stayed in the build folder.
+
+Fifth ECO run: resumed after round 3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit c75a939 changes two things in the ECO stage. route_in_detail routes again with one thread fewer, at most
+twice, when the detailed router stops with any error but DRT-1010, and restores the thread count after it, since at a
+fixed thread count the same call would stop again. And ECO_RESUME_FROM names the key of a checkpoint written by a run
+with other stage inputs, which the stage then takes. The key of a checkpoint is the hash of eco.sum and NUM_CORES, so
+the change to flow/eco.tcl alone would have made the stage start again from 5_3_fillcell.odb, about four hours before
+round 4. The change between e735dfa and c75a939 touches only the branch that a router stop takes and the reading of
+the checkpoint, and rounds 1 to 3 of the fourth run took neither.
+
+``make signoff NUM_CORES=8 SIGNOFF_ARGS="--record -j 6"
+ECO_RESUME_FROM=419bf1edb86cde0c82d0c366d6b7dd17eb04c9fb136d6c8fc4412de44a6479a8`` in a clean clone at commit c75a939
+beside the project's checkout, on the same build folder, started at 21:36. Every stage before the ECO stage was up to
+date, and the stage took round 3's checkpoint::
+
+   eco: checkpoint of the run with key 419bf1edb86cde0c82d0c366d6b7dd17eb04c9fb136d6c8fc4412de44a6479a8 taken (ECO_RESUME_FROM)
+   eco: resumed after round 3, setup 0.361 ns, hold 0.043 ns, 0 antenna violations
+
+The resumed round 4 is not the round 4 of the fourth run. Its repairs were the same (2 drivers made stronger for the
+slew pins, 2 hold buffers, 10 nets rerouted), but after the incremental global route the leaf net's guides read 2,268
+um, the box guides that round 3 had saved in the database, where the fourth run's round 4 read the global router's
+6,007.7 um of round 1 again. The global router keeps its own guides between the rounds of one process, and a resumed
+process starts from the database's. The detailed routes then differed, by violations after each pass::
+
+   fourth run, round 4, first route:   8756 867 523 116 70, stopped in the fifth pass
+   fifth run, round 4, first route:   10570 905 571 79 9 1 1 1 0
+   fifth run, after antenna repair:     665 63 38 0 (11 antenna nets, 21 diodes)
+
+No route of the fifth run stopped, so the retry at fewer threads did not run, and whether it gets past such a stop is
+not known. Round 4, the last, ended at 22:17::
+
+   eco round4: setup 0.466 ns, hold 0.049 ns, 2 pins over their slew limit, 0 over their capacitance limit
+   eco round 4: 5 detoured nets after the route
+
+The 2 slew pins are still the loads of eco1_mend_225967, 8,868 um of wire for 1,510 um of half perimeter. The route
+mending stage found no violation and the 5 detoured nets, guided each over its pins' box and routed them again
+(497 31 22 0 violations by pass), and ended at 22:47::
+
+   mend: 0 violations left
+   mend: 0 detoured nets left
+
+Finishing wrote 6_final.odb and the GDS at 22:50, and the run's sign-off ended at 23:48::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   ...
+   PASS  electrical   19 of 19 items passed, 244 s
+   PASS  slack        39 of 39 items passed, 245 s
+   ...
+   PASS  routing      6 of 6 items passed, 672 s
+   PASS  ir           2 of 2 items passed, 835 s
+   PASS  lvs          12 of 12 items passed, 912 s
+   OPEN  mutants      1 of 2 items passed, 1513 s
+           fail all: 80 % (at least 85), 24 of 30 caught (2 others proved equivalent, 1 set aside)
+   PASS  drc          3 of 3 items passed, 2431 s
+   SIGNOFF OPEN drm_demap (not signed off): 29 passed; open: mutants; not applicable: rebuilt, levels, faults, record
+
+Every check but the mutants passed, the lock and the frozen pins and outline among them. The mutant draw left the
+same survivors as release 1.1's and CI's sign-off function run: 0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99 in
+control logic (16 of 20). The run wrote its 31 figures to runs/signoff.csv, and the recipe failed on the verdict, as
+it does on any verdict but SIGNOFF PASS.
+
+Sign-off's figures (build/signoff/drm_demap/report.json):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - setup, func
+     - +0.466 ns
+     - +3.240 ns
+     - +3.923 ns
+   * - hold, func
+     - +0.110 ns
+     - +0.071 ns
+     - +0.050 ns
+   * - setup, shift
+     - +5.109 ns
+     - +7.509 ns
+     - +8.861 ns
+   * - hold, shift
+     - +0.155 ns
+     - +0.086 ns
+     - +0.053 ns
+
+Also from that report: 42,916 cells after synthesis by sign-off's count, 53,544 placed, 907,374 um2 of cell area,
+0 router violations, 0 DRC violations, 4,151,833 um of wire, clock skew 0.320 ns, port skew 0.174 ns, clock slew
+81.4 ps, static IR drop 0.057% (0.684 mV), and 63.331 mW of power with the SRAMs (25.280 mW of it in the macros).
+
+The project's checks in the same run, all passing:
+
+- check-floorplan: utilization 51.3%, 8 scan chains of 91 to 977 flip-flops.
+- scan-sim: 8 chains shift 6,925 flip-flops in 2,154 shift cycles; scan-sim-bad fails on a chain that skips a flop.
+- reset-sim: no control output unknown after reset; reset-sim-bad fails.
+- clock-report: slow corner, clk_core insertion delay 2.761 ns and skew 0.522 ns, port register spread 0.150 ns
+  (mean 2.596 ns); clk_fe 1.709 ns and 0.522 ns; fast corner, clk_core 1.271 ns and 0.255 ns, spread 0.076 ns
+  (mean 1.191 ns). clock-report-bad fails.
+- idle-power (typical corner): idle standard-cell power 0.922 mW against 37.796 mW in the workload window (2.4%,
+  limit 15%); with the SRAMs 0.973 and 63.038 mW.
+- sram-lead: SRAM clock leads on clk_core of 0.271 to 0.379 ns at the slow corner and 0.106 to 0.155 ns at the
+  fast corner; worst hold into an SRAM +0.050 ns at the fast corner (bank 6's B_BM[6] and store 2's A_DIN[40]),
+  +0.110 ns at the slow corner; worst SRAM read setup +0.970 ns (store 2's A_DOUT[9], slow corner); latest clk_core
+  flip-flop clock 2.839 ns at the slow corner.
+- reset-ready: s_cell_tready 6.815 ns after rst_core_n at the slow corner, against the interface's 11.111 ns.
+- views-timing: 50 figures, flat slacks from either netlist within 0.001 ns of sign-off's; views-timing-bad fails on
+  its faults.
+
+Release 1.1's power targets against this layout: idle standard-cell power 0.922 mW meets 1.0 mW (1.005 mW in
+release 1.1). Full-load standard-cell power 37.796 mW is 11.9% below release 1.0.1's 42.904 mW, and meets the
+target of at least 10% below it. The frame average at 1% busy is 0.99 x 0.973 + 0.01 x 63.038 = 1.594 mW. Which of
+release 1.2's changes moved idle power from 1.005 to 0.922 mW was not read.
+
+Rebuilding this layout from committed files takes the same two steps: ``make eco NUM_CORES=8`` at e735dfa from the
+route stage's database, which stops in round 4 as above and leaves round 3's checkpoint, then ``make signoff
+NUM_CORES=8 ECO_RESUME_FROM=<that checkpoint's key>`` at c75a939 or later with the same ECO inputs. A run at c75a939
+from the route stage's database without a stop makes a different round 4, as the resume shows, and has not been run.
+
+Layout of the final database (6_final.odb, flow/save_image.tcl):
+
+.. image:: images/release_1_2_final.png
+   :width: 600
 
 The route stage's database before the ECO stage gives the reset mend's path from rst_core_n to s_cell_tready, through
 the clear of u_cell_fifo.core_ready_fe, at 6.825 ns at the slow corner with the ECO stage's first extraction
@@ -269,11 +392,10 @@ Layout of the routed database before the ECO stage (5_3_fillcell.odb):
 Not done
 --------
 
-- The fourth run's round 4, which stopped on the detailed router's exception, route mending, the final report, the
-  GDS and ``make signoff``, so release 1.2 has no
-  sign-off figure of timing, power, clocks, DRC or LVS for the final revision. The slacks above are the ECO stage's
-  own, on its extraction.
-- The box guides of commit ad4a5f4 were judged on the third run's first round alone. Whether the stage's later rounds
-  and the route mending stage leave any detoured signal net was not seen.
-- The resume after a stopped ECO stage has not been run: no stopped run of this flow has resumed yet.
-- The power and clock measurements of release 1.1 (idle 1.005 mW) were not repeated.
+- Sign-off's mutant check is open at 24 of 30 (bar 26 of 30), with 16 of 20 in control logic.
+- The retry of a stopped detailed route at fewer threads has never run: the fifth run's routes did not stop.
+- The fifth run's round 4 started from a checkpoint, so it differs from the round 4 that a run without a stop makes
+  at c75a939; that run has not been made.
+- The box guides of commit ad4a5f4 were judged on the ECO stage's rounds of the third to fifth runs alone; rounds 3
+  and 4 of the fifth run left 5 detoured signal nets, which the route mending stage routed again.
+- The skew step never takes back a delay buffer: the 13 SRAM clock delay buffers of rounds 1 and 2 stay.

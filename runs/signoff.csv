@@ -16,20 +16,20 @@ drm_demap,bench_load_start_ns,835183
 drm_demap,bench_pass_cycles,2075
 drm_demap,bench_pass_gap_margin,160
 drm_demap,bench_pass_gaps,12
-drm_demap,cell_area_um2,915711
+drm_demap,cell_area_um2,907374
 drm_demap,core_area_um2,5.23447e+06
 drm_demap,die_area_um2,5.33615e+06
-drm_demap,excepted_endpoints,3234
+drm_demap,excepted_endpoints,3212
 drm_demap,exceptions,10
-drm_demap,hold_slack_ns,0.046771
+drm_demap,hold_slack_ns,0.050149
 drm_demap,max_delays_ns,11.111
 drm_demap,pass_overhead_cycles,27
 drm_demap,period_ns,11.111
-drm_demap,power_mw,63.8709
-drm_demap,setup_slack_ns,0.237462
-drm_demap,synth_cells,42902
-drm_demap,timed_endpoints,32888
-drm_demap,wire_length_um,4.39419e+06
+drm_demap,power_mw,63.3307
+drm_demap,setup_slack_ns,0.466435
+drm_demap,synth_cells,42916
+drm_demap,timed_endpoints,32895
+drm_demap,wire_length_um,4.15183e+06
 drm_demap_base,bench_idle_end_ns,1.46597e+06
 drm_demap_base,bench_idle_start_ns,522
 drm_demap_base,bench_lanes,2

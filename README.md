@@ -2,9 +2,9 @@
 
 drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receiver SoC. It takes equalized cells from the OFDM demodulator on clk_fe, undoes the long cell interleaving over five frames, computes max-log bit metrics for one coding level at a time on clk_core at 90 MHz, streams them in decoder order to the Viterbi decoder beside it, and re-encodes the decoded bits into decisions that prune the constellation for the next level. It is one flat level in IHP SG13G2 with fourteen SRAM macros, built with OpenROAD-flow-scripts.
 
-![Layout of the final revision, runs/release_1_1_final_detours.rst](runs/images/release_1_1_final_detours.png)
+![Layout of the final revision, release 1.2, runs/release_1_2_final.rst](runs/images/release_1_2_final.png)
 
-Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout has not reached `make signoff`: in its earlier ECO runs a clock leaf net that the first round had rerouted came back detoured, one flip-flop's clock came 1.9 ns late, and the skew step delayed every SRAM clock pin after it. Commit e735dfa reads every clock net's guides after each global route and routes a detoured clock wire again within its round. In its run the global router gave the leaf net its detoured guides again in every later round, the stage guided it over its box each time, and rounds 2 and 3 ended at setup +0.547 and +0.361 ns and hold +0.040 and +0.043 ns on the stage's own extraction, with the latest flip-flop clock at 2.842 ns and one SRAM clock delay buffer added after round 1; two slew pins on one detoured signal net are left to the route mending stage. The ECO stage's last round then stopped in its first detailed route on an exception from the detailed router (vector<bool>::_M_fill_insert), so route mending, finishing and sign-off did not run (runs/release_1_2_final.rst). The final revision's latest sign-off is therefore release 1.1's (commit 717c038, SIGNOFF OPEN with only the mutants open), whose RTL does not have the reset mend, and every layout figure of the final revision below comes from it. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout reached `make signoff` at commit c75a939: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (24 of 30), at setup +0.466 ns and hold +0.050 ns, with idle standard-cell power at 0.922 mW against the target of 1.0 mW (runs/release_1_2_final.rst). Its ECO stage had detoured a clock leaf net in earlier runs, so that one flip-flop's clock came 1.9 ns late; commit e735dfa reads every clock net's guides after each global route and routes a detoured clock wire again within its round, and the clock stayed on time (latest flip-flop clock 2.839 ns at the slow corner in `make sram-lead`). That run's fourth ECO round stopped on an exception from the detailed router; commit c75a939 routes again at fewer threads on such a stop and took round 3's checkpoint of that run, and its round 4, route mending, finishing and sign-off ran to the end. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
 
 ## Releases
 
@@ -12,7 +12,7 @@ Only main is delivered, so a release is named by the commit on main whose inputs
 
 | Release | Revision | Commit | Run record | Sign-off |
 |---|---|---|---|---|
-| 1.2 | final | f40606a (synthesis to detailed routing), e735dfa (ECO stage on) | runs/release_1_2_final.rst | not built to the end: the ECO stages at 3bc878d and c003872 were stopped on a detoured clock leaf net; the run at e735dfa kept the clock on time, and its ECO stage's last round stopped on an exception from the detailed router |
+| 1.2 | final | c75a939 (f40606a from synthesis to detailed routing, e735dfa for ECO rounds 1 to 3, c75a939 from round 4 on, resumed from round 3's checkpoint) | runs/release_1_2_final.rst | SIGNOFF OPEN, mutants open; every project check of `make signoff` passed |
 | 1.2 | base | 3bc878d (f40606a with the pin-edge strips from synthesis to detailed routing, whose inputs 3bc878d keeps) | runs/release_1_2_base.rst | SIGNOFF OPEN, mutants open; every project check of `make signoff REVISION=base` passed |
 | 1.1 | final | 717c038 | runs/release_1_1_final_detours.rst | SIGNOFF OPEN, mutants open; release run SIGNOFF FAIL on the mutants alone |
 | 1.1, second run | final | 03b98f3 | runs/release_1_1_mended_final.rst | SIGNOFF FAIL, electrical (two slew pins) and mutants |
@@ -31,43 +31,44 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst. Every layout figure of the final revision comes from release 1.1's third `make signoff` (runs/release_1_1_final_detours.rst), at commit 717c038, whose RTL lacks the reset mend, since release 1.2's layout did not reach sign-off. Every layout figure of the base revision comes from release 1.2's `make signoff REVISION=base` at commit 3bc878d (runs/release_1_2_base.rst), unless a row names another run.
+Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst. Every layout figure of the final revision comes from release 1.2's `make signoff` at commit c75a939 (runs/release_1_2_final.rst), unless a row names another run. Every layout figure of the base revision comes from release 1.2's `make signoff REVISION=base` at commit 3bc878d (runs/release_1_2_base.rst), unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
-| clk_core period, slow corner | 11.111 ns | setup +0.272 ns at sign-off (func), shift mode +5.813 ns, met | setup +0.237 ns at sign-off (func), shift mode +5.706 ns, met |
-| hold | met at every corner | +0.002 ns at the fast corner (func), +0.052 ns (shift), met | +0.047 ns at the fast corner (func), +0.049 ns (shift), met |
-| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.788 ns and 0.401 ns at the slow corner, 1.292 ns and 0.213 ns at the fast corner; port register spread 0.196 and 0.113 ns against 0.25; met (`make clock-report`) | 2.815 ns and 0.409 ns at the slow corner, 1.296 ns and 0.205 ns at the fast corner; port register spread 0.091 and 0.064 ns; mean at the port registers 2.590 and 1.189 ns, within 0.10 ns of release 1.0.1's 2.517 and 1.162 ns; met (`make clock-report`) |
-| clock slew | 150 ps at the clock pins | 75 ps at worst, met (sign-off clocks check) | 80 ps at worst, met (sign-off clocks check) |
-| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst); 0 in release 1.2's layout with the pin-edge strips, against 108 without them (runs/release_1_2_base.rst), met at global route; the route mending stage left 0 router violations and 0 detoured nets, and sign-off's routing check passes, met | 0 tracks of overflow after global routing in release 1.2's layout (runs/release_1_2_final.rst), met at global route; 1 track in release 1.1 (84 in its first run, 13 in release 1.0.1); the route mending stage leaves 0 router violations and no net over three times its pins' half perimeter plus 300 um, and sign-off's routing check passes, met |
+| clk_core period, slow corner | 11.111 ns | setup +0.272 ns at sign-off (func), shift mode +5.813 ns, met | setup +0.466 ns at sign-off (func), shift mode +5.109 ns, met |
+| hold | met at every corner | +0.002 ns at the fast corner (func), +0.052 ns (shift), met | +0.050 ns at the fast corner (func), +0.053 ns (shift), met |
+| clk_core insertion delay and skew | at most 3.0 ns and 0.6 ns | 2.788 ns and 0.401 ns at the slow corner, 1.292 ns and 0.213 ns at the fast corner; port register spread 0.196 and 0.113 ns against 0.25; met (`make clock-report`) | 2.761 ns and 0.522 ns at the slow corner, 1.271 ns and 0.255 ns at the fast corner; port register spread 0.150 and 0.076 ns; mean at the port registers 2.596 and 1.191 ns, within 0.10 ns of release 1.0.1's 2.517 and 1.162 ns; met (`make clock-report`) |
+| clock slew | 150 ps at the clock pins | 75 ps at worst, met (sign-off clocks check) | 81 ps at worst, met (sign-off clocks check) |
+| routing | Metal1 to Metal5, no overflow | 16 tracks of overflow after global routing (2 in runs/capacity_run.rst); 0 in release 1.2's layout with the pin-edge strips, against 108 without them (runs/release_1_2_base.rst), met at global route; the route mending stage left 0 router violations and 0 detoured nets, and sign-off's routing check passes, met | 0 tracks of overflow after global routing in release 1.2's layout, met at global route; 1 track in release 1.1 (84 in its first run, 13 in release 1.0.1); the route mending stage left 0 router violations and 0 detoured nets (5 before it), and sign-off's routing check passes, met |
 | antennas | none | 0 nets at sign-off, met | 0 nets after the route mending stage (check_antennas) and at sign-off, met |
 | DRC and LVS | clean | DRC clean (density not checked by the command); LVS clean, met | DRC clean (density not checked by the command), met; LVS clean, met |
-| slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met; the second run's two slew pins (2.584 and 2.515 ns against 2.507 ns) were the loads of two detoured nets, which the route mending stage now routes again |
+| slew and capacitance | the cells' limits | no pin over its slew or capacitance limit at any corner (sign-off electrical), met | no pin over its slew or capacitance limit at any corner (sign-off electrical, 19 of 19 items), met; the ECO stage's last round left two slew pins on the loads of one detoured net, which the route mending stage routed again |
 | final netlist against the RTL | matches | sign-off's rtl, equiv and gatesim checks pass | sign-off's rtl, equiv and gatesim checks pass |
-| static IR drop | 3% per rail | 0.195% (2.335 mV) at 59.38 mW, the workload's power, met | 0.078% (0.935 mV) at 63.87 mW, the workload's power, met |
+| static IR drop | 3% per rail | 0.195% (2.335 mV) at 59.38 mW, the workload's power, met | 0.057% (0.684 mV) at 63.33 mW, the workload's power, met |
 | level pass at N = 4096 | at most 4096 / LANES + 126 cycles (2,174 at two lanes) | 2,075 cycles (bench) | 2,075 cycles for the first pass; every pass held by the pass_limit assertion in the assertion build of the final bench; at every N and N1 at least 95 cycles within ceil(N / 2) + 126 (`make bit-perm-proof-full`, runs/bit_perm_full_proof.rst); at four lanes, which the specification does not allow, 1,082 cycles against the requirements' 1,150 at N = 4096 (`make lanes-bench-4`), and 1,514 passes of other N over the limit |
 | frame cycles with iterations | within the frame period | 22,711 cycles busy for the workload's first frame (bench) | 22,709 without iterations, 35,004 with one and 49,057 with two (final bench) |
 | lanes | 2 to 4 accepted by the requirements; the specification allows 2 | 2 (runs/synthesis_lanes.rst) | 2 |
-| size | about 30,000 instances | 42,466 cells after synthesis in release 1.2, macros and buffers included (42,452 by sign-off's count; 42,301 in release 1.0.1) | 42,930 cells after synthesis in release 1.2 (42,916 in release 1.1, 42,872 in release 1.0, runs/final_trial.rst); in release 1.1 sign-off counts 42,902 against the locked limit of 60,000, which is twice the planned size (signoff/pending, size-limit) |
-| utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.8% in release 1.2 (`make check-floorplan`) | 51.4% (`make check-floorplan`) |
-| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,862 flip-flops in 2,142 cycles on the final netlist (`make scan-sim`), met | 8 chains shift 6,927 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`), met |
+| size | about 30,000 instances | 42,466 cells after synthesis in release 1.2, macros and buffers included (42,452 by sign-off's count; 42,301 in release 1.0.1) | 42,930 cells after synthesis in release 1.2 (42,916 in release 1.1, 42,872 in release 1.0, runs/final_trial.rst); sign-off counts 42,916 against the locked limit of 60,000, which is twice the planned size (signoff/pending, size-limit) |
+| utilization | 51% of the base netlist at the outline, about 55% for the final revision | 51.1% when the outline was set; 50.8% in release 1.2 (`make check-floorplan`) | 51.3% (`make check-floorplan`) |
+| scan chains | every chain shifts, none ends on a synchronizer | 8 chains shift 6,862 flip-flops in 2,142 cycles on the final netlist (`make scan-sim`), met | 8 chains shift 6,925 flip-flops in 2,154 cycles on the final netlist (`make scan-sim`), met |
 | reset | no control output unknown after reset | passes on the final netlist (`make reset-sim`) | passes on the final netlist (`make reset-sim`) |
-| idle power | at most 15% of full-load standard-cell power | 2.6% (0.945 mW against 36.339 mW, typical corner; `make idle-power`), met | 2.6% (1.005 mW against 38.318 mW, typical corner; `make idle-power`), met |
-| idle standard-cell power (release 1.1) | at most 1.0 mW, typical corner | 0.945 mW (`make idle-power`), met (2.425 mW in release 1.0.1) | 1.005 mW (`make idle-power`, `make power-budget`), missed by 0.005 mW (1.006 mW in the second run, 1.003 mW in the first) |
-| full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | 36.339 mW, 9.3% below 40.082 mW, missed by 0.265 mW (signoff/pending, power-base-load); 35.859 mW on the routed database before the ECO stage | 38.318 mW, 10.7% below 42.904 mW (38.329 mW in the second run, 38.126 mW in the first); sign-off's power check 63.87 mW with the SRAMs; met |
-| frame average at 1% busy (release 1.1) | given with its formula | 0.99 x 0.996 + 0.01 x 59.115 = 1.577 mW (0.99 x 2.476 + 0.01 x 62.859 = 3.080 mW in release 1.0.1) | 0.99 x 1.056 + 0.01 x 63.559 = 1.681 mW, against 3.333 mW in release 1.0.1 |
+| idle power | at most 15% of full-load standard-cell power | 2.6% (0.945 mW against 36.339 mW, typical corner; `make idle-power`), met | 2.4% (0.922 mW against 37.796 mW, typical corner; `make idle-power`), met |
+| idle standard-cell power (release 1.1) | at most 1.0 mW, typical corner | 0.945 mW (`make idle-power`), met (2.425 mW in release 1.0.1) | 0.922 mW (`make idle-power`), met; 1.005 mW in release 1.1, missed by 0.005 mW |
+| full-load standard-cell power (release 1.1) | at least 10% below release 1.0.1's: 38.6 mW final, 36.0 mW base | 36.339 mW, 9.3% below 40.082 mW, missed by 0.265 mW (signoff/pending, power-base-load); 35.859 mW on the routed database before the ECO stage | 37.796 mW, 11.9% below 42.904 mW (38.318 mW in release 1.1); sign-off's power check 63.33 mW with the SRAMs; met |
+| frame average at 1% busy (release 1.1) | given with its formula | 0.99 x 0.996 + 0.01 x 59.115 = 1.577 mW (0.99 x 2.476 + 0.01 x 62.859 = 3.080 mW in release 1.0.1) | 0.99 x 0.973 + 0.01 x 63.038 = 1.594 mW, against 3.333 mW in release 1.0.1 |
 | testbench | every run passes | 12 of 12 runs, and the assertion build (`make base-function`) | 13 of 13 runs of the final bench on the final RTL, its twelve and part_lengths (`make bench-assert`, `make signoff-function`) |
 | coverage | 90% of lines and branches | 99.00% of lines and 98.61% of branches (sign-off), met | 100% of lines and 99.8% of branches (`make signoff-function`), met |
-| mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 and 16 of 20 (sign-off), open | 24 of 30 (23 by the design's own bench) and 16 of 20 (`make signoff-function`), open |
+| mutants | 26 of 30, and 14 of 20 in control logic | 23 of 30 and 16 of 20 (sign-off), open | 24 of 30 (23 by the design's own bench) and 16 of 20 (sign-off and `make signoff-function`), open |
 
 ## Open items
 
-- Release 1.2's final layout has not reached `make signoff` (signoff/pending, release-1.2-layout and make-signoff). Synthesis to detailed routing ran at commit f40606a; the ECO stage runs again from that routed database at commit e735dfa (runs/release_1_2_final.rst). Each ECO round routes the design one to three times, and a route takes 15 to 100 minutes, so the ECO stage takes most of each run. The base revision's layout was built by the flow at commit 3bc878d and not again with the later ECO stage changes, which address the final revision's clock detour.
-- ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core. In release 1.2's final revision that made 1.515 pF on one buffer's net, with setup at -5.351 ns until the second round buffered it, and 0.80 pF on a clock leaf net, whose sinks' clocks came 1.7 ns late. The skew step then delayed every SRAM clock pin in each round after that flip-flop without taking buffers back. Rerouted clock nets were then guided over their pins' box (commit ad4a5f4): after round 1 of the next run the latest flip-flop clock read 2.838 ns, but round 2's route detoured the same net again, since only the nets that a round rerouted had their guides read, and that flip-flop's clock read 4.709 ns. Now every clock net's guides are read after each global route and antenna repair, and a clock net whose wire is still a detour after the route is routed again over its pins' box within the round (commit e735dfa); in that run the clock stayed on time through round 2 (2.842 ns), and no clock wire had to be routed again. Guiding all 35 detoured nets of a round so (commit 125c340) kept the detailed route at about 200 violations, so signal nets keep their detours for the later rounds and the route mending stage, which routes any net still over three times its pins' half perimeter plus 300 um. A stopped ECO stage resumes after its last whole round, which no run has done yet. The detailed router can stop with an exception (vector<bool>::_M_fill_insert in round 4 of the final revision's run at e735dfa), which the stage does not retry.
-- Idle power of the final revision: 1.005 mW in release 1.1 against the target of 1.0 mW (signoff/pending, power-idle), with 0.801 mW of it in the running branch. Release 1.2 has not measured it.
-- Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's count is release 1.0.1's, 22 of 30 and 16 of 20.
-- The reset mend: s_cell_tready falls 6.825 ns after rst_core_n at the slow corner on release 1.2's routed final database before the ECO stage (scripts/reset_ready.tcl, which `make reset-ready` runs on the final database, on that database and its extraction), against the interface's 11.111 ns. Sign-off does not time that path, which runs through a flip-flop's clear.
-- Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop. In release 1.1 the lead of the final revision's SRAMs on their port registers is -0.177 to +0.033 ns at the slow corner (`make sram-lead`), since the ECO stage delayed each pin in two rounds, against 0.161 to 0.371 ns in release 1.0.1. The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. Hold at the SRAM inputs is repaired, at +0.047 ns or more in release 1.1.
+- Neither revision is signed off: both end in SIGNOFF OPEN on the mutants alone (signoff/pending, make-signoff).
+- Release 1.2's final layout was built in two steps: the ECO stage's rounds 1 to 3 at commit e735dfa, whose round 4 stopped on an exception from the detailed router (vector<bool>::_M_fill_insert), then round 4, route mending, finishing and sign-off at commit c75a939 from round 3's checkpoint (ECO_RESUME_FROM, runs/release_1_2_final.rst). A run at c75a939 without a stop makes a different round 4, since the global router keeps its own guides between the rounds of one process, and has not been run. The retry of a stopped route at fewer threads (c75a939) has never run. The base revision's layout was built by the flow at commit 3bc878d and not again with the later ECO stage changes.
+- ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core. In release 1.2's final revision that made 1.515 pF on one buffer's net, with setup at -5.351 ns until the second round buffered it, and 0.80 pF on a clock leaf net, whose sinks' clocks came 1.7 ns late. Every clock net's guides are now read after each global route and antenna repair, and a clock net whose wire is still a detour after the route is routed again over its pins' box within the round (commit e735dfa). Signal nets keep their detours for the later rounds and the route mending stage, since guiding all 35 detoured nets of a round over their boxes (commit 125c340) kept the detailed route at about 200 violations; the mending stage routed the final revision's last 5 again. The skew step never takes back a delay buffer (13 on the SRAM clock pins in release 1.2's final layout).
+- Idle power of the final revision: 0.922 mW in release 1.2 (runs/release_1_2_final.rst), meeting the target of 1.0 mW that release 1.1 missed at 1.005 mW. Which of release 1.2's changes moved it was not read. The base revision's full-load standard-cell power, 36.339 mW, misses release 1.1's target of 36.074 mW (signoff/pending, power-base-load).
+- Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's is 23 of 30 and 16 of 20 in `make signoff REVISION=base` at commit 3bc878d; its survivor 33 (bit_perm's copy_mode without a reset) has not been studied.
+- The reset mend: s_cell_tready falls 6.815 ns after rst_core_n at the slow corner on release 1.2's final database, and 4.524 ns on the base revision's (`make reset-ready`, scripts/reset_ready.tcl), against the interface's 11.111 ns. Sign-off does not time that path, which runs through a flip-flop's clear.
+- Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop. In release 1.1 the lead of the final revision's SRAMs on their port registers is -0.177 to +0.033 ns at the slow corner (`make sram-lead`), since the ECO stage delayed each pin in two rounds, against 0.161 to 0.371 ns in release 1.0.1. The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. In release 1.2's final layout the leads on clk_core are 0.271 to 0.379 ns at the slow corner and 0.106 to 0.155 ns at the fast corner. Hold at the SRAM inputs is repaired, at +0.050 ns or more at the fast corner in release 1.2's final layout (+0.110 ns at the slow corner).
 - Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v, and the typical corner's slacks are not compared with sign-off's. The views of the release run keep the antenna diodes in drm_demap.v and give an SDC for each mode and corner. They time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/release_1_0_1_final.rst and runs/views_per_corner.rst).
 - `make lanes-bench` fails at three lanes, which the specification does not allow: workload, iteration, reset_fe and part_lengths stop on the bound between passes, which has no value there (signoff/pending, lanes-bench).
 - The testbench holds status_error's rise to 4 core cycles after rst_fe_n and after a beat with an s_dec_last error, as the interface chapter gives. The rise after a framing drop and the fall after a clear are checked only in order, a new error in the same cycle as a clear cannot be made at the ports, and the decision latency is checked only in workload, iteration and reset_fe (doc/verification.rst, Not covered).
