@@ -59,6 +59,19 @@ PROOFS = [
              "      first_part_b <= interleaver != 2'd0 && cells_a == 13'd0;\n    end\n  end\n\n"
              "  // part b's code bit indices"),
         ]),
+    # a survivor of the base revision's draw; bit_perm is the same in both revisions
+    Proof(
+        name="33",
+        unit="bit_perm",
+        about="rtl/bit_perm.sv: copy_mode is never reset (survivor 33 of the base revision's draw)",
+        mutant=[
+            ("      copy_mode <= 1'b0;\n", ""),
+            ("        copy_mode <= copy;\n", ""),
+            ("  // part b's code bit indices",
+             "  always_ff @(posedge clk) begin\n    if (start) begin\n"
+             "      copy_mode <= copy;\n    end\n  end\n\n"
+             "  // part b's code bit indices"),
+        ]),
     Proof(
         name="26",
         unit="reencoder",
