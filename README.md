@@ -4,7 +4,7 @@ drm_demap is the DRM30 multilevel demapper and cell deinterleaver of the receive
 
 ![Layout of the final revision, release 1.2, runs/release_1_2_final.rst](runs/images/release_1_2_final.png)
 
-Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout reached `make signoff` at commit c75a939: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (24 of 30), at setup +0.466 ns and hold +0.050 ns, with idle standard-cell power at 0.922 mW against the target of 1.0 mW (runs/release_1_2_final.rst). Its ECO stage had detoured a clock leaf net in earlier runs, so that one flip-flop's clock came 1.9 ns late; commit e735dfa reads every clock net's guides after each global route and routes a detoured clock wire again within its round, and the clock stayed on time (latest flip-flop clock 2.839 ns at the slow corner in `make sram-lead`). That run's fourth ECO round stopped on an exception from the detailed router; commit c75a939 routes again at fewer threads on such a stop and took round 3's checkpoint of that run, and its round 4, route mending, finishing and sign-off ran to the end. Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
+Neither revision is **signed off**. Release 1.2 mends two defects of both revisions. A core reset now holds s_cell_tready low from its assertion, where a beat taken in its first two clk_fe cycles was flushed and its frame lost (commit 18575b2). The bit permutation proof now runs every N1 at every N: at LANES 2, the built configuration, all 32,558,409 passes keep at least 95 cycles within the pass limit, and since 1,514 passes miss it at four lanes at any queue depth, the specification allows LANES 2 alone (runs/bit_perm_full_proof.rst). The RTL, testbench and proof of release 1.2 pass every step of CI, with sign-off's mutant check open at 24 of 30 against a bar of 26. Both revisions' layouts were built again from synthesis at commit f40606a, the base revision's floorplan now with the final revision's pin-edge strips, which took its global route from 108 tracks of overflow to none. The base revision's layout reached `make signoff REVISION=base` at commit 3bc878d: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (23 of 30); its full-load standard-cell power misses release 1.1's target by 0.265 mW (runs/release_1_2_base.rst). The final revision's layout reached `make signoff` at commit c75a939: every project check passed, and sign-off ended in SIGNOFF OPEN with only the mutants open (24 of 30), at setup +0.466 ns and hold +0.050 ns, with idle standard-cell power at 0.922 mW against the target of 1.0 mW (runs/release_1_2_final.rst). Its ECO stage ran rounds 1 to 3 at commit e735dfa and round 4 on at commit c75a939, from round 3's checkpoint (runs/release_1_2_final.rst). Two revisions share one outline and pin set: the base revision and the final revision, which adds iterative multistage decoding. The tree holds the final revision's RTL, testbench and cases, and the base revision's as patches in eco/base/. Each miss is listed below and in signoff/pending.
 
 ## Releases
 
@@ -64,8 +64,8 @@ Each figure names the run that made it. The rows of the RTL, testbench and proof
 
 - Neither revision is signed off: both end in SIGNOFF OPEN on the mutants alone (signoff/pending, make-signoff).
 - Release 1.2's final layout was built in two steps: the ECO stage's rounds 1 to 3 at commit e735dfa, whose round 4 stopped on an exception from the detailed router (vector<bool>::_M_fill_insert), then round 4, route mending, finishing and sign-off at commit c75a939 from round 3's checkpoint (ECO_RESUME_FROM, runs/release_1_2_final.rst). A run at c75a939 without a stop makes a different round 4, since the global router keeps its own guides between the rounds of one process, and has not been run. The retry of a stopped route at fewer threads (c75a939) has never run. The base revision's layout was built by the flow at commit 3bc878d and not again with the later ECO stage changes.
-- ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core. In release 1.2's final revision that made 1.515 pF on one buffer's net, with setup at -5.351 ns until the second round buffered it, and 0.80 pF on a clock leaf net, whose sinks' clocks came 1.7 ns late. Every clock net's guides are now read after each global route and antenna repair, and a clock net whose wire is still a detour after the route is routed again over its pins' box within the round (commit e735dfa). Signal nets keep their detours for the later rounds and the route mending stage, since guiding all 35 detoured nets of a round over their boxes (commit 125c340) kept the detailed route at about 200 violations; the mending stage routed the final revision's last 5 again. The skew step never takes back a delay buffer (13 on the SRAM clock pins in release 1.2's final layout).
-- Idle power of the final revision: 0.922 mW in release 1.2 (runs/release_1_2_final.rst), meeting the target of 1.0 mW that release 1.1 missed at 1.005 mW. Which of release 1.2's changes moved it was not read. The base revision's full-load standard-cell power, 36.339 mW, misses release 1.1's target of 36.074 mW (signoff/pending, power-base-load).
+- ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core, and a round's setup slack can fall by several nanoseconds until the next round repairs the nets that it detoured. Every clock net's guides are read after each global route and antenna repair, a detoured clock net is guided over its pins' box, and a clock wire still detoured after the route is routed again within the round. Signal nets keep their detours for the later rounds and the route mending stage, which routes again any net over three times its pins' half perimeter plus 300 um. The skew step never takes back a delay buffer (13 on the SRAM clock pins in release 1.2's final layout).
+- Power: the base revision's full-load standard-cell power, 36.339 mW, misses release 1.1's target of 36.074 mW by 0.265 mW (signoff/pending, power-base-load). The final revision meets both of release 1.1's power targets: 0.922 mW at idle against 1.0 mW, and 37.796 mW at full load, 11.9% below release 1.0.1's.
 - Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's is 23 of 30 and 16 of 20 in `make signoff REVISION=base` at commit 3bc878d; its survivor 33 (bit_perm's copy_mode without a reset) changes no output by reasoning, since every read of copy_mode waits for a start that loads it, but its proof in `make mutant-proofs` is undecided (doc/verification.rst, Mutants).
 - The reset mend: s_cell_tready falls 6.815 ns after rst_core_n at the slow corner on release 1.2's final database, and 4.524 ns on the base revision's (`make reset-ready`, scripts/reset_ready.tcl), against the interface's 11.111 ns. Sign-off does not time that path, which runs through a flip-flop's clear.
 - Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop. In release 1.1 the lead of the final revision's SRAMs on their port registers is -0.177 to +0.033 ns at the slow corner (`make sram-lead`), since the ECO stage delayed each pin in two rounds, against 0.161 to 0.371 ns in release 1.0.1. The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. In release 1.2's final layout the leads on clk_core are 0.271 to 0.379 ns at the slow corner and 0.106 to 0.155 ns at the fast corner. Hold at the SRAM inputs is repaired, at +0.050 ns or more at the fast corner in release 1.2's final layout (+0.110 ns at the slow corner).
