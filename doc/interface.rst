@@ -465,7 +465,7 @@ Each reset is asserted asynchronously in its own domain and released through a t
    * - both
      - Everything is reset. status_error stays low.
 
-The resets count as both while they overlap. An rst_fe_n asserted more than 4 clk_core cycles after rst_core_n rises acts alone, and one asserted earlier may act either way.
+The resets count as both while they overlap. An rst_fe_n asserted more than 4 clk_core cycles after rst_core_n rises acts alone, and one asserted earlier may act either way. An rst_fe_n asserted again less than 3 clk_fe cycles after its own release may continue that reset, with its outcome.
 
 A frame is in process from the cycle after the core reads the end marker that completes it, before its first level pass and before status_busy rises, until the end of its last level. The core reads no FIFO word in a cycle in which it sees the clk_fe reset, and the flush empties the FIFO, end markers included. An rst_fe_n that the core sees after that read therefore leaves the frame to run to its end, and one that it sees earlier drops the frame while it is still being collected, with no beat of it sent. At the ports, the frame is dropped when rst_fe_n is asserted before the transfer of the beat with tlast whose end marker completes it (at depth 5, the last cell of the received frame four frames later), and runs to its end when rst_fe_n is asserted after status_busy has risen for it. Between the two either outcome can occur, and only these two: every level of the frame or no beat of it. status_error is raised in both cases.
 

@@ -54,6 +54,12 @@ module status_monitor
   // status_error after a clk_fe reset: two synchronizer stages and the status register, read at the next edge
   localparam int FE_ERROR_EDGE = 4;
 
+  // a clk_fe reset acts alone when asserted more than 4 clk_core cycles after rst_core_n rises; one asserted
+  // earlier, or asserted again less than 3 clk_fe cycles after the release of such a reset, may act either way
+  // (interface chapter, Resets)
+  localparam int FE_ALONE_AFTER = 4;
+  localparam int FE_CONTINUE_CYCLES = 3;
+
   // status_error after a decoded beat with an s_dec_last error, as the interface bounds it
   localparam int DECODER_ERROR_EDGE = 4;
 
@@ -118,6 +124,10 @@ module status_monitor
   logic fifo_full;
   int word_count;
   int words_through [262144];
+  realtime fe_edge_time;
+  realtime fe_period;
+  realtime fe_release_time;
+  logic fe_either;
 
   initial begin
     frame_pass_total = 0;
@@ -149,6 +159,10 @@ module status_monitor
     fifo_words_most = 0;
     fifo_recovery_most = 0;
     word_count = 0;
+    fe_edge_time = 0;
+    fe_period = 0;
+    fe_release_time = 0;
+    fe_either = 1'b1;
     busy_before = 1'b0;
     error_before = 1'b0;
     done_since_fall = 1'b0;
@@ -185,6 +199,17 @@ module status_monitor
     end
     return -1;
   endfunction
+
+  // whether the clk_fe reset now asserted may act either way, from its assertion until the next
+  always @(posedge clk_fe) begin
+    if (fe_edge_time > 0) fe_period = $realtime - fe_edge_time;
+    fe_edge_time = $realtime;
+  end
+  always @(posedge rst_fe_n) fe_release_time = $realtime;
+  always @(negedge rst_fe_n)
+    fe_either = rst_core_n !== 1'b1 || since_core_release <= FE_ALONE_AFTER ||
+                (fe_either && $realtime - fe_release_time < FE_CONTINUE_CYCLES * fe_period);
+  always @(negedge rst_core_n) if (rst_fe_n !== 1'b1) fe_either = 1'b1;
 
   // clk_fe side
   always @(posedge clk_fe) begin
@@ -449,7 +474,7 @@ module status_monitor
         // error: a rise after an s_dec_last error, a clk_fe reset or a framing drop, a fall after a clear
         if (!rst_fe_n) fifo_watch <= 1'b0;
         fe_low_edges <= rst_fe_n ? 0 : fe_low_edges + 1;
-        if (!rst_fe_n && fe_low_edges == FE_ERROR_EDGE - 1 && since_core_release >= FE_ERROR_EDGE) begin
+        if (!rst_fe_n && fe_low_edges == FE_ERROR_EDGE - 1 && !fe_either) begin
           if (status_error !== 1'b1)
             fail($sformatf("status_error low at the core edge %0d after rst_fe_n fell, core cycle %0d", FE_ERROR_EDGE, cycle));
           event_next <= event_count;
@@ -484,7 +509,7 @@ module status_monitor
           if (clear >= 0) event_next <= clear + 1;
           else fail($sformatf("status_error fell with no packet with the clear bit taken since it rose, core cycle %0d", cycle));
         end
-        if (!rst_fe_n) begin
+        if (!rst_fe_n && !fe_either) begin
           error_hold <= 1'b1;
           hold_clear_count <= clear_count;
         end else if (error_hold) begin
