@@ -27,7 +27,7 @@ Neither revision is signed off, and every figure in these notes comes from a lay
      - The base revision's whole run made at commit 3a41b4b (run record "Whole run with the pin plan and the mending ECO stage").
      - SIGNOFF FAIL, with the mutants and electrical open.
 
-Release 1.1 (commit 717c038) changes the final revision's netlist and clock tree (run records "Release 1.1, final revision", "Release 1.1, final revision, second run" and "Release 1.1, final revision, third run: detours routed again"). Its third run's layout passes every sign-off check but the mutants (SIGNOFF OPEN; the release run fails on the mutants alone), so it is not handed over as signed off. The power and clock sections give its figures. The port timing and model figures below are still those of release 1.0.1's views, since release 1.1's views were built by its ``make signoff`` but not read into these notes. The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.
+Release 1.1 (commit 717c038) changes the final revision's netlist and clock tree (run records "Release 1.1, final revision", "Release 1.1, final revision, second run" and "Release 1.1, final revision, third run: detours routed again"). Its third run's layout passes every sign-off check but the mutants (SIGNOFF OPEN; the release run fails on the mutants alone), so it is not handed over as signed off. The power and clock sections give its figures. Release 1.2 (commit c75a939, run record "Release 1.2, final revision") mends two RTL defects and builds the final revision's layout again from synthesis. Its layout also passes every sign-off check but the mutants (SIGNOFF OPEN), so it is not handed over as signed off either. The IR and power sections give its figures where they name it. The port timing and model figures below are still those of release 1.0.1's views, since release 1.1's views were built by its ``make signoff`` but not read into these notes. The figures are those of the final revision's current layout, and the views of the signed-off release will replace them.
 
 Neighbours
 ----------

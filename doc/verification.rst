@@ -240,14 +240,14 @@ A FIFO whose s_cell_tready ignores the full flag is caught first by the RTL's ow
 Mutants
 -------
 
-Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. With the extra bench below, the benches catch 23 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The design's own bench alone catches 22 of the 30, and only that count binds at a release. The numbers below are those of the draw of signoff 1.6d on this RTL, and sign-off's design, bench, coverage and mutant checks on commit e1adfaa gave the same counts and survivors again. The mutant check with the status_error, FIFO and s_dec_last checks of commit 2e5a42b gives the same counts and the same survivors (594 s with two jobs), and the design's own bench alone still catches 22 of the 30 and 16 of the 20. The testbench at three and four lanes (see Lane benches) reaches the states that six of the survivors need, but it cannot be counted here, since the check draws and simulates its mutants in the RTL at LANES 2. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a. Only mutant 12 changes an output, and it moves the metric stream one cycle earlier. The mutant check has not been run since the entry phases of reset_core and the extra bench of part_lengths were added.
+Sign-off's mutant check draws 30 mutants over all modules and 20 in control logic at LANES 2. On release 1.2's final RTL (``make signoff-function`` in CI, and ``make signoff`` at commit c75a939 with the same draw), the benches with the extra bench below catch 24 of the 30 (the bar is 26) and 16 of the 20 (the bar is 14), so the check stays open. The command proved mutants 2 and 4 equivalent, and set 26 aside by its rule and drew another in its place. The design's own bench alone catches 23 of the 30 and 16 of the 20, and only that count binds at a release, where an extra bench does not count. The numbers below are those of the draw of signoff 1.6d on this RTL. The testbench at three and four lanes (see Lane benches) reaches the states that six of the survivors need, but it cannot be counted here, since the check draws and simulates its mutants in the RTL at LANES 2. Every output of the block was compared in every core cycle of the twelve runs, valid or not, between the design and each survivor on the sign-off command's mutated netlist, with the testbench of commit 5b5827a, in release 1.0.1's draw. Only the inverted store clock (mutant 13 in this draw) changed an output, and it moves the metric stream one cycle earlier. That comparison has not been repeated with the later testbench.
 
 Base revision as reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification (Final revision, Field at zero) requires that with I = 0 in every packet the final revision behaves as the base revision cycle for cycle at every output in functional mode. Sign-off's configuration runs this rule as an extra bench of the same testbench, so that the mutant and coverage checks count it. tests/base_reference.sv is bound into drm_demap_tb and instantiates base_drm_demap, the base revision's RTL with every module and package renamed base\_, which ``make base-reference`` writes to build/base_reference/base_drm_demap.sv from rtl/ and eco/base/rtl.patch (the same copy as ``make base-rtl``). The copy takes the testbench's own input signals, with scan_en, test_mode and scan_in at 0 as the testbench drives the design, and tests/output_compare.sv, which the lockstep run below also uses, compares its eleven outputs with the design's at every falling edge of both clocks from the first assertion of both resets, valid or not. The first difference fails the run with a LOCKSTEP DIFF line that gives the port, the clock, the cycle and both values, and a run that compared no cycle of either clock fails too. The extra bench runs the ten entries of the bench's plusargs whose cases hold I = 0 in every packet: all but workload (I = 2) and iteration. ``make base-reference-bad`` builds the assertion build with the two files and runs workload, which must fail with a LOCKSTEP DIFF line: it fails at 1,087,520.328 ns, clk_core cycle 97,869, on status_busy (base 0, final 1), where the first frame's iteration passes begin. CI runs it.
 
-The extra bench catches mutant 12, whose inverted store clock raises m_metric_tvalid a cycle early, in 9 of the 10 runs; idle processes no frame. It catches no other survivor. Mutants 0 and 94 add port A reads during a level pass, and a read of the word that a metric write leaves for holds that write for a cycle. A probe outside the repository, an RTL copy with each mutant and a counter of the holds, counted 16 to 132 more holds a run than the design (noisy: 4,218 without a mutant, 4,306 and 4,308 with them), and the reference found no output moved by a cycle in any of the ten runs: the held writes leave before the pass would end, so the passes end in the same cycle.
+The extra bench catches mutant 13, whose inverted store clock raises m_metric_tvalid a cycle early (in CI's run, at depth1_qam16's clk_core cycle 440). Run on all ten in release 1.0.1's draw, the same change failed 9 of them; idle processes no frame. It catches no other survivor. Mutants 0 and 94 add port A reads during a level pass, and a read of the word that a metric write leaves for holds that write for a cycle. A probe outside the repository, an RTL copy with each mutant and a counter of the holds, counted 16 to 132 more holds a run than the design (noisy: 4,218 without a mutant, 4,306 and 4,308 with them), and the reference found no output moved by a cycle in any of the ten runs: the held writes leave before the pass would end, so the passes end in the same cycle.
 
 ``make mutant-proofs`` (tests/mutant_proofs.py) proves the survivors marked proved on their own unit, and fails on survivor 33 of the base revision's draw, whose proof is undecided, with free inputs at the unit's ports and from a start of zeros, as the sign-off command's own proof starts. The unit and a copy with the mutant form a miter, and ABC's dprove must show that no output of the unit ever differs. For mutant 96, which writes only a queue entry beyond the queue's count, the mutant's index entries run beside the unit's own under the unit's control, and k-induction (sby with Yices, depth 2) shows that they agree below the count. It runs outside CI and takes about five minutes. Each kind of proof has a control that changes an output and must be found: mutant 18 (address_hit loaded with 1, which the bench catches) for the miter, plan_valid without its tail steps for the miter under the re-encoder's assumptions, and the constant of mutant 96 inverted at entry 0, which loses the first index that reaches an empty queue, for the side-by-side entries.
 
@@ -260,7 +260,7 @@ The extra bench catches mutant 12, whose inverted store clock raises m_metric_tv
    * - 0
      - pos_xbar lane_request issues the decision reads at level 0
      - Timing only. The reads land in no decision, and a read can only delay a metric write to the same word.
-   * - 12
+   * - 13
      - the clock of the store's clock gate inverted
      - Caught by the extra bench. The store's macros take their inputs on the falling edge, so every store read lands a cycle early. The metric stream then begins one cycle sooner (pass_cycles 2,074 instead of 2,075), which the interface leaves free but the field-at-zero rule does not.
    * - 17
@@ -274,7 +274,7 @@ The extra bench catches mutant 12, whose inverted store clock raises m_metric_tv
      - Not reached at LANES 2. It needs five entries in a bank's metric queue. In a copy of the RTL the lane benches catch the same change at four lanes.
    * - 26
      - reencoder plan_valid without the start branch
-     - Proved, under two assumptions on the re-encoder's inputs: start comes only while the re-encoder is inactive, and stream_open stays low from a reset until the first start. frame_ctrl starts the re-encoder with each level's stream after the previous stream has ended, which waits for the re-encoder, and m_metric_tvalid rises only after that start. The assumptions rest on this reading of frame_ctrl and metric_stream, and without them the proof finds a change in frame 4.
+     - Set aside by the sign-off command's rule and redrawn. ``make mutant-proofs`` proves it under two assumptions on the re-encoder's inputs: start comes only while the re-encoder is inactive, and stream_open stays low from a reset until the first start. frame_ctrl starts the re-encoder with each level's stream after the previous stream has ended, which waits for the re-encoder, and m_metric_tvalid rises only after that start. The assumptions rest on this reading of frame_ctrl and metric_stream, and without them the proof finds a change in frame 4.
    * - 27
      - pos_xbar metric_count[3] of bank 0 stuck at 0
      - Not reached at LANES 2. It needs eight entries. In a copy of the RTL the lane benches catch the same change at four lanes.
@@ -321,7 +321,7 @@ In the decision writes four entries are the most that the write reserve admits. 
 
 The noisy run reaches that bound: its paced m_metric_tready and prompt decoder keep four decision writes in every bank's queue, where the other runs keep at most one. It is also the only run in which the same-word hold acts in the decision writes (see Assertion build). Five entries, which survivors 21 and 97 need, and seven and eight entries (99 and 27) were therefore reached by no run and no sweep at LANES 2.
 
-The timing-only survivors change when a beat leaves, not what it carries. The interface leaves these latencies free, and the specification gives only the pass limit and the stream's rate, which the testbench checks: the workload's level-0 pass against 2,174 cycles, and the metric beats of a level without a gap. Mutant 12 shortens the pass by one cycle, which neither check can catch; the base revision as reference catches it, since the base revision's pass takes 2,075 cycles. The reads that mutants 0 and 94 add change no output in any run. The design's own bench does not pin the pass at 2,075 cycles, a figure that comes from the RTL's own cycle model and not from the specification.
+The timing-only survivors change when a beat leaves, not what it carries. The interface leaves these latencies free, and the specification gives only the pass limit and the stream's rate, which the testbench checks: the workload's level-0 pass against 2,174 cycles, and the metric beats of a level without a gap. Mutant 13 shortens the pass by one cycle, which neither check can catch; the base revision as reference catches it, since the base revision's pass takes 2,075 cycles. The reads that mutants 0 and 94 add change no output in any run. The design's own bench does not pin the pass at 2,075 cycles, a figure that comes from the RTL's own cycle model and not from the specification.
 
 Lane benches
 ------------
