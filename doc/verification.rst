@@ -110,7 +110,7 @@ A flip-flop whose start value equals its reset value sees no reset edge in a two
 
 The check of s_cell_tready under rst_core_n once began at the third clk_fe edge after the assertion, where the clk_fe side's flag of the core had passed its two stages. No run offered a beat during a core reset, so a beat 0 taken at the second edge and flushed with the FIFO went unseen. The core then discarded the rest of the packet and the whole frame, and nothing showed the loss. The flag is now cleared from the rst_core_n pin, the check holds every edge, and the entry phases of reset_core offer beats while rst_core_n is asserted. The interface chapter lets s_cell_tready take up to 11.111 ns to fall after the assertion. The RTL has no delays, so the check reads it at every clk_fe edge from the assertion on, even one that follows the fall by 0.05 ns. The bad case core_flag_fe_only keeps the old flag (see Bad cases).
 
-The interface chapter gives status_error no latency of its own. The fourth core edge after rst_fe_n is that of the two-stage synchronizer through which the core sees the reset, with the status register behind it, read at the next edge. The sixth edge after an s_dec_last error is the decision latency of the beat that shows the error. A rise from a framing drop and a fall from a clear follow the core's read of the word, which the ports do not show, so they are held to their order and, where the block is idle, to the framing model. A new error and a clear in one core cycle cannot be brought about at the ports: the core reads no word in a cycle in which it sees a clk_fe reset, a packet's last beat is either a clear or a drop, and an s_dec_last error comes while a frame is in process, when no word is read. The clk_fe reset runs check the outcome that the rule gives, status_error high from the reset until a later clear.
+The interface chapter bounds status_error's rise at 4 clk_core cycles after rst_fe_n is asserted and after the transfer of a beat with an s_dec_last error. The fourth core edge after rst_fe_n is that of the two-stage synchronizer through which the core sees the reset, with the status register behind it, read at the next edge. A clk_fe reset that the interface chapter (Resets) lets act either way, one asserted while rst_core_n is asserted or within 4 clk_core cycles after it rises, or asserted again less than 3 clk_fe cycles after the release of such a reset, is held neither to the rise nor to the hold until a clear. No run makes such a reset: every run releases both resets together and asserts rst_fe_n alone only later in a phase, so that rule's allowance is not exercised. A rise from a framing drop and a fall from a clear follow the core's read of the word, which the ports do not show, so they are held to their order and, where the block is idle, to the framing model. A new error and a clear in one core cycle cannot be brought about at the ports: the core reads no word in a cycle in which it sees a clk_fe reset, a packet's last beat is either a clear or a drop, and an s_dec_last error comes while a frame is in process, when no word is read. The clk_fe reset runs check the outcome that the rule gives, status_error high from the reset until a later clear.
 
 The FIFO check counts the words accepted after the beat whose end marker completed the frame in process, a cell beat with tlast counting two. Bits 102:85 of the frame's first metric beat name that beat, in the final revision's cases only. From five clk_fe cycles after status_busy rises, which lets the read pointer settle at the write side, until status_busy falls, the core reads nothing, so the block holds all of these words. Up to four of them may already sit in the read side, fetched before the frame went into process, as the interface chapter gives (Flow control). The runs fill the FIFO 27 times, once in workload, 23 times in iteration and 3 times in part_lengths, and s_cell_tready falls with 257 to 260 words held, never with exactly 256. A full FIFO's s_cell_tready rises 2 clk_fe cycles after status_busy falls, within the bound of 6 clk_fe cycles that the interface chapter gives after a reset release, as it gives none for this case. The reset_fe episodes do not fill it, since their frames of 64 cells end with about 110 words of the following 300 cells held.
 
