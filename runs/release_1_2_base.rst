@@ -199,6 +199,6 @@ Not done
 
 - The layout was built by the flow at commits f40606a and 3bc878d. Later commits change the ECO stage
   (flow/eco.tcl), which this layout did not run again.
-- Mutant survivor 33 of this draw was studied later by reasoning and an undecided proof (doc/verification.rst,
-  Mutants); no proof decides it.
+- Mutant survivor 33 of this draw was later proved to change no output by make mutant-proofs, through three
+  miters (doc/verification.rst, Mutants); sign-off counts it as a survivor.
 - Full-load standard-cell power misses release 1.1's target by 0.265 mW (signoff/pending, power-base-load).

@@ -26,6 +26,8 @@ class Proof:
     environment: str = ""
     shadow: str = ""
     expect: str = "equal"
+    # changes made to both sides of the miter before the mutant's
+    base: list = ()
 
 
 # the environment of the re-encoder: frame_ctrl starts it only after the stream before has ended, which waits for
@@ -46,6 +48,41 @@ REENCODER_ENVIRONMENT = """
   open_after_start: assume property (@(posedge clk) started || !stream_open);
 """
 
+# survivor 33 of the base revision's draw: copy_mode without its reset, loaded at every start as before
+COPY_MODE_UNRESET = [
+    ("      copy_mode <= 1'b0;\n", ""),
+    ("        copy_mode <= copy;\n", ""),
+    ("  // part b's code bit indices",
+     "  always_ff @(posedge clk) begin\n    if (start) begin\n"
+     "      copy_mode <= copy;\n    end\n  end\n\n"
+     "  // part b's code bit indices"),
+]
+
+# every read of copy_mode through copy_mode_read, which is 0 outside prepare, launch and generating. The rtl reads
+# copy_mode only under generating, so the gated unit keeps the unit's outputs (33a, and 33b for the mutant). With
+# the reads gated, the two copy_mode registers need agree only while that window is open, and it opens only at a
+# start, which loads both (33)
+COPY_MODE_READS = [
+    "      set_push <= advance && !copy_mode;\n",
+    "    if (advance && !copy_mode) begin\n",
+    "  assign last_half = !copy_mode || ",
+    "  assign offer = generating && (copy_mode || queue_room);\n",
+    "    end else if (copy_mode && offer_load) begin\n",
+    "        assign hit = copy_mode ? set_hit[half] : set_hit[0];\n",
+    "        assign index = copy_mode ? set_index[half] : set_index[0];\n",
+    "        assign hit = !copy_mode && set_hit[k];\n",
+]
+
+
+def copy_mode_gated(window):
+    return [("  logic                  enter_b;\n",
+             "  logic                  enter_b;\n  logic                  copy_mode_read;\n\n"
+             f"  assign copy_mode_read = ({window}) && copy_mode;\n")] + \
+        [(read, read.replace("copy_mode", "copy_mode_read")) for read in COPY_MODE_READS]
+
+
+COPY_MODE_GATED = copy_mode_gated("prepare || launch || generating")
+
 PROOFS = [
     Proof(
         name="19",
@@ -59,19 +96,33 @@ PROOFS = [
              "      first_part_b <= interleaver != 2'd0 && cells_a == 13'd0;\n    end\n  end\n\n"
              "  // part b's code bit indices"),
         ]),
-    # a survivor of the base revision's draw; bit_perm is the same in both revisions
+    # a survivor of the base revision's draw; bit_perm is the same in both revisions. Three miters chain the
+    # unit to the mutant: the unit equals the unit with gated reads (33a), the mutant equals the mutant with
+    # gated reads (33b), and the two gated units are equal (33)
+    Proof(
+        name="33a",
+        unit="bit_perm",
+        about="rtl/bit_perm.sv: every read of copy_mode gated by prepare, launch and generating",
+        mutant=COPY_MODE_GATED),
+    Proof(
+        name="33b",
+        unit="bit_perm",
+        about="the same gating in the mutant 33 (copy_mode never reset)",
+        base=COPY_MODE_UNRESET,
+        mutant=COPY_MODE_GATED),
     Proof(
         name="33",
         unit="bit_perm",
-        about="rtl/bit_perm.sv: copy_mode is never reset (survivor 33 of the base revision's draw)",
-        mutant=[
-            ("      copy_mode <= 1'b0;\n", ""),
-            ("        copy_mode <= copy;\n", ""),
-            ("  // part b's code bit indices",
-             "  always_ff @(posedge clk) begin\n    if (start) begin\n"
-             "      copy_mode <= copy;\n    end\n  end\n\n"
-             "  // part b's code bit indices"),
-        ]),
+        about="rtl/bit_perm.sv: copy_mode is never reset (survivor 33 of the base revision's draw), "
+              "with both sides' reads gated",
+        base=COPY_MODE_GATED,
+        mutant=COPY_MODE_UNRESET),
+    Proof(
+        name="33g",
+        unit="bit_perm",
+        about="every read of copy_mode gated by prepare and launch alone, which drops the reads while generating",
+        mutant=copy_mode_gated("prepare || launch"),
+        expect="differs"),
     Proof(
         name="26",
         unit="reencoder",
@@ -256,7 +307,7 @@ def prove(proof, work, lanes, timeout):
     source = (ROOT / f"rtl/{proof.unit}.sv").read_text()
     if proof.shadow:
         return prove_shadow(proof, folder, source, lanes, timeout)
-    gold = ASSERTION.sub("", source)
+    gold = edit(ASSERTION.sub("", source), proof.base, f"the base of {proof.name}")
     gate = edit(gold, proof.mutant, f"the mutant {proof.name}")
     if proof.environment:
         if not gold.rstrip().endswith("endmodule"):

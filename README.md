@@ -66,7 +66,7 @@ Each figure names the run that made it. The rows of the RTL, testbench and proof
 - Release 1.2's final layout was built in two steps: the ECO stage's rounds 1 to 3 at commit e735dfa, whose round 4 stopped on an exception from the detailed router (vector<bool>::_M_fill_insert), then round 4, route mending, finishing and sign-off at commit c75a939 from round 3's checkpoint (ECO_RESUME_FROM, runs/release_1_2_final.rst). A run at c75a939 without a stop makes a different round 4, since the global router keeps its own guides between the rounds of one process, and has not been run. The retry of a stopped route at fewer threads (c75a939) has never run. The base revision's layout was built by the flow at commit 3bc878d and not again with the later ECO stage changes.
 - ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core, and a round's setup slack can fall by several nanoseconds until the next round repairs the nets that it detoured. Every clock net's guides are read after each global route and antenna repair, a detoured clock net is guided over its pins' box, and a clock wire still detoured after the route is routed again within the round. Signal nets keep their detours for the later rounds and the route mending stage, which routes again any net over three times its pins' half perimeter plus 300 um. The skew step never takes back a delay buffer (13 on the SRAM clock pins in release 1.2's final layout).
 - Power: the base revision's full-load standard-cell power, 36.339 mW, misses release 1.1's target of 36.074 mW by 0.265 mW (signoff/pending, power-base-load). The final revision meets both of release 1.1's power targets: 0.922 mW at idle against 1.0 mW, and 37.796 mW at full load, 11.9% below release 1.0.1's.
-- Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's is 23 of 30 and 16 of 20 in `make signoff REVISION=base` at commit 3bc878d; its survivor 33 (bit_perm's copy_mode without a reset) changes no output by reasoning, since every read of copy_mode waits for a start that loads it, but its proof in `make mutant-proofs` is undecided (doc/verification.rst, Mutants).
+- Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's is 23 of 30 and 16 of 20 in `make signoff REVISION=base` at commit 3bc878d; `make mutant-proofs` proves that its survivor 33 (bit_perm's copy_mode without a reset) changes no output, since every read of copy_mode waits for a start that loads it (doc/verification.rst, Mutants); sign-off's own proof leaves it undecided, so it counts as a survivor.
 - The reset mend: s_cell_tready falls 6.815 ns after rst_core_n at the slow corner on release 1.2's final database, and 4.524 ns on the base revision's (`make reset-ready`, scripts/reset_ready.tcl), against the interface's 11.111 ns. Sign-off does not time that path, which runs through a flip-flop's clear.
 - Clocks pass. The ECO stage delays each SRAM clock pin that arrives more than 0.55 ns before the latest flip-flop. In release 1.1 the lead of the final revision's SRAMs on their port registers is -0.177 to +0.033 ns at the slow corner (`make sram-lead`), since the ECO stage delayed each pin in two rounds, against 0.161 to 0.371 ns in release 1.0.1. The specification (SRAM clock lead) gives this rule and the margins that it leaves, in place of the 0.3 to 0.4 ns first planned. In release 1.2's final layout the leads on clk_core are 0.271 to 0.379 ns at the slow corner and 0.106 to 0.155 ns at the fast corner. Hold at the SRAM inputs is repaired, at +0.050 ns or more at the fast corner in release 1.2's final layout (+0.110 ns at the slow corner).
 - Hand-off views: DRC and LVS run on the flow's GDS (6_final.gds), not on the views' GDS, which is streamed again from the same final database and is only compared with drm_demap_physical.v master by master, with its routing vias counted. drm_demap.v is timed flat in functional mode alone, and shift mode from drm_demap_physical.v, and the typical corner's slacks are not compared with sign-off's. The views of the release run keep the antenna diodes in drm_demap.v and give an SDC for each mode and corner. They time as sign-off does from either netlist, with every driver annotated and every port delay's reference register at sign-off's arrival at each corner (`make views-timing`, runs/release_1_0_1_final.rst and runs/views_per_corner.rst).
@@ -122,7 +122,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make base-floorplan` | the base revision's floorplan, built from this tree with REVISION=base in BASE_WORK (default build/base_floorplan), the start database of sign-off's frozen check |
 | `make pin-plan` | flow/pin_plan.tcl, every signal pin of a placed base database (PIN_SOURCE), from which both revisions' floorplans place their pins |
 | `make bit-perm-proof-full` | the bit permutation proof over every N and N1 at LANES 2, 4 and 3 through the compiled engine (model/bit_perm_sweep.cpp), failing on any failing pass at LANES 2 and listing those of 3 and 4 as misses, in build/bit_perm_proof/ (outside CI, about 30 minutes on four cores) |
-| `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, with a control for each kind of proof that must differ, and the proof for the base revision's survivor 33, which is undecided, so the target fails (outside CI) |
+| `make mutant-proofs` | proofs on their units that three surviving mutants change no output that is used, and the base revision's survivor 33, with a control for each kind of proof that must differ (outside CI) |
 | `make lanes-bench-4`, `make lanes-bench-bad` | the assertion build with DRM_DEMAP_LANES at 4 for the RTL and the testbench, every run of the bench but part_lengths, and the four-lane bench around a top fixed at two lanes, which must fail the workload's pass limit, and part_lengths at four lanes, which must fail the RTL's pass limit |
 | `make lanes-bench` | `make lanes-bench-4` and `make lanes-bench-3`, the same at three lanes, where workload, iteration, reset_fe and part_lengths fail on the bound between passes (outside CI) |
 
