@@ -249,7 +249,7 @@ The specification (Final revision, Field at zero) requires that with I = 0 in ev
 
 The extra bench catches mutant 13, whose inverted store clock raises m_metric_tvalid a cycle early (in CI's run, at depth1_qam16's clk_core cycle 440). Run on all ten in release 1.0.1's draw, the same change failed 9 of them; idle processes no frame. It catches no other survivor. Mutants 0 and 94 add port A reads during a level pass, and a read of the word that a metric write leaves for holds that write for a cycle. A probe outside the repository, an RTL copy with each mutant and a counter of the holds, counted 16 to 132 more holds a run than the design (noisy: 4,218 without a mutant, 4,306 and 4,308 with them), and the reference found no output moved by a cycle in any of the ten runs: the held writes leave before the pass would end, so the passes end in the same cycle.
 
-``make mutant-proofs`` (tests/mutant_proofs.py) proves the survivors marked proved on their own unit, with free inputs at the unit's ports and from a start of zeros, as the sign-off command's own proof starts. The unit and a copy with the mutant form a miter, and ABC's dprove must show that no output of the unit ever differs. For mutant 96, which writes only a queue entry beyond the queue's count, the mutant's index entries run beside the unit's own under the unit's control, and k-induction (sby with Yices, depth 2) shows that they agree below the count. It runs outside CI and took 438 s for its ten proofs at commit 818788e with the proofs of survivor 33 added (one process). Each kind of proof has a control that changes an output and must be found: mutant 18 (address_hit loaded with 1, which the bench catches) for the miter, plan_valid without its tail steps for the miter under the re-encoder's assumptions, and the constant of mutant 96 inverted at entry 0, which loses the first index that reaches an empty queue, for the side-by-side entries. Survivor 33 of the base revision's draw, whose direct miter dprove does not decide, is proved through three miters that chain the unit to the mutant: the unit equals the unit whose every read of copy_mode is gated by prepare, launch or generating (33a), the mutant equals the mutant so gated (33b), and the two gated units are equal (33). The gated reads make the two copy_mode registers matter only while that window is open, and it opens only at a start, which loads both. Each miter is decided in about 20 s. Its control (33g) gates the reads by prepare and launch alone, which drops them while generating, and the miter finds an output that differs in frame 4.
+``make mutant-proofs`` (tests/mutant_proofs.py) proves the survivors marked proved on their own unit, with free inputs at the unit's ports and from a start of zeros, as the sign-off command's own proof starts. The unit and a copy with the mutant form a miter, and ABC's dprove must show that no output of the unit ever differs. For mutant 96, which writes only a queue entry beyond the queue's count, the mutant's index entries run beside the unit's own under the unit's control, and k-induction (sby with Yices, depth 2) shows that they agree below the count. It runs outside CI and took 438 s for its ten proofs in one process, with the script of the commit that added the proofs of survivor 33. Each kind of proof has a control that changes an output and must be found: mutant 18 (address_hit loaded with 1, which the bench catches) for the miter, plan_valid without its tail steps for the miter under the re-encoder's assumptions, and the constant of mutant 96 inverted at entry 0, which loses the first index that reaches an empty queue, for the side-by-side entries. Survivor 33 of the base revision's draw, whose direct miter dprove does not decide, is proved through three miters that chain the unit to the mutant: the unit equals the unit whose every read of copy_mode is gated by prepare, launch or generating (33a), the mutant equals the mutant so gated (33b), and the two gated units are equal (33). The gated reads make the two copy_mode registers matter only while that window is open, and it opens only at a start, which loads both. Each miter is decided in about 20 s. Its control (33g) gates the reads by prepare and launch alone, which drops them while generating, and the miter finds an output that differs in frame 4.
 
 .. list-table::
    :header-rows: 1
