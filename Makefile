@@ -168,12 +168,26 @@ eco: $(STAMPS)/eco.done
 $(STAMPS)/eco.sum: $(STAMPS)/route.done FORCE
 	$(call hash_inputs,$(ECO_INPUTS))
 
+# After a stop of the detailed router the stage asks, by a new line in eco_restart.txt, to be started again from its
+# last whole round's checkpoint (flow/eco.tcl, request_restart), and each round is started again at most once. The
+# first process logs to 5_4_eco.log, the later ones to 5_4_eco_restart1.log and on.
+ECO_RESTARTS = $(FLOW_RESULTS)/eco_restart.txt
+
 $(STAMPS)/eco.done: $(STAMPS)/eco.sum
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_ROUNDS=$(ECO_ROUNDS) \
-	  ECO_RESUME_KEY=$$( (cat $(STAMPS)/eco.sum; echo $(NUM_CORES)) | sha256sum | cut -c1-64) ECO_RESUME_FROM=$(ECO_RESUME_FROM) \
-	  ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
-	  ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN)
-	touch $@
+	rm -f $(ECO_RESTARTS)
+	for attempt in $$(seq 0 $(ECO_ROUNDS)); do \
+	  if $(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco$$([ $$attempt -gt 0 ] && echo _restart$$attempt) \
+	      ECO_ROUNDS=$(ECO_ROUNDS) ECO_RESUME_FROM=$(ECO_RESUME_FROM) \
+	      ECO_RESUME_KEY=$$( (cat $(STAMPS)/eco.sum; echo $(NUM_CORES)) | sha256sum | cut -c1-64) \
+	      ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) \
+	      ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) ECO_ELECTRICAL_MARGIN=$(ECO_ELECTRICAL_MARGIN); then \
+	    touch $@; exit 0; \
+	  fi; \
+	  requests=$$(cat $(ECO_RESTARTS) 2>/dev/null | wc -l); \
+	  if [ $$requests -le $$attempt ]; then exit 1; fi; \
+	  echo "eco: started again after a router stop, $$(tail -1 $(ECO_RESTARTS))"; \
+	done; \
+	exit 1
 
 # route mending (flow/mend.tcl): the nets that the ECO stage's last detailed route left shorted, and those that it
 # routed far around their pins, are routed again. It reads a copy of the ECO stage's database and of the last

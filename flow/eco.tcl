@@ -40,6 +40,21 @@ if {[file exists $resume_state]} {
     puts "eco: checkpoint of the run with key $::env(ECO_RESUME_FROM) taken (ECO_RESUME_FROM)"
   }
 }
+
+# rounds of this run already started again after a router stop (request_restart)
+set restart_requests $::env(RESULTS_DIR)/eco_restart.txt
+set restarted_rounds {}
+if {[file exists $restart_requests]} {
+  set file [open $restart_requests]
+  foreach line [split [read -nonewline $file] "\n"] {
+    if {[lindex $line 0] eq $::env(ECO_RESUME_KEY)} { lappend restarted_rounds [lindex $line 1] }
+  }
+  close $file
+}
+if {$resume ne {} && [llength $restarted_rounds]} {
+  puts "eco: round [lindex $restarted_rounds end] started again from the checkpoint after a router stop"
+}
+
 if {$resume ne {}} {
   load_design eco_resume.odb 5_1_grt.sdc
 } else {
@@ -456,23 +471,40 @@ proc guide_clock_detours {block label} {
 # where the wires were never reordered). Should the reader still stop with DRT-1010, the nets it names lose their
 # wires and the route starts again, at most 40 times.
 #
-# Any other stop is an exception from inside the router. In the final revision's release 1.2 run at NUM_CORES=8 the
-# fourth round's first route stopped in its fifth pass with "vector<bool>::_M_fill_insert", after 70 violations in
-# the fourth; the router repeats exactly at a fixed thread count, so the same call would stop again. The route is
-# then run again with one thread fewer, which changes the order in which the passes' workers commit, at most twice,
-# and the thread count is restored after it. The route again starts from what the database holds after the stop;
-# whether the router had written any wires by then, and the cause inside the router, have not been read.
+# Any other stop is an exception from inside the router. In release 1.2's final run the fourth round's first route
+# stopped in its fifth pass, after 70 violations in the fourth, with "vector<bool>::_M_fill_insert", and clean runs of
+# release 1.2 stopped the stage the same way, also after routing again at one and two threads fewer. By the router's
+# source (not seen on this design), a pass that starts with at most 100 violations takes its workers from those guides
+# of the violations' nets that cover them, merged wherever they overlap with no limit on size, and counts a worker's
+# grid nodes in a 32-bit integer, which such a merged worker over most of the core overflows. The worker does not
+# depend on the thread count. The round is then run again in a new process from the last whole round's checkpoint
+# (request_restart, and the Makefile's loop): the global router there starts from the guides in the database, not from
+# those that it kept in memory over the earlier rounds, so the round routes differently. From round 3's checkpoint of
+# that run the fourth round converged (10570 905 571 79 9 1 1 1 0). A round that stops again after its restart ends
+# the stage, and so does a stop in the first round, which has no checkpoint.
+proc request_restart {message} {
+  set round $::eco_round
+  if {$round < 2} {
+    error "eco: detailed routing stopped in round $round, which has no checkpoint to start again from: $message"
+  }
+  if {$round in $::restarted_rounds} {
+    error "eco: detailed routing stopped again in round $round after its restart: $message"
+  }
+  set file [open $::restart_requests a]
+  puts $file [list $::env(ECO_RESUME_KEY) $round $message]
+  close $file
+  error "eco: detailed routing stopped in round $round ($message), the stage starts again after round\
+    [expr {$round - 1}]"
+}
+
 proc route_in_detail {args} {
   set block [ord::get_db_block]
   set skewed [skew_nets $block]
   foreach net $skewed { odb::dbWire_destroy [$net getWire] }
   puts "eco: [llength $skewed] nets whose wires the router's reader would misread lose them"
-  set threads [ord::thread_count]
-  set stops 0
   for {set try 1} {$try <= 40} {incr try} {
     set out ""
     if {![catch {tee -variable out [list detailed_route {*}$args]} message]} {
-      if {$stops} { set_thread_count $threads }
       return
     }
     set nets {}
@@ -483,14 +515,7 @@ proc route_in_detail {args} {
     }
     set nets [lsort -unique $nets]
     if {[llength $nets] == 0} {
-      incr stops
-      if {$stops > 2 || $threads - $stops < 1} {
-        set_thread_count $threads
-        error "eco: detailed routing stopped: $message"
-      }
-      puts "eco: detailed routing stopped ($message), routing again with [expr {$threads - $stops}] threads"
-      set_thread_count [expr {$threads - $stops}]
-      continue
+      request_restart $message
     }
     foreach name $nets {
       set net [$block findNet $name]
@@ -539,6 +564,7 @@ while {([sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0 || $antennas 
         || [dict size [slow_clock_pins]] > 0 || [mend_clock_skew 0] > 0
         || [dict size [clock_detours [ord::get_db_block]]] > 0) && $rounds < $::env(ECO_ROUNDS)} {
   incr rounds
+  set ::eco_round $rounds
   remove_fillers
 
   # every instance's master and place, and every signal net's pins, before the repair
@@ -701,4 +727,4 @@ if {![design_is_routed]} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
-file delete $resume_state $::env(RESULTS_DIR)/eco_resume.odb
+file delete $resume_state $::env(RESULTS_DIR)/eco_resume.odb $restart_requests
