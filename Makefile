@@ -399,7 +399,7 @@ endef
 
 BENCH_FAIL = BENCH FAIL at [0-9.]+ ns:
 
-.PHONY: bench-decoder-bad bench-error-bad bench-fifo-bad bench-latency-bad
+.PHONY: bench-decoder-bad bench-error-bad bench-framing-bad bench-fifo-bad bench-latency-bad
 
 # the s_dec_last rules: a re-encoder that ends a level without iterations at its count closes the decision window
 # before the extra beat with s_dec_last, which then lands in the next level's stream
@@ -415,6 +415,11 @@ bench-error-bad:
 	$(call rtl_fault,restart_error,frame_ctrl.sv,config_change,$(BENCH_FAIL) status_error rose with no dropped frame)
 	$(call case_fault,error_beat,reset_fe,$(BENCH_FAIL) status_error low 4 cycles after a decoded beat with an s_dec_last error)
 	$(call rtl_fault,reset_wait,frame_ctrl.sv,reset_core,$(BENCH_FAIL) status_error rose with no dropped frame)
+
+# framing: a parser that drops a packet at a beat with index 0 inside it but starts no packet there, so that the new
+# packet's frame is lost and the next frame's metrics come in its place
+bench-framing-bad:
+	$(call rtl_fault,packet_restart_lost,frame_ctrl.sv,framing,$(BENCH_FAIL) metric beat 720 .level 0)
 
 # the FIFO: completing beats that the case places eight beats early, so that 260 words seem held while s_cell_tready
 # is still high, a read pointer that reaches the write side through twelve stages, and the clk_fe side's flag of the
@@ -476,8 +481,8 @@ MUTANT_PROOFS = build/mutant_proofs
 mutant-proofs:
 	python3 tests/mutant_proofs.py --work $(MUTANT_PROOFS)
 
-ci: model-check bench-assert bench-assert-bad bench-decoder-bad bench-error-bad bench-fifo-bad bench-latency-bad \
-    lanes-bench-4 lanes-bench-bad base-reference-bad lockstep lockstep-bad lockstep-release lockstep-release-bad \
+ci: model-check bench-assert bench-assert-bad bench-decoder-bad bench-error-bad bench-framing-bad bench-fifo-bad \
+    bench-latency-bad lanes-bench-4 lanes-bench-bad base-reference-bad lockstep lockstep-bad lockstep-release lockstep-release-bad \
     signoff-function base-function ci-flow check-floorplan check-floorplan-bad signoff-early
 
 FORCE:

@@ -144,7 +144,7 @@ The bench's plusargs in design.json list the first twelve runs, and part_lengths
      - Configuration changes with frames in the store.
      - 0.12 s
    * - test=framing
-     - Framing errors. Before each phase and before every packet with the clear bit, the run waits until status_idle has been high for 16 cycles and compares status_error with the framing model.
+     - Framing errors. Every case of the interface chapter's Framing errors table has a phase of its own. Beat 0 of a packet comes inside a frame in phase 4 and inside a packet in phase 12, after beats 0 to 2, and the frame of the new packet must come out both times. Before each phase and before every packet with the clear bit, the run waits until status_idle has been high for 16 cycles and compares status_error with the framing model.
      - 0.08 s
    * - test=reset_fe
      - Phase 1 starts with rst_fe_n once the block is idle with a frame partly collected. Phase 2 starts with rst_fe_n at the marked beat, while a frame is being decoded, and that frame must still come out complete. Phase k from 3 on starts with rst_fe_n at 0.5 ns plus (k - 3) mod 18 thirds of a clk_fe cycle after the edge that took the last beat, so that the resets cover six clk_fe cycles of the pointer transfers. The frames of phases 3 to 9 carry s_dec_last errors at I = 0 (see Final revision).
@@ -181,7 +181,7 @@ The assertion build also binds tests/decision_latency.sv into the testbench, sin
 Bad cases
 ~~~~~~~~~
 
-Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_tready under rst_core_n rules added is seen to fail on a bad input in the assertion build. A bad input is a copy of one RTL file with a fault (tests/cases/rtl_faults.py) or a copy of one case with a wrong expected value (tests/cases/case_faults.py, built with CASE_ROOT pointing at the copy). Each target below must see its run fail with the line given, and CI runs all four.
+Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_tready under rst_core_n rules added, and the metric comparison after a packet cut short by the next packet, is seen to fail on a bad input in the assertion build. A bad input is a copy of one RTL file with a fault (tests/cases/rtl_faults.py) or a copy of one case with a wrong expected value (tests/cases/case_faults.py, built with CASE_ROOT pointing at the copy). Each target below must see its run fail with the line given, and CI runs all five.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +214,10 @@ Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_
      - frame_ctrl's parser resets to WAIT instead of DISCARD, so that the cells before the first packet after rst_core_n are a framing error (reset_wait)
      - reset_core
      - BENCH FAIL at 632289.468 ns: status_error rose with no dropped frame, s_dec_last error or clk_fe reset before it
+   * - bench-framing-bad
+     - frame_ctrl's parser drops a packet at a beat with index 0 inside it but starts no packet there, so that the new packet and its frame are discarded (packet_restart_lost)
+     - framing
+     - BENCH FAIL at 177919.788 ns: metric beat 720 (level 0, beat 0 of the level) at core cycle 16011: got tdata b7c8e2e532cdab8e tuser c tlast 0, expected tdata 3f43211e45445658 tuser c tlast 0
    * - bench-fifo-bad
      - the case's completing beats placed eight beats early
      - workload
@@ -232,6 +236,8 @@ Each check that the status_error, FIFO, s_dec_last, decision latency and s_cell_
      - decision_in_time: decisions of the decoded beat taken at core cycle 78218 not in the banks 6 cycles later
 
 reset_wait fails at the first pair of reset_core whose cells are offered at the fall, and every other run passes on it. The framing model discards the beats after rst_core_n up to the first one with index 0 without a drop, as the interface chapter gives (Framing errors), so no drop allows the rise.
+
+With packet_restart_lost the block still raises status_error for the cut packet, so only the metric comparison sees the fault. Metric beat 720 is the first beat of framing's last phase, where the second frame's metrics arrive in place of the lost frame's. Every other run passes on it, since none sends beat 0 inside a packet.
 
 core_flag_fe_only first fails at the marked reset of phase 1, at the second clk_fe edge after the fall. Run on past its first failure (+max_failures), reset_core fails 56 times on s_cell_tready high with no beat offered, at both edges after each of the 19 earlier falls and at the first edge after each of the 18 falls once idle, and 34 times on a beat taken while rst_core_n is asserted, all of them in the entry phases: at the second edge after each of the 18 falls once idle, and at both edges after each of the 8 falls with a beat offered. From 504,534.804 ns on, 250 metric beats differ from the case, since the frame of phase 20, whose beat 0 was taken in reset, never comes out, and the run ends on its watchdog with 1,267 of 2,642 metric beats received.
 
@@ -630,8 +636,8 @@ tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of t
      - 18,669
      - 5,098
    * - framing
-     - 15,754
-     - 4,302
+     - 17,046
+     - 4,654
    * - reset_fe
      - 35,409
      - 9,669
@@ -651,10 +657,10 @@ tests/lockstep.py runs the twelve entries of the bench's plusargs on copies of t
      - 35,368
      - 9,658
    * - thirteen runs, each start
-     - 695,572
-     - 189,947
+     - 696,864
+     - 190,299
 
-On the final RTL at LANES 2 all 26 runs of `make lockstep` at commit 66880e0 pass, with 1,330,724 clk_core and 363,394 clk_fe cycles in all. With the entry phases of reset_core all 26 pass again, with the counts above from each start, 1,391,144 clk_core and 379,894 clk_fe cycles in all. The noisy run is paced, so its counts are lower than those of the unpaced run that the table held before. The build and the runs take 30 s on two threads. The runs cover frames that vary the constellation, depth, N, N1, code rates and interleavers from packet to packet, configuration changes with frames in the store, framing errors, each reset alone and both together in mid-traffic and at the offsets of the reset runs, random m_metric_tready and decoder gaps (backpressure), and the idle run.
+On the final RTL at LANES 2 all 26 runs of `make lockstep` at commit 66880e0 pass, with 1,330,724 clk_core and 363,394 clk_fe cycles in all. With the entry phases of reset_core and the last phase of framing all 26 pass again, with the counts above from each start, 1,393,728 clk_core and 380,598 clk_fe cycles in all. The noisy run is paced, so its counts are lower than those of the unpaced run that the table held before. The build and the runs take 30 s on two threads. The runs cover frames that vary the constellation, depth, N, N1, code rates and interleavers from packet to packet, configuration changes with frames in the store, framing errors, each reset alone and both together in mid-traffic and at the offsets of the reset runs, random m_metric_tready and decoder gaps (backpressure), and the idle run.
 
 .. list-table::
    :header-rows: 1
@@ -723,13 +729,13 @@ A harness run fails on the first difference, on a wait of 100,000 core cycles fo
      - Control gate closed and reopened
    * - final
      - 24 of 24 pass
-     - 2,290,610 and 625,530
+     - 2,293,194 and 626,234
      - 2 of 2 pass
      - 87,786 and 23,974
      - 212 and 210
    * - base
      - 26 of 26 pass, decoder faults included
-     - 1,391,144 and 379,894
+     - 1,393,728 and 380,598
      - 2 of 2 pass
      - 80,678 and 22,032
      - 212 and 210

@@ -543,7 +543,8 @@ def framing():
     other = qam16(96, 0, 1, PL0_16, PL1_16)
     case.description = [
         "Framing errors, each in a phase of its own followed by good frames. 64-QAM N 64 and 16-QAM N 96",
-        "at depth 1, and a depth-5 part in which an error restarts the store.",
+        "at depth 1, and a depth-5 part in which an error restarts the store. The last phase is back at",
+        "depth 1, with a packet that the next packet's beat 0 cuts short.",
     ]
 
     case.phase("two good frames")
@@ -601,6 +602,11 @@ def framing():
 
     case.phase("depth 5, one more frame with the clear bit")
     case.frame(replace(deep, clear=True))
+
+    case.phase("depth 1, packet beats 0, 1, 2, then a full packet and its frame, then a good frame")
+    case.packet(good, indices=(0, 1, 2))
+    case.frame(good)
+    case.frame(good)
     case.finish()
     return case
 

@@ -26,6 +26,16 @@ FAULTS = {
                    "      parse_state <= DISCARD;",
                    "      parse_state <= WAIT;"),
 
+    # a beat with index 0 inside a packet drops the packet but starts no new one, so that its own packet and frame
+    # are discarded
+    "packet_restart_lost": ("frame_ctrl.sv",
+                            "            end else begin\n"
+                            "              framing_error = 1'b1;\n"
+                            "              start_packet = beat_index == 3'd0;\n",
+                            "            end else begin\n"
+                            "              framing_error = 1'b1;\n"
+                            "              ;\n"),
+
     # every store restart raises status_error, a change of N or depth included
     "restart_error": ("frame_ctrl.sv",
                       "assign error_set = framing_error | fe_reset_seen | decision_error;",

@@ -92,7 +92,7 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `bash .ci/run` | the test command: installs what it needs and runs every step below in order |
 | `make model-check` | the reference model's tests, the bit permutation proof, its engine's cross-check against the NumPy model and the engine's bad cases |
 | `make bench-assert`, `make bench-assert-bad` | the testbench built with the RTL assertions on and the decision latency check (tests/decision_latency.sv) bound in, and the same on pos_xbar without its same-word hold, and on pos_xbar without that hold in its decision writes alone (noisy run), each of which must fail |
-| `make bench-decoder-bad`, `make bench-error-bad`, `make bench-fifo-bad`, `make bench-latency-bad` | the assertion build on a copy of one RTL file with a fault, or on a copy of a case with a wrong expected value, each of which must fail on the bench's check of the s_dec_last rules, status_error, the cell FIFO or the decision latency |
+| `make bench-decoder-bad`, `make bench-error-bad`, `make bench-framing-bad`, `make bench-fifo-bad`, `make bench-latency-bad` | the assertion build on a copy of one RTL file with a fault, or on a copy of a case with a wrong expected value, each of which must fail on the bench's check of the s_dec_last rules, status_error, the metric beats after a framing error, the cell FIFO or the decision latency |
 | `make lockstep`, `make lockstep-bad` | the base revision's copy (`make base-rtl` and `make base-tb` in build/lockstep/base) and a renamed copy of rtl/ in one simulation under the base testbench, every output compared in every cycle of both clocks on every base run with the iteration field cleared and on s_dec_last errors, and the same with one iteration in one packet and with a re-encoder that always ends by count, which must fail |
 | `make lockstep-release`, `make lockstep-release-bad` | each revision beside release 1.0.1's RTL of the same revision (eco/release_1_0_1/), renamed, every output compared in every cycle of both clocks on every run of the revision's own testbench and on the harness's stimulus around the clock gates (tests/release_harness.sv); `make lockstep-release-final` and `make lockstep-release-base` run one revision each; the bad target runs the harness on the final RTL with a control gate that opens a cycle late and with the clk_fe reset flag clocked behind it, each of which must fail |
 | `make base-reference`, `make base-reference-bad` | the base revision's RTL renamed base_* in build/base_reference, which sign-off's extra bench (tests/base_reference.sv) runs beside the design as a cycle-exact reference on the ten runs with the iteration field at 0, and the assertion build with the reference on the workload run (two iterations), which must fail |
