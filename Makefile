@@ -239,6 +239,24 @@ check-flow: $(STAMPS)/global_place.done
 check-floorplan: $(STAMPS)/global_place.done
 	$(OPENROAD_PYTHON) scripts/check_floorplan.py $(FLOW_RESULTS)/3_3_place_gp.odb
 
+# cut_guides (flow/detour.tcl), which the ECO and mending stages run before each detailed route, on guides made on
+# the placed database (scripts/cut_guides_check.tcl)
+guide-cut-check: $(STAMPS)/global_place.done
+	$(ORFS) run RUN_SCRIPT=scripts/cut_guides_check.tcl RUN_LOG_NAME_STEM=cut_guides_check CHECK_DB=3_3_place_gp.odb \
+	  > $(FLOW_WORK)/cut_guides_check.log 2>&1 || (tail -n 20 $(FLOW_WORK)/cut_guides_check.log; exit 1)
+	grep -E "^cut-guides check: PASS" $(FLOW_WORK)/cut_guides_check.log
+
+# the check must fail on a cut whose last piece in x runs past the end of its guide
+guide-cut-check-bad: $(STAMPS)/global_place.done
+	mkdir -p $(FLOW_WORK)/cut_guides_bad
+	sed 's/\[expr {min(\$$x + \$$limit, \$$x1)}\]/[expr {$$x + $$limit}]/' flow/detour.tcl > $(FLOW_WORK)/cut_guides_bad/detour.tcl
+	! cmp -s flow/detour.tcl $(FLOW_WORK)/cut_guides_bad/detour.tcl
+	if $(ORFS) run RUN_SCRIPT=scripts/cut_guides_check.tcl RUN_LOG_NAME_STEM=cut_guides_check_bad CHECK_DB=3_3_place_gp.odb \
+	    DETOUR_SCRIPT=$(abspath $(FLOW_WORK))/cut_guides_bad/detour.tcl > $(FLOW_WORK)/cut_guides_bad.log 2>&1; then \
+	  echo "guide-cut-check-bad: the check passed a cut that runs past its guide"; exit 1; \
+	fi
+	grep -m 3 -E "^MISS .* lies in no guide of its layers and flags" $(FLOW_WORK)/cut_guides_bad.log
+
 # the check must fail on a floorplan that breaks its rules
 check-floorplan-bad: $(STAMPS)/global_place.done
 	$(ORFS) run RUN_SCRIPT=tests/cases/floorplan_narrow_passage.tcl RUN_LOG_NAME_STEM=floorplan_narrow_passage \
@@ -399,6 +417,7 @@ endef
 
 BENCH_FAIL = BENCH FAIL at [0-9.]+ ns:
 
+.PHONY: guide-cut-check guide-cut-check-bad
 .PHONY: bench-decoder-bad bench-error-bad bench-framing-bad bench-fifo-bad bench-latency-bad
 
 # the s_dec_last rules: a re-encoder that ends a level without iterations at its count closes the decision window
@@ -483,7 +502,7 @@ mutant-proofs:
 
 ci: model-check bench-assert bench-assert-bad bench-decoder-bad bench-error-bad bench-framing-bad bench-fifo-bad \
     bench-latency-bad lanes-bench-4 lanes-bench-bad base-reference-bad lockstep lockstep-bad lockstep-release lockstep-release-bad \
-    signoff-function base-function ci-flow check-floorplan check-floorplan-bad signoff-early
+    signoff-function base-function ci-flow check-floorplan check-floorplan-bad guide-cut-check guide-cut-check-bad signoff-early
 
 FORCE:
 

@@ -118,3 +118,53 @@ proc box_guides {net step} {
   }
   return [list $x0 $y0 $x1 $y1]
 }
+
+# The detailed router's guides-tiles passes (those that start with at most 100 violations, after the first three)
+# take each violation's nets' guide boxes that cover it, as the database holds them, merge those of one direction
+# wherever they overlap, with no limit on size, and route each merged box as one worker, whose grid nodes the router
+# counts in a 32-bit integer (OpenROAD's drt, FlexDR::guideTilesFlow and FlexGridGraph::initGrids, read in its
+# source). A worker over most of the core overflows that count, and the router stops with the exception
+# "vector<bool>::_M_fill_insert", whatever the thread count. Before each detailed route of the ECO and mending stages,
+# every guide box longer than guide_piece gcells on a side is therefore cut into abutting pieces of at most that many
+# gcells on each side, on the same layers and with the same flags. The router merges a net's guides on each layer
+# into the same gcells as before for its routing, so only the guides-tiles workers change: each takes the pieces at
+# its violations, not the whole box or strip.
+set ::guide_piece 32
+
+proc cut_guides {block} {
+  set step [gcell_step $block]
+  set limit [expr {$::guide_piece * $step}]
+  set cut 0
+  set pieces 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set long {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[$box dx] > $limit || [$box dy] > $limit} { lappend long $guide }
+    }
+    foreach guide $long {
+      set box [$guide getBox]
+      set layer [$guide getLayer]
+      set via [$guide getViaLayer]
+      set congested [$guide isCongested]
+      set term [$guide isConnectedToTerm]
+      set jumper [$guide isJumper]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      odb::dbGuide_destroy $guide
+      for {set x $x0} {$x < $x1} {incr x $limit} {
+        for {set y $y0} {$y < $y1} {incr y $limit} {
+          set rect [odb::Rect]
+          $rect init $x $y [expr {min($x + $limit, $x1)}] [expr {min($y + $limit, $y1)}]
+          set piece [odb::dbGuide_create $net $layer $via $rect $congested]
+          if {$term} { $piece setIsConnectedToTerm 1 }
+          if {$jumper} { $piece setIsJumper 1 }
+          incr pieces
+        }
+      }
+      incr cut
+    }
+  }
+  puts "guides: $cut guide boxes longer than $::guide_piece gcells cut into $pieces pieces"
+  return $cut
+}

@@ -474,14 +474,14 @@ proc guide_clock_detours {block label} {
 # Any other stop is an exception from inside the router. In release 1.2's final run the fourth round's first route
 # stopped in its fifth pass, after 70 violations in the fourth, with "vector<bool>::_M_fill_insert", and clean runs of
 # release 1.2 stopped the stage the same way, also after routing again at one and two threads fewer. By the router's
-# source (not seen on this design), a pass that starts with at most 100 violations takes its workers from those guides
-# of the violations' nets that cover them, merged wherever they overlap with no limit on size, and counts a worker's
-# grid nodes in a 32-bit integer, which such a merged worker over most of the core overflows. The worker does not
-# depend on the thread count. The round is then run again in a new process from the last whole round's checkpoint
-# (request_restart, and the Makefile's loop): the global router there starts from the guides in the database, not from
-# those that it kept in memory over the earlier rounds, so the round routes differently. From round 3's checkpoint of
-# that run the fourth round converged (10570 905 571 79 9 1 1 1 0). A round that stops again after its restart ends
-# the stage, and so does a stop in the first round, which has no checkpoint.
+# source, a guides-tiles pass makes a worker of the merged guide boxes at the violations, with no limit on its size,
+# and such a worker over most of the core overflows the router's count of its grid nodes (flow/detour.tcl,
+# cut_guides), whatever the thread count. route_in_detail cuts every long guide box into pieces before each route.
+# Should the router still stop, the round is run again in a new process from the last whole round's checkpoint
+# (request_restart, and the Makefile's loop): the global router there starts from the guides in the database, not
+# from those that it kept in memory over the earlier rounds, so the round routes differently. From round 3's
+# checkpoint of that run the fourth round converged (10570 905 571 79 9 1 1 1 0). A round that stops again after its
+# restart ends the stage, and so does a stop in the first round, which has no checkpoint.
 proc request_restart {message} {
   set round $::eco_round
   if {$round < 2} {
@@ -502,6 +502,7 @@ proc route_in_detail {args} {
   set skewed [skew_nets $block]
   foreach net $skewed { odb::dbWire_destroy [$net getWire] }
   puts "eco: [llength $skewed] nets whose wires the router's reader would misread lose them"
+  cut_guides $block
   for {set try 1} {$try <= 40} {incr try} {
     set out ""
     if {![catch {tee -variable out [list detailed_route {*}$args]} message]} {

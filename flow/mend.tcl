@@ -87,6 +87,7 @@ if {[dict size $nets] > 0 || [dict size $detoured] > 0} {
     puts "mend: $name guided over ([join [lmap v $box {format %.1f [expr {$v / double($dbu)}]}] {, }])"
   }
   set drt_args [list -output_drc $::env(REPORTS_DIR)/5_5_mend_drc.rpt -verbose 1 -droute_end_iter $::env(ECO_ROUTE_ITERATIONS)]
+  cut_guides $block
   detailed_route {*}$drt_args
   foreach obstruction $obstructions { odb::dbObstruction_destroy $obstruction }
   # the rerouted nets' antennas: up to three repairs, each with its detailed route, while check_antennas finds any
@@ -94,6 +95,7 @@ if {[dict size $nets] > 0 || [dict size $detoured] > 0} {
   for {set try 1} {$try <= 3} {incr try} {
     if {[check_antennas] == 0} { break }
     repair_antennas -allow_congestion
+    cut_guides $block
     detailed_route {*}$drt_args
   }
   filler_placement $::env(FILL_CELLS)
