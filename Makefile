@@ -246,16 +246,22 @@ guide-cut-check: $(STAMPS)/global_place.done
 	  > $(FLOW_WORK)/cut_guides_check.log 2>&1 || (tail -n 20 $(FLOW_WORK)/cut_guides_check.log; exit 1)
 	grep -E "^cut-guides check: PASS" $(FLOW_WORK)/cut_guides_check.log
 
-# the check must fail on a cut whose last piece in x runs past the end of its guide
+# the check must fail on a cut whose last piece in x runs past the end of its guide, and on a cut of every guide
+# longer than the limit on either side, strips too
 guide-cut-check-bad: $(STAMPS)/global_place.done
 	mkdir -p $(FLOW_WORK)/cut_guides_bad
-	sed 's/\[expr {min(\$$x + \$$limit, \$$x1)}\]/[expr {$$x + $$limit}]/' flow/detour.tcl > $(FLOW_WORK)/cut_guides_bad/detour.tcl
-	! cmp -s flow/detour.tcl $(FLOW_WORK)/cut_guides_bad/detour.tcl
-	if $(ORFS) run RUN_SCRIPT=scripts/cut_guides_check.tcl RUN_LOG_NAME_STEM=cut_guides_check_bad CHECK_DB=3_3_place_gp.odb \
-	    DETOUR_SCRIPT=$(abspath $(FLOW_WORK))/cut_guides_bad/detour.tcl > $(FLOW_WORK)/cut_guides_bad.log 2>&1; then \
-	  echo "guide-cut-check-bad: the check passed a cut that runs past its guide"; exit 1; \
-	fi
-	grep -m 3 -E "^MISS .* lies in no guide of its layers and flags" $(FLOW_WORK)/cut_guides_bad.log
+	sed 's/\[expr {min(\$$x + \$$limit, \$$x1)}\]/[expr {$$x + $$limit}]/' flow/detour.tcl > $(FLOW_WORK)/cut_guides_bad/past_end.tcl
+	sed 's/\[\$$box dx\] > \$$limit && \[\$$box dy\] > \$$limit/[$$box dx] > $$limit || [$$box dy] > $$limit/' flow/detour.tcl \
+	  > $(FLOW_WORK)/cut_guides_bad/strips.tcl
+	for fault in past_end strips; do \
+	  ! cmp -s flow/detour.tcl $(FLOW_WORK)/cut_guides_bad/$$fault.tcl || { echo "guide-cut-check-bad: $$fault left the file unchanged"; exit 1; }; \
+	  if $(ORFS) run RUN_SCRIPT=scripts/cut_guides_check.tcl RUN_LOG_NAME_STEM=cut_guides_check_$$fault CHECK_DB=3_3_place_gp.odb \
+	      DETOUR_SCRIPT=$(abspath $(FLOW_WORK))/cut_guides_bad/$$fault.tcl > $(FLOW_WORK)/cut_guides_bad/$$fault.log 2>&1; then \
+	    echo "guide-cut-check-bad: the check passed the cut with fault $$fault"; exit 1; \
+	  fi; \
+	done
+	grep -m 3 -E "^MISS .* lies in no guide of its layers and flags" $(FLOW_WORK)/cut_guides_bad/past_end.log
+	grep -m 3 -E "^MISS .* within 32 gcells on a side changed" $(FLOW_WORK)/cut_guides_bad/strips.log
 
 # the check must fail on a floorplan that breaks its rules
 check-floorplan-bad: $(STAMPS)/global_place.done

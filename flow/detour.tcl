@@ -124,11 +124,14 @@ proc box_guides {net step} {
 # wherever they overlap, with no limit on size, and route each merged box as one worker, whose grid nodes the router
 # counts in a 32-bit integer (OpenROAD's drt, FlexDR::guideTilesFlow and FlexGridGraph::initGrids, read in its
 # source). A worker over most of the core overflows that count, and the router stops with the exception
-# "vector<bool>::_M_fill_insert", whatever the thread count. Before each detailed route of the ECO and mending stages,
-# every guide box longer than guide_piece gcells on a side is therefore cut into abutting pieces of at most that many
-# gcells on each side, on the same layers and with the same flags. The router merges a net's guides on each layer
-# into the same gcells as before for its routing, so only the guides-tiles workers change: each takes the pieces at
-# its violations, not the whole box or strip.
+# "vector<bool>::_M_fill_insert", whatever the thread count. Such a worker comes from guides that are large in both
+# directions: the box guides above, which cover a net's pins' box on every layer. A strip one or a few gcells wide,
+# such as the global router's, gives a worker of that width however long it is. Before each detailed route of the
+# ECO and mending stages, every guide box longer than guide_piece gcells on both sides is therefore cut into abutting
+# pieces of at most that many gcells on each side, on the same layers and with the same flags; strips are kept
+# whole, so that a guides-tiles worker can still move a long wire along its whole strip. The router merges a net's
+# guides on each layer into the same gcells as before for its routing, so only the guides-tiles workers change: each
+# takes the pieces of a box at its violations, not the whole box.
 set ::guide_piece 32
 
 proc cut_guides {block} {
@@ -141,7 +144,7 @@ proc cut_guides {block} {
     set long {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
-      if {[$box dx] > $limit || [$box dy] > $limit} { lappend long $guide }
+      if {[$box dx] > $limit && [$box dy] > $limit} { lappend long $guide }
     }
     foreach guide $long {
       set box [$guide getBox]
@@ -165,6 +168,6 @@ proc cut_guides {block} {
       incr cut
     }
   }
-  puts "guides: $cut guide boxes longer than $::guide_piece gcells cut into $pieces pieces"
+  puts "guides: $cut guide boxes longer than $::guide_piece gcells on both sides cut into $pieces pieces"
   return $cut
 }

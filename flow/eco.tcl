@@ -476,7 +476,8 @@ proc guide_clock_detours {block label} {
 # release 1.2 stopped the stage the same way, also after routing again at one and two threads fewer. By the router's
 # source, a guides-tiles pass makes a worker of the merged guide boxes at the violations, with no limit on its size,
 # and such a worker over most of the core overflows the router's count of its grid nodes (flow/detour.tcl,
-# cut_guides), whatever the thread count. route_in_detail cuts every long guide box into pieces before each route.
+# cut_guides), whatever the thread count. route_in_detail cuts every guide box longer than 32 gcells on both sides
+# into pieces before each route, and keeps strips whole.
 # Should the router still stop, the round is run again in a new process from the last whole round's checkpoint
 # (request_restart, and the Makefile's loop): the global router there starts from the guides in the database, not
 # from those that it kept in memory over the earlier rounds, so the round routes differently. From round 3's

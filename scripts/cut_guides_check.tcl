@@ -2,9 +2,10 @@
 # placed database (CHECK_DB) with guides made here: one net gets a guide over the core on Metal1 to Metal5 (the
 # shape of a box guide at its largest), one a strip one gcell high across the core on Metal3, marked congested, and
 # one a guide of 5 by 3 gcells. The gcell grid is the global router's of this floorplan where the database has none.
-# Every long guide must be replaced by pieces of at most guide_piece gcells a side that lie inside it, do not
-# overlap and cover its area, on its layers and with its flags; the short guide must stay as it was. DETOUR_SCRIPT
-# names the file to test (default flow/detour.tcl). Each miss is printed, and the script fails on any.
+# Every guide longer than guide_piece gcells on both sides must be replaced by pieces of at most guide_piece gcells a
+# side that lie inside it, do not overlap and cover its area, on its layers and with its flags; the strip and the
+# short guide must stay as they were. DETOUR_SCRIPT names the file to test (default flow/detour.tcl). Each miss is
+# printed, and the script fails on any.
 read_db $::env(RESULTS_DIR)/$::env(CHECK_DB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -83,9 +84,7 @@ foreach net $nets {
   set used [dict create]
   foreach row $after {
     lassign $row layer via px0 py0 px1 py1 congested term jumper
-    if {$px1 - $px0 > $limit || $py1 - $py0 > $limit || $px1 <= $px0 || $py1 <= $py0} {
-      miss "$name: piece $row is empty or over $::guide_piece gcells a side"
-    }
+    if {$px1 <= $px0 || $py1 <= $py0} { miss "$name: piece $row is empty" }
     # the guide that held the piece: same layers and flags, box around it
     set owner -1
     set index 0
@@ -99,6 +98,11 @@ foreach net $nets {
       miss "$name: piece $row lies in no guide of its layers and flags"
       continue
     }
+    # a piece of a guide over the limit on both sides is within it on both
+    lassign [lindex [dict get $before $name] $owner] - - ox0 oy0 ox1 oy1
+    if {$ox1 - $ox0 > $limit && $oy1 - $oy0 > $limit && ($px1 - $px0 > $limit || $py1 - $py0 > $limit)} {
+      miss "$name: piece $row of a guide over $::guide_piece gcells on both sides is over $::guide_piece gcells a side"
+    }
     dict lappend used $owner $row
   }
   set index 0
@@ -106,9 +110,10 @@ foreach net $nets {
     lassign $old olayer ovia ox0 oy0 ox1 oy1
     set area [expr {wide($ox1 - $ox0) * ($oy1 - $oy0)}]
     set pieces [expr {[dict exists $used $index] ? [dict get $used $index] : {}}]
-    if {$ox1 - $ox0 > $limit || $oy1 - $oy0 > $limit} { incr long }
-    if {$ox1 - $ox0 <= $limit && $oy1 - $oy0 <= $limit && $pieces ne [list $old]} {
-      miss "$name: guide $old within $::guide_piece gcells changed to $pieces"
+    if {$ox1 - $ox0 > $limit && $oy1 - $oy0 > $limit} {
+      incr long
+    } elseif {$pieces ne [list $old]} {
+      miss "$name: guide $old within $::guide_piece gcells on a side changed to $pieces"
     }
     set sum 0
     foreach piece $pieces {
@@ -130,10 +135,10 @@ foreach net $nets {
   puts "$name: [llength [dict get $before $name]] guides before, [llength $after] after"
 }
 if {$returned != $long} { miss "cut_guides returned $returned for $long long guides" }
-if {$long != 6} { miss "the fixture made $long long guides, not 6" }
+if {$long != 5} { miss "the fixture made $long guides over $::guide_piece gcells on both sides, not 5" }
 
 if {$misses} {
   puts "cut-guides check: $misses misses"
   exit 1
 }
-puts "cut-guides check: PASS, $long long guides cut, the short guide kept"
+puts "cut-guides check: PASS, $long guides over $::guide_piece gcells on both sides cut, the strip and the short guide kept"

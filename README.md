@@ -101,11 +101,11 @@ With REVISION=base the Makefile applies eco/base/ to a copy in build/revision_ba
 | `make ci-flow` | synthesis, floorplan and global placement, with the constraints checked on the placed design |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make check-floorplan-bad` | the same check on a floorplan that must fail |
-| `make guide-cut-check`, `make guide-cut-check-bad` | the cutting of long guide boxes that the ECO and route mending stages run before each detailed route (flow/detour.tcl, cut_guides), on guides made on the placed design (scripts/cut_guides_check.tcl): every piece within 32 gcells a side and inside its guide, on its layers and with its flags, the pieces covering the guide without overlap, and a short guide kept; and the same on a cut whose last piece runs past its guide, which must fail |
+| `make guide-cut-check`, `make guide-cut-check-bad` | the cutting of guide boxes over 32 gcells on both sides that the ECO and route mending stages run before each detailed route (flow/detour.tcl, cut_guides), on guides made on the placed design (scripts/cut_guides_check.tcl): every piece of such a box within 32 gcells a side and inside it, on its layers and with its flags, the pieces covering it without overlap, and a strip one gcell high across the core and a short guide kept whole; and the same on a cut whose last piece runs past its guide and on a cut that also cuts strips, each of which must fail |
 | `make signoff-early` | `signoff run --early` on the placed database |
 | `make place` | placement through detailed placement, with setup repair |
 | `make cts` | the clock tree from flow/pre_cts.tcl and flow/post_cts.tcl, with timing repair |
-| `make global-route`, `make route`, `make eco`, `make mend`, `make finish` | global routing with repair, detailed routing with fill cells, the ECO stage on the routed database (hold delay cells, timing repair and antenna repair, flow/eco.tcl; long guide boxes cut into pieces before each detailed route; a round whose detailed route the router stops with an exception is started again once in a new process from the last whole round's checkpoint, with its log in 5_4_eco_restart<N>.log; a stopped stage resumes after its last whole round at the same inputs and NUM_CORES, and ECO_RESUME_FROM=<key> takes the checkpoint of a run with other inputs), route mending (the nets that the ECO stage's last detailed route left shorted, or routed at over three times their pins' half perimeter plus 300 um, routed again with new guides, flow/mend.tcl), and metal fill, final report and GDS |
+| `make global-route`, `make route`, `make eco`, `make mend`, `make finish` | global routing with repair, detailed routing with fill cells, the ECO stage on the routed database (hold delay cells, timing repair and antenna repair, flow/eco.tcl; guide boxes over 32 gcells on both sides cut into pieces before each detailed route, strips kept whole; a round whose detailed route the router stops with an exception is started again once in a new process from the last whole round's checkpoint, with its log in 5_4_eco_restart<N>.log; a stopped stage resumes after its last whole round at the same inputs and NUM_CORES, and ECO_RESUME_FROM=<key> takes the checkpoint of a run with other inputs), route mending (the nets that the ECO stage's last detailed route left shorted, or routed at over three times their pins' half perimeter plus 300 um, routed again with new guides, flow/mend.tcl), and metal fill, final report and GDS |
 | `make signoff` | the whole flow to GDS, `signoff run` of every check, and the project's own checks on the final database, then `make views-timing` and its bad cases after sign-off's report (SIGNOFF_ARGS=--record renews runs/signoff.csv); for the final revision first the base revision's floorplan (`make base-floorplan`) and reference (`make base-reference`), with the frozen pins and outline judged against that floorplan; REVISION=base builds the base revision instead |
 | `make scan-sim`, `make scan-sim-bad` | shifts a pattern through every scan chain of the final netlist, and the same on a chain that skips a flop, which must fail |
 | `make reset-sim`, `make reset-sim-bad` | four-state simulation of the final netlist through both resets, and the same with one status register unreset, which must fail |
