@@ -365,5 +365,17 @@ Runs
      - 0 router violations and 0 detoured nets after route mending (25 after the ECO stage); sign-off 0 DRC, routing
        and LVS clean, 0 antenna nets
      - 900,924 placed (sign-off)
+   * - :doc:`eco_router_stop`
+     - final revision: make route from synthesis in a clean clone at 50afcd9; a guide trial and a restart trial
+       (runs/trials/); the ECO stage at 69359c7 to round 2, then make signoff at 69359c7 and at ea38aab, each
+       resumed after that run's round 2
+     - make signoff: SIGNOFF OPEN, mutants open, every project check passed, at both commits
+     - +0.567 at 69359c7, +0.541 at ea38aab, at sign-off (slow corner; -1.116 before the ECO stage)
+     - 0 at sign-off
+     - +0.038 at 69359c7, +0.038 at ea38aab, at sign-off (fast corner)
+     - 0 after global routing
+     - 23 after detailed routing; 0 router violations and 0 detoured nets after route mending in both; sign-off 0
+       DRC, routing and LVS clean, 0 antenna nets
+     - 907,430 at 69359c7, 907,447 at ea38aab, placed (sign-off)
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.
