@@ -471,17 +471,14 @@ proc guide_clock_detours {block label} {
 # where the wires were never reordered). Should the reader still stop with DRT-1010, the nets it names lose their
 # wires and the route starts again, at most 40 times.
 #
-# Any other stop is an exception from inside the router. In release 1.2's final run the fourth round's first route
-# stopped in its fifth pass, after 70 violations in the fourth, with "vector<bool>::_M_fill_insert", and clean runs of
-# release 1.2 stopped the stage the same way, also after routing again at one and two threads fewer. By the router's
-# source, a guides-tiles pass makes a worker of the merged guide boxes at the violations, with no limit on its size,
-# and such a worker over most of the core overflows the router's count of its grid nodes (flow/detour.tcl,
-# cut_guides), whatever the thread count. route_in_detail cuts every guide box longer than 32 gcells on both sides
-# into pieces before each route, and keeps strips whole.
-# Should the router still stop, the round is run again in a new process from the last whole round's checkpoint
-# (request_restart, and the Makefile's loop): the global router there starts from the guides in the database, not
-# from those that it kept in memory over the earlier rounds, so the round routes differently. From round 3's
-# checkpoint of that run the fourth round converged (10570 905 571 79 9 1 1 1 0). A round that stops again after its
+# Any other stop is an exception from inside the router, such as "vector<bool>::_M_fill_insert" in a guides-tiles
+# pass. By the router's source, such a pass makes a worker of the merged guide boxes at the violations, with no limit
+# on its size, and a worker over most of the core overflows the router's count of its grid nodes, whatever the
+# thread count (flow/detour.tcl, cut_guides). route_in_detail therefore cuts every guide box longer than 32 gcells on
+# both sides into pieces before each route, and keeps strips whole. Should the router still stop, the round is run
+# again in a new process from the last whole round's checkpoint (request_restart, and the Makefile's loop): the
+# global router there starts from the guides in the database, not from those that it kept in memory over the
+# earlier rounds, so the round routes differently (runs/eco_router_stop.rst). A round that stops again after its
 # restart ends the stage, and so does a stop in the first round, which has no checkpoint.
 proc request_restart {message} {
   set round $::eco_round
