@@ -47,7 +47,8 @@ Commit ea38aab: only guide boxes over 32 gcells on both sides are cut; strips st
 that cutting the global router's strips left shorts that the uncut route cleared. ``make guide-cut-check`` checks
 the cut on guides made on the placed design, a strip across the core kept whole among them, and
 ``make guide-cut-check-bad`` must fail on a cut whose last piece runs past its guide and on a cut that also cuts
-strips (both in CI).
+strips (both in CI). Commit 4a0a6ce changes only comments in flow/eco.tcl; since the stage's key is the hash of its
+inputs, a run stopped at ea38aab resumes at 4a0a6ce only with ECO_RESUME_FROM.
 
 Runs
 ----
