@@ -31,7 +31,7 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst; CI at commit 1f40dd0, with the status monitor's rule for clk_fe resets that may act either way, gave the same coverage and mutant figures. CI at commit ea38aab passed 23 of 23 steps, in 36 minutes on four cores with an empty HOME. Every layout figure of the final revision comes from release 1.2's `make signoff` at commit c75a939 (runs/release_1_2_final.rst), unless a row names another run. Every layout figure of the base revision comes from release 1.2's `make signoff REVISION=base` at commit 3bc878d (runs/release_1_2_base.rst), unless a row names another run.
+Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst; CI at commit 1f40dd0, with the status monitor's rule for clk_fe resets that may act either way, gave the same coverage and mutant figures. CI at commit ea38aab passed 23 of 23 steps, in 36 minutes on four cores with an empty HOME, and at commit 8dcf0c3, whose ECO stage differs only in comments, 23 of 23 in 28 minutes on eight cores. Every layout figure of the final revision comes from release 1.2's `make signoff` at commit c75a939 (runs/release_1_2_final.rst), unless a row names another run. Every layout figure of the base revision comes from release 1.2's `make signoff REVISION=base` at commit 3bc878d (runs/release_1_2_base.rst), unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
