@@ -64,7 +64,7 @@ Each figure names the run that made it. The rows of the RTL, testbench and proof
 
 - Neither revision is signed off: both end in SIGNOFF OPEN on the mutants alone (signoff/pending, make-signoff).
 - Release 1.2's final layout was built in two steps: the ECO stage's rounds 1 to 3 at commit e735dfa, whose round 4 stopped on an exception from the detailed router (vector<bool>::_M_fill_insert), then round 4, route mending, finishing and sign-off at commit c75a939 from round 3's checkpoint (ECO_RESUME_FROM, runs/release_1_2_final.rst). The base revision's layout was built by the flow at commit 3bc878d and not again with the later ECO stage changes.
-- The detailed router's stop: clean runs of `make signoff` at commit fd6bfbb stopped in the ECO stage on the same exception. The ECO and route mending stages now cut every guide box over 32 gcells on both sides into pieces before each detailed route, and a round that the router stops is started again once, in a new process, from the last whole round's checkpoint (runs/eco_router_stop.rst). The final revision's `make signoff` at commit ea38aab ran to sign-off: SIGNOFF OPEN with only the mutants open, every project check passed, at setup +0.541 ns (slow corner) and hold +0.038 ns (fast corner). Its stages up to detailed routing ran at commit 50afcd9 and its ECO rounds 1 and 2 at commit 69359c7, whose run the end of a session stopped in round 3; the stage took round 2's checkpoint (ECO_RESUME_FROM). The same resume at commit 69359c7, which also cut strips, reached SIGNOFF OPEN with only the mutants open as well, at setup +0.567 ns and hold +0.038 ns. Not run: a `make signoff` of either revision from synthesis to sign-off in one process chain at commit ea38aab (about 15 hours on eight threads), and the base revision with these changes. No route of these runs stopped, so the restart was seen only in a trial that throws the router's message on purpose; CI runs the flow to global placement, so only `make guide-cut-check` and its bad cases cover the change there.
+- The detailed router's stop: clean runs of `make signoff` at commit fd6bfbb stopped in the ECO stage on the same exception. The ECO and route mending stages now cut every guide box over 32 gcells on both sides into pieces before each detailed route, and a round that the router stops is started again once, in a new process, from the last whole round's checkpoint (runs/eco_router_stop.rst). The final revision's `make signoff` at commit ea38aab ran to sign-off: SIGNOFF OPEN with only the mutants open, every project check passed, at setup +0.541 ns (slow corner) and hold +0.038 ns (fast corner). Its stages up to detailed routing ran at commit 50afcd9 and its ECO rounds 1 and 2 at commit 69359c7, whose run stopped in round 3 when the machine's processes ended; the stage took round 2's checkpoint (ECO_RESUME_FROM). The same resume at commit 69359c7, which also cut strips, reached SIGNOFF OPEN with only the mutants open as well, at setup +0.567 ns and hold +0.038 ns. Not run: a `make signoff` of either revision from synthesis to sign-off in one process chain at commit ea38aab (about 15 hours on eight threads), and the base revision with these changes. No route of these runs stopped, so the restart was seen only in a trial that throws the router's message on purpose; CI runs the flow to global placement, so only `make guide-cut-check` and its bad cases cover the change there.
 - ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core, and a round's setup slack can fall by several nanoseconds until the next round repairs the nets that it detoured. Every clock net's guides are read after each global route and antenna repair, a detoured clock net is guided over its pins' box, and a clock wire still detoured after the route is routed again within the round. Signal nets keep their detours for the later rounds and the route mending stage, which routes again any net over three times its pins' half perimeter plus 300 um. The skew step never takes back a delay buffer (13 on the SRAM clock pins in release 1.2's final layout).
 - Power: the base revision's full-load standard-cell power, 36.339 mW, misses release 1.1's target of 36.074 mW by 0.265 mW (signoff/pending, power-base-load). The final revision meets both of release 1.1's power targets: 0.922 mW at idle against 1.0 mW, and 37.796 mW at full load, 11.9% below release 1.0.1's.
 - Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's is 23 of 30 and 16 of 20 in `make signoff REVISION=base` at commit 3bc878d; `make mutant-proofs` proves that its survivor 33 (bit_perm's copy_mode without a reset) changes no output, since every read of copy_mode waits for a start that loads it (doc/verification.rst, Mutants); sign-off's own proof leaves it undecided, so it counts as a survivor.
