@@ -120,18 +120,20 @@ proc box_guides {net step} {
 }
 
 # The detailed router's guides-tiles passes (those that start with at most 100 violations, after the first three)
-# take each violation's nets' guide boxes that cover it, as the database holds them, merge those of one direction
-# wherever they overlap, with no limit on size, and route each merged box as one worker, whose grid nodes the router
-# counts in a 32-bit integer (OpenROAD's drt, FlexDR::guideTilesFlow and FlexGridGraph::initGrids, read in its
-# source). A worker over most of the core overflows that count, and the router stops with the exception
-# "vector<bool>::_M_fill_insert", whatever the thread count. Such a worker comes from guides that are large in both
-# directions: the box guides above, which cover a net's pins' box on every layer. A strip one or a few gcells wide,
-# such as the global router's, gives a worker of that width however long it is. Before each detailed route of the
-# ECO and mending stages, every guide box longer than guide_piece gcells on both sides is therefore cut into abutting
-# pieces of at most that many gcells on each side, on the same layers and with the same flags; strips are kept
-# whole, so that a guides-tiles worker can still move a long wire along its whole strip. The router merges a net's
-# guides on each layer into the same gcells as before for its routing, so only the guides-tiles workers change: each
-# takes the pieces of a box at its violations, not the whole box.
+# take each violation's nets' guide boxes that cover it, as the database holds them, and merge two boxes of one
+# direction wherever they overlap, again and again, into their bounding box, with no limit on its size. Each merged
+# box is routed by one worker on one thread, whose grid nodes the router counts in a 32-bit integer (OpenROAD's drt,
+# FlexDR::guideTilesFlow and FlexGridGraph::initGrids, read in its source). A worker over most of the core overflows
+# that count, and the router stops with the exception "vector<bool>::_M_fill_insert", whatever the thread count.
+# One guide box that is large in both directions, such as the box guides above, which cover a net's pins' box on
+# every layer, makes such a worker by itself. Before each detailed route of the ECO and mending stages, every guide
+# box longer than guide_piece gcells on both sides is therefore cut into abutting pieces of at most that many gcells
+# on each side, on the same layers and with the same flags. Strips are kept whole, so that a guides-tiles worker can
+# still move a long wire along its whole strip. The cut does not bound a worker merged from many strips: in the
+# final revision's clean run at commit 5dfe6a9, which had no box to cut, two guides-tiles passes of the ECO stage
+# took 32 and 40 minutes with one thread busy, at peaks of 14.4 and 15.7 GB (runs/clean_signoff_5dfe6a9.rst).
+# The router merges a net's guides on each layer into the same gcells as before for its routing, so only the
+# guides-tiles workers change: each takes the pieces of a box at its violations, not the whole box.
 set ::guide_piece 32
 
 proc cut_guides {block} {

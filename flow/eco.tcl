@@ -475,7 +475,8 @@ proc guide_clock_detours {block label} {
 # pass. By the router's source, such a pass makes a worker of the merged guide boxes at the violations, with no limit
 # on its size, and a worker over most of the core overflows the router's count of its grid nodes, whatever the
 # thread count (flow/detour.tcl, cut_guides). route_in_detail therefore cuts every guide box longer than 32 gcells on
-# both sides into pieces before each route, and keeps strips whole. Should the router still stop, the round is run
+# both sides into pieces before each route, and keeps strips whole; that bounds a worker made of one such box, not
+# one merged from many strips (runs/clean_signoff_5dfe6a9.rst). Should the router still stop, the round is run
 # again in a new process from the last whole round's checkpoint (request_restart, and the Makefile's loop): the
 # global router there starts from the guides in the database, not from those that it kept in memory over the
 # earlier rounds, so the round routes differently (runs/eco_router_stop.rst). A round that stops again after its

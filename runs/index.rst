@@ -377,5 +377,14 @@ Runs
      - 23 after detailed routing; 0 router violations and 0 detoured nets after route mending in both; sign-off 0
        DRC, routing and LVS clean, 0 antenna nets
      - 907,430 at 69359c7, 907,447 at ea38aab, placed (sign-off)
+   * - :doc:`clean_signoff_5dfe6a9`
+     - 5dfe6a9: make signoff and make signoff REVISION=base in clean clones; a trial of ECO round 1 with strips cut
+     - ECO stage, round 3, stopped by hand at 13:44 UTC; no verdict
+     - +0.547 final, +0.435 base, after ECO round 2 (slow corner)
+     -
+     - +0.040 final, -0.004 base, after ECO round 2
+     - not read
+     - 2 after the final revision's first two ECO routes; not run at sign-off
+     - not read
 
 Each run that decided something has a record beside this table. Figures come from the reports named in each record.

@@ -31,7 +31,7 @@ The base revision's RTL was frozen at commit 5eacaed. Every later change names i
 
 ## Targets and results
 
-Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst; CI at commit 1f40dd0, with the status monitor's rule for clk_fe resets that may act either way, gave the same coverage and mutant figures. CI at commit ea38aab passed 23 of 23 steps, in 36 minutes on four cores with an empty HOME, and at commit 8dcf0c3, whose ECO stage differs only in comments, 23 of 23 in 28 minutes on eight cores. Every layout figure of the final revision comes from release 1.2's `make signoff` at commit c75a939 (runs/release_1_2_final.rst), unless a row names another run. Every layout figure of the base revision comes from release 1.2's `make signoff REVISION=base` at commit 3bc878d (runs/release_1_2_base.rst), unless a row names another run.
+Each figure names the run that made it. The rows of the RTL, testbench and proof (level pass, frame cycles, lanes, testbench, coverage and mutants) are release 1.2's, from CI's steps at commit 07212ca and the full proof of runs/bit_perm_full_proof.rst; CI at commit 1f40dd0, with the status monitor's rule for clk_fe resets that may act either way, gave the same coverage and mutant figures. CI at commit ea38aab passed 23 of 23 steps, in 36 minutes on four cores with an empty HOME, and at commit 8dcf0c3, whose ECO stage differs only in comments, 23 of 23 in 28 minutes on eight cores. Later commits change only documents and comments; CI was not run again on them. Every layout figure of the final revision comes from release 1.2's `make signoff` at commit c75a939 (runs/release_1_2_final.rst), unless a row names another run. Every layout figure of the base revision comes from release 1.2's `make signoff REVISION=base` at commit 3bc878d (runs/release_1_2_base.rst), unless a row names another run.
 
 | Target | Specification | Base revision | Final revision |
 |---|---|---|---|
@@ -62,9 +62,10 @@ Each figure names the run that made it. The rows of the RTL, testbench and proof
 
 ## Open items
 
-- Neither revision is signed off: both end in SIGNOFF OPEN on the mutants alone (signoff/pending, make-signoff).
+- Neither revision is signed off: the last finished layouts of both end in SIGNOFF OPEN on the mutants alone (signoff/pending, make-signoff).
+- `make signoff` from a clean checkout has not been shown to reach sign-off's verdict for either revision (signoff/pending, clean-signoff). Clean runs of both revisions at commit 5dfe6a9, in one go from synthesis on 7 threads each, were stopped by hand at 13:44 UTC in the ECO stage's third round, 7 h 17 min in, as the work session that ran them ended (runs/clean_signoff_5dfe6a9.rst). The last finished layouts are the final revision's at commit ea38aab, whose stages up to detailed routing ran at commit 50afcd9 and whose ECO rounds 1 and 2 ran at commit 69359c7, resumed through ECO_RESUME_FROM (runs/eco_router_stop.rst), and the base revision's at commit 3bc878d, whose flow predates the guide cut and the restart (runs/release_1_2_base.rst).
 - Release 1.2's final layout was built in two steps: the ECO stage's rounds 1 to 3 at commit e735dfa, whose round 4 stopped on an exception from the detailed router (vector<bool>::_M_fill_insert), then round 4, route mending, finishing and sign-off at commit c75a939 from round 3's checkpoint (ECO_RESUME_FROM, runs/release_1_2_final.rst). The base revision's layout was built by the flow at commit 3bc878d and not again with the later ECO stage changes.
-- The detailed router's stop: clean runs of `make signoff` at commit fd6bfbb stopped in the ECO stage on the same exception. The ECO and route mending stages now cut every guide box over 32 gcells on both sides into pieces before each detailed route, and a round that the router stops is started again once, in a new process, from the last whole round's checkpoint (runs/eco_router_stop.rst). The final revision's `make signoff` at commit ea38aab ran to sign-off: SIGNOFF OPEN with only the mutants open, every project check passed, at setup +0.541 ns (slow corner) and hold +0.038 ns (fast corner). Its stages up to detailed routing ran at commit 50afcd9 and its ECO rounds 1 and 2 at commit 69359c7, whose run stopped in round 3 when the machine's processes ended; the stage took round 2's checkpoint (ECO_RESUME_FROM). The same resume at commit 69359c7, which also cut strips, reached SIGNOFF OPEN with only the mutants open as well, at setup +0.567 ns and hold +0.038 ns. Not run: a `make signoff` of either revision from synthesis to sign-off in one process chain at commit ea38aab (about 15 hours on eight threads), and the base revision with these changes. No route of these runs stopped, so the restart was seen only in a trial that throws the router's message on purpose; CI runs the flow to global placement, so only `make guide-cut-check` and its bad cases cover the change there.
+- The detailed router's stop is not mended: clean runs of `make signoff` at commit fd6bfbb stopped in the ECO stage (`Error: eco.tcl, 696 eco: detailed routing stopped: vector<bool>::_M_fill_insert`), and no clean run has passed the ECO stage since. The ECO and route mending stages cut every guide box over 32 gcells on both sides into pieces before each detailed route, and a round that the router stops is started again once, in a new process, from the last whole round's checkpoint, which only a trial has shown (runs/eco_router_stop.rst). In the clean runs at commit 5dfe6a9 the cut cut nothing, and guides-tiles passes still ran single workers merged from strips for 20 to 40 minutes on one thread at up to 15.7 GB, the kind of worker that overflows the router's count when it covers most of the core. Cutting strips as well bounded them in a trial of round 1 (6 minutes, 8.6 GB) but left 7 to 13 violations after each route (runs/clean_signoff_5dfe6a9.rst). The final revision's `make signoff` at commit ea38aab, resumed as above, reached SIGNOFF OPEN with only the mutants open, every project check passed, at setup +0.541 ns (slow corner) and hold +0.038 ns (fast corner). CI runs the flow to global placement, so only `make guide-cut-check` and its bad cases cover the cut there.
 - ECO stage: its incremental global route, which ends with congestion, takes some rerouted nets around the core, and a round's setup slack can fall by several nanoseconds until the next round repairs the nets that it detoured. Every clock net's guides are read after each global route and antenna repair, a detoured clock net is guided over its pins' box, and a clock wire still detoured after the route is routed again within the round. Signal nets keep their detours for the later rounds and the route mending stage, which routes again any net over three times its pins' half perimeter plus 300 um. The skew step never takes back a delay buffer (13 on the SRAM clock pins in release 1.2's final layout).
 - Power: the base revision's full-load standard-cell power, 36.339 mW, misses release 1.1's target of 36.074 mW by 0.265 mW (signoff/pending, power-base-load). The final revision meets both of release 1.1's power targets: 0.922 mW at idle against 1.0 mW, and 37.796 mW at full load, 11.9% below release 1.0.1's.
 - Mutants: 24 of 30 caught (bar 26) and 16 of 20 in control logic (bar 14) on release 1.2's final RTL, 23 of 30 by the design's own bench, with the same survivors as in release 1.1 (0, 17, 19, 21, 27 and 30, and 94, 96, 97 and 99), for which doc/verification.rst (Mutants) gives the evidence. The base revision's is 23 of 30 and 16 of 20 in `make signoff REVISION=base` at commit 3bc878d; `make mutant-proofs` proves that its survivor 33 (bit_perm's copy_mode without a reset) changes no output, since every read of copy_mode waits for a start that loads it (doc/verification.rst, Mutants); sign-off's own proof leaves it undecided, so it counts as a survivor.
